@@ -1,0 +1,788 @@
+Cordillera-3DNR design specification
+====================================
+
+The ``nr3d`` block is the spatio-temporal noise reduction and sharpening stage
+of the camera SoC's image signal processor. It sits between color conversion
+and the scaler and encoder. Every pixel of an 8-bit YCbCr 4:2:2 stream is
+replaced by a range and space weighted average over a window of 5 rows, its
+luma is sharpened, and the result is blended with the recursively filtered
+previous frame, which the frame-store DMA returns one frame later. We harden
+the block flat on IHP SG13G2 at the 108 MHz pixel clock, with about 32,000
+cells and six RM_IHPSG13_1P_1024x32_c2_bm_bist SRAMs.
+
+The ports, the registers and the exact arithmetic are given in the interface
+specification, which wins wherever the two documents differ. Here we describe
+the structure behind them and derive the floorplan and the budgets that the
+layout is held to.
+
+Names
+-----
+
+These names are used by the sign-off limits and do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Level, top module, sign-off configuration
+     - ``nr3d``
+   * - Clocks
+     - ``pix_clk`` (9.26 ns) and ``cfg_clk`` (20 ns), asynchronous
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 20 MHz
+   * - Resets
+     - ``pix_rst_n`` and ``cfg_rst_n``, active low
+   * - Size parameter
+     - ``WINDOW_WIDTH``, 3, 5 or 7 columns, planned 5. The window always has 5 rows
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+   west                                                                  east
+
+   in_ --> axis_skid --> window <---- line_buffer (SRAM 0 to 3)
+                           |
+                           +--> tap_unit x 24 --> sum_tree --> divider --+
+                           |                                             |
+                           +--> high-pass ------------------> sharpen <--+
+                           |                                     |
+                           +--> motion (3x3 SAD, k) --------> blend --> axis_skid --> out_
+                                  ^                              ^
+                                  |                              |
+   prev_ --> axis_skid --> prev_buffer (SRAM 4, 5) --> 3x3 previous window
+
+   south
+
+   north   cfg_regs <==> param_sync    parameters to every unit
+           bist_port                   test access to the six SRAMs
+           stream_ctrl                 advance and advance_back to every stage
+
+Data flow
+---------
+
+The block counts frame positions itself from a beat with TUSER, and checks
+TUSER and TLAST of every later beat against its count. Frame width and height
+come from the FRAME_SIZE register. The SRAMs hold 1,024 pixel pairs a row, so
+the width can reach 2,048. What happens after a mismatch, after a reset and to
+the previous-frame stream is specified in the interface specification,
+sections "Input stream" and "Previous-frame stream".
+
+The front end (input skid, line buffers and window) works in slots. A slot
+accepts one input pixel and, when one is due, one previous-frame pixel.
+
+- Output lags input by two rows and L columns. L is the half-width rounded up
+  to an even number (2 at widths 3 and 5, 4 at width 7), so that the chroma
+  pair of the newest neighbor is complete when the window is used.
+- The previous-frame stream is read one row behind the input. Its 3x3 window,
+  built from two stored rows and the live row, is then centered on the same
+  pixel as the 5-row window.
+- Borders replicate the nearest row or column of the frame in both windows.
+  No stored row of an earlier frame is ever read.
+- At the end of a line the L right-border slots run without input when the
+  next line's first pixel is not waiting. When lines follow back to back, the
+  border slots share the next line's first L slots.
+
+The back end (every stage after the window) moves on its own valid bits
+whenever the output skid has room. An output pixel therefore never waits for
+later input, and line blanking does not hold pixels in the pipeline.
+
+After the last pixel of a frame the front end runs a flush of 2W + L slots
+with ``in_tready`` low. It reads the last previous-frame row and emits the
+last two output rows. The next frame's first pixel is accepted once the back
+end has drained, and a committed parameter set is copied only at that point,
+so every frame sees one set.
+
+Throughput
+~~~~~~~~~~
+
+Within a frame the block moves one pixel per cycle in and out, with or without
+line blanking. Between frames ``in_tready`` is low for the flush and the
+drain. With the planned 16 stages the drain is 16 cycles (24 at most), so
+frames offered back to back run at W*H / (W*H + 2W + L + 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Flush and drain (cycles)
+     - Back to back (pixels per cycle)
+   * - 128 x 64, planned drain 16
+     - 256 + 2 + 16 = 274
+     - 8,192 / 8,466 = 0.968
+   * - 128 x 64, drain at the bound of 24
+     - 256 + 2 + 24 = 282
+     - 8,192 / 8,474 = 0.967
+   * - 1280 x 1024, planned drain 16
+     - 2,560 + 2 + 16 = 2,578
+     - 1,310,720 / 1,313,298 = 0.998
+
+The sensor's VESA timing (1,688 x 1,066 clocks a frame) leaves 42 blank lines,
+or 42 x 1,688 = 70,896 cycles, so the flush of a 1280 x 1024 frame takes under
+4% of the vertical blanking. We keep the flush between frames because
+overlapping it with the next frame would need two parameter sets, selected by
+a frame tag in every stage.
+
+Units
+-----
+
+Each unit is its own module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``axis_skid``
+     - Two-entry buffer with a registered ready, one at each stream port.
+   * - ``stream_ctrl``
+     - Position counters, slot schedule, flush, and the enables ``advance`` and
+       ``advance_back``.
+   * - ``line_buffer``
+     - Four SRAMs in a cascade. Each pair read from row k is written to row
+       k+1 at the same address. Gives the 5-pixel window column with Y, Cb and
+       Cr of each pixel's pair.
+   * - ``prev_buffer``
+     - Two SRAMs in the same cascade, giving the 3-pixel previous-frame column.
+   * - ``window``
+     - 5 x ``WINDOW_WIDTH`` registers with border replication, and the 3x3
+       previous-frame window.
+   * - ``tap_unit``
+     - One per neighbor (24 at width 5). Distance, range weight, spatial
+       weight and the products w x Y and w x C.
+   * - ``sum_tree``
+     - Three pipelined adder trees for the sums of wY (21 bits), wC (21 bits)
+       and w (13 bits), center included.
+   * - ``divider``
+     - Two pipelined restoring dividers giving 8 quotient bits, two bits a
+       stage, rounded half up. A zero weight sum passes the center pixel.
+   * - ``sharpen``
+     - High-pass of the unfiltered 3x3 luma, coring and the 4.4 gain, added to
+       the filtered Y and clamped.
+   * - ``motion``
+     - 12-bit SAD of the unfiltered 3x3 luma against the previous-frame window,
+       and the choice of k.
+   * - ``blend``
+     - The temporal blend for Y and C. With blending off the filtered value
+       passes and the previous-frame stream is not read.
+   * - ``filter_pipeline``
+     - Holds the back end from the taps to the output, at most 13 stages.
+   * - ``config_unit``
+     - Holds ``cfg_regs`` on cfg_clk, ``param_sync`` on pix_clk and the
+       crossing of the error flags.
+   * - ``bist_port``
+     - BIST input registers, the grant sequence, ``bist_ready`` and
+       ``bist_dout``.
+   * - Wrappers
+     - ``sram_1024x32``, ``clock_gate`` (sg13g2_slgcp_1), ``sync_2ff`` and
+       ``reset_sync``.
+
+The radius classes are dx^2 + dy^2 = 0, 1, 2, 4, 5 and 8 at width 5, and 9,
+10 and 13 as well at width 7, each with its own 4-bit spatial weight.
+
+Pipeline and latency
+--------------------
+
+Latency is counted as in the interface specification, section "Throughput and
+latency", from the acceptance of the input pixel that completes a window to
+the first cycle in which its output pixel is valid. The bound is 24 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - 1
+     - 1
+     - Input skid register
+   * - 2
+     - 2
+     - Window column from the live pixel and four stored rows, border selection
+   * - 3
+     - 3
+     - Window shift. Center, 3x3 luma and previous-frame window taken off, and
+       the broadcast copies of center and parameters loaded
+   * - 4
+     - 4
+     - Distances
+   * - 5
+     - 5
+     - Range weight, spatial weight, product w
+   * - 6
+     - 6
+     - Products wY and wC
+   * - 7, 8
+     - 7, 8
+     - Adder trees
+   * - 9 to 12
+     - 9 to 12
+     - Dividers, two quotient bits a stage
+   * - 13
+     - 13
+     - Sharpen add and clamp
+   * - 14
+     - 14
+     - Blend product
+   * - 15
+     - 15
+     - Blend round and add
+   * - 16
+     - 16
+     - Output register (output skid)
+
+The high-pass and the SAD run beside stages 4 to 12 and are delayed to meet
+stages 13 and 14.
+
+- Inside a line the planned latency is 16 cycles, and 8 stages are spare.
+  Stages may be split where placed timing asks for it, within the 24.
+- The last L pixels of a line are closed by the border slots, which add up to
+  L cycles. That gives 18 at width 5 and 20 at width 7.
+- Rows H-2 and H-1 are completed only by the last input row. Three output rows
+  become complete during that one row, so they leave about W + 16 and 2W + 16
+  cycles after their completing pixels in any raster design. The interface
+  specification states the bounds (W + 24 and 2W + 24) for the DMA.
+
+Stall and the global enable
+---------------------------
+
+All three streams stall together. ``stream_ctrl`` computes two enables in one
+cycle from registered state only, and no port drives either of them through
+logic.
+
+- ``advance_back`` is the free entry of the output skid. Every back-end stage
+  moves on it.
+- ``advance`` moves the front end. It is ``advance_back`` and, for each stream
+  that takes part in the slot, the valid of its skid.
+
+Both go to the clock gates of the pipeline, to the SRAM enables and to the
+few registers that cannot be gated. Each stage of each unit has its own
+``clock_gate``, enabled by its enable and the valid of the data entering the
+stage, so the enable nets end at a few hundred gate pins rather than at
+thousands of register enables. A gate enabled by the valid of the data that it
+already holds would never open after reset. Valid bits, skid buffers,
+counters and handshake registers run on the free clock. No multicycle or
+false path is set on the enables, the center pixel or the parameters.
+
+The enables must reach every load within one pix_clk cycle at the slow corner.
+``stream_ctrl`` sits near the middle of the core, so the farthest load lies
+about 1,180 + 590 = 1,770 um away (Manhattan). The loads are some 300 gate
+enables, the SRAM enables and a few ungated registers, which a tree of
+fanout 8 reaches in three levels (8^3 = 512). With two repeaters on the
+longest branch that is five buffer stages.
+
+.. list-table:: Enable reach at the slow corner (estimate)
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Clock to output of the launching register
+     - 0.60
+   * - Two gate levels
+     - 0.60
+   * - Five buffer stages with their wire, about 0.5 ns each
+     - 2.50
+   * - 5% derate on the 3.70 ns above
+     - 0.19
+   * - Gate clock earlier than the launching register's (one tree level)
+     - 0.40
+   * - Clock gate enable setup
+     - 0.30
+   * - Setup uncertainty
+     - 0.28
+   * - Total
+     - 4.87
+   * - Left of 9.26 ns
+     - 4.39
+
+The SRAM enables (A_MEN, A_WEN, A_REN) need 0.31 to 0.97 ns of setup at the
+slow corner instead of the gate's 0.30, which still leaves more than 3.5 ns.
+The trees run in the logic region, which no SRAM cuts.
+
+Memories
+--------
+
+Line-buffer cascade
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM word holds one pixel pair (Y and chroma of two pixels). In slot 2p
+an SRAM reads pair p+1, and in slot 2p+1 it writes pair p-1 at address p-1,
+taking the data from the pin register of the SRAM before it in the cascade. At
+that edge the pin register still holds pair p-1, because pair p lands only
+about 7.45 ns after edge 2p. The last pair of a line is written in the next
+line's first write slot, or in the flush. No write falls in a frame's first
+slot. A single port thus carries one pixel a cycle in each direction. The
+previous-frame cascade works the same way.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Reads are issued ahead of the window column that needs them, and the read
+data is captured in registers at the SRAM's pins with no logic in between.
+The figures come from the SRAM's slow-corner Liberty view (1.08 V, 125 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Clock to A_DOUT at the slow corner, at our loads
+     - 7.25 to 7.45
+   * - Worst case with the 5% derate, 7.45 x 1.05
+     - 7.82
+   * - Setup of the pin register
+     - 0.40
+   * - Setup uncertainty
+     - 0.28
+   * - Wire to the pin register (estimate)
+     - 0.05
+   * - Total
+     - 8.55
+   * - Slack against 9.26 ns
+     - 0.71
+
+The SRAM clock pins are balanced with the registers. Clocking the SRAMs early
+would help the read path, but A_MEN and A_WEN need positive setup
+(0.31 to 0.97 ns at the slow corner), and the read path already has 0.7 ns.
+A_DLY is tied to 1 as the datasheet requires. A_BIST_CLK is the same pix_clk
+net as A_CLK.
+
+BIST
+~~~~
+
+The chip's memory test controller reaches the six SRAMs through the north
+``bist_`` ports. The sequence seen at the ports is in the interface
+specification, section "SRAM BIST". Inside the block:
+
+- The BIST inputs are registered once at the north edge.
+- ``stream_ctrl`` grants the SRAMs only between frames with the pipeline
+  empty, and holds the next frame off while ``bist_en`` is high.
+- The grant is a register. A_BIST_EN is driven from it, and A_MEN and
+  A_BIST_MEN are held low in the cycle before and after each change, since
+  the SRAM datasheet forbids any access there. Its Liberty has no arc on
+  A_BIST_EN, so neither timing nor the SRAM model shows a violation. An
+  assertion in ``sram_1024x32`` checks it in simulation.
+- ``bist_ready`` is a register that rises after the grant and its idle cycle.
+- The pin registers capture on every BIST read. ``bist_dout`` is the
+  registered selection of the pin register that ``bist_rsel`` names, so a
+  read taken at the port at edge t reaches the SRAM at t+1, its pin register
+  at t+2 and ``bist_dout`` at t+3.
+- BIST data never enters the filter pipeline, and the frame after a test
+  reads no stored row.
+
+The read-back needs 32 wires from every SRAM to the north edge, 192 in all.
+The south SRAMs are about 840 um from it, within one cycle with repeaters.
+
+Parameters and commit
+---------------------
+
+The register file lives on cfg_clk. A commit loads a commit bank from the
+registers and raises a request, which crosses to pix_clk by a four-phase
+level handshake through ``sync_2ff`` in both directions. The bank stays
+frozen until the acknowledge falls. The pixel side copies it into its active
+registers only while it is idle between frames, with the last frame's output
+complete. The bank's paths into the pixel domain are held data qualified by
+the synchronized request, so the constraints bound them with a maximum delay
+rather than cutting them.
+
+- ``cfg_rst_n`` does not reset the bank, so a transfer in flight is never
+  corrupted. Once no transfer is in flight after a configuration reset, the
+  bank is loaded with the register reset values before any request is
+  answered. After power-up the pixel side therefore starts with the reset
+  values, with temporal blending off.
+- A commit during a pending one is acknowledged at once and remembered. When
+  the first handshake ends, the bank is reloaded from the registers and
+  requested again. STATUS.COMMIT_PENDING stays 1 throughout.
+- After a reset of pix_clk alone, the pixel side clears its loaded flag, asks
+  for a fresh copy and accepts no pixel until it holds one.
+- Error events cross to cfg_clk as held flags with their own clear handshake,
+  so a reset of either domain neither loses nor invents an event.
+
+The visible behaviour is in the interface specification, sections "Commit and
+parameter timing", "Status flags" and "Resets".
+
+Clocks, resets and scan
+-----------------------
+
+pix_clk has one tree from the north edge, with the six SRAM clock pins
+balanced with the registers. The skew within pix_clk is held to 0.6 ns or
+less, measured by our own script. cfg_clk clocks only the register file and
+its synchronizers near the north pins. The kit's fanout limit of 8 binds the
+clock tree too, so some 5,800 sinks (registers, gates and SRAMs) need at least
+five levels (8^4 = 4,096 is too few).
+
+Port budgets count from the mean clock arrival at the registers, so
+insertion delay cancels at the ports. The port registers are kept within
+sign-off's window of that mean (3% of the period or 500 ps in a design with
+macros).
+
+Each reset is asserted asynchronously and released through ``reset_sync`` in
+its own domain. While a domain is in reset its ports accept nothing. A reset
+of one domain leaves the other running, and the level handshake with the
+unreset bank ends in a clean transfer after either reset. The minimum reset
+length and what each reset does are in the interface specification, section
+"Resets".
+
+Every register is a scan flop. Seven chains run on pix_clk and one on
+cfg_clk, so no chain crosses clocks. ``scan_en`` drives the test enable of
+every clock gate, and ``test_mode`` bypasses the reset synchronizers. No chain
+ends on the first stage of a synchronizer.
+
+.. list-table:: Scan chains (estimate)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers
+     - Length
+   * - 0 to 6
+     - pix_clk
+     - about 5,150
+     - about 740 each
+   * - 7
+     - cfg_clk
+     - about 350 (register file, bank, read data, handshakes)
+     - about 350
+
+At 20 MHz a load of 740 bits takes 740 x 50 ns = 37 us. The layout's scan
+report gives the real lengths.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The core is sized at 54% utilization, counting cells, clock gates and SRAMs
+over the core area. The figures below are estimates. The outline is frozen
+from the first scan netlist at RTL freeze, and the frozen figures are then
+filled in here from the flow's run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area (mm2)
+   * - SRAMs
+     - 6 x 416.64 x 336.46 um
+     - 0.841
+   * - Registers
+     - about 5,500 scan flops x 68.95 um2 (sg13g2_sdfrbp_1)
+     - 0.379
+   * - Logic
+     - about 26,500 cells x 11 um2
+     - 0.292
+   * - Total
+     - 0.841 + 0.379 + 0.292
+     - 1.512
+   * - Core at 54%
+     - 1.512 / 0.54
+     - 2.800
+
+At 2:1 with the long side east-west, the height is sqrt(2.800 / 2) = 1.183 mm.
+We round to a core of 2,360 x 1,180 um (2.785 mm2, giving 1.512 / 2.785 =
+54.3%), which is 312 rows of 3.78 um. A margin of 20 um on each side for the
+pins and their routes gives a die of about 2,400 x 1,220 um.
+
+The register estimate adds up the pipeline at width 5:
+
+.. list-table:: Registers by group (estimate)
+   :header-rows: 1
+
+   * - Group
+     - Arithmetic
+     - Registers
+   * - Skids and stream control
+     - 3 x 2 x 19, plus counters and schedule
+     - 210
+   * - SRAM pin registers, BIST port
+     - 6 x 32, plus 86 inputs and 33 outputs
+     - 310
+   * - Windows
+     - 5 x 5 x 24, plus 3 x 3 x 16
+     - 740
+   * - Take-off and broadcast copies
+     - 170, plus 5 rows x 52
+     - 430
+   * - Distances and weights with their pixels
+     - 24 x (9 + 16), plus 24 x (8 + 16)
+     - 1,180
+   * - Products
+     - 24 x (16 + 16 + 8)
+     - 960
+   * - Adder trees and dividers
+     - 330, plus 4 x 2 x 43
+     - 670
+   * - High-pass, SAD and center delay lines, output stages
+     - (24 x 8) + (32 x 10) + 160
+     - 670
+   * - Register file, commit bank, active set, handshakes
+     - 3 x 144, plus about 70
+     - 500
+   * - Total
+     -
+     - 5,670
+
+That is about 3% above the 5,500 used for the outline, well inside the
+uncertainty of the cell count. The count of other cells
+is the weaker figure. A count by unit gives 37,000 to 40,000 cells in all at
+width 5, against the 32,000 planned. The first synthesis counts them, and
+``WINDOW_WIDTH`` is then set to the value that comes nearest.
+
+Placement
+~~~~~~~~~
+
+The SRAM's signal pins all lie on one long edge (the south edge in R0). Every
+SRAM faces the logic with that edge.
+
+.. list-table:: Planned SRAM placement (core coordinates)
+   :header-rows: 1
+
+   * - SRAM
+     - Rows
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - 0
+     - current frame
+     - 0, 843.54
+     - R0
+     - south
+   * - 1
+     - current frame
+     - 456.64, 843.54
+     - R0
+     - south
+   * - 2
+     - current frame
+     - 0, 0
+     - MX
+     - north
+   * - 3
+     - current frame
+     - 456.64, 0
+     - MX
+     - north
+   * - 4
+     - previous frame
+     - 1,486.72, 0
+     - MX
+     - north
+   * - 5
+     - previous frame
+     - 1,943.36, 0
+     - MX
+     - north
+
+- The current-frame SRAMs form a 2x2 block at the west end,
+  2 x 416.64 + 40 = 873.28 um wide. The channel between its rows is
+  1,180 - 2 x 336.46 = 507.08 um tall. Less a 40 um band at each pin edge,
+  427 um remain for the input skid, the line-buffer control and the window.
+  The pixel input pins are on the west edge at that channel.
+- The tap array lies east of the window, laid out as the window is, followed
+  by the adder trees, the dividers, sharpen and blend toward the east edge.
+  The output pins sit at mid-height of the east edge, above the
+  previous-frame SRAMs (whose keep-out ends at 336.46 + 40 = 376.46 um).
+- The previous-frame SRAMs stand against the south edge at the east end. The
+  ``prev_`` pins are on the south edge between the two groups, a free span of
+  1,486.72 - 40 - 913.28 = 533.44 um, with their first registers at the pins.
+- ``stream_ctrl`` sits near the middle of the core, between the three skids.
+- The register file lies below the ``reg_`` pins. The clock pins are near
+  the middle of the north edge.
+- SRAMs stay 40 um apart and 40 um from other logic. The band at each SRAM's
+  pin edge holds only its own pin registers and drivers.
+
+The logic region is the core less the SRAMs with their keep-outs, about
+(2,360 - 913.28) x 1,180 - 913.28 x 376.46 + 873.28 x 427.08 = 1.74 mm2. The
+standard cells (0.671 mm2) fill about 39% of it, which leaves room for the
+broadcast copies, hold buffers and the enable trees.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Free edge (um)
+   * - West
+     - ``in_``
+     - 20
+     - 427 (channel less keep-outs)
+   * - East
+     - ``out_``
+     - 20
+     - 803 (above the previous-frame SRAMs)
+   * - South
+     - ``prev_``
+     - 20
+     - 533
+   * - North
+     - ``reg_`` (75), ``bist_`` (119), scan (18), clocks and resets (4)
+     - 216
+     - 2,360 - 913.28 = 1,447, a mean pitch of 6.7 um
+
+Signals use Metal1 to Metal5. TopMetal1 carries only the supply, and
+TopMetal2 is left to the chip.
+
+Power grid and IR drop
+----------------------
+
+The grid is made of Metal1 rails along the rows, Metal5 straps and TopMetal1
+straps. The block's supply pins (VDD and VSS) are the TopMetal1 straps. The
+SRAM supply pins run north-south on Metal4 (VDD!, VDDARRAY! and VSS!), and
+Metal5 straps cross every SRAM to reach them. VDD! runs the full height of the
+macro only in four stripes near its middle, and VDDARRAY! covers the rest
+above its pin band, so the Metal5 VDD straps meet both, and both join VDD.
+
+The limit is a static drop of 3% per rail, which is 36 mV at the typical
+1.2 V supply. It counts from the TopMetal1 pins, so the chip's drop to those
+pins adds to it and belongs to the chip's budget.
+
+.. list-table:: Power at 108 MHz, typical corner (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Arithmetic
+     - mW
+   * - SRAMs
+     - 6 x 53.6 pJ (read 48.3, write 58.9, one access a cycle) x 108 MHz
+     - 34.7
+   * - Registers
+     - 5,500 x 0.025 pJ x 108 MHz, every gate open
+     - 14.9
+   * - Clock tree
+     - allowance
+     - 4.0
+   * - Logic
+     - 26,500 x 0.1 activity x 0.02 pJ x 108 MHz
+     - 5.7
+   * - Total
+     -
+     - 59.3
+
+The SRAM energies come from its typical view, and the rest are allowances, so
+the total is an estimate. It means about 50 mA on each rail.
+
+.. list-table:: Drop below the pins (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Arithmetic
+     - mV
+   * - Metal1 rail (0.44 um) midway between TopMetal1 straps
+     - 0.27 uA/um (3 x mean logic density over 7.56 um) x 0.307 ohm/um
+       x 75.6^2 / 8
+     - 0.06
+   * - Via stack from Metal1 to TopMetal1
+     - 20 uA through about 22 ohm
+     - 0.44
+   * - Metal5 straps (5 um) across an SRAM
+     - 4.8 mA an SRAM over four straps, 2.9 uA/um x 0.021 ohm/um
+       x 75.6^2 / 8
+     - 0.04
+   * - Budget per rail
+     - 3% of 1.2 V
+     - 36
+
+The mean logic density is 20.5 mA (registers, tree and logic) over the
+1.74 mm2 logic region, and we take three times that for the dense tap array.
+TopMetal1 straps are assumed 75.6 um (20 rows) apart. The estimated drop is
+far inside the limit, so the grid is set by current density, by the SRAM pins
+and by routing room rather than by static drop.
+Sign-off measures the drop with the activity of the sustained workload.
+
+Port timing budgets
+-------------------
+
+The budget outside the block is a share of the clock period, in both
+directions. What is left inside, less the setup uncertainty of 0.28 ns, holds
+the path between the pin and its register (input buffer and wire to the
+register's setup, or clock to output, wire and output buffer). Drivers are
+sg13g2_buf_4 and loads 10 fF, with 20 fF on the ``prev_`` ports in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock (ns)
+     - Outside
+     - Outside (ns)
+     - Inside (ns)
+     - Inside less uncertainty (ns)
+   * - ``in_``
+     - 9.26
+     - 45%
+     - 4.17
+     - 5.09
+     - 4.81
+   * - ``out_``
+     - 9.26
+     - 40%
+     - 3.70
+     - 5.56
+     - 5.28
+   * - ``prev_``
+     - 9.26
+     - 65%
+     - 6.02
+     - 3.24
+     - 2.96
+   * - ``bist_``
+     - 9.26
+     - 50%
+     - 4.63
+     - 4.63
+     - 4.35
+   * - ``reg_``
+     - 20
+     - 50%
+     - 10.00
+     - 10.00
+     - 9.72
+   * - Every port in ``shift``
+     - 50
+     - 50%
+     - 25.00
+     - 25.00
+     - 24.72
+
+Every stream port has its register at the pin. ``in_tready``, ``prev_tready``
+and ``out_tvalid`` are registered, and ``out_tready`` goes only to the output
+skid. The ``prev_`` ports are the tight case. The DMA sits across the die and
+drives its data and samples TREADY straight off its FIFO mux, so 2.96 ns
+remain inside. On the output side a register up to 500 ps late against the
+mean, 0.6 ns from clock to output and an output buffer into 20 fF (about
+0.3 ns) use about 1.4 ns at the slow corner, which
+leaves about 1.5 ns (estimate). The minimum input delay is 0, so each input
+path needs its own hold margin, which an input buffer gives.
+
+Risks
+-----
+
+- The stall. A late TREADY from the east must reach a few hundred clock gates
+  in one cycle. The enables leave registers through two gate levels at most,
+  and their trees run where no SRAM cuts Metal1 to Metal4.
+- The broadcast. The center pixel and the parameters fan out to all 24 tap
+  units. They are copied into a register per tap row, placed beside that row.
+- Routing beside the SRAMs. The adder trees and the dividers crowd the
+  channels next to the SRAMs. The logic region is filled to about 39%.
+- The SRAM read path has 0.7 ns of slack on paper, with the register at the
+  pins and no logic in between.
+- The previous-frame port keeps 35% of the period inside. Its first
+  registers and the register of ``prev_tready`` sit at the pins.
+- Latency uses 16 of 24 stages, so the dividers work two bits a stage.
+- The cell count may come out 15 to 25% above the 32,000 planned. The first
+  synthesis decides ``WINDOW_WIDTH``.
+
+Measured
+--------
+
+What synthesis, layout, sign-off and the testbench have measured is kept in
+the table of targets against results in the README, and each run in runs/.
+The figures in this document are the plan's and stay estimates where marked.

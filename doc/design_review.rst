@@ -1,0 +1,205 @@
+Cordillera-3DNR design review
+=============================
+
+Before design work the plan was read against the requirements alone, by
+engineers who had no part in it. They worked concrete cases through it,
+recomputed its budgets and listed only the faults they could show, each with
+its failing case. The plan was then fixed, and the design specification
+carries every fix. A second round, on the plan and the interface
+specification, added R2-1 to R2-5.
+
+The last column names the run meant to cover each case. Bench runs are given
+by the name the testbench calls them (``test=...``). None is marked as passed
+here. Results stand in the README's table and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-1. The position count never resynchronized
+     - ``pix_rst_n`` pulsed alone at pixel (600, 500), or one pixel dropped
+       upstream. The count restarts at the wrong pixel and every later frame
+       is offset. The flush falls in active video, and the misaligned output
+       comes back as the next previous frame.
+     - Serious
+     - Counting starts at a beat with TUSER. After reset or a TUSER or TLAST
+       mismatch, beats are discarded until the next TUSER. The
+       previous-frame stream resynchronizes on its own TUSER, and a frame
+       without an aligned previous frame is output unblended and flagged.
+     - test=resets (pixel reset mid-frame), test=errors (dropped pixel,
+       TLAST early and late, TUSER early and missing, misaligned previous
+       frame). The frame after each is bit-exact.
+   * - DR-2. The back end waited for input
+     - Every stage moved only on input slots. With VESA line blanking
+       (408 cycles) the last 17 pixels of each line left 424 to 426 cycles
+       after their completing pixel. At the end of a frame the last pixels
+       stayed in the pipeline while the next frame waited for it to empty,
+       which is a deadlock.
+     - Serious
+     - The back end moves on its valid bits whenever the output skid has
+       room (``advance_back``). The right-border slots run without input when
+       the next line is not waiting.
+     - test=blanking (every pixel of rows 0 to H-3 within 24 cycles),
+       test=single (a frame with nothing after it comes out whole)
+   * - DR-3. The line-buffer cascade wrote the previous pair
+     - SRAM k wrote address p at edge 2p+1 from the pin register of SRAM
+       k-1, which still holds pair p-1 at that edge, since pair p lands
+       7.45 ns after edge 2p. Every stored row shifted by one pair a step.
+     - Serious
+     - Slot 2p+1 writes pair p-1 at address p-1. The last pair of a line goes
+       in the next line's first write slot or in the flush, and a frame's
+       first slot writes nothing. The previous-frame cascade is the same.
+     - test=workload with a distinct value in every pair, bit-exact against
+       the model. An assertion on write address against data origin.
+   * - DR-4. BIST read data never reached ``bist_dout``
+     - The SRAM pin registers were gated by ``advance``, which is 0 while
+       the streams stop for BIST. A good SRAM failed its compare on stale
+       line-buffer data.
+     - Serious
+     - The pin registers capture on every BIST read. BIST data never enters
+       the filter pipeline.
+     - test=bist (patterns written and read back in all six SRAMs)
+   * - DR-5. BIST entry and exit broke the SRAM's rule and the frame in
+       progress
+     - ``bist_en`` drove A_BIST_EN directly while the streams still used the
+       SRAMs in the cycles around it, which the datasheet forbids and which
+       neither the Liberty view nor the model shows. BIST mid-frame also
+       overwrote rows that the frame still needed.
+     - Serious
+     - BIST inputs are registered once and A_BIST_EN is driven from the
+       register. A_MEN and A_BIST_MEN are low around every change. BIST is
+       granted only between frames with the pipeline empty, and the next
+       frame waits meanwhile.
+     - test=bist (BIST requested mid-frame waits and that frame stays
+       bit-exact). An assertion in the SRAM wrapper.
+   * - DR-6. A pixel reset alone lost the committed parameters
+     - A commit completes, then ``pix_rst_n`` pulses alone. The pixel side
+       returns to reset values while the register file reads back the
+       committed ones, and no pending commit reloads them.
+     - Serious
+     - The pixel side clears a loaded flag on reset and accepts no pixel
+       until it has asked for and received a fresh copy.
+     - test=resets (commit, pixel reset alone, the next frame uses the
+       committed set)
+   * - DR-7. The parameter copy could sample changing registers
+     - A write to LO (20 to 40) in the cfg cycle of the copy gives a mix
+       such as 60 or 0, or a metastable value. A ``cfg_rst_n`` during a
+       pending request clears the registers while the pixel side still sees
+       the request.
+     - Serious
+     - A commit loads a commit bank, frozen until the acknowledge falls and
+       not reset by ``cfg_rst_n``. Writes during a pending commit take effect
+       at the next commit.
+     - test=regs (writes in every cfg cycle around a commit), test=resets
+       (``cfg_rst_n`` in each cycle of the handshake). Each frame uses one
+       committed set.
+   * - DR-8. Frames offered back to back run below one pixel per cycle
+     - The flush holds ``in_tready`` low for 2W + 2 slots and the drain, so
+       three 128 x 64 frames with no gap run at 24,576 / 25,398 = 0.968
+       pixels per cycle.
+     - Serious
+     - No change. Overlapping the flush with the next frame would need two
+       parameter sets, tagged through every stage. VESA timing leaves 42
+       blank lines against a flush of about two, and the target is one pixel
+       per cycle within a frame. The documents state the figure.
+     - test=workload (a pixel every cycle within each frame, input stall and
+       output gap cycles 0), test=backtoback (records the figure)
+   * - DR-9. The bottom two rows cannot meet 24 cycles
+     - Rows H-2 and H-1 are completed by the last input row, so (0, H-2)
+       leaves about W + 16 and (0, H-1) about 2W + 16 cycles after its
+       completing pixel in any raster design.
+     - Minor
+     - The bound applies to rows 0 to H-3. The interface specification gives
+       the bottom-row figures for the DMA's prefetch FIFO.
+     - test=workload (latency over rows 0 to H-3, bottom rows against the
+       stated figures)
+   * - DR-10. The newest neighbor's chroma pair was incomplete at widths 3
+       and 7
+     - An odd center carries Cr. At width 7 its window completes at
+       (x+3, y+2), whose pair's Cr is pixel x+4, not yet received. Width 3
+       fails the same way at dx = +1.
+     - Minor
+     - The column lag L is the half-width rounded up to an even number
+       (2 at widths 3 and 5, 4 at width 7).
+     - test=workload at each accepted ``WINDOW_WIDTH``, bit-exact against the
+       model at that width
+   * - DR-11. A stage gated by its own valid never opens
+     - After reset every valid is 0, so a clock gate enabled by the valid of
+       the data it holds stays shut.
+     - Minor
+     - Each clock gate uses the valid of the data entering its stage. Valid
+       bits run on the free clock.
+     - Every bench run, since each starts from reset
+   * - DR-12. The outline figures disagreed
+     - 0.841 + 0.379 + 0.292 = 1.512 mm2 over a 2,360 x 1,180 um core is
+       54.3%, and the channel between the west SRAMs is 507 um, not 480.
+     - Minor
+     - Core about 2,360 x 1,180 um, die about 2,400 x 1,220 um.
+     - floorplan check (CI)
+   * - DR-13. Clocking the SRAMs early gained nothing
+     - Only the address, data and mask setups are negative. A_MEN and A_WEN
+       need 0.31 to 0.97 ns at the slow corner, and the read path already
+       has about 0.7 ns of slack.
+     - Minor
+     - The SRAM clock pins are balanced with the registers.
+     - sign-off slack (slow corner, at the SRAM pins)
+   * - Previous-frame port against clock insertion
+     - 35% of the period inside seemed too little once the clock's insertion
+       delay is added to the port path.
+     - Not a fault
+     - Port budgets count from the mean clock arrival at the registers, so
+       insertion delay cancels. What remains is each port register's distance
+       from that mean, which sign-off's clock check bounds.
+     - sign-off slack and clock checks
+   * - Cell count
+     - A count by unit gives 37,000 to 40,000 cells at width 5 against the
+       32,000 planned.
+     - Not a fault
+     - An estimate. The first synthesis counts cells and sets
+       ``WINDOW_WIDTH``.
+     - First synthesis (cell count in the run table)
+   * - R2-1. One damaged frame lost every later frame
+     - A TUSER or TLAST mismatch in active video. The flush that followed
+       ran with ``in_tready`` low while the frame was still arriving, and the
+       block lost every later frame.
+     - Serious
+     - The flush starts at the mismatch and input is accepted and discarded
+       meanwhile. An early TUSER closes the frame, and a new frame that
+       arrives while it closes is discarded (interface specification,
+       section "Input stream").
+     - test=errors
+   * - R2-2. The pixel side could load an uninitialized commit bank
+     - After power-up the bank, which ``cfg_rst_n`` does not reset, could be
+       copied before anything had been committed.
+     - Serious
+     - After each configuration reset the bank is loaded with the reset
+       values before any request is answered. Temporal blending resets to
+       off.
+     - test=resets (first frame after power-up and after a configuration
+       reset uses the reset values)
+   * - R2-3. The BIST controller could not tell when it had the SRAMs
+     - The grant was internal, so the controller could not know from which
+       edge its accesses would be taken.
+     - Serious
+     - A registered ``bist_ready`` output. A_BIST_EN is driven from a
+       registered grant, with idle cycles around each change.
+     - test=bist
+   * - R2-4. A second commit during a pending one
+     - A commit written while another was pending had no defined outcome.
+     - Minor
+     - It is acknowledged at once and remembered. After the first handshake
+       the bank is reloaded and requested again, and STATUS.COMMIT_PENDING
+       stays 1 until then.
+     - test=regs
+   * - R2-5. Sharpening had no exact formula
+     - The plan named coring by CORE and a 4.4 gain but gave no integer
+       formula, so the model and the RTL could round differently.
+     - Minor
+     - The integer formula in the interface specification, section
+       "Sharpening".
+     - test=params, bit-exact against the model

@@ -153,8 +153,8 @@ Each unit is its own module.
      - One per neighbor (24 at width 5). Distance, range weight, spatial
        weight and the products w x Y and w x C.
    * - ``sum_tree``
-     - Three pipelined adder trees for the sums of wY (21 bits), wC (21 bits)
-       and w (13 bits), center included.
+     - Three pipelined adder trees for the sums of wY, wC and w, center
+       included.
    * - ``divider``
      - Two pipelined restoring dividers giving 8 quotient bits, two bits a
        stage, rounded half up. A zero weight sum passes the center pixel.
@@ -168,7 +168,7 @@ Each unit is its own module.
      - The temporal blend for Y and C. With blending off the filtered value
        passes and the previous-frame stream is not read.
    * - ``filter_pipeline``
-     - Holds the back end from the taps to the output, at most 13 stages.
+     - Holds the back end from the row copies to the output, 13 stages.
    * - ``config_unit``
      - Holds ``cfg_regs`` on cfg_clk, ``param_sync`` on pix_clk and the
        crossing of the error flags.
@@ -203,38 +203,37 @@ the first cycle in which its output pixel is valid. The bound is 24 cycles.
      - Window column from the live pixel and four stored rows, border selection
    * - 3
      - 3
-     - Window shift. Center, 3x3 luma and previous-frame window taken off, and
-       the broadcast copies of center and parameters loaded
+     - Window shift. Center, 3x3 luma and previous-frame window taken off
    * - 4
      - 4
-     - Distances
+     - Copies of the center and the tap parameters, one per window row
    * - 5
      - 5
-     - Range weight, spatial weight, product w
+     - Distances
    * - 6
      - 6
+     - Range weight, spatial weight, product w
+   * - 7
+     - 7
      - Products wY and wC
-   * - 7, 8
-     - 7, 8
-     - Adder trees
-   * - 9 to 12
-     - 9 to 12
+   * - 8, 9
+     - 8, 9
+     - Adder trees, carry-save then final sum
+   * - 10 to 13
+     - 10 to 13
      - Dividers, two quotient bits a stage
-   * - 13
-     - 13
-     - Sharpen add and clamp
    * - 14
      - 14
-     - Blend product
+     - Sharpen add and clamp
    * - 15
      - 15
-     - Blend round and add
+     - Blend
    * - 16
      - 16
-     - Output register (output skid)
+     - Output register
 
-The high-pass and the SAD run beside stages 4 to 12 and are delayed to meet
-stages 13 and 14.
+Stages 4 to 16 form the back end (``filter_pipeline``). The high-pass and
+the SAD run beside stages 4 to 13 and are delayed to meet stages 14 and 15.
 
 - Inside a line the planned latency is 16 cycles, and 8 stages are spare.
   Stages may be split where placed timing asks for it, within the 24.

@@ -116,10 +116,9 @@ def window_lag(window_width) -> int:
 
 
 def radius_class(dx, dy) -> int:
-    square = dx * dx + dy * dy
-    if square not in RADIUS_SQUARES:
+    if abs(dy) > WINDOW_ROWS // 2 or abs(dx) > max(WINDOW_WIDTHS) // 2:
         raise ValueError(f"offset ({dx}, {dy}) is outside every window")
-    return RADIUS_SQUARES.index(square)
+    return RADIUS_SQUARES.index(dx * dx + dy * dy)
 
 
 def plane(values, params, name):
@@ -177,6 +176,7 @@ def filter_frame(y, c, prev_y, prev_c, params, window_width=5, blend=True):
     filtered_c = np.where(nonzero, (2 * sum_c + sum_w) // divisor, chroma)
 
     # SHARPEN
+    # The 3x3 loop below also takes off the center once
     high_pass = 9 * luma
     for dy in range(-1, 2):
         for dx in range(-1, 2):

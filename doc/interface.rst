@@ -4,8 +4,8 @@ Cordillera-3DNR interface specification
 The ``nr3d`` block filters a YCbCr 4:2:2 video stream with a 5-row range and
 space weighted average, sharpens the luma, and blends the result with the
 recursively filtered previous frame. This document gives what is seen at the
-ports and registers, fully enough to verify the block from it. Internal
-structure is in the plan (``doc/specification.rst``).
+ports and registers, fully enough to verify the block from it. The internal
+structure is given in the design specification.
 
 Clocks and resets
 -----------------
@@ -304,8 +304,8 @@ Within a frame the block moves one pixel per cycle in and out, with or
 without line blanking, as long as the inputs are offered every cycle and
 ``out_tready`` is 1. Between frames ``in_tready`` is 0 for the flush and the
 drain, about 2W + L + 24 cycles. Frames offered back to back with no gap
-therefore run at about W*H / (W*H + 2W + L + 24) pixels per cycle (0.968 for
-three 128 x 64 frames). The sensor's vertical blanking of 42 lines covers the
+therefore run at about W*H / (W*H + 2W + L + 24) pixels per cycle (about 0.967
+for three 128 x 64 frames). The sensor's vertical blanking of 42 lines covers the
 flush.
 
 The latency of output pixel (x, y) is counted from the cycle in which the

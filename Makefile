@@ -9,6 +9,10 @@
 
 SIGNOFF_CONFIG := signoff/nr3d.toml
 
+.PHONY: model-test
+model-test:
+	python3 -m pytest model -q
+
 .PHONY: help
 help:
 	@echo "targets: bench cases model-test synth floorplan place route final check-floorplan equiv ci signoff"

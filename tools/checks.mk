@@ -1,0 +1,11 @@
+# FOUR-STATE SIMULATION
+POPPY ?= poppy
+CHECK_SIM_THREADS ?= 4
+
+# file list, top module, seed
+# The kit's models run without their specify blocks. Their delays are zero
+# anyway, and a timing check that fires on a zero-delay race would set its
+# flop to X through the notifier.
+CHECK_SIM = $(POPPY) sim -f $(1) --top $(2) --seed $(3) \
+	--threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) \
+	--timescale 1ns/1ps -nospecify

@@ -85,3 +85,78 @@ check-xprop-selftest:
 	  echo "check-xprop-selftest: FAIL (the broken copy was not caught, log $(XPROP_DIR)/selftest/sim.log)"; \
 	  exit 1; \
 	fi
+
+# CLOCK SKEW AND CLOCK SLEW
+SKEW_DIR := $(CHECK_DIR)/skew
+SKEW_DEF ?= build/flow/final.def
+SKEW_SPEF ?= $(basename $(SKEW_DEF)).spef
+SKEW_LIMIT_NS ?= 0.6
+SKEW_SLEW_LIMIT_NS ?=
+SKEW_RUNS ?= func-slow func-fast shift-slow shift-fast
+
+SKEW_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+SKEW_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+SKEW_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
+SKEW_RC_SETUP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+SKEW_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+OPENROAD ?= openroad
+
+# report folder, runs (mode-corner), skew limit, slew limit
+# One timer session for each mode and corner, four at a time.
+define skew_runs
+	@mkdir -p $(1)
+	@for run in $(2); do \
+	  mode=$${run%-*}; \
+	  corner=$${run#*-}; \
+	  case $$corner in slow) libs="$(SKEW_LIBS_slow)";; fast) libs="$(SKEW_LIBS_fast)";; *) libs=;; esac; \
+	  SKEW_MODE=$$mode SKEW_CORNER=$$corner SKEW_SDC=constraints/nr3d_$$mode.sdc \
+	  SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF) SKEW_LEFS="$(SKEW_LEFS)" SKEW_LIBS="$$libs" \
+	  SKEW_RC_SETUP=$(SKEW_RC_SETUP) SKEW_RCX_RULES=$(SKEW_RCX_RULES) SKEW_REPORTS=$(1)/$$run \
+	  SKEW_LIMIT_NS=$(3) SKEW_SLEW_LIMIT_NS=$(4) \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit checks/clock_skew.tcl > $(1)/$$run.log 2>&1 & \
+	done; \
+	wait
+	@for run in $(2); do \
+	  if grep -q '^CLOCK SKEW' $(1)/$$run.log; then \
+	    grep '^clock_skew\|^CLOCK SKEW' $(1)/$$run.log; \
+	  else \
+	    tail -5 $(1)/$$run.log; \
+	    echo "CLOCK SKEW FAIL $$run: no verdict, see $(1)/$$run.log"; \
+	  fi; \
+	done
+endef
+
+.PHONY: check-skew check-skew-selftest
+
+check-skew:
+	@if [ ! -f $(SKEW_DEF) ]; then \
+	  echo "check-skew: FAIL ($(SKEW_DEF) does not exist)"; \
+	  exit 1; \
+	fi
+	$(call skew_runs,$(SKEW_DIR),$(SKEW_RUNS),$(SKEW_LIMIT_NS),$(SKEW_SLEW_LIMIT_NS))
+	@passed=$$(cat $(foreach run,$(SKEW_RUNS),$(SKEW_DIR)/$(run).log) | grep -c '^CLOCK SKEW PASS'); \
+	if [ $$passed -eq $(words $(SKEW_RUNS)) ]; then \
+	  echo "check-skew: PASS ($$passed of $(words $(SKEW_RUNS)) modes and corners)"; \
+	else \
+	  echo "check-skew: FAIL ($$passed of $(words $(SKEW_RUNS)) modes and corners passed)"; \
+	  exit 1; \
+	fi
+
+# A skew limit of zero and a clock slew limit of 1 ps, which no layout meets,
+# must fail both parts of one run.
+check-skew-selftest:
+	@if [ ! -f $(SKEW_DEF) ]; then \
+	  echo "check-skew-selftest: FAIL ($(SKEW_DEF) does not exist)"; \
+	  exit 1; \
+	fi
+	$(call skew_runs,$(SKEW_DIR)/selftest,func-slow,0,0.001)
+	@if grep -q '^CLOCK SKEW FAIL func slow: pix_clk skew .* over 0.000 ns; .* over their slew limit' $(SKEW_DIR)/selftest/func-slow.log; then \
+	  echo "check-skew-selftest: PASS (the tight limits failed as expected)"; \
+	else \
+	  echo "check-skew-selftest: FAIL (the tight limits were not caught, log $(SKEW_DIR)/selftest/func-slow.log)"; \
+	  exit 1; \
+	fi

@@ -112,7 +112,7 @@ set into_config_side [get_pins {
   u_config.u_cfg_regs.u_sync_params_valid.first_stage*/D
   u_config.u_cfg_regs.u_sync_error_flag.first_stage*/D
 }]
-set active_parameters [get_pins {u_config.u_param_sync.params\[*/D}]
+set active_parameters [get_pins {u_config.u_param_sync.params[*/D}]
 
 # The commit request and the status clear enter the pixel domain through
 # two-flop synchronizers. One pixel period bounds the handshake latency that

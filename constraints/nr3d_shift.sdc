@@ -91,7 +91,7 @@ set into_config_side [get_pins {
   u_config.u_cfg_regs.u_sync_params_valid.first_stage*/D
   u_config.u_cfg_regs.u_sync_error_flag.first_stage*/D
 }]
-set active_parameters [get_pins {u_config.u_param_sync.params\[*/D}]
+set active_parameters [get_pins {u_config.u_param_sync.params[*/D}]
 
 # The functional crossings stay in the netlist in this mode, though no flop
 # loads them while scan shift is on. They keep the functional bound of one

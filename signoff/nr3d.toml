@@ -2,7 +2,7 @@ include = "signoff/nr3d.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/flow/synth/nr3d.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 

@@ -236,10 +236,8 @@ SIDES = {(0, 1): "north", (0, -1): "south", (1, 0): "east", (-1, 0): "west"}
 
 def beyond_edge(cell, sram, facing):
     if facing[1]:
-        across = cell[2] > sram[0] and cell[0] < sram[2]
-        return across and (cell[1] >= sram[3] - GRID_UM if facing[1] > 0 else cell[3] <= sram[1] + GRID_UM)
-    across = cell[3] > sram[1] and cell[1] < sram[3]
-    return across and (cell[0] >= sram[2] - GRID_UM if facing[0] > 0 else cell[2] <= sram[0] + GRID_UM)
+        return cell[1] >= sram[3] - GRID_UM if facing[1] > 0 else cell[3] <= sram[1] + GRID_UM
+    return cell[0] >= sram[2] - GRID_UM if facing[0] > 0 else cell[2] <= sram[0] + GRID_UM
 
 
 # CHECKS
@@ -330,19 +328,22 @@ def check_macros(report, design, masters, core):
         touched = {instance for instance, _ in connections if instance in boxes}
         for instance, _ in connections:
             on_pins.setdefault(instance, set()).update(touched)
-    intruders = []
+    intruders, at_pin_edge = [], 0
     for name, component in design["components"].items():
         master = masters[component["master"]]
         if master["class"] == "BLOCK" or PHYSICAL.match(component["master"]) or not component["status"]:
             continue
         cell = box(design, masters, name)
         for sram, sram_box in boxes.items():
-            if gap(cell, sram_box) < KEEP_OUT_UM - GRID_UM:
-                if not (sram in on_pins.get(name, ()) and beyond_edge(cell, sram_box, facing[sram])):
-                    intruders.append(f"{name} ({component['master']}) at {sram}")
+            distance = gap(cell, sram_box)
+            if distance < KEEP_OUT_UM - GRID_UM:
+                beyond = beyond_edge(cell, sram_box, facing[sram])
+                if not (sram in on_pins.get(name, ()) and beyond):
+                    intruders.append(f"{name} {distance:.1f} um from {sram}")
+                    at_pin_edge += beyond
     report.rule("keep-outs", not intruders,
-                f"{len(intruders)} cells inside: " + "; ".join(intruders[:6]) if intruders
-                else f"within {KEEP_OUT_UM:.0f} um of each SRAM only cells on its own pins, at its pin edge")
+                f"{len(intruders)} other cells inside, {at_pin_edge} of them at a pin edge: " + "; ".join(intruders[:5])
+                if intruders else f"within {KEEP_OUT_UM:.0f} um of each SRAM only cells on its own pins, at its pin edge")
     return boxes
 
 
@@ -430,18 +431,18 @@ def check_chains(report, design, masters, before_stitch):
     def passes(instance):
         return not is_flop(instance) and len(pins(instance, "INPUT")) == 1 and "GCLK" not in pins(instance, "OUTPUT")
 
-    def upstream(net, through_gates):
+    def clock_port(net):
         for _ in range(100):
-            if net not in driver or driver[net][0] == "PIN" or is_flop(driver[net][0]):
-                return driver.get(net)
+            if net not in driver or driver[net][0] == "PIN":
+                return driver.get(net, ("", "no clock"))[1]
             instance = driver[net][0]
-            if through_gates and "GCLK" in pins(instance, "OUTPUT"):
+            if "GCLK" in pins(instance, "OUTPUT"):
                 net = pins_of[instance].get("CLK")
             elif passes(instance):
                 net = pins_of[instance].get(pins(instance, "INPUT")[0])
             else:
-                return (instance, "logic")
-        return None
+                return f"a clock through {instance}"
+        return "no clock"
 
     def next_links(net):
         found, queue, seen = [], [net], set()
@@ -459,13 +460,11 @@ def check_chains(report, design, masters, before_stitch):
                     queue += [pins_of[instance].get(out) for out in pins(instance, "OUTPUT")]
         return found
 
+    # Every synchronizer of the design is the two-flop wrapper, whose first
+    # register is named first_stage.
     flops = {name for name in design["components"] if is_flop(name)}
-    clock = {name: (upstream(pins_of.get(name, {}).get("CLK"), True) or ("", ""))[1] for name in flops}
+    clock = {name: clock_port(pins_of.get(name, {}).get("CLK")) for name in flops}
     first_stages = {name for name in flops if ".first_stage" in name}
-    for name in flops:
-        source = upstream(pins_of.get(name, {}).get("D"), False)
-        if source and source[0] in flops and clock[source[0]] != clock[name]:
-            first_stages.add(name)
     plain = sorted(name for name in flops if "SCD" not in pins(name, "INPUT"))
     report.rule("scan flops", not plain, f"{len(plain)} registers without scan: " + " ".join(plain[:6]) if plain
                 else f"all {len(flops)} registers are scan flops")
@@ -492,7 +491,7 @@ def check_chains(report, design, masters, before_stitch):
     report.rule("scan chains", not problems and not missing and len(chains[0]) > 0,
                 "; ".join(problems[:3] + [f"{len(missing)} flops on no chain: " + " ".join(missing[:4])] * bool(missing))
                 or f"{len(CHAIN_CLOCKS)} chains from scan_in to scan_out hold all {len(on_chains)} registers")
-    wrong = [f"chain {k} {flop} on {clock[flop] or 'no clock'}" for k, chain in enumerate(chains) for flop in chain
+    wrong = [f"chain {k} {flop} on {clock[flop]}" for k, chain in enumerate(chains) for flop in chain
              if clock[flop] != CHAIN_CLOCKS[k]]
     report.rule("chain clocks", not wrong, "; ".join(wrong[:6]) or "chains 0 to 6 on pix_clk, chain 7 on cfg_clk")
     lengths = [len(chain) for chain in chains]

@@ -160,3 +160,84 @@ check-skew-selftest:
 	  echo "check-skew-selftest: FAIL (the tight limits were not caught, log $(SKEW_DIR)/selftest/func-slow.log)"; \
 	  exit 1; \
 	fi
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_NETLIST ?= build/flow/final.v
+SCAN_REPORT ?= build/flow/reports/scan_stitch/scan_chains.rpt
+SCAN_SEED ?= 1
+
+# The layout's scan report, where it exists, must give the traced lengths.
+SCAN_TRACE = python3 checks/scan_shift.py $(1) --header $(2) $(if $(wildcard $(SCAN_REPORT)),--report $(SCAN_REPORT))
+
+# run name, netlist, folder of scan_chains.svh
+define scan_run
+	@printf '%s\n' +incdir+$(3) $(CELL_MODELS) $(SRAM_MODELS) $(2) checks/scan_shift.sv > $(SCAN_DIR)/$(1)/files.f
+	@$(call CHECK_SIM,$(SCAN_DIR)/$(1)/files.f,scan_shift,$(SCAN_SEED)) > $(SCAN_DIR)/$(1)/sim.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$(1)/sim.log; then \
+	  echo pass > $(SCAN_DIR)/$(1)/verdict.txt; \
+	else \
+	  echo "exit $$status" > $(SCAN_DIR)/$(1)/verdict.txt; \
+	fi; \
+	if grep -q '^SCAN SHIFT' $(SCAN_DIR)/$(1)/sim.log; then \
+	  grep '^SCAN SHIFT' $(SCAN_DIR)/$(1)/sim.log | tail -20; \
+	else \
+	  tail -20 $(SCAN_DIR)/$(1)/sim.log; \
+	fi
+endef
+
+.PHONY: check-scan check-scan-selftest
+
+check-scan:
+	@if [ ! -f $(SCAN_NETLIST) ]; then \
+	  echo "check-scan: FAIL ($(SCAN_NETLIST) does not exist)"; \
+	  exit 1; \
+	fi
+	@rm -rf $(SCAN_DIR)/netlist
+	@mkdir -p $(SCAN_DIR)/netlist
+	@$(call SCAN_TRACE,$(SCAN_NETLIST),$(SCAN_DIR)/netlist/scan_chains.svh) \
+	  || { echo "check-scan: FAIL (the chains do not trace in $(SCAN_NETLIST))"; exit 1; }
+	$(call scan_run,netlist,$(SCAN_NETLIST),$(SCAN_DIR)/netlist)
+	@if [ "$$(cat $(SCAN_DIR)/netlist/verdict.txt)" = pass ]; then \
+	  echo "check-scan: PASS"; \
+	else \
+	  echo "check-scan: FAIL ($$(cat $(SCAN_DIR)/netlist/verdict.txt), log $(SCAN_DIR)/netlist/sim.log)"; \
+	  exit 1; \
+	fi
+
+# BROKEN INPUT
+# A copy of the netlist with chain 3 cut at its scan input. The trace must
+# reject it, and the shift at the good netlist's lengths must fail on chain 3
+# alone.
+SCAN_CUT_EDIT := s/(scan_in\[3\])/(1'b0)/
+
+check-scan-selftest:
+	@if [ ! -f $(SCAN_NETLIST) ]; then \
+	  echo "check-scan-selftest: FAIL ($(SCAN_NETLIST) does not exist)"; \
+	  exit 1; \
+	fi
+	@rm -rf $(SCAN_DIR)/cut
+	@mkdir -p $(SCAN_DIR)/cut
+	@sed "$(SCAN_CUT_EDIT)" $(SCAN_NETLIST) > $(SCAN_DIR)/cut/netlist.v
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/cut/netlist.v; then \
+	  echo "check-scan-selftest: FAIL (the edit left $(SCAN_NETLIST) unchanged)"; \
+	  exit 1; \
+	fi
+	@$(call SCAN_TRACE,$(SCAN_NETLIST),$(SCAN_DIR)/cut/scan_chains.svh) > $(SCAN_DIR)/cut/trace_good.log \
+	  || { echo "check-scan-selftest: FAIL (the chains do not trace in $(SCAN_NETLIST))"; exit 1; }
+	@if $(call SCAN_TRACE,$(SCAN_DIR)/cut/netlist.v,$(SCAN_DIR)/cut/unused.svh) > $(SCAN_DIR)/cut/trace_cut.log; then \
+	  echo "check-scan-selftest: FAIL (the trace accepted the cut chain)"; \
+	  exit 1; \
+	fi
+	@grep '^SCAN CHAINS FAIL' $(SCAN_DIR)/cut/trace_cut.log
+	$(call scan_run,cut,$(SCAN_DIR)/cut/netlist.v,$(SCAN_DIR)/cut)
+	@if [ "$$(cat $(SCAN_DIR)/cut/verdict.txt)" != pass ] \
+	  && grep -q '^SCAN SHIFT FAIL: 1 of 8 chains' $(SCAN_DIR)/cut/sim.log \
+	  && grep -Eq '^SCAN SHIFT chain 3: .* [1-9][0-9]* wrong' $(SCAN_DIR)/cut/sim.log \
+	  && grep -q '^SCAN CHAINS FAIL: chain 3 ' $(SCAN_DIR)/cut/trace_cut.log; then \
+	  echo "check-scan-selftest: PASS (the cut chain failed the trace and the shift)"; \
+	else \
+	  echo "check-scan-selftest: FAIL (the cut chain was not caught, logs in $(SCAN_DIR)/cut)"; \
+	  exit 1; \
+	fi

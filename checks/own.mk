@@ -1,5 +1,6 @@
 include tools/checks.mk
 
+# KIT MODELS
 CHECK_DIR ?= build/checks
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -17,8 +18,8 @@ XPROP_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/flow/synth.v)
 XPROP_SEED ?= 1
 
 # run name, design sources
-# Writes the verdict of the run to verdict.txt: pass, or the simulator's exit
-# status, so that a crash or a compile error is never read as a pass.
+# The verdict file holds pass or the simulator's exit status, so that a crash
+# or a compile error is never read as a pass.
 define xprop_run
 	@rm -rf $(XPROP_DIR)/$(1)
 	@mkdir -p $(XPROP_DIR)/$(1)

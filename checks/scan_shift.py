@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a flat gate-level netlist of nr3d."""
-
 import argparse
 import re
 import sys
@@ -9,7 +7,6 @@ from collections import defaultdict
 CHAINS = 8
 
 # CELL ROLES
-# Pins through which a chain passes unchanged or inverted.
 PASS_THROUGH = [
     (re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$"), "A", "X", False),
     (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True),
@@ -37,7 +34,7 @@ def tokenize(text):
 
 
 def read_reference(tokens, position):
-    """One net reference: a name with an optional bit select, or a constant."""
+    # name with its bit select, or a constant
     name = tokens[position]
     position += 1
     if not name.startswith("\\") and position < len(tokens) and tokens[position] == "[":
@@ -48,7 +45,6 @@ def read_reference(tokens, position):
 
 
 def read_expression(tokens, position):
-    """The text of a port connection up to its closing parenthesis."""
     if tokens[position] == ")":
         return "", position
     if tokens[position] == "{":
@@ -66,7 +62,6 @@ def read_expression(tokens, position):
 
 
 def parse(text, top):
-    """Instances as (master, name, {pin: net}) and assigns as (target, source)."""
     tokens = tokenize(text)
     try:
         start = next(i for i in range(len(tokens) - 1)
@@ -134,7 +129,6 @@ def pass_through(master):
 
 
 def trace(instances, assigns):
-    """Each chain from scan_in[i] to scan_out[i]: its flops and its inversion."""
     loads = defaultdict(list)
     flops = {}
     plain = []
@@ -152,7 +146,7 @@ def trace(instances, assigns):
         loads[source].append(("net", target, False))
 
     def successors(net, inverted, seen):
-        """Scan inputs and scan outputs that the net reaches through buffers."""
+        # scan inputs and scan outputs behind buffers and inverters
         found = []
         if net.startswith("scan_out["):
             found.append(("port", net, inverted))
@@ -208,7 +202,6 @@ def trace(instances, assigns):
 
 
 def read_report(path):
-    """Chain lengths from the layout's scan report."""
     lengths = {}
     with open(path) as report:
         for line in report:
@@ -221,7 +214,7 @@ def read_report(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a flat nr3d netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--top", default="nr3d")
     parser.add_argument("--report", help="the layout's scan report, whose lengths must agree")

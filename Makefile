@@ -6,6 +6,7 @@
 -include flow/flow.mk
 -include tb/tb.mk
 -include checks/checks.mk
+-include checks/own.mk
 
 SIGNOFF_CONFIG := signoff/nr3d.toml
 

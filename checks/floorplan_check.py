@@ -321,13 +321,41 @@ def check_macros(report, design, masters, core):
              if gap(boxes[first], boxes[second]) < KEEP_OUT_UM - GRID_UM]
     report.rule("macro spacing", not close, "; ".join(close) or f"SRAMs at least {KEEP_OUT_UM:.0f} um apart")
 
-    # Only cells on an SRAM's own pins, its I/O registers and their buffers,
-    # may come closer than the keep-out, and only at its pin edge.
+    # Only the cells that drive an SRAM's inputs or take its outputs, directly
+    # or through buffers, and the buffers after its output registers may come
+    # closer than the keep-out, and only at its pin edge.
+    def direction(instance, pin):
+        return masters[design["components"][instance]["master"]]["pins"].get(pin, {}).get("direction")
+
+    def buffer_like(instance):
+        cell_pins = masters[design["components"][instance]["master"]]["pins"]
+        inputs = [name for name, pin in cell_pins.items() if pin["direction"] == "INPUT" and pin["use"] == "SIGNAL"]
+        return len(inputs) == 1 and "CLK" not in cell_pins
+
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance != "PIN":
+                pins_of.setdefault(instance, {})[pin] = net
     on_pins = {}
-    for connections in design["nets"].values():
-        touched = {instance for instance, _ in connections if instance in boxes}
-        for instance, _ in connections:
-            on_pins.setdefault(instance, set()).update(touched)
+    for sram in boxes:
+        for pin, net in pins_of.get(sram, {}).items():
+            if "CLK" in pin:
+                continue
+            outward = direction(sram, pin) == "OUTPUT"
+            queue = [(net, False)]
+            while queue:
+                net, registered = queue.pop()
+                for instance, cell_pin in design["nets"][net]:
+                    if instance in ("PIN", sram) or (direction(instance, cell_pin) == "OUTPUT") == outward:
+                        continue
+                    if registered and not buffer_like(instance):
+                        continue
+                    on_pins.setdefault(instance, set()).add(sram)
+                    flop = "CLK" in pins_of[instance] and outward and not registered
+                    if buffer_like(instance) or flop:
+                        queue += [(other, registered or flop) for other_pin, other in pins_of[instance].items()
+                                  if (direction(instance, other_pin) == "OUTPUT") == outward]
     intruders, at_pin_edge = [], 0
     for name, component in design["components"].items():
         master = masters[component["master"]]

@@ -1,0 +1,58 @@
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTH_THREADS ?= 4
+
+define SYNTH_RECIPE
+	@mkdir -p $(SYNTH_DIR)/reports
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_NETLIST=$@ \
+	  $(GATESYN) --run-record $(SYNTH_DIR)/run-record.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-04[012]" $(SYNTH_DIR)/synth.log || true
+endef
+
+# LAYOUT
+LAYPNR ?= laypnr
+
+# name, script; threads and effort are pinned so that reruns repeat
+STAGE_RUN = $(LAYPNR) -no_init -no_splash -threads $(FLOW_THREADS) -effort normal \
+	-log $(FLOW_DIR)/logs/$(1).log -exit $(2) > /dev/null || { tail -25 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+
+# EQUIVALENCE
+EQCHECK ?= eqcheck
+EQUIV_WALL_SECONDS ?= 3000
+
+# The checker refuses paths through the build link and inputs in its working
+# folder, so it runs in the real folder with its inputs one level down.
+EQUIV_DIR = $(shell readlink -f build)/flow/equiv
+EQUIV_NETLIST ?= $(FLOW_DIR)/scan_stitch.v
+
+define EQUIV_RECIPE
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(GATESYN) ref --top $(DESIGN) -G WINDOW_WIDTH=$(WINDOW_WIDTH) \
+	  --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_SOURCES)
+	tclsh tools/drop_port.tcl $(EQUIV_NETLIST) scan_out $(EQUIV_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: ['$(STDCELL_SLOW_LIB)', '$(SRAM_SLOW_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [pix_clk, cfg_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['inputs/stages']" \
+	  "threads: $(FLOW_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_SECONDS)" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
+endef

@@ -1,0 +1,30 @@
+source flow/settings.tcl
+open_stage
+
+# PORT BUFFERS
+buffer_ports
+
+# REPAIR
+# The scan enable gets its buffer tree here, like every other net over the
+# fanout limit.
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+clear_pin_bands
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/placement.rpt
+
+# SUPPLY CHECK
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/grid_$net.rpt
+}
+
+# TIMING
+estimate_parasitics -placement
+report_stage_timing
+
+save_stage
+write_def $flow_dir/placed.def

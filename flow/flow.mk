@@ -1,0 +1,104 @@
+# DESIGN
+# The width is the RTL's own default and the files are sign-off's list, so
+# the layout is built from the design that sign-off reads.
+DESIGN ?= nr3d
+ifndef WINDOW_WIDTH
+WINDOW_WIDTH := $(shell sed -n 's/.*parameter int WINDOW_WIDTH *= *\([0-9]*\).*/\1/p' rtl/$(DESIGN).sv)
+endif
+ifndef RTL_SOURCES
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+FLOW_SDC ?= constraints/nr3d_func.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+
+FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(FLOW_DIR)/synth
+FLOW_THREADS ?= 8
+
+# KIT
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STDCELL_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+STDCELL_SLOW_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_SLOW_LIB := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_FAST_LIB := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+export DESIGN WINDOW_WIDTH FLOW_SDC SDC_HELPER_DIR FLOW_DIR FLOW_THREADS PLATFORM_DIR
+export TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB STDCELL_FAST_LIB SRAM_SLOW_LIB SRAM_FAST_LIB
+
+# CONTENT STAMPS
+# A stage reruns only when the sums of its inputs change, so a rebuilt input
+# with the same content leaves later stages alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+FLOW_COMMON := flow/settings.tcl $(FLOW_SDC)
+
+# SYNTHESIS
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/inputs.sum: tools/synth.tcl $(RTL_SOURCES) $(FLOW_SDC) FORCE
+	$(call content_stamp,$(WINDOW_WIDTH) $(RTL_SOURCES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
+	$(SYNTH_RECIPE)
+	@awk '$$1 ~ /^(sg13g2_|RM_)/ { cells++; if ($$1 ~ /^sg13g2_buf_/) buffers++; if ($$1 ~ /^RM_/) macros++ } \
+	  END { printf "cells %d\nbuffers %d\nwithout_buffers %d\nmacros %d\n", cells, buffers, cells - buffers, macros }' \
+	  $@ > $(SYNTH_DIR)/reports/count.rpt
+	@cat $(SYNTH_DIR)/reports/count.rpt
+
+.PHONY: synth synth-widths
+synth: $(SYNTH_NETLIST)
+
+synth-widths:
+	@for width in 3 5 7; do \
+	  $(MAKE) --no-print-directory synth WINDOW_WIDTH=$$width SYNTH_DIR=$(FLOW_DIR)/synth-width-$$width || exit 1; \
+	done
+
+# LAYOUT STAGES
+# stage name, script, input
+define flow_stage
+$(FLOW_DIR)/$(1).sum: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(call content_stamp,$(FLOW_THREADS))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	@rm -rf $(FLOW_DIR)/reports/$(1)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports/$(1)
+	FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_REPORTS=$(FLOW_DIR)/reports/$(1) $$(call STAGE_RUN,$(1),flow/$(2).tcl)
+endef
+
+$(eval $(call flow_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call flow_stage,scan_swap,scan_swap,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call flow_stage,pdn,pdn,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call flow_stage,place,place,$(FLOW_DIR)/pdn.odb))
+$(eval $(call flow_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/place.odb))
+$(eval $(call flow_stage,detail_place,detail_place,$(FLOW_DIR)/scan_stitch.odb))
+
+.PHONY: floorplan global-place place picture
+floorplan: $(FLOW_DIR)/pdn.odb
+global-place: $(FLOW_DIR)/scan_stitch.odb
+place: $(FLOW_DIR)/detail_place.odb
+
+# PICTURE
+OPENROAD ?= openroad
+
+runs/placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+picture: runs/placed.png
+
+# EQUIVALENCE
+# The last netlist of the checked flow, with scan stitched, against the RTL.
+.PHONY: equiv
+equiv: $(FLOW_DIR)/scan_stitch.odb
+	$(EQUIV_RECIPE)

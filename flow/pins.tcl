@@ -1,0 +1,88 @@
+# PORT GROUPS
+proc ports_like {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  lsort -dictionary $names
+}
+
+set pin_groups [dict create \
+  pixel_in  {in_*} \
+  pixel_out {out_*} \
+  previous  {prev_*} \
+  bist      {bist_*} \
+  clocks    {pix_clk cfg_clk pix_rst_n cfg_rst_n} \
+  registers {reg_*} \
+  scan      {scan_* test_mode}]
+
+set grouped {}
+dict for {group patterns} $pin_groups {
+  dict set pin_names $group [ports_like $patterns]
+  lappend grouped {*}[dict get $pin_names $group]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $grouped} {
+    error "port [$bterm getName] belongs to no pin group"
+  }
+}
+
+# EDGES
+# West pins face the channel between the line-buffer SRAMs, east pins sit at
+# mid-height, and the previous frame enters between the two SRAM groups.
+set channel_y0 [expr {$core_y0 + $sram_rows_y + $sram_spacing}]
+set channel_y1 [expr {$north_y - $sram_spacing}]
+set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
+set die_middle_x [expr {$die_width / 2}]
+set die_middle_y [expr {$die_height / 2}]
+set west_block_x1 [expr {$core_x0 + $sram_step_x + $sram_width + $sram_spacing}]
+set previous_x0 [expr {$middle_x - $sram_spacing}]
+
+set_io_pin_constraint -pin_names [dict get $pin_names pixel_in] \
+  -region left:[expr {$channel_middle - 60}]-[expr {$channel_middle + 60}] -group -order
+set_io_pin_constraint -pin_names [dict get $pin_names pixel_out] \
+  -region right:[expr {$die_middle_y - 60}]-[expr {$die_middle_y + 60}] -group -order
+set_io_pin_constraint -pin_names [dict get $pin_names previous] \
+  -region bottom:$west_block_x1-$previous_x0 -group -order
+
+# North edge from west to east: BIST beside the line-buffer SRAMs, clocks and
+# resets in the middle, then the register port and scan.
+set_io_pin_constraint -pin_names [dict get $pin_names bist] \
+  -region top:$west_block_x1-[expr {$die_middle_x - 80}]
+set_io_pin_constraint -pin_names [dict get $pin_names clocks] \
+  -region top:[expr {$die_middle_x - 20}]-[expr {$die_middle_x + 20}]
+set_io_pin_constraint -pin_names [dict get $pin_names registers] \
+  -region top:[expr {$die_middle_x + 80}]-[expr {$die_middle_x + 480}]
+set_io_pin_constraint -pin_names [dict get $pin_names scan] \
+  -region top:[expr {$die_middle_x + 520}]-[expr {$die_middle_x + 700}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# PIN REPORT
+set sides [dict create]
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x < 1} {
+    set side west
+  } elseif {$x > $die_width - 1} {
+    set side east
+  } elseif {$y < 1} {
+    set side south
+  } else {
+    set side north
+  }
+  dict lappend sides $side [$bterm getName]
+}
+set pin_report [open $reports/pins.rpt w]
+dict for {side names} $sides {
+  puts $pin_report [format "%-6s %3d  %s" $side [llength $names] [join [lrange [lsort -dictionary $names] 0 5] " "]]
+}
+close $pin_report

@@ -183,7 +183,9 @@ module stream_ctrl #(
 
   assign frame_allowed = params_valid & ~hold_frame & ~bist_request & ~bist_active;
   assign drained       = ~stage2_valid & ~window_valid & ~back_busy & ~out_pending;
-  assign start         = (frame_state == FRAME_IDLE) & in_valid & ~in_drop & frame_allowed;
+  // A frame starts at the edge that takes its TUSER beat, so its second beat finds room
+  assign start         = (frame_state == FRAME_IDLE) & frame_allowed
+                       & ((in_valid & ~in_drop) | (in_push & in_push_tuser & (port_state == PORT_IDLE)));
   assign frame_end     = border_go & columns_done & (border_left == 3'd1);
   assign bist_allow    = (frame_state == FRAME_IDLE) & drained;
 

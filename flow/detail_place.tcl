@@ -13,6 +13,13 @@ repair_design
 # LEGALIZATION
 clear_pin_bands
 detailed_placement
+
+# SETUP REPAIR
+# Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
+clear_pin_bands
+detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/placement.rpt
 

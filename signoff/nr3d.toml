@@ -15,6 +15,15 @@ sdc = ["constraints/nr3d_func.sdc"]
 name = "shift"
 sdc = ["constraints/nr3d_shift.sdc"]
 
+# KIT VIEWS
+# The layout is built on the kit's own technology and cell LEFs, whose via rule
+# names (viaTop1Array) and TopMetal1 pitch differ from the stock platform copy.
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"

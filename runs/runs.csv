@@ -1,0 +1,6 @@
+run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+synthesis_width_3,6a38e38,synthesis,-1.105,-2.78,,,,1320006
+synthesis_width_5,6a38e38,synthesis,-0.759,-1.43,,,,1446854
+synthesis_width_7,6a38e38,synthesis,-0.688,-2.79,,,,1645255
+first_placement,3763e23,detailed placement,-0.329,-0.797,-0.538,0.094,,1550075
+placement_setup_repair,2147918,detailed placement,0.547,0.000,-0.558,0.094,,1551189

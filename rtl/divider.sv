@@ -2,20 +2,23 @@
 module divider #(
   parameter int DIVISOR_WIDTH = 14
 ) (
-  input  logic                                 clk,
-  input  logic                                 test_enable,
-  input  logic [3:0]                           stage_enable,
-  input  logic [1:0][DIVISOR_WIDTH+7:0]        dividend,  // below 256 * divisor
-  input  logic [DIVISOR_WIDTH-1:0]             divisor,
-  output logic [1:0][7:0]                      quotient
+  input  logic                            clk,
+  input  logic                            test_enable,
+  input  logic [3:0]                      stage_enable,
+  input  logic [1:0][DIVISOR_WIDTH+7:0]   dividend,        // below 256 * divisor
+  input  logic [DIVISOR_WIDTH-1:0]        divisor,
+  input  logic [DIVISOR_WIDTH+1:0]        divisor_triple,  // 3 * divisor
+  output logic [1:0][7:0]                 quotient
 );
 
   localparam int WIDTH  = DIVISOR_WIDTH + 8;
   localparam int STAGES = 4;
 
+  // Each stage tries 1, 2 and 3 times the divisor side by side and keeps the
+  // largest that fits, so only one subtraction lies on the path.
   for (genvar j = 0; j < STAGES; j++) begin : stage
-    localparam int HIGH = 7 - 2 * j;              // first quotient bit of the stage
-    localparam int KEPT = DIVISOR_WIDTH + HIGH - 1;  // remainder bits left after it
+    localparam int SHIFT = 6 - 2 * j;              // weight of the low quotient bit
+    localparam int KEPT  = DIVISOR_WIDTH + SHIFT;  // remainder bits left after the stage
 
     logic gated_clk;
 
@@ -28,30 +31,63 @@ module divider #(
 
     // STAGE INPUTS
     logic [1:0][WIDTH-1:0]      start;
-    logic [DIVISOR_WIDTH-1:0]   divisor_in;
+    logic [DIVISOR_WIDTH-1:0]   one;
+    logic [DIVISOR_WIDTH+1:0]   three;
 
     if (j == 0) begin : first
-      assign start      = dividend;
-      assign divisor_in = divisor;
+      assign start = dividend;
+      assign one   = divisor;
+      assign three = divisor_triple;
     end else begin : next
-      assign start[0]   = WIDTH'(stage[j-1].carry.remainder[0]);
-      assign start[1]   = WIDTH'(stage[j-1].carry.remainder[1]);
-      assign divisor_in = stage[j-1].carry.divisor_kept;
+      assign start[0] = WIDTH'(stage[j-1].carry.remainder[0]);
+      assign start[1] = WIDTH'(stage[j-1].carry.remainder[1]);
+      assign one      = stage[j-1].carry.one_kept;
+      assign three    = stage[j-1].carry.three_kept;
     end
 
-    // TWO SUBTRACT STEPS
-    logic [1:0][1:0] bits;
+    // TRIALS
+    logic [1:0][1:0] digit;
 
     for (genvar n = 0; n < 2; n++) begin : lane
-      logic [WIDTH:0]   upper_trial;
-      logic [WIDTH-1:0] middle;
-      logic [WIDTH:0]   lower_trial;
+      if (j < STAGES - 1) begin : trial
+        logic [WIDTH:0]   trial_one;
+        logic [WIDTH:0]   trial_two;
+        logic [WIDTH:0]   trial_three;
+        logic [KEPT-1:0]  rest;
 
-      assign upper_trial   = {1'b0, start[n]} - ({1'b0, WIDTH'(divisor_in)} << HIGH);
-      assign bits[n][1]    = ~upper_trial[WIDTH];
-      assign middle        = bits[n][1] ? upper_trial[WIDTH-1:0] : start[n];
-      assign lower_trial   = {1'b0, middle} - ({1'b0, WIDTH'(divisor_in)} << (HIGH - 1));
-      assign bits[n][0]    = ~lower_trial[WIDTH];
+        assign trial_one   = {1'b0, start[n]} - ({1'b0, WIDTH'(one)} << SHIFT);
+        assign trial_two   = {1'b0, start[n]} - ({1'b0, WIDTH'(one)} << (SHIFT + 1));
+        assign trial_three = {1'b0, start[n]} - ({1'b0, WIDTH'(three)} << SHIFT);
+
+        always_comb begin
+          if (!trial_three[WIDTH]) begin
+            digit[n] = 2'd3;
+            rest     = KEPT'(trial_three);
+          end else if (!trial_two[WIDTH]) begin
+            digit[n] = 2'd2;
+            rest     = KEPT'(trial_two);
+          end else if (!trial_one[WIDTH]) begin
+            digit[n] = 2'd1;
+            rest     = KEPT'(trial_one);
+          end else begin
+            digit[n] = 2'd0;
+            rest     = KEPT'(start[n]);
+          end
+        end
+      end else begin : compare
+        // the last digit needs no remainder
+        always_comb begin
+          if (start[n] >= WIDTH'(three)) begin
+            digit[n] = 2'd3;
+          end else if (start[n] >= WIDTH'({one, 1'b0})) begin
+            digit[n] = 2'd2;
+          end else if (start[n] >= WIDTH'(one)) begin
+            digit[n] = 2'd1;
+          end else begin
+            digit[n] = 2'd0;
+          end
+        end
+      end
     end
 
     // STAGE REGISTERS
@@ -59,24 +95,25 @@ module divider #(
 
     if (j == 0) begin : head
       always_ff @(posedge gated_clk) begin
-        partial <= bits;
+        partial <= digit;
       end
     end else begin : append
       always_ff @(posedge gated_clk) begin
-        partial[0] <= {stage[j-1].partial[0], bits[0]};
-        partial[1] <= {stage[j-1].partial[1], bits[1]};
+        partial[0] <= {stage[j-1].partial[0], digit[0]};
+        partial[1] <= {stage[j-1].partial[1], digit[1]};
       end
     end
 
-    // The last stage keeps no remainder
     if (j < STAGES - 1) begin : carry
-      logic [1:0][KEPT-1:0]     remainder;
-      logic [DIVISOR_WIDTH-1:0] divisor_kept;
+      logic [1:0][KEPT-1:0]       remainder;
+      logic [DIVISOR_WIDTH-1:0]   one_kept;
+      logic [DIVISOR_WIDTH+1:0]   three_kept;
 
       always_ff @(posedge gated_clk) begin
-        remainder[0] <= KEPT'(bits[0][0] ? lane[0].lower_trial : {1'b0, lane[0].middle});
-        remainder[1] <= KEPT'(bits[1][0] ? lane[1].lower_trial : {1'b0, lane[1].middle});
-        divisor_kept <= divisor_in;
+        remainder[0] <= lane[0].trial.rest;
+        remainder[1] <= lane[1].trial.rest;
+        one_kept     <= one;
+        three_kept   <= three;
       end
     end
   end

@@ -26,24 +26,27 @@ module filter_pipeline
   output logic                                  busy
 );
 
-  localparam int HALF      = (WINDOW_WIDTH - 1) / 2;
-  localparam int TAPS      = 5 * WINDOW_WIDTH;
-  localparam int SUM_WIDTH = 22;   // 511 * 35 * 225 fits
-  localparam int WS_WIDTH  = 13;   // 35 * 225 fits
+  localparam int HALF         = (WINDOW_WIDTH - 1) / 2;
+  localparam int TAPS         = 5 * WINDOW_WIDTH;
+  localparam int CLASS_WIDTH  = 16;   // 8 taps * 15 * 511 fits
+  localparam int COUNT_WIDTH  = 7;    // 8 taps * 15 fits
+  localparam int SUM_WIDTH    = 22;   // 2N + S up to 35 * 225 * 511 fits
+  localparam int WEIGHT_WIDTH = 13;   // S up to 35 * 225 fits
 
   // STAGES
-  localparam int COPY       = 0;
-  localparam int DISTANCE   = 1;
-  localparam int WEIGHT     = 2;
-  localparam int PRODUCT    = 3;
-  localparam int CARRY_SAVE = 4;
-  localparam int TOTAL      = 5;
-  localparam int DIVIDE     = 6;   // four stages
-  localparam int SHARPEN    = 10;
-  localparam int BLEND      = 11;
-  localparam int OUTPUT     = 12;
-  localparam int STAGES     = 13;
+  localparam int COPY     = 0;
+  localparam int DISTANCE = 1;
+  localparam int WEIGHT   = 2;
+  localparam int CLASS    = 3;
+  localparam int SCALE    = 4;
+  localparam int TOTAL    = 5;
+  localparam int DIVIDE   = 6;   // four stages
+  localparam int SHARPEN  = 10;
+  localparam int BLEND    = 11;
+  localparam int OUTPUT   = 12;
+  localparam int STAGES   = 13;
 
+  // RADIUS CLASSES
   function automatic int radius_class(int square);
     case (square)
       0:       return 0;
@@ -57,6 +60,48 @@ module filter_pipeline
       default: return 8;
     endcase
   endfunction
+
+  function automatic int tap_class(int tap);
+    int dy;
+    int dx;
+    dy = tap / WINDOW_WIDTH - 2;
+    dx = tap % WINDOW_WIDTH - HALF;
+    return radius_class(dx * dx + dy * dy);
+  endfunction
+
+  function automatic int class_size(int class_index);
+    int count;
+    count = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (tap_class(tap) == class_index) count = count + 1;
+    end
+    return count;
+  endfunction
+
+  function automatic int class_member(int class_index, int member);
+    int count;
+    int found;
+    count = 0;
+    found = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (tap_class(tap) == class_index) begin
+        if (count == member) found = tap;
+        count = count + 1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int class_slot(int class_index);
+    int slot;
+    slot = 0;
+    for (int other = 0; other < class_index; other++) begin
+      if (class_size(other) > 0) slot = slot + 1;
+    end
+    return slot;
+  endfunction
+
+  localparam int CLASSES = class_slot(9);
 
   // VALID AND ENABLES
   logic [STAGES-1:0] valid;
@@ -91,17 +136,18 @@ module filter_pipeline
   assign center_c = win_odd ? win_cr[2][HALF] : win_cb[2][HALF];
 
   // ROW COPIES
-  // The center and the tap parameters are copied once per window row so that
-  // no single register drives every tap. The weight stage reads the parameter
-  // copy one stage later. Parameters change only between frames, when the
-  // pipeline is empty, so that copy still holds the same frame's values.
+  // The center and the range parameters are copied once per window row so
+  // that no single register drives every tap. The weight stage reads the
+  // parameter copy one stage later, and the class and scale stages read the
+  // spatial weight copy up to two stages later. Parameters change only
+  // between frames, when the pipeline is empty, so every copy still holds
+  // the values of the frame in flight.
   for (genvar dy = 0; dy < 5; dy++) begin : row
-    logic                copy_clk;
-    logic [7:0]          center_y;
-    logic [7:0]          center_chroma;
-    logic [8:0]          lo;
-    logic [2:0]          shift;
-    logic [HALF:0][3:0]  spatial_weight;   // by abs(dx)
+    logic       copy_clk;
+    logic [7:0] center_y;
+    logic [7:0] center_chroma;
+    logic [8:0] lo;
+    logic [2:0] shift;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -115,84 +161,43 @@ module filter_pipeline
       center_chroma <= center_c;
       lo            <= params.lo;
       shift         <= params.shift;
-      for (int dx = 0; dx <= HALF; dx++) begin
-        spatial_weight[dx] <= params.ws[radius_class(dx * dx + (dy - 2) * (dy - 2))];
-      end
     end
   end
 
+  logic [8:0][3:0] spatial;
+
+  always_ff @(posedge pipe_clk[WEIGHT]) begin
+    spatial <= params.ws;
+  end
+
   // TAPS
-  logic [TAPS-1:0][16:0] products_y;
-  logic [TAPS-1:0][16:0] products_c;
-  logic [TAPS-1:0][7:0]  weights;
+  logic [TAPS-1:0][3:0] range_weights;
+  logic [TAPS-1:0][7:0] values_y;
+  logic [TAPS-1:0][7:0] values_c;
 
   for (genvar dy = 0; dy < 5; dy++) begin : tap_row
     for (genvar dx = 0; dx < WINDOW_WIDTH; dx++) begin : tap
-      localparam int OFFSET = (dx > HALF) ? dx - HALF : HALF - dx;
-
       tap_unit u_tap (
-        .clk           (clk),
-        .test_enable   (test_enable),
-        .stage_enable  (stage_enable[PRODUCT:COPY]),
-        .neighbor_y    (win_y[dy][dx]),
-        .neighbor_c    (win_odd ? win_cr[dy][dx] : win_cb[dy][dx]),
-        .center_y      (row[dy].center_y),
-        .center_c      (row[dy].center_chroma),
-        .lo            (row[dy].lo),
-        .shift         (row[dy].shift),
-        .spatial_weight(row[dy].spatial_weight[OFFSET]),
-        .product_y     (products_y[dy*WINDOW_WIDTH+dx]),
-        .product_c     (products_c[dy*WINDOW_WIDTH+dx]),
-        .weight        (weights[dy*WINDOW_WIDTH+dx])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .stage_enable(stage_enable[WEIGHT:COPY]),
+        .neighbor_y  (win_y[dy][dx]),
+        .neighbor_c  (win_odd ? win_cr[dy][dx] : win_cb[dy][dx]),
+        .center_y    (row[dy].center_y),
+        .center_c    (row[dy].center_chroma),
+        .lo          (row[dy].lo),
+        .shift       (row[dy].shift),
+        .range_weight(range_weights[dy*WINDOW_WIDTH+dx]),
+        .value_y     (values_y[dy*WINDOW_WIDTH+dx]),
+        .value_c     (values_c[dy*WINDOW_WIDTH+dx])
       );
     end
   end
 
-  // WEIGHTED SUMS
-  logic [SUM_WIDTH-1:0] sum_y;
-  logic [SUM_WIDTH-1:0] sum_c;
-  logic [WS_WIDTH-1:0]  sum_weight;
-
-  sum_tree #(
-    .TERMS     (TAPS),
-    .TERM_WIDTH(17),
-    .SUM_WIDTH (SUM_WIDTH)
-  ) u_sum_y (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .stage_enable(stage_enable[TOTAL:CARRY_SAVE]),
-    .terms       (products_y),
-    .sum         (sum_y)
-  );
-
-  sum_tree #(
-    .TERMS     (TAPS),
-    .TERM_WIDTH(17),
-    .SUM_WIDTH (SUM_WIDTH)
-  ) u_sum_c (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .stage_enable(stage_enable[TOTAL:CARRY_SAVE]),
-    .terms       (products_c),
-    .sum         (sum_c)
-  );
-
-  sum_tree #(
-    .TERMS     (TAPS),
-    .TERM_WIDTH(8),
-    .SUM_WIDTH (WS_WIDTH)
-  ) u_sum_weight (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .stage_enable(stage_enable[TOTAL:CARRY_SAVE]),
-    .terms       (weights),
-    .sum         (sum_weight)
-  );
-
   // CENTER AND ZERO WEIGHT
-  // With every weight at zero the dividers get 2Yc + 1 over 2, which
-  // returns the center exactly, so no select is needed after them.
-  for (genvar s = DISTANCE; s <= TOTAL; s++) begin : center_line
+  // With every weight at zero the scale stage adds 2Yc + 1 and a weight of
+  // one, so the dividers return the center exactly and need no select.
+  for (genvar s = DISTANCE; s <= CLASS; s++) begin : center_line
     logic [7:0] center_y;
     logic [7:0] center_chroma;
 
@@ -209,43 +214,199 @@ module filter_pipeline
     end
   end
 
-  logic weight_zero;
-  logic total_zero;
+  logic [TAPS-1:0] tap_zero;
+  logic            weight_zero;
 
-  always_ff @(posedge pipe_clk[CARRY_SAVE]) begin
-    weight_zero <= ~|weights;
+  for (genvar t = 0; t < TAPS; t++) begin : zero_check
+    assign tap_zero[t] = (range_weights[t] == 4'd0) || (spatial[tap_class(t)] == 4'd0);
   end
 
-  always_ff @(posedge pipe_clk[TOTAL]) begin
-    total_zero <= weight_zero;
+  always_ff @(posedge pipe_clk[CLASS]) begin
+    weight_zero <= &tap_zero;
   end
 
-  // DIVISION
-  logic [1:0][SUM_WIDTH-1:0] dividend;
-  logic [WS_WIDTH:0]         divisor;
-  logic [1:0][7:0]           quotient;
+  // CLASS SUMS
+  // Taps of one radius class share their spatial weight, so each class first
+  // sums wr * (2Y + 1), wr * (2C + 1) and wr, and the spatial weight is
+  // applied once per class in the scale stage.
+  logic [CLASSES-1:0][1:0][CLASS_WIDTH-1:0] class_y;
+  logic [CLASSES-1:0][1:0][CLASS_WIDTH-1:0] class_c;
+  logic [CLASSES-1:0][COUNT_WIDTH-1:0]      class_w;
 
-  always_comb begin
-    if (total_zero) begin
-      dividend[0] = SUM_WIDTH'({center_line[TOTAL].center_y, 1'b1});
-      dividend[1] = SUM_WIDTH'({center_line[TOTAL].center_chroma, 1'b1});
-      divisor     = (WS_WIDTH + 1)'(2);
-    end else begin
-      dividend[0] = sum_y;
-      dividend[1] = sum_c;
-      divisor     = {sum_weight, 1'b0};
+  for (genvar k = 0; k < 9; k++) begin : radius
+    localparam int MEMBERS = class_size(k);
+    localparam int SLOT    = class_slot(k);
+
+    if (MEMBERS > 0) begin : used
+      logic [4*MEMBERS-1:0][CLASS_WIDTH-1:0] rows_y;
+      logic [4*MEMBERS-1:0][CLASS_WIDTH-1:0] rows_c;
+      logic [MEMBERS-1:0][COUNT_WIDTH-1:0]   rows_w;
+
+      for (genvar m = 0; m < MEMBERS; m++) begin : member
+        localparam int TAP = class_member(k, m);
+
+        for (genvar j = 0; j < 4; j++) begin : weight_bit
+          assign rows_y[4*m+j] = range_weights[TAP][j] ? CLASS_WIDTH'({values_y[TAP], 1'b1}) << j : '0;
+          assign rows_c[4*m+j] = range_weights[TAP][j] ? CLASS_WIDTH'({values_c[TAP], 1'b1}) << j : '0;
+        end
+
+        assign rows_w[m] = COUNT_WIDTH'(range_weights[TAP]);
+      end
+
+      sum_tree #(
+        .TERMS(4 * MEMBERS),
+        .WIDTH(CLASS_WIDTH)
+      ) u_class_y (
+        .clk         (clk),
+        .test_enable (test_enable),
+        .stage_enable(stage_enable[CLASS]),
+        .terms       (rows_y),
+        .rows        (class_y[SLOT])
+      );
+
+      sum_tree #(
+        .TERMS(4 * MEMBERS),
+        .WIDTH(CLASS_WIDTH)
+      ) u_class_c (
+        .clk         (clk),
+        .test_enable (test_enable),
+        .stage_enable(stage_enable[CLASS]),
+        .terms       (rows_c),
+        .rows        (class_c[SLOT])
+      );
+
+      sum_tree #(
+        .TERMS  (MEMBERS),
+        .WIDTH  (COUNT_WIDTH),
+        .OUTPUTS(1)
+      ) u_class_w (
+        .clk         (clk),
+        .test_enable (test_enable),
+        .stage_enable(stage_enable[CLASS]),
+        .terms       (rows_w),
+        .rows        (class_w[SLOT])
+      );
     end
   end
 
-  divider #(
-    .DIVISOR_WIDTH(WS_WIDTH + 1)
-  ) u_divider (
+  // SCALE
+  // Each carry-save row of a class times the four bits of its spatial
+  // weight, and the zero-weight fallback row last. The luma and chroma trees
+  // stop at four rows, and the total stage adds the rest.
+  localparam int SCALE_ROWS  = 8 * CLASSES + 1;
+  localparam int WEIGHT_ROWS = 4 * CLASSES + 1;
+
+  logic [SCALE_ROWS-1:0][SUM_WIDTH-1:0]     scale_rows_y;
+  logic [SCALE_ROWS-1:0][SUM_WIDTH-1:0]     scale_rows_c;
+  logic [WEIGHT_ROWS-1:0][WEIGHT_WIDTH-1:0] scale_rows_w;
+
+  for (genvar k = 0; k < 9; k++) begin : scale
+    localparam int SLOT = class_slot(k);
+
+    if (class_size(k) > 0) begin : used
+      for (genvar j = 0; j < 4; j++) begin : weight_bit
+        for (genvar half = 0; half < 2; half++) begin : part
+          assign scale_rows_y[8*SLOT+4*half+j] = spatial[k][j] ? SUM_WIDTH'(class_y[SLOT][half]) << j : '0;
+          assign scale_rows_c[8*SLOT+4*half+j] = spatial[k][j] ? SUM_WIDTH'(class_c[SLOT][half]) << j : '0;
+        end
+
+        assign scale_rows_w[4*SLOT+j] = spatial[k][j] ? WEIGHT_WIDTH'(class_w[SLOT]) << j : '0;
+      end
+    end
+  end
+
+  assign scale_rows_y[SCALE_ROWS-1]  = weight_zero ? SUM_WIDTH'({center_line[CLASS].center_y, 1'b1}) : '0;
+  assign scale_rows_c[SCALE_ROWS-1]  = weight_zero ? SUM_WIDTH'({center_line[CLASS].center_chroma, 1'b1}) : '0;
+  assign scale_rows_w[WEIGHT_ROWS-1] = WEIGHT_WIDTH'(weight_zero);
+
+  logic [3:0][SUM_WIDTH-1:0]    scaled_y;
+  logic [3:0][SUM_WIDTH-1:0]    scaled_c;
+  logic [1:0][WEIGHT_WIDTH-1:0] scaled_w;
+
+  sum_tree #(
+    .TERMS  (SCALE_ROWS),
+    .WIDTH  (SUM_WIDTH),
+    .OUTPUTS(4)
+  ) u_scale_y (
     .clk         (clk),
     .test_enable (test_enable),
-    .stage_enable(stage_enable[DIVIDE+3:DIVIDE]),
-    .dividend    (dividend),
-    .divisor     (divisor),
-    .quotient    (quotient)
+    .stage_enable(stage_enable[SCALE]),
+    .terms       (scale_rows_y),
+    .rows        (scaled_y)
+  );
+
+  sum_tree #(
+    .TERMS  (SCALE_ROWS),
+    .WIDTH  (SUM_WIDTH),
+    .OUTPUTS(4)
+  ) u_scale_c (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .stage_enable(stage_enable[SCALE]),
+    .terms       (scale_rows_c),
+    .rows        (scaled_c)
+  );
+
+  sum_tree #(
+    .TERMS  (WEIGHT_ROWS),
+    .WIDTH  (WEIGHT_WIDTH),
+    .OUTPUTS(2)
+  ) u_scale_w (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .stage_enable(stage_enable[SCALE]),
+    .terms       (scale_rows_w),
+    .rows        (scaled_w)
+  );
+
+  // TOTAL
+  // Two full-adder levels take four rows to two ahead of each adder. The
+  // dividers also want 6S, which is 2a + 2b + 4a + 4b for the weight rows.
+  function automatic logic [1:0][SUM_WIDTH-1:0] compress(logic [SUM_WIDTH-1:0] a,
+                                                         logic [SUM_WIDTH-1:0] b,
+                                                         logic [SUM_WIDTH-1:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [1:0][SUM_WIDTH-1:0] partial_y;
+  logic [1:0][SUM_WIDTH-1:0] partial_c;
+  logic [1:0][SUM_WIDTH-1:0] partial_triple;
+  logic [1:0][SUM_WIDTH-1:0] final_y;
+  logic [1:0][SUM_WIDTH-1:0] final_c;
+  logic [1:0][SUM_WIDTH-1:0] final_triple;
+
+  assign partial_y      = compress(scaled_y[0], scaled_y[1], scaled_y[2]);
+  assign final_y        = compress(partial_y[0], partial_y[1], scaled_y[3]);
+  assign partial_c      = compress(scaled_c[0], scaled_c[1], scaled_c[2]);
+  assign final_c        = compress(partial_c[0], partial_c[1], scaled_c[3]);
+  assign partial_triple = compress(SUM_WIDTH'(scaled_w[0]) << 1, SUM_WIDTH'(scaled_w[1]) << 1, SUM_WIDTH'(scaled_w[0]) << 2);
+  assign final_triple   = compress(partial_triple[0], partial_triple[1], SUM_WIDTH'(scaled_w[1]) << 2);
+
+  logic [1:0][SUM_WIDTH-1:0]  dividend;
+  logic [WEIGHT_WIDTH:0]      divisor;
+  logic [WEIGHT_WIDTH+2:0]    divisor_triple;
+
+  always_ff @(posedge pipe_clk[TOTAL]) begin
+    dividend[0]    <= final_y[0] + final_y[1];
+    dividend[1]    <= final_c[0] + final_c[1];
+    divisor        <= {scaled_w[0] + scaled_w[1], 1'b0};
+    divisor_triple <= (WEIGHT_WIDTH + 3)'(final_triple[0] + final_triple[1]);
+  end
+
+  // DIVISION
+  logic [1:0][7:0] quotient;
+
+  divider #(
+    .DIVISOR_WIDTH(WEIGHT_WIDTH + 1)
+  ) u_divider (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .stage_enable  (stage_enable[DIVIDE+3:DIVIDE]),
+    .dividend      (dividend),
+    .divisor       (divisor),
+    .divisor_triple(divisor_triple),
+    .quotient      (quotient)
   );
 
   // SHARPENING
@@ -259,10 +420,10 @@ module filter_pipeline
     end
   end
 
-  for (genvar s = PRODUCT + 1; s < SHARPEN; s++) begin : term_line
+  for (genvar s = CLASS + 1; s < SHARPEN; s++) begin : term_line
     logic signed [9:0] value;
 
-    if (s == PRODUCT + 1) begin : load
+    if (s == CLASS + 1) begin : load
       always_ff @(posedge pipe_clk[s]) begin
         value <= term;
       end
@@ -276,7 +437,7 @@ module filter_pipeline
   sharpen u_sharpen (
     .clk         (clk),
     .test_enable (test_enable),
-    .stage_enable({stage_enable[SHARPEN], stage_enable[PRODUCT:COPY]}),
+    .stage_enable({stage_enable[SHARPEN], stage_enable[CLASS:COPY]}),
     .luma        (luma),
     .core        (params.core),
     .gain        (params.gain),

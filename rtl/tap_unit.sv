@@ -1,25 +1,23 @@
-// One window position: distance to the center, range and spatial weight, weighted products.
+// One window position: distance to the center and range weight.
 module tap_unit (
   input  logic        clk,
   input  logic        test_enable,
-  input  logic [3:0]  stage_enable,    // copy, distance, weight, product
+  input  logic [2:0]  stage_enable,    // copy, distance, weight
   input  logic [7:0]  neighbor_y,
   input  logic [7:0]  neighbor_c,      // component that the center carries
   input  logic [7:0]  center_y,        // row copy
   input  logic [7:0]  center_c,        // row copy
   input  logic [8:0]  lo,              // row copy
   input  logic [2:0]  shift,           // row copy
-  input  logic [3:0]  spatial_weight,  // row copy
-  output logic [16:0] product_y,       // w * (2Y + 1)
-  output logic [16:0] product_c,       // w * (2C + 1)
-  output logic [7:0]  weight
+  output logic [3:0]  range_weight,
+  output logic [7:0]  value_y,
+  output logic [7:0]  value_c
 );
 
   // STAGE CLOCKS
   logic copy_clk;
   logic distance_clk;
   logic weight_clk;
-  logic product_clk;
 
   clock_gate u_copy_gate (
     .clk        (clk),
@@ -40,13 +38,6 @@ module tap_unit (
     .enable     (stage_enable[2]),
     .test_enable(test_enable),
     .gated_clk  (weight_clk)
-  );
-
-  clock_gate u_product_gate (
-    .clk        (clk),
-    .enable     (stage_enable[3]),
-    .test_enable(test_enable),
-    .gated_clk  (product_clk)
   );
 
   // COPY
@@ -74,39 +65,24 @@ module tap_unit (
     distance_c <= copy_c;
   end
 
-  // RANGE AND SPATIAL WEIGHT
+  // RANGE WEIGHT
   logic [9:0] excess;        // distance - LO, negative at or below LO
   logic [8:0] steps;
-  logic [3:0] range_weight;
-  logic [7:0] tap_weight;
-  logic [7:0] weight_y;
-  logic [7:0] weight_c;
 
   assign excess = {1'b0, distance} - {1'b0, lo};
   assign steps  = excess[8:0] >> shift;
 
   // 15 - steps saturates at 0 for steps of 15 and above
-  always_comb begin
-    if (excess[9]) begin
-      range_weight = 4'd15;
-    end else if (|steps[8:4]) begin
-      range_weight = 4'd0;
-    end else begin
-      range_weight = ~steps[3:0];
-    end
-  end
-
   always_ff @(posedge weight_clk) begin
-    tap_weight <= 8'(range_weight) * 8'(spatial_weight);
-    weight_y   <= distance_y;
-    weight_c   <= distance_c;
-  end
-
-  // PRODUCTS
-  always_ff @(posedge product_clk) begin
-    product_y <= 17'(tap_weight) * 17'({weight_y, 1'b1});
-    product_c <= 17'(tap_weight) * 17'({weight_c, 1'b1});
-    weight    <= tap_weight;
+    if (excess[9]) begin
+      range_weight <= 4'd15;
+    end else if (|steps[8:4]) begin
+      range_weight <= 4'd0;
+    end else begin
+      range_weight <= ~steps[3:0];
+    end
+    value_y <= distance_y;
+    value_c <= distance_c;
   end
 
 endmodule

@@ -22,19 +22,20 @@ module cfg_regs
   output logic [1:0]  error_clear
 );
 
+  // RESET VALUES
   localparam params_t RESET_PARAMS = '{
     temporal_en: 1'b0,
     width:       12'd1280,
     height:      12'd1024,
     lo:          9'd16,
     shift:       3'd2,
-    ws:          {4'd1, 4'd1, 4'd2, 4'd3, 4'd5, 4'd7, 4'd10, 4'd12, 4'd15},
+    ws:          {4'd1, 4'd1, 4'd2, 4'd3, 4'd5, 4'd7, 4'd10, 4'd12, 4'd15},   // class 8 down to 0
     core:        11'd8,
     gain:        8'h08,
     t1:          12'd64,
     t2:          12'd192,
     t3:          12'd512,
-    k:           {4'd15, 4'd12, 4'd8, 4'd4}
+    k:           {4'd15, 4'd12, 4'd8, 4'd4}                                 // K3 down to K0
   };
 
   // ACCESS DECODE
@@ -48,7 +49,7 @@ module cfg_regs
   assign access          = reg_req & ~reg_ack;
   assign write           = access & reg_wr;
   assign read            = access & ~reg_wr;
-  assign parameter_write = write & (reg_addr[1:0] == 2'b00) & (reg_addr <= REG_MOTION1);
+  assign parameter_write = write & (reg_addr <= REG_MOTION1);
   assign commit_write    = write & (reg_addr == REG_COMMIT) & reg_wdata[0];
   assign status_write    = write & (reg_addr == REG_STATUS);
 
@@ -64,9 +65,12 @@ module cfg_regs
   params_t registers;
   logic    registers_clock;
 
+  // The gates of registers with a reset stay open during reset. Simulation
+  // models the asynchronous reset by its edge, and a reset that is low from
+  // time zero would otherwise never reach them.
   clock_gate u_gate_registers (
     .clk        (cfg_clk),
-    .enable     (parameter_write),
+    .enable     (parameter_write | ~cfg_rst_n),
     .test_enable(test_enable),
     .gated_clk  (registers_clock)
   );
@@ -105,8 +109,7 @@ module cfg_regs
           registers.t3 <= reg_wdata[11:0];
           registers.k  <= reg_wdata[31:16];
         end
-        default: begin
-        end
+        default: ;
       endcase
     end
   end
@@ -134,7 +137,7 @@ module cfg_regs
 
   clock_gate u_gate_read_data (
     .clk        (cfg_clk),
-    .enable     (read),
+    .enable     (read | ~cfg_rst_n),
     .test_enable(test_enable),
     .gated_clk  (read_data_clock)
   );
@@ -151,9 +154,8 @@ module cfg_regs
   logic acknowledge_seen;
   logic params_valid_seen;
 
-  // Both reset to the busy side. Until the first real sample arrives the
-  // acknowledge reads high, so the bank is not touched, and no refresh is
-  // asked for.
+  // Both reset high. Until real samples arrive, the bank stays untouched and
+  // no refresh is asked for.
   sync_2ff #(
     .WIDTH      (1),
     .RESET_VALUE(1'b1)

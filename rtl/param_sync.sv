@@ -53,9 +53,11 @@ module param_sync
   // ACTIVE SET
   logic params_clock;
 
+  // Open during reset, as in the register file, so that simulation clears
+  // the set even when the reset is low from time zero.
   clock_gate u_gate_params (
     .clk        (pix_clk),
-    .enable     (copy),
+    .enable     (copy | ~pix_rst_n),
     .test_enable(test_enable),
     .gated_clk  (params_clock)
   );

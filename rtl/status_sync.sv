@@ -25,18 +25,30 @@ module status_sync (
   // FLAGS
   logic [1:0] error_event;
   logic [1:0] error_held;
+  logic [2:0][1:0] error_recent;  // events of the last three cycles
+  logic [1:0] error_late;
 
   assign error_event = {prev_err_event, stream_err_event};
+  assign error_late  = error_flag & (error_recent[0] | error_recent[1] | error_recent[2]);
 
   // An event that comes while the clear is seen high waits in error_held and
-  // raises the flag again once the clear has fallen, so none is lost.
+  // raises the flag again once the clear has fallen. The clear takes up to
+  // three cycles to be seen, and an event merged into the flag in that time
+  // may already be too late for the report on the other side, so it is held
+  // as well.
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
-      error_flag <= 2'b00;
-      error_held <= 2'b00;
+      error_flag      <= 2'b00;
+      error_held      <= 2'b00;
+      error_recent[0] <= 2'b00;
+      error_recent[1] <= 2'b00;
+      error_recent[2] <= 2'b00;
     end else begin
-      error_flag <= ~clear_seen & (error_flag | error_held | error_event);
-      error_held <= clear_seen & (error_held | error_event);
+      error_flag      <= ~clear_seen & (error_flag | error_held | error_event);
+      error_held      <= clear_seen & (error_held | error_event | error_late);
+      error_recent[0] <= error_event;
+      error_recent[1] <= error_recent[0];
+      error_recent[2] <= error_recent[1];
     end
   end
 

@@ -323,7 +323,8 @@ def check_macros(report, design, masters, core):
 
     # Only the cells that drive an SRAM's inputs or take its outputs, directly
     # or through buffers, and the buffers after its output registers may come
-    # closer than the keep-out, and only at its pin edge.
+    # closer than the keep-out, and only at its pin edge. Of its clock net only
+    # the last buffer counts, since the tree behind it reaches every register.
     def direction(instance, pin):
         return masters[design["components"][instance]["master"]]["pins"].get(pin, {}).get("direction")
 
@@ -341,6 +342,9 @@ def check_macros(report, design, masters, core):
     for sram in boxes:
         for pin, net in pins_of.get(sram, {}).items():
             if "CLK" in pin:
+                for instance, cell_pin in design["nets"][net]:
+                    if instance != "PIN" and direction(instance, cell_pin) == "OUTPUT":
+                        on_pins.setdefault(instance, set()).add(sram)
                 continue
             outward = direction(sram, pin) == "OUTPUT"
             queue = [(net, False)]

@@ -1,0 +1,47 @@
+# BENCH
+BENCH_DIR := build/tb
+BENCH_TOP := nr3d_tb
+BENCH_SOURCES := tb/nr3d_tb.sv
+BENCH_CASES := tests/cases/cases.svh tests/cases/cases.hex tests/cases/pixels.hex
+BENCH_JOBS ?= 4
+VERILATOR ?= verilator
+
+ifndef RTL_SOURCES
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+BENCH_KIT_MODELS := \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# FILE LIST
+# One list serves both simulators: the RTL, the kit's SRAM and clock gate models, and the bench.
+$(BENCH_DIR)/bench.f: design.json tb/tb.mk
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL +incdir+tests/cases $(RTL_SOURCES) $(BENCH_KIT_MODELS) $(BENCH_SOURCES) > $@
+
+# VERILATOR BUILD
+# Built as sign-off builds it, with unique initial values so that a run can start from a random state.
+BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	--top-module $(BENCH_TOP) -j $(BENCH_JOBS)
+
+$(BENCH_DIR)/obj/bench: $(BENCH_DIR)/bench.f $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CASES)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench -f $(BENCH_DIR)/bench.f \
+	  > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+# RUNS
+.PHONY: bench bench-sim cases
+bench: $(BENCH_DIR)/obj/bench
+	@mkdir -p $(BENCH_DIR)/verilator
+	tb/run_bench.sh $(BENCH_DIR)/verilator $(BENCH_JOBS) $(BENCH_DIR)/obj/bench
+
+bench-sim: $(BENCH_DIR)/bench.f
+	@mkdir -p $(BENCH_DIR)/sim
+	tb/run_bench.sh $(BENCH_DIR)/sim $(BENCH_JOBS) $(call BENCH_SIM,$(BENCH_DIR)/bench.f,$(BENCH_TOP),1)
+
+# CASES
+cases:
+	python3 tests/cases/generate.py

@@ -280,7 +280,7 @@ def errors(book):
         book.case(f"errors_{name}", scene(rng, 16, 8, motion=int(rng.integers(0, 8))), plain)
 
     blended = dataclass_copy(plain, temporal_en=1)
-    previous = [scene(rng, 16, 8, motion=number) for number in range(8)]
+    previous = [scene(rng, 16, 8, motion=number) for number in range(9)]
     book.case("errors_temporal_0", scene(rng, 16, 8), blended, prev=previous[0])
     book.case("errors_temporal_1", scene(rng, 16, 8, motion=1), blended, prev=previous[1])
     book.case("errors_temporal_2", scene(rng, 16, 8, motion=2), blended, blend=False)
@@ -293,7 +293,10 @@ def errors(book):
     book.case("errors_prev_tlast_1_plain", frame, blended, blend=False)
     book.case("errors_prev_tlast_2", scene(rng, 16, 8, motion=4), blended, prev=previous[5])
     book.case("errors_prev_tuser_0", scene(rng, 16, 8, motion=5), blended, prev=previous[6])
-    book.case("errors_prev_tuser_1", scene(rng, 16, 8, motion=6), blended, prev=previous[7])
+    frame = scene(rng, 16, 8, motion=6)
+    book.case("errors_prev_tuser_1", frame, blended, prev=previous[7])
+    book.case("errors_prev_tuser_1_plain", frame, blended, blend=False)
+    book.case("errors_prev_tuser_2", scene(rng, 16, 8, motion=7), blended, prev=previous[8])
 
 
 def stream(book):

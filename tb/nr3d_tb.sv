@@ -542,7 +542,8 @@ module nr3d_tb;
         in_frame_open = 1'b1;
         started_frame = in_frame;
         if (trace)
-          $display("TRACE %0.2f ns: frame %0d starts", $realtime, in_frame);
+          $display("TRACE %0.2f ns: frame %0d starts, %0d previous-frame beats taken so far", $realtime, in_frame,
+                   prevs_accepted);
         frame_start_edge[in_frame % 64] = pix_cycle;
         if (no_frame_start)
           fail("a frame started while BIST was requested");
@@ -648,7 +649,8 @@ module nr3d_tb;
     out_index++;
     if (out_index == frame.lines * frame.width) begin
       if (trace)
-        $display("TRACE %0.2f ns: output of case %0d complete, outcome %0d", $realtime, frame.case_id, out_alive);
+        $display("TRACE %0.2f ns: output of case %0d complete, outcome %0d, %0d previous-frame beats taken so far",
+                 $realtime, frame.case_id, out_alive, prevs_accepted);
       frame_outcome[frame.serial % FRAMES_KEPT] = out_alive;
       frames_done++;
       if (out_alive != 0 && frame.checked_lines > 0)
@@ -1163,7 +1165,8 @@ module nr3d_tb;
       waited++;
     end
     if (!input_mark_seen)
-      abort("the marked input beat was never accepted");
+      abort($sformatf("the marked input beat was never accepted (%0d input and %0d previous-frame beats taken, %0d and %0d waiting)",
+                      inputs_accepted, prevs_accepted, input_queue.size(), prev_queue.size()));
   endtask
 
   task automatic wait_prev_mark(input int limit = 100000);
@@ -1566,21 +1569,39 @@ module nr3d_tb;
     serial = expect_case(CASE_ERRORS_PREV_TLAST_2);
     wait_outcome(serial);
 
-    // PREVIOUS-FRAME TUSER ON THE LAST BEAT
+    // PREVIOUS FRAME RESTARTED EARLY
+    // The DMA cuts its frame after five lines and starts the next one. Whether the beat with the early TUSER is
+    // read into the damaged frame or kept as the next frame's first beat is left open, so the next frame may be
+    // blended with the restarted previous frame or not at all. Its successor's previous frame is offered once
+    // that is known.
     prev_mark_seen = 1'b0;
     build_prev(CASE_ERRORS_PREV_TUSER_0, 0);
-    scratch[scratch.size() - 1].user = 1'b1;
-    scratch[scratch.size() - 1].marked = 1'b1;
+    while (scratch.size() > scratch_index(CASE_ERRORS_PREV_TUSER_0, 0, 5))
+      void'(scratch.pop_back());
     queue_prev();
-    send_prev(CASE_ERRORS_PREV_TUSER_1);
+    build_prev(CASE_ERRORS_PREV_TUSER_1, 0);
+    scratch[0].marked = 1'b1;
+    queue_prev();
     void'(send_frame(CASE_ERRORS_PREV_TUSER_0));
     serial = expect_case(CASE_ERRORS_PREV_TUSER_0, -1, -1, -1, -1, 1'b1);
     wait_prev_mark();
     wait_outcome(serial);
-    check_status(PREV_ERR, PREV_ERR, "after a previous-frame TUSER mismatch");
+    check_status(PREV_ERR, PREV_ERR, "after a previous frame restarted early");
     clear_flags(PREV_ERR);
     void'(send_frame(CASE_ERRORS_PREV_TUSER_1));
-    serial = expect_case(CASE_ERRORS_PREV_TUSER_1);
+    serial = expect_case(CASE_ERRORS_PREV_TUSER_1, -1, -1, -1, CASE_ERRORS_PREV_TUSER_1_PLAIN);
+    wait_outcome(serial);
+    plain = frame_outcome[serial % FRAMES_KEPT] == 2 ? 1 : 0;
+    if (plain)
+      $display("SUMMARY the frame after an early previous-frame TUSER was not aligned");
+    else
+      $display("SUMMARY the frame after an early previous-frame TUSER was blended with the restarted frame");
+    if (frame_outcome[serial % FRAMES_KEPT] != 3)
+      check_status(plain ? PREV_ERR : 32'h0, PREV_ERR, "after the frame that follows an early previous-frame TUSER");
+    clear_flags(PREV_ERR);
+    send_prev(CASE_ERRORS_PREV_TUSER_2);
+    void'(send_frame(CASE_ERRORS_PREV_TUSER_2));
+    serial = expect_case(CASE_ERRORS_PREV_TUSER_2);
     wait_outcome(serial);
     check_status(32'h0, STREAM_ERR | PREV_ERR, "at the end");
   endtask

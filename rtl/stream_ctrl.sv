@@ -92,11 +92,20 @@ module stream_ctrl #(
   port_state_t  port_state;
   port_state_t  port_state_next;
 
+  // FRAME SIZE
+  // The parameters change only between frames, at least a cycle before a frame can start, so
+  // these registers keep the subtractions out of the counter compares.
   logic [11:0] width_last;
+  logic [11:0] width_before_last;
+  logic [11:0] width_less_three;
   logic [11:0] height_last;
 
-  assign width_last  = frame_width - 12'd1;
-  assign height_last = frame_height - 12'd1;
+  always_ff @(posedge clk) begin
+    width_last        <= frame_width - 12'd1;
+    width_before_last <= frame_width - 12'd2;
+    width_less_three  <= frame_width - 12'd3;
+    height_last       <= frame_height - 12'd1;
+  end
 
   // SLOT STATE
   logic [11:0] column_x;
@@ -124,12 +133,12 @@ module stream_ctrl #(
   logic        prev_read;
   logic [11:0] prev_port_x;
   logic [11:0] prev_port_y;
-  logic        prev_port_last;
+  logic        prev_port_last;           // the beat taken now is the frame's last
 
   // INPUT PORT STATE
   logic [11:0] in_port_x;
   logic [11:0] in_port_y;
-  logic        in_port_last;
+  logic        in_port_last;             // the beat taken now is the frame's last
 
   // ENABLES
   logic advance;
@@ -204,112 +213,129 @@ module stream_ctrl #(
                 | (in_valid & (frame_state != FRAME_RUN) & in_drop)
                 | (in_valid & (frame_state == FRAME_RUN) & damaged);
 
+  // CANDIDATES FROM REGISTERS
+  // Next states are worked out from registers alone. The slot enables, the frame start and the
+  // port handshakes then only pick one, which keeps those late nets off the long paths.
+  logic        row_step;
+  logic        column_step;
+  logic [11:0] next_x;
+  logic [11:0] next_y;
+  logic        on_last_row;
+  logic        input_here;
+  logic        input_next_row;
+  logic        prev_here;
+  logic        prev_next_row;
+  logic [1:0]  past_next_row;
+  logic [9:0]  next_address;
+
+  assign row_step       = column_go & x_last;
+  assign column_step    = column_go & ~x_last;
+  assign next_x         = column_x + 12'd1;
+  assign next_y         = column_y + 12'd1;
+  assign on_last_row    = column_y == rows_in + 12'd1;
+  assign input_here     = column_y < rows_in;
+  assign input_next_row = next_y < rows_in;
+  assign prev_here      = (column_y != 12'd0) & (column_y <= rows_in);
+  assign prev_next_row  = next_y <= rows_in;
+  assign past_next_row  = (next_y == rows_in + 12'd1) ? 2'd2 : (next_y == rows_in) ? 2'd1 : 2'd0;
+
+  // Even slots read the next pair, wrapping to pair 0 for the next line; odd slots write the pair
+  assign next_address   = next_x[0] ? next_x[10:1]
+                        : (column_x == width_less_three) ? 10'd0 : next_x[10:1] + 10'd1;
+
+  // Row j of the column is row y - j clamped to the frame. Source 0 is the live beat and source k
+  // the SRAM holding row y - k, which this frame has always written. PAST is y - (rows_in - 1)
+  // in the two flush rows and 0 before them.
+  function automatic logic [4:0][4:0] row_sources(input logic [11:0] y, input int past);
+    int top;
+    int source;
+    top = (y > 12'd4) ? 4 : int'(y[2:0]);
+    for (int j = 0; j < 5; j++) begin
+      source = (j < top) ? j : top;
+      source = (source < past) ? past : source;
+      row_sources[j] = 5'(1 << source);
+    end
+  endfunction
+
+  // The previous frame's live row is y - 1, so its clamping starts one row later
+  function automatic logic [2:0][2:0] prev_row_sources(input logic [11:0] y, input int past);
+    int top;
+    int source;
+    top = (y == 12'd0) ? 0 : (y > 12'd3) ? 2 : int'(y[2:0]) - 1;
+    for (int j = 0; j < 3; j++) begin
+      source = (j < top) ? j : top;
+      source = (source < past - 1) ? past - 1 : source;
+      prev_row_sources[j] = 3'(1 << source);
+    end
+  endfunction
+
   // SLOT STATE NEXT
-  logic [11:0] column_x_next;
-  logic [11:0] column_y_next;
-  logic [11:0] rows_in_next;
-  logic        columns_done_next;
-  logic [2:0]  border_left_next;
-  logic        border_out_next;
-  logic        damaged_next;
-  logic        frame_prev_next;
-  logic        seek_next;
-
-  always_comb begin
-    column_x_next     = column_x;
-    column_y_next     = column_y;
-    rows_in_next      = rows_in;
-    columns_done_next = columns_done;
-    border_left_next  = border_left;
-    border_out_next   = border_out;
-    damaged_next      = damaged;
-
-    if (start) begin
-      column_x_next     = '0;
-      column_y_next     = '0;
-      rows_in_next      = frame_height;
-      columns_done_next = 1'b0;
-      border_left_next  = '0;
-      damaged_next      = 1'b0;
-    end
-
-    if (border_go) begin
-      border_left_next = border_left - 3'd1;
-    end
-
-    if (column_go) begin
-      if (x_last) begin
-        column_x_next    = '0;
-        column_y_next    = column_y + 12'd1;
-        border_left_next = 3'(LAG);
-        border_out_next  = column_y >= 12'd2;
-        if (column_y == rows_in + 12'd1) begin
-          columns_done_next = 1'b1;
-        end
-      end else begin
-        column_x_next = column_x + 12'd1;
-      end
-    end
-
-    // The damaged line and the next run as flush rows, so the frame closes with exact framing
-    if (in_mismatch) begin
-      rows_in_next = column_y;
-      damaged_next = 1'b1;
-    end
-  end
-
-  assign frame_prev_next = start ? temporal_en
-                         : frame_prev & ~in_mismatch & ~prev_misaligned & ~prev_mismatch & ~frame_end;
-  assign seek_next       = (seek & ~seek_found) | prev_misaligned;
-
-  // SLOT KINDS NEXT
-  logic need_input;
-  logic need_prev;
-  logic column_open;
-
-  assign column_open = (frame_state_next == FRAME_RUN) & ~columns_done_next;
-  assign need_input  = column_y_next < rows_in_next;
-  assign need_prev   = frame_prev_next & (column_y_next != 12'd0) & (column_y_next <= rows_in_next);
-
-  // ROW SOURCES NEXT
-  // Row j of the column is row y - j clamped to the frame. Source 0 is the live beat and
-  // source k the SRAM holding row y - k, which this frame has always written.
-  logic [2:0] rows_past;
-  logic [2:0] rows_top;
+  logic [11:0]     column_x_next;
+  logic [11:0]     column_y_next;
+  logic [11:0]     rows_in_next;
+  logic            columns_done_next;
+  logic [2:0]      border_left_next;
+  logic            frame_prev_next;
+  logic            frame_prev_new;
+  logic            seek_next;
+  logic            column_open;
+  logic            need_input;
+  logic            need_prev;
   logic [4:0][4:0] row_select_next;
   logic [2:0][2:0] prev_row_select_next;
 
   always_comb begin
-    rows_past = 3'd0;
-    if (column_y_next == rows_in_next + 12'd1) begin
-      rows_past = 3'd2;
-    end else if (column_y_next == rows_in_next) begin
-      rows_past = 3'd1;
+    column_x_next = column_x;
+    column_y_next = column_y;
+    if (row_step) begin
+      column_x_next = '0;
+      column_y_next = next_y;
+    end else if (column_step) begin
+      column_x_next = next_x;
     end
-    rows_top = (column_y_next > 12'd4) ? 3'd4 : column_y_next[2:0];
+  end
 
-    for (int j = 0; j < 5; j++) begin
-      int source;
-      source = (j < int'(rows_top)) ? j : int'(rows_top);
-      if (source < int'(rows_past)) begin
-        source = int'(rows_past);
-      end
-      row_select_next[j] = 5'(1 << source);
-    end
+  // The damaged line and the next run as flush rows, so the frame closes with exact framing
+  assign rows_in_next      = in_mismatch ? column_y : rows_in;
+  assign columns_done_next = columns_done | (row_step & on_last_row);
+  assign border_left_next  = row_step ? 3'(LAG) : border_go ? border_left - 3'd1 : border_left;
 
-    for (int j = 0; j < 3; j++) begin
-      int source;
-      int prev_top;
-      prev_top = (rows_top == 3'd0) ? 0 : int'(rows_top) - 1;
-      source = (j < prev_top) ? j : prev_top;
-      if (source < int'(rows_past) - 1) begin
-        source = int'(rows_past) - 1;
-      end
-      prev_row_select_next[j] = 3'(1 << source);
+  assign frame_prev_next = frame_prev & ~in_mismatch & ~prev_misaligned & ~prev_mismatch & ~frame_end;
+  assign frame_prev_new  = (frame_state == FRAME_IDLE) ? start & temporal_en : frame_prev_next;
+  assign seek_next       = (seek & ~seek_found) | prev_misaligned;
+
+  assign column_open = (frame_state_next == FRAME_RUN) & ~columns_done_next;
+  assign need_input  = ~in_mismatch & (row_step ? input_next_row : input_here);
+  assign need_prev   = frame_prev_next & (row_step ? prev_next_row : prev_here);
+
+  // The next row's sources are ready a cycle ahead, since rows are at least eight slots long.
+  // The row after a mismatch is always the last flush row.
+  logic [4:0][4:0] row_select_ahead;
+  logic [2:0][2:0] prev_row_select_ahead;
+
+  always_ff @(posedge clk) begin
+    row_select_ahead      <= row_sources(next_y, int'(past_next_row));
+    prev_row_select_ahead <= prev_row_sources(next_y, int'(past_next_row));
+  end
+
+  always_comb begin
+    row_select_next      = row_select;
+    prev_row_select_next = prev_row_select;
+    if (in_mismatch) begin
+      row_select_next      = row_step ? row_sources(next_y, 2) : row_sources(column_y, 1);
+      prev_row_select_next = row_step ? prev_row_sources(next_y, 2) : prev_row_sources(column_y, 1);
+    end else if (row_step && damaged) begin
+      row_select_next      = row_sources(next_y, 2);
+      prev_row_select_next = prev_row_sources(next_y, 2);
+    end else if (row_step) begin
+      row_select_next      = row_select_ahead;
+      prev_row_select_next = prev_row_select_ahead;
     end
   end
 
   // STATE REGISTERS
+  // Between frames every slot register holds its value for pixel (0, 0), so a frame start only
+  // changes the state and the slot kinds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_state      <= FRAME_IDLE;
@@ -339,47 +365,61 @@ module stream_ctrl #(
       idle             <= 1'b0;
     end else begin
       frame_state      <= frame_state_next;
-      column_x         <= column_x_next;
-      column_y         <= column_y_next;
-      rows_in          <= rows_in_next;
-      columns_done     <= columns_done_next;
-      border_left      <= border_left_next;
-      border_out       <= border_out_next;
-      damaged          <= damaged_next;
-      at_origin        <= start | (at_origin & ~column_go);
-      x_last           <= column_x_next == width_last;
-
-      slot_input       <= column_open & need_input & ~need_prev;
-      slot_both        <= column_open & need_input & need_prev & ~seek_next;
-      slot_prev        <= column_open & ~need_input & need_prev & ~seek_next;
-      slot_column_free <= column_open & ~need_input & ~need_prev;
-      slot_free        <= (column_open & ~need_input & ~need_prev) | (border_left_next != 3'd0);
-
-      // Even slots read the next pair, wrapping to pair 0 for the next line; odd slots write the pair
-      if (column_x_next[0]) begin
-        sram_addr <= column_x_next[10:1];
-      end else if (column_x_next == width_last - 12'd1) begin
-        sram_addr <= '0;
-      end else begin
-        sram_addr <= column_x_next[10:1] + 10'd1;
-      end
-
-      row_select       <= row_select_next;
-      prev_row_select  <= prev_row_select_next;
-
-      frame_prev       <= frame_prev_next;
-      if (start) begin
-        expect_first <= 1'b1;
-        aligned      <= 1'b0;
-      end else if (prev_used) begin
-        expect_first <= 1'b0;
-        aligned      <= aligned | (expect_first & prev_tuser);
-      end
       seek             <= seek_next;
-
       stream_err_event <= in_mismatch;
       prev_err_event   <= prev_misaligned | prev_mismatch;
       idle             <= (frame_state == FRAME_IDLE) & drained & ~start;
+
+      if (frame_state == FRAME_IDLE) begin
+        column_x         <= '0;
+        column_y         <= '0;
+        rows_in          <= frame_height;
+        columns_done     <= 1'b0;
+        border_left      <= '0;
+        damaged          <= 1'b0;
+        at_origin        <= 1'b1;
+        x_last           <= 1'b0;
+        sram_addr        <= 10'd1;
+        row_select       <= row_sources('0, 0);
+        prev_row_select  <= prev_row_sources('0, 0);
+        expect_first     <= 1'b1;
+        aligned          <= 1'b0;
+        frame_prev       <= frame_prev_new;
+        slot_input       <= start;
+        slot_prev        <= 1'b0;
+        slot_both        <= 1'b0;
+        slot_free        <= 1'b0;
+        slot_column_free <= 1'b0;
+      end else begin
+        column_x         <= column_x_next;
+        column_y         <= column_y_next;
+        rows_in          <= rows_in_next;
+        columns_done     <= columns_done_next;
+        border_left      <= border_left_next;
+        if (row_step) begin
+          border_out <= column_y >= 12'd2;
+        end
+        damaged          <= damaged | in_mismatch;
+        at_origin        <= at_origin & ~column_go;
+        x_last           <= ~row_step & (column_step ? column_x == width_before_last : x_last);
+        if (row_step) begin
+          sram_addr <= 10'd1;
+        end else if (column_step) begin
+          sram_addr <= next_address;
+        end
+        row_select       <= row_select_next;
+        prev_row_select  <= prev_row_select_next;
+        if (prev_used) begin
+          expect_first <= 1'b0;
+          aligned      <= aligned | (expect_first & prev_tuser);
+        end
+        frame_prev       <= frame_prev_next;
+        slot_input       <= column_open & need_input & ~need_prev;
+        slot_both        <= column_open & need_input & need_prev & ~seek_next;
+        slot_prev        <= column_open & ~need_input & need_prev & ~seek_next;
+        slot_column_free <= column_open & ~need_input & ~need_prev;
+        slot_free        <= (column_open & ~need_input & ~need_prev) | (border_left_next != 3'd0);
+      end
     end
   end
 
@@ -481,36 +521,43 @@ module stream_ctrl #(
   assign in_accept    = port_state_next != PORT_STOP;
   assign in_push_drop = (port_state == PORT_DISCARD) | ((port_state == PORT_IDLE) & ~in_push_tuser);
 
-  logic [11:0] in_port_x_next;
-  logic [11:0] in_port_y_next;
+  // Accepted beats are counted a cycle late, which keeps in_tvalid off the counter. The beat
+  // taken now is the last when the count, after that late step, stands at (W-1, H-1).
+  logic        in_counted;
+  logic        in_at_last;
+  logic        in_at_before;
+  logic [11:0] in_step_x;
+  logic [11:0] in_step_y;
 
-  always_comb begin
-    in_port_x_next = in_port_x;
-    in_port_y_next = in_port_y;
-    if (in_push && port_state == PORT_IDLE) begin
-      in_port_x_next = 12'd1;
-      in_port_y_next = '0;
-    end else if (in_push && port_state == PORT_FRAME) begin
-      if (in_port_x == width_last) begin
-        in_port_x_next = '0;
-        in_port_y_next = in_port_y + 12'd1;
-      end else begin
-        in_port_x_next = in_port_x + 12'd1;
-      end
-    end
-  end
+  assign in_step_x    = (in_port_x == width_last) ? 12'd0 : in_port_x + 12'd1;
+  assign in_step_y    = (in_port_x == width_last) ? in_port_y + 12'd1 : in_port_y;
+  assign in_port_last = in_counted ? in_at_before : in_at_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_state   <= PORT_STOP;
       in_port_x    <= '0;
       in_port_y    <= '0;
-      in_port_last <= 1'b0;
+      in_counted   <= 1'b0;
+      in_at_last   <= 1'b0;
+      in_at_before <= 1'b0;
     end else begin
-      port_state   <= port_state_next;
-      in_port_x    <= in_port_x_next;
-      in_port_y    <= in_port_y_next;
-      in_port_last <= (in_port_x_next == width_last) & (in_port_y_next == height_last);
+      port_state <= port_state_next;
+      if (port_state == PORT_IDLE) begin
+        in_port_x    <= 12'd1;
+        in_port_y    <= '0;
+        in_counted   <= 1'b0;
+        in_at_last   <= 1'b0;
+        in_at_before <= 1'b0;
+      end else begin
+        in_counted <= in_push & (port_state == PORT_FRAME);
+        if (in_counted) begin
+          in_port_x    <= in_step_x;
+          in_port_y    <= in_step_y;
+          in_at_last   <= (in_step_x == width_last) & (in_step_y == height_last);
+          in_at_before <= (in_step_x == width_before_last) & (in_step_y == height_last);
+        end
+      end
     end
   end
 
@@ -522,35 +569,22 @@ module stream_ctrl #(
   logic        prev_tuser_held;
   logic        prev_read_next;
   logic        read_begin;
-  logic [11:0] prev_port_x_next;
-  logic [11:0] prev_port_y_next;
 
   assign prev_tuser_held = (prev_starts != 2'd0) | (prev_push & prev_push_tuser);
-  assign read_begin      = (start & temporal_en & ~seek) | (seek_found & frame_prev_next);
+  assign read_begin      = (start & temporal_en & (~seek | seek_found)) | (seek_found & frame_prev);
 
-  always_comb begin
-    prev_read_next   = prev_read;
-    prev_port_x_next = prev_port_x;
-    prev_port_y_next = prev_port_y;
-    if (read_begin) begin
-      prev_read_next   = 1'b1;
-      prev_port_x_next = {10'd0, prev_buffered};
-      prev_port_y_next = '0;
-    end else if (prev_push && prev_read) begin
-      if (prev_port_last) begin
-        prev_read_next = 1'b0;
-      end
-      if (prev_port_x == width_last) begin
-        prev_port_x_next = '0;
-        prev_port_y_next = prev_port_y + 12'd1;
-      end else begin
-        prev_port_x_next = prev_port_x + 12'd1;
-      end
-    end
-    if (!frame_prev_next) begin
-      prev_read_next = 1'b0;
-    end
-  end
+  logic        prev_counted;
+  logic        prev_at_last;
+  logic        prev_at_before;
+  logic [11:0] prev_step_x;
+  logic [11:0] prev_step_y;
+  logic        prev_step;
+
+  assign prev_step      = prev_push & prev_read;
+  assign prev_step_x    = (prev_port_x == width_last) ? 12'd0 : prev_port_x + 12'd1;
+  assign prev_step_y    = (prev_port_x == width_last) ? prev_port_y + 12'd1 : prev_port_y;
+  assign prev_port_last = prev_counted ? prev_at_before : prev_at_last;
+  assign prev_read_next = (read_begin | (prev_read & ~(prev_step & prev_port_last))) & frame_prev_new;
 
   assign prev_accept = temporal_en & (prev_read_next | (seek_next & ~prev_tuser_held));
 
@@ -561,14 +595,29 @@ module stream_ctrl #(
       prev_read      <= 1'b0;
       prev_port_x    <= '0;
       prev_port_y    <= '0;
-      prev_port_last <= 1'b0;
+      prev_counted   <= 1'b0;
+      prev_at_last   <= 1'b0;
+      prev_at_before <= 1'b0;
     end else begin
       prev_starts    <= prev_starts + 2'(prev_push & prev_push_tuser) - 2'(prev_pop & prev_tuser);
       prev_buffered  <= prev_buffered + 2'(prev_push) - 2'(prev_pop);
       prev_read      <= prev_read_next;
-      prev_port_x    <= prev_port_x_next;
-      prev_port_y    <= prev_port_y_next;
-      prev_port_last <= (prev_port_x_next == width_last) & (prev_port_y_next == height_last);
+      // The count starts from the beats already waiting, which are the frame's first
+      if (frame_state == FRAME_IDLE || seek_found) begin
+        prev_port_x    <= {10'd0, prev_buffered};
+        prev_port_y    <= '0;
+        prev_counted   <= 1'b0;
+        prev_at_last   <= 1'b0;
+        prev_at_before <= 1'b0;
+      end else begin
+        prev_counted <= prev_step;
+        if (prev_counted) begin
+          prev_port_x    <= prev_step_x;
+          prev_port_y    <= prev_step_y;
+          prev_at_last   <= (prev_step_x == width_last) & (prev_step_y == height_last);
+          prev_at_before <= (prev_step_x == width_before_last) & (prev_step_y == height_last);
+        end
+      end
     end
   end
 

@@ -122,9 +122,10 @@ set macros [lmap {name x y orientation} $sram_places { $block findInst $name }]
 check_macros
 
 # ROWS AND KEEP-OUTS
-# A rail on the edge of a north SRAM would overlap its Metal1 obstruction,
-# so the row under it goes too.
-cut_rows -halo_width_x 0 -halo_width_y 0.5
+# A rail that ends on an SRAM's edge touches its Metal1 obstruction, so the
+# rows beside an SRAM go as far as the spacing, where no cell may sit anyway,
+# and the row under a north SRAM goes too.
+cut_rows -halo_width_x $sram_spacing -halo_width_y 0.5
 
 # Each SRAM's I/O registers get a fenced band as deep as the spacing at its
 # pin edge, and nothing else may sit there. Blockages keep logic at the

@@ -82,11 +82,28 @@ $(eval $(call flow_stage,pdn,pdn,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call flow_stage,place,place,$(FLOW_DIR)/pdn.odb))
 $(eval $(call flow_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/place.odb))
 $(eval $(call flow_stage,detail_place,detail_place,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call flow_stage,cts,cts,$(FLOW_DIR)/detail_place.odb))
+$(eval $(call flow_stage,global_route,global_route,$(FLOW_DIR)/cts.odb))
+$(eval $(call flow_stage,route,route,$(FLOW_DIR)/global_route.odb))
+$(eval $(call flow_stage,finish,finish,$(FLOW_DIR)/route.odb))
 
-.PHONY: floorplan global-place place picture
+.PHONY: floorplan global-place place cts global-route route final picture
 floorplan: $(FLOW_DIR)/pdn.odb
 global-place: $(FLOW_DIR)/scan_stitch.odb
 place: $(FLOW_DIR)/detail_place.odb
+cts: $(FLOW_DIR)/cts.odb
+global-route: $(FLOW_DIR)/global_route.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.gds
+
+# GDS
+STDCELL_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds
+KLAYOUT ?= klayout
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/finish.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd design=$(FLOW_DIR)/final.def \
+	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" -rd cells="$(STDCELL_GDS) $(SRAM_GDS)" -rd output=$@
 
 # PICTURE
 OPENROAD ?= openroad

@@ -53,6 +53,18 @@ set ring_offset 2.0
 # PLACEMENT
 set place_density 0.62
 
+# CLOCK TREE
+set clock_cluster_size 8
+set clock_max_skew 0.25
+set hold_margin 0.1           ;# into the SRAMs at the fast corner
+
+# ROUTING
+# Global capacity left out of each layer, most where cell pins crowd Metal2.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # LOADING
 proc read_libraries {} {
   define_corners slow fast
@@ -117,12 +129,24 @@ proc check_macros {} {
 }
 
 # Repairs put their buffers into the group of the cell that they split, so
-# the SRAM pin bands are handed back to their registers before legalizing.
+# the SRAM pin bands are handed back to their registers and the cells on the
+# SRAM's own pins before legalizing.
 proc clear_pin_bands {} {
   set registers [dict values $::scan_twins]
   foreach group [[ord::get_db_block] getGroups] {
     foreach inst [$group getInsts] {
-      if {[[$inst getMaster] getName] ni $registers} {
+      if {[[$inst getMaster] getName] in $registers} continue
+      set on_sram 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          if {[[[$other getInst] getMaster] isBlock]} {
+            set on_sram 1
+          }
+        }
+      }
+      if {!$on_sram} {
         $group removeInst $inst
       }
     }

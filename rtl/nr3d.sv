@@ -2,7 +2,7 @@
 module nr3d
   import nr3d_pkg::*;
 #(
-  parameter int WINDOW_WIDTH = 5
+  parameter int WINDOW_WIDTH = 3
 ) (
   input  logic        pix_clk,
   input  logic        cfg_clk,

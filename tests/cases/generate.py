@@ -369,7 +369,7 @@ def build(window_width):
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's frames and expected outputs from the model.")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
-    parser.add_argument("--window-width", type=int, default=5)
+    parser.add_argument("--window-width", type=int, default=3)
     arguments = parser.parse_args()
     book = build(arguments.window_width)
     book.write(arguments.out)

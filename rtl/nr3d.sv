@@ -188,7 +188,7 @@ module nr3d
   logic                stage2_move;
   logic                stage2_load;
   logic                stage2_border;
-  logic [LAG-1:0]      stage2_pend;
+  logic [LAG-1:0]      stage2_pending;
   logic                stage2_odd;
   logic                stage2_out;
   logic                stage2_first;
@@ -246,7 +246,7 @@ module nr3d
     .stage2_move      (stage2_move),
     .stage2_load      (stage2_load),
     .stage2_border    (stage2_border),
-    .stage2_pend      (stage2_pend),
+    .stage2_pending   (stage2_pending),
     .stage2_odd       (stage2_odd),
     .stage2_out       (stage2_out),
     .stage2_first     (stage2_first),
@@ -373,7 +373,7 @@ module nr3d
     .move             (stage2_move),
     .load             (stage2_load),
     .border           (stage2_border),
-    .pend             (stage2_pend),
+    .pending_write    (stage2_pending),
     .stage2_odd       (stage2_odd),
     .stage2_out       (stage2_out),
     .stage2_first     (stage2_first),
@@ -394,21 +394,21 @@ module nr3d
   prev_window #(
     .LAG(LAG)
   ) u_prev_window (
-    .clk         (pix_clk),
-    .test_enable (scan_en),
-    .column_go   (column_go),
-    .live        (prev_head),
-    .stored      (prev_stored),
-    .column_odd  (column_odd),
-    .row_select  (prev_row_select),
-    .advance_back(advance_back),
-    .move        (stage2_move),
-    .load        (stage2_load),
-    .border      (stage2_border),
-    .pend        (stage2_pend),
-    .prev_y      (prev_y),
-    .prev_c      (prev_c),
-    .column_live (prev_column_live)
+    .clk           (pix_clk),
+    .test_enable   (scan_en),
+    .column_go     (column_go),
+    .live          (prev_head),
+    .stored        (prev_stored),
+    .column_odd    (column_odd),
+    .row_select    (prev_row_select),
+    .advance_back  (advance_back),
+    .move          (stage2_move),
+    .load          (stage2_load),
+    .border        (stage2_border),
+    .pending_write (stage2_pending),
+    .prev_y        (prev_y),
+    .prev_c        (prev_c),
+    .column_live   (prev_column_live)
   );
 
   // FILTER

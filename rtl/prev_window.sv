@@ -17,7 +17,7 @@ module prev_window #(
   input  logic                  move,
   input  logic                  load,
   input  logic                  border,
-  input  logic [LAG-1:0]        pend,
+  input  logic [LAG-1:0]        pending_write,
 
   output logic [2:0][2:0][7:0]  prev_y,
   output logic [7:0]            prev_c,
@@ -71,7 +71,7 @@ module prev_window #(
 
     clock_gate u_pending_gate (
       .clk        (clk),
-      .enable     (advance_back & pend[k]),
+      .enable     (advance_back & pending_write[k]),
       .test_enable(test_enable),
       .gated_clk  (pending_clk)
     );

@@ -58,7 +58,7 @@ module stream_ctrl #(
   output logic                stage2_move,
   output logic                stage2_load,
   output logic                stage2_border,
-  output logic [LAG-1:0]      stage2_pend,
+  output logic [LAG-1:0]      stage2_pending,
   output logic                stage2_odd,
   output logic                stage2_out,
   output logic                stage2_first,
@@ -93,8 +93,8 @@ module stream_ctrl #(
   port_state_t  port_state_next;
 
   // FRAME SIZE
-  // The parameters change only between frames, at least a cycle before a frame can start, so
-  // these registers keep the subtractions out of the counter compares.
+  // Registered so that the subtractions stay out of the counter compares. The parameters change
+  // only between frames, and nothing compares against these in the cycle that a frame starts.
   logic [11:0] width_last;
   logic [11:0] width_before_last;
   logic [11:0] width_less_three;
@@ -436,13 +436,13 @@ module stream_ctrl #(
 
   // STAGE 2 DESCRIPTOR
   // Each flag clears when the back end moves without a new slot, so it also carries the valid.
-  logic [LAG-1:0] pend_now;
+  logic [LAG-1:0] pending_now;
   logic           load_now;
   logic           shift_now;
   logic           out_now;
 
-  for (genvar k = 0; k < LAG; k++) begin : g_pend
-    assign pend_now[k] = column_go & (column_x == 12'(k));
+  for (genvar k = 0; k < LAG; k++) begin : g_pending
+    assign pending_now[k] = column_go & (column_x == 12'(k));
   end
 
   assign load_now  = column_go & (column_x == 12'(LAG));
@@ -456,7 +456,7 @@ module stream_ctrl #(
       stage2_move       <= 1'b0;
       stage2_load       <= 1'b0;
       stage2_border     <= 1'b0;
-      stage2_pend       <= '0;
+      stage2_pending       <= '0;
       stage2_odd        <= 1'b0;
       stage2_out        <= 1'b0;
       stage2_first      <= 1'b0;
@@ -467,7 +467,7 @@ module stream_ctrl #(
       stage2_move       <= load_now | shift_now | (border_left != 3'd0);
       stage2_load       <= load_now;
       stage2_border     <= border_left != 3'd0;
-      stage2_pend       <= pend_now;
+      stage2_pending       <= pending_now;
       stage2_odd        <= column_x[0];
       stage2_out        <= out_now;
       stage2_first      <= load_now & (column_y == 12'd2);
@@ -478,7 +478,7 @@ module stream_ctrl #(
       stage2_move       <= 1'b0;
       stage2_load       <= 1'b0;
       stage2_border     <= 1'b0;
-      stage2_pend       <= '0;
+      stage2_pending       <= '0;
       stage2_out        <= 1'b0;
       stage2_first      <= 1'b0;
       stage2_last       <= 1'b0;

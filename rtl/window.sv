@@ -19,7 +19,7 @@ module window #(
   input  logic                               move,
   input  logic                               load,
   input  logic                               border,
-  input  logic [LAG-1:0]                     pend,
+  input  logic [LAG-1:0]                     pending_write,
   input  logic                               stage2_odd,     // parity of the column held at stage 2
   input  logic                               stage2_out,
   input  logic                               stage2_first,
@@ -38,8 +38,8 @@ module window #(
   output logic [15:0]                        column_live     // stage-2 live row, the even half of a written pair
 );
 
-  localparam int HALF  = (WINDOW_WIDTH - 1) / 2;
-  localparam int SPAN  = HALF + LAG + 1;   // columns -HALF .. LAG around the center
+  localparam int HALF   = (WINDOW_WIDTH - 1) / 2;
+  localparam int SPAN   = HALF + LAG + 1;   // columns -HALF .. LAG around the center
   localparam int NEWEST = SPAN - 1;
 
   typedef struct packed {
@@ -49,7 +49,7 @@ module window #(
   } pixel_t;
 
   // STAGE 2 COLUMN
-  logic        column_clk;
+  logic             column_clk;
   logic [4:0][15:0] column;
   logic [4:0][15:0] column_next;
   logic [3:0][15:0] stored_pixel;
@@ -85,16 +85,15 @@ module window #(
   logic [LAG-1:0][4:0][15:0] pending;
 
   for (genvar k = 0; k < LAG; k++) begin : g_pending
-    logic pending_clk;
+    logic             pending_clk;
+    logic [4:0][15:0] held;
 
     clock_gate u_pending_gate (
       .clk        (clk),
-      .enable     (advance_back & pend[k]),
+      .enable     (advance_back & pending_write[k]),
       .test_enable(test_enable),
       .gated_clk  (pending_clk)
     );
-
-    logic [4:0][15:0] held;
 
     always_ff @(posedge pending_clk) begin
       held <= column;
@@ -168,6 +167,8 @@ module window #(
   end
 
   // Row j of the cells is j rows above the live row, so the top window row is j = 4.
+  // At width 5 the newest column lies inside the window. When it is even its Cr has not arrived,
+  // which is harmless because only an even center, using Cb, sees it there.
   for (genvar i = 0; i < 5; i++) begin : g_window_row
     for (genvar d = 0; d < WINDOW_WIDTH; d++) begin : g_window_column
       assign win_y[i][d]  = cells[4-i][d].y;

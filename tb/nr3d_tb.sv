@@ -4,8 +4,16 @@ module nr3d_tb;
 
   `include "cases.svh"
 
+  // WINDOW WIDTH
+  // Sign-off builds the default width. Other widths are built with BENCH_WINDOW_WIDTH and their own cases.
+`ifdef BENCH_WINDOW_WIDTH
+  localparam int WINDOW_WIDTH = `BENCH_WINDOW_WIDTH;
+`else
+  localparam int WINDOW_WIDTH = 3;
+`endif
+
   // LIMITS
-  localparam int LAG = 2;                       // window lag at the default width of 5
+  localparam int LAG = WINDOW_WIDTH == 7 ? 4 : 2;
   localparam int LATENCY_BOUND = 24;
   localparam int SLOT_PIXELS = 16384;           // largest frame whose latency is measured
   localparam int ERRORS_SHOWN = 20;
@@ -51,6 +59,7 @@ module nr3d_tb;
     int   second_image;
     int   slot;
     int   serial;
+    int   input_frame;         // the bench's number of the input frame
     logic prev_marked;         // values after the marked previous-frame beat are free
   } frame_t;
 
@@ -107,7 +116,11 @@ module nr3d_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef BENCH_WINDOW_WIDTH
+  nr3d #(.WINDOW_WIDTH(WINDOW_WIDTH)) dut (
+`else
   nr3d dut (
+`endif
     .pix_clk    (pix_clk),
     .cfg_clk    (cfg_clk),
     .pix_rst_n  (pix_rst_n),
@@ -155,6 +168,7 @@ module nr3d_tb;
 
   // RUN STATE
   string  test_name;
+  string  cases_folder;
   int     error_count;
   longint pix_cycle;
   longint cfg_cycle;
@@ -308,6 +322,7 @@ module nr3d_tb;
   int     prev_wait;
   int     prev_gap_percent;
   logic   prev_marked;
+  logic   prev_closes;
 
   int     output_stall_percent;
   logic   output_blocked;
@@ -382,6 +397,7 @@ module nr3d_tb;
     prev_tuser = 1'b0;
     prev_tlast = 1'b0;
     prev_marked = 1'b0;
+    prev_closes = 1'b0;
     forever begin
       @(posedge pix_clk);
       if (prev_busy && prev_tvalid === 1'b1 && prev_tready === 1'b1)
@@ -404,12 +420,14 @@ module nr3d_tb;
         prev_tuser = prev_beat.user;
         prev_tlast = prev_beat.last;
         prev_marked = prev_beat.marked;
+        prev_closes = prev_beat.closes;
       end else begin
         prev_tvalid = 1'b0;
         prev_tdata = 16'(random_next(STREAM_PREV));
         prev_tuser = random_next(STREAM_PREV) % 2 == 1;
         prev_tlast = random_next(STREAM_PREV) % 2 == 1;
         prev_marked = 1'b0;
+        prev_closes = 1'b0;
       end
     end
   end
@@ -470,6 +488,9 @@ module nr3d_tb;
   longint prev_mark_edge;
   real    prev_mark_time;
   logic   prev_must_idle;
+  logic   prev_between;
+  logic   prev_quiet_check;
+  int     flushing_frame;
 
   frame_t expect_queue[$];
   int     out_index;
@@ -525,6 +546,8 @@ module nr3d_tb;
     out_hold_payload = 18'h0;
     out_frame_open = 1'b0;
     in_frame_open = 1'b0;
+    prev_between = 1'b0;
+    flushing_frame = -1;
     bist_pending.delete();
     bist_expected = 32'h0;
     bist_expected_known = 32'hFFFF_FFFF;
@@ -536,6 +559,8 @@ module nr3d_tb;
       fail("in_tready is unknown");
     if (in_tvalid === 1'b1 && in_tready === 1'b1) begin
       inputs_accepted++;
+      if (flushing_frame >= 0)
+        fail($sformatf("an input beat was taken during the flush or drain of frame %0d", flushing_frame));
       if (in_tag >= 0)
         accept_edge[in_tag / SLOT_PIXELS][in_tag % SLOT_PIXELS] = int'(pix_cycle);
       if (in_opens) begin
@@ -548,8 +573,14 @@ module nr3d_tb;
         if (no_frame_start)
           fail("a frame started while BIST was requested");
       end
-      if (in_closes)
+      if (in_opens)
+        prev_between = 1'b0;
+      if (in_closes) begin
         in_frame_open = 1'b0;
+        foreach (expect_queue[index])
+          if (expect_queue[index].input_frame == in_frame && expect_queue[index].lines == expect_queue[index].height)
+            flushing_frame = in_frame;
+      end
       if (in_marked) begin
         input_mark_seen = 1'b1;
         input_mark_time = $realtime;
@@ -564,6 +595,10 @@ module nr3d_tb;
       fail("prev_tready is unknown");
     if (prev_tvalid === 1'b1 && prev_tready === 1'b1) begin
       prevs_accepted++;
+      if (prev_between && prev_quiet_check)
+        fail("a previous-frame beat was taken between the end of one previous frame and the next frame's start");
+      if (prev_closes)
+        prev_between = 1'b1;
       if (prev_marked) begin
         prev_mark_seen = 1'b1;
         prev_mark_edge = pix_cycle;
@@ -652,6 +687,8 @@ module nr3d_tb;
         $display("TRACE %0.2f ns: output of case %0d complete, outcome %0d, %0d previous-frame beats taken so far",
                  $realtime, frame.case_id, out_alive, prevs_accepted);
       frame_outcome[frame.serial % FRAMES_KEPT] = out_alive;
+      if (frame.input_frame == flushing_frame)
+        flushing_frame = -1;
       frames_done++;
       if (out_alive != 0 && frame.checked_lines > 0)
         frames_checked++;
@@ -735,6 +772,7 @@ module nr3d_tb;
 
   // CONFIGURATION-SIDE MONITOR
   int          cfg_settle;
+  int          cfg_edges_since_reset;
   logic        request_sampled;
   logic        request_due;
   logic        request_was_read;
@@ -750,6 +788,7 @@ module nr3d_tb;
         if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
           fail("configuration reset: reg_ack and reg_rdata must be 0");
         cfg_settle = 3;
+        cfg_edges_since_reset = 0;
         read_hold = 32'h0;
         request_sampled = 1'b0;
         request_due = 1'b0;
@@ -759,11 +798,15 @@ module nr3d_tb;
     end
   end
 
-  // The first three edges after a configuration reset may still fall in the synchronized reset.
+  // The first three edges after a configuration reset may still fall in the synchronized reset, and a request can be
+  // served at the third at the earliest, since even one synchronizer flop holds the reset over the first.
   function automatic void register_monitor();
+    cfg_edges_since_reset++;
     if (reg_ack === 1'b1) begin
       if (!request_sampled)
         fail("reg_ack is 1 without a request at the edge before");
+      if (cfg_edges_since_reset <= 2)
+        fail("reg_ack came sooner after a configuration reset than the reset synchronizer allows");
       if (request_sampled && request_was_read)
         read_hold = reg_rdata;
     end else if (reg_ack !== 1'b0) begin
@@ -1108,6 +1151,7 @@ module nr3d_tb;
     frame.second_image = other >= 0 ? `CASE_WORD(other, FIELD_EXPECTED) : 0;
     frame.slot = slot;
     frame.serial = frame_serial;
+    frame.input_frame = frame_counter;
     frame.prev_marked = marked;
     frame_outcome[frame_serial % FRAMES_KEPT] = -1;
     frame_serial++;
@@ -1210,6 +1254,8 @@ module nr3d_tb;
   // RUNS
   task automatic run_workload();
     int ids[$];
+    watchdog_cycles = 60000;
+    prev_quiet_check = 1'b1;
     latency_asserted = 1'b1;
     power_up();
     ids = '{CASE_WORKLOAD_0, CASE_WORKLOAD_1, CASE_WORKLOAD_2};
@@ -1228,6 +1274,7 @@ module nr3d_tb;
     int first;
     int serial;
     longint moved;
+    watchdog_cycles = 60000;
     latency_asserted = 1'b1;
     power_up();
     load_case(CASE_BACKTOBACK_0);
@@ -1254,6 +1301,8 @@ module nr3d_tb;
     int frame;
     int serial;
     longint accepted;
+    watchdog_cycles = 20000;
+    prev_quiet_check = 1'b1;
     input_gap_percent = 30;
     prev_gap_percent = 30;
     output_stall_percent = 40;
@@ -1285,6 +1334,8 @@ module nr3d_tb;
 
   task automatic run_blanking();
     int ids[$];
+    watchdog_cycles = 10000;
+    prev_quiet_check = 1'b1;
     latency_asserted = 1'b1;
     power_up();
     ids = '{CASE_BLANKING_0, CASE_BLANKING_1};
@@ -1297,6 +1348,8 @@ module nr3d_tb;
 
   task automatic run_single();
     int serial;
+    watchdog_cycles = 5000;
+    prev_quiet_check = 1'b1;
     latency_asserted = 1'b1;
     power_up();
     load_case(CASE_SINGLE_0);
@@ -1313,6 +1366,8 @@ module nr3d_tb;
     int polls;
     logic fallen;
     logic [31:0] status;
+    watchdog_cycles = 50000;
+    prev_quiet_check = 1'b1;
     latency_asserted = 1'b1;
     power_up();
     ids = '{CASE_PARAMS_0, CASE_PARAMS_1, CASE_PARAMS_2, CASE_PARAMS_3, CASE_PARAMS_4, CASE_PARAMS_5,
@@ -1419,6 +1474,7 @@ module nr3d_tb;
     int serial;
     int frame;
     int plain;
+    watchdog_cycles = 20000;
     latency_asserted = 1'b1;
     power_up();
     load_case(CASE_ERRORS_GOOD_0);
@@ -1610,6 +1666,7 @@ module nr3d_tb;
   task automatic run_stream();
     int ids[$];
     int lost;
+    watchdog_cycles = 20000;
     ids = '{CASE_STREAM_0, CASE_STREAM_1, CASE_STREAM_2, CASE_STREAM_3, CASE_STREAM_4, CASE_STREAM_5,
             CASE_STREAM_6, CASE_STREAM_7};
     power_up();
@@ -1658,6 +1715,7 @@ module nr3d_tb;
     logic [31:0] value;
     logic [31:0] pattern;
     int serial;
+    watchdog_cycles = 15000;
     power_up();
 
     // RESET VALUES
@@ -1789,6 +1847,7 @@ module nr3d_tb;
     int first_count;
     int second_count;
     int waited;
+    watchdog_cycles = 40000;
     latency_asserted = 1'b0;
     power_up();
 
@@ -2060,6 +2119,8 @@ module nr3d_tb;
     int serial;
     int next;
     int frame;
+    watchdog_cycles = 10000;
+    prev_quiet_check = 1'b1;
     power_up();
     load_case(CASE_BIST_0);
 
@@ -2169,6 +2230,9 @@ module nr3d_tb;
     prev_mark_edge = 0;
     prev_mark_time = 0.0;
     prev_must_idle = 1'b0;
+    prev_between = 1'b0;
+    prev_quiet_check = 1'b0;
+    flushing_frame = -1;
     no_frame_start = 1'b0;
     in_frame_open = 1'b0;
     out_index = 0;
@@ -2194,6 +2258,7 @@ module nr3d_tb;
     bist_reads = 0;
     bist_writes = 0;
     cfg_settle = 3;
+    cfg_edges_since_reset = 0;
     request_sampled = 1'b0;
     request_due = 1'b0;
     request_was_read = 1'b0;
@@ -2230,8 +2295,10 @@ module nr3d_tb;
     reg_wr = 1'b0;
     reg_addr = 8'h00;
     reg_wdata = 32'h0;
-    $readmemh("tests/cases/pixels.hex", pixels);
-    $readmemh("tests/cases/cases.hex", cases);
+    cases_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_folder));
+    $readmemh({cases_folder, "/pixels.hex"}, pixels);
+    $readmemh({cases_folder, "/cases.hex"}, cases);
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -33,7 +33,7 @@ $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/bench.f $(RTL_SOURCES) $(BENCH_SOURCES) $(B
 	  > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # RUNS
-.PHONY: bench bench-sim cases
+.PHONY: bench bench-sim bench-widths cases
 bench: $(BENCH_DIR)/obj/bench
 	@mkdir -p $(BENCH_DIR)/verilator
 	tb/run_bench.sh $(BENCH_DIR)/verilator $(BENCH_JOBS) $(BENCH_DIR)/obj/bench
@@ -45,3 +45,28 @@ bench-sim: $(BENCH_DIR)/bench.f
 # CASES
 cases:
 	python3 tests/cases/generate.py
+
+# OTHER WINDOW WIDTHS
+# Sign-off builds the default width only, so the other accepted widths run here with cases of their own.
+BENCH_WIDTHS := 5 7
+
+$(BENCH_DIR)/width%/cases/cases.svh: tests/cases/generate.py model/nr3d_model.py
+	python3 tests/cases/generate.py --window-width $* --out $(BENCH_DIR)/width$*/cases
+
+$(BENCH_DIR)/width%/bench.f: $(BENCH_DIR)/bench.f
+	@mkdir -p $(@D)
+	sed 's|^+incdir+tests/cases$$|+incdir+$(BENCH_DIR)/width$*/cases|' $< > $@
+	echo '+define+BENCH_WINDOW_WIDTH=$*' >> $@
+
+$(BENCH_DIR)/width%/obj/bench: $(BENCH_DIR)/width%/bench.f $(BENCH_DIR)/width%/cases/cases.svh $(RTL_SOURCES) $(BENCH_SOURCES)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/width$*/obj -o bench -f $< \
+	  > $(BENCH_DIR)/width$*/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/width$*/build.log; exit 1; }
+
+bench-widths: $(foreach width,$(BENCH_WIDTHS),$(BENCH_DIR)/width$(width)/obj/bench)
+	@for width in $(BENCH_WIDTHS); do \
+	  mkdir -p $(BENCH_DIR)/width$$width/runs; \
+	  echo "window width $$width"; \
+	  tb/run_bench.sh $(BENCH_DIR)/width$$width/runs $(BENCH_JOBS) $(BENCH_DIR)/width$$width/obj/bench \
+	    +cases=$(BENCH_DIR)/width$$width/cases || failed=1; \
+	done; \
+	exit $${failed:-0}

@@ -67,7 +67,9 @@ reason = "scan flops are swapped in and stitched into eight chains in the layout
 # The chip's TopMetal2 straps run east-west over the block in VDD and VSS
 # pairs, 300 um apart, VDD at y = 150, 450, 750 and 1050 um and VSS 20 um
 # above each. Each source is a TopVia2 where such a strap crosses a TopMetal1
-# strap of its own net (VDD every 60 um from x = 80.16 um, VSS from 50.16 um).
+# strap of its own net, every 60 um from x = 80.16 um (VDD) and 50.16 um (VSS)
+# to 2360.16 and 2330.16 um. A last VSS strap appears only in the wider trial
+# outlines, so it is left out until the outline is frozen.
 [power]
 sources.VDD = [
   ["TopMetal1", 80.16, 150.0], ["TopMetal1", 140.16, 150.0], ["TopMetal1", 200.16, 150.0], ["TopMetal1", 260.16, 150.0],
@@ -120,35 +122,34 @@ sources.VSS = [
   ["TopMetal1", 1490.16, 170.0], ["TopMetal1", 1550.16, 170.0], ["TopMetal1", 1610.16, 170.0], ["TopMetal1", 1670.16, 170.0],
   ["TopMetal1", 1730.16, 170.0], ["TopMetal1", 1790.16, 170.0], ["TopMetal1", 1850.16, 170.0], ["TopMetal1", 1910.16, 170.0],
   ["TopMetal1", 1970.16, 170.0], ["TopMetal1", 2030.16, 170.0], ["TopMetal1", 2090.16, 170.0], ["TopMetal1", 2150.16, 170.0],
-  ["TopMetal1", 2210.16, 170.0], ["TopMetal1", 2270.16, 170.0], ["TopMetal1", 2330.16, 170.0], ["TopMetal1", 2390.16, 170.0],
-  ["TopMetal1", 50.16, 470.0], ["TopMetal1", 110.16, 470.0], ["TopMetal1", 170.16, 470.0], ["TopMetal1", 230.16, 470.0],
-  ["TopMetal1", 290.16, 470.0], ["TopMetal1", 350.16, 470.0], ["TopMetal1", 410.16, 470.0], ["TopMetal1", 470.16, 470.0],
-  ["TopMetal1", 530.16, 470.0], ["TopMetal1", 590.16, 470.0], ["TopMetal1", 650.16, 470.0], ["TopMetal1", 710.16, 470.0],
-  ["TopMetal1", 770.16, 470.0], ["TopMetal1", 830.16, 470.0], ["TopMetal1", 890.16, 470.0], ["TopMetal1", 950.16, 470.0],
-  ["TopMetal1", 1010.16, 470.0], ["TopMetal1", 1070.16, 470.0], ["TopMetal1", 1130.16, 470.0], ["TopMetal1", 1190.16, 470.0],
-  ["TopMetal1", 1250.16, 470.0], ["TopMetal1", 1310.16, 470.0], ["TopMetal1", 1370.16, 470.0], ["TopMetal1", 1430.16, 470.0],
-  ["TopMetal1", 1490.16, 470.0], ["TopMetal1", 1550.16, 470.0], ["TopMetal1", 1610.16, 470.0], ["TopMetal1", 1670.16, 470.0],
-  ["TopMetal1", 1730.16, 470.0], ["TopMetal1", 1790.16, 470.0], ["TopMetal1", 1850.16, 470.0], ["TopMetal1", 1910.16, 470.0],
-  ["TopMetal1", 1970.16, 470.0], ["TopMetal1", 2030.16, 470.0], ["TopMetal1", 2090.16, 470.0], ["TopMetal1", 2150.16, 470.0],
-  ["TopMetal1", 2210.16, 470.0], ["TopMetal1", 2270.16, 470.0], ["TopMetal1", 2330.16, 470.0], ["TopMetal1", 2390.16, 470.0],
-  ["TopMetal1", 50.16, 770.0], ["TopMetal1", 110.16, 770.0], ["TopMetal1", 170.16, 770.0], ["TopMetal1", 230.16, 770.0],
-  ["TopMetal1", 290.16, 770.0], ["TopMetal1", 350.16, 770.0], ["TopMetal1", 410.16, 770.0], ["TopMetal1", 470.16, 770.0],
-  ["TopMetal1", 530.16, 770.0], ["TopMetal1", 590.16, 770.0], ["TopMetal1", 650.16, 770.0], ["TopMetal1", 710.16, 770.0],
-  ["TopMetal1", 770.16, 770.0], ["TopMetal1", 830.16, 770.0], ["TopMetal1", 890.16, 770.0], ["TopMetal1", 950.16, 770.0],
-  ["TopMetal1", 1010.16, 770.0], ["TopMetal1", 1070.16, 770.0], ["TopMetal1", 1130.16, 770.0], ["TopMetal1", 1190.16, 770.0],
-  ["TopMetal1", 1250.16, 770.0], ["TopMetal1", 1310.16, 770.0], ["TopMetal1", 1370.16, 770.0], ["TopMetal1", 1430.16, 770.0],
-  ["TopMetal1", 1490.16, 770.0], ["TopMetal1", 1550.16, 770.0], ["TopMetal1", 1610.16, 770.0], ["TopMetal1", 1670.16, 770.0],
-  ["TopMetal1", 1730.16, 770.0], ["TopMetal1", 1790.16, 770.0], ["TopMetal1", 1850.16, 770.0], ["TopMetal1", 1910.16, 770.0],
-  ["TopMetal1", 1970.16, 770.0], ["TopMetal1", 2030.16, 770.0], ["TopMetal1", 2090.16, 770.0], ["TopMetal1", 2150.16, 770.0],
-  ["TopMetal1", 2210.16, 770.0], ["TopMetal1", 2270.16, 770.0], ["TopMetal1", 2330.16, 770.0], ["TopMetal1", 2390.16, 770.0],
-  ["TopMetal1", 50.16, 1070.0], ["TopMetal1", 110.16, 1070.0], ["TopMetal1", 170.16, 1070.0], ["TopMetal1", 230.16, 1070.0],
-  ["TopMetal1", 290.16, 1070.0], ["TopMetal1", 350.16, 1070.0], ["TopMetal1", 410.16, 1070.0], ["TopMetal1", 470.16, 1070.0],
-  ["TopMetal1", 530.16, 1070.0], ["TopMetal1", 590.16, 1070.0], ["TopMetal1", 650.16, 1070.0], ["TopMetal1", 710.16, 1070.0],
-  ["TopMetal1", 770.16, 1070.0], ["TopMetal1", 830.16, 1070.0], ["TopMetal1", 890.16, 1070.0], ["TopMetal1", 950.16, 1070.0],
-  ["TopMetal1", 1010.16, 1070.0], ["TopMetal1", 1070.16, 1070.0], ["TopMetal1", 1130.16, 1070.0], ["TopMetal1", 1190.16, 1070.0],
-  ["TopMetal1", 1250.16, 1070.0], ["TopMetal1", 1310.16, 1070.0], ["TopMetal1", 1370.16, 1070.0], ["TopMetal1", 1430.16, 1070.0],
-  ["TopMetal1", 1490.16, 1070.0], ["TopMetal1", 1550.16, 1070.0], ["TopMetal1", 1610.16, 1070.0], ["TopMetal1", 1670.16, 1070.0],
-  ["TopMetal1", 1730.16, 1070.0], ["TopMetal1", 1790.16, 1070.0], ["TopMetal1", 1850.16, 1070.0], ["TopMetal1", 1910.16, 1070.0],
-  ["TopMetal1", 1970.16, 1070.0], ["TopMetal1", 2030.16, 1070.0], ["TopMetal1", 2090.16, 1070.0], ["TopMetal1", 2150.16, 1070.0],
-  ["TopMetal1", 2210.16, 1070.0], ["TopMetal1", 2270.16, 1070.0], ["TopMetal1", 2330.16, 1070.0], ["TopMetal1", 2390.16, 1070.0],
+  ["TopMetal1", 2210.16, 170.0], ["TopMetal1", 2270.16, 170.0], ["TopMetal1", 2330.16, 170.0], ["TopMetal1", 50.16, 470.0],
+  ["TopMetal1", 110.16, 470.0], ["TopMetal1", 170.16, 470.0], ["TopMetal1", 230.16, 470.0], ["TopMetal1", 290.16, 470.0],
+  ["TopMetal1", 350.16, 470.0], ["TopMetal1", 410.16, 470.0], ["TopMetal1", 470.16, 470.0], ["TopMetal1", 530.16, 470.0],
+  ["TopMetal1", 590.16, 470.0], ["TopMetal1", 650.16, 470.0], ["TopMetal1", 710.16, 470.0], ["TopMetal1", 770.16, 470.0],
+  ["TopMetal1", 830.16, 470.0], ["TopMetal1", 890.16, 470.0], ["TopMetal1", 950.16, 470.0], ["TopMetal1", 1010.16, 470.0],
+  ["TopMetal1", 1070.16, 470.0], ["TopMetal1", 1130.16, 470.0], ["TopMetal1", 1190.16, 470.0], ["TopMetal1", 1250.16, 470.0],
+  ["TopMetal1", 1310.16, 470.0], ["TopMetal1", 1370.16, 470.0], ["TopMetal1", 1430.16, 470.0], ["TopMetal1", 1490.16, 470.0],
+  ["TopMetal1", 1550.16, 470.0], ["TopMetal1", 1610.16, 470.0], ["TopMetal1", 1670.16, 470.0], ["TopMetal1", 1730.16, 470.0],
+  ["TopMetal1", 1790.16, 470.0], ["TopMetal1", 1850.16, 470.0], ["TopMetal1", 1910.16, 470.0], ["TopMetal1", 1970.16, 470.0],
+  ["TopMetal1", 2030.16, 470.0], ["TopMetal1", 2090.16, 470.0], ["TopMetal1", 2150.16, 470.0], ["TopMetal1", 2210.16, 470.0],
+  ["TopMetal1", 2270.16, 470.0], ["TopMetal1", 2330.16, 470.0], ["TopMetal1", 50.16, 770.0], ["TopMetal1", 110.16, 770.0],
+  ["TopMetal1", 170.16, 770.0], ["TopMetal1", 230.16, 770.0], ["TopMetal1", 290.16, 770.0], ["TopMetal1", 350.16, 770.0],
+  ["TopMetal1", 410.16, 770.0], ["TopMetal1", 470.16, 770.0], ["TopMetal1", 530.16, 770.0], ["TopMetal1", 590.16, 770.0],
+  ["TopMetal1", 650.16, 770.0], ["TopMetal1", 710.16, 770.0], ["TopMetal1", 770.16, 770.0], ["TopMetal1", 830.16, 770.0],
+  ["TopMetal1", 890.16, 770.0], ["TopMetal1", 950.16, 770.0], ["TopMetal1", 1010.16, 770.0], ["TopMetal1", 1070.16, 770.0],
+  ["TopMetal1", 1130.16, 770.0], ["TopMetal1", 1190.16, 770.0], ["TopMetal1", 1250.16, 770.0], ["TopMetal1", 1310.16, 770.0],
+  ["TopMetal1", 1370.16, 770.0], ["TopMetal1", 1430.16, 770.0], ["TopMetal1", 1490.16, 770.0], ["TopMetal1", 1550.16, 770.0],
+  ["TopMetal1", 1610.16, 770.0], ["TopMetal1", 1670.16, 770.0], ["TopMetal1", 1730.16, 770.0], ["TopMetal1", 1790.16, 770.0],
+  ["TopMetal1", 1850.16, 770.0], ["TopMetal1", 1910.16, 770.0], ["TopMetal1", 1970.16, 770.0], ["TopMetal1", 2030.16, 770.0],
+  ["TopMetal1", 2090.16, 770.0], ["TopMetal1", 2150.16, 770.0], ["TopMetal1", 2210.16, 770.0], ["TopMetal1", 2270.16, 770.0],
+  ["TopMetal1", 2330.16, 770.0], ["TopMetal1", 50.16, 1070.0], ["TopMetal1", 110.16, 1070.0], ["TopMetal1", 170.16, 1070.0],
+  ["TopMetal1", 230.16, 1070.0], ["TopMetal1", 290.16, 1070.0], ["TopMetal1", 350.16, 1070.0], ["TopMetal1", 410.16, 1070.0],
+  ["TopMetal1", 470.16, 1070.0], ["TopMetal1", 530.16, 1070.0], ["TopMetal1", 590.16, 1070.0], ["TopMetal1", 650.16, 1070.0],
+  ["TopMetal1", 710.16, 1070.0], ["TopMetal1", 770.16, 1070.0], ["TopMetal1", 830.16, 1070.0], ["TopMetal1", 890.16, 1070.0],
+  ["TopMetal1", 950.16, 1070.0], ["TopMetal1", 1010.16, 1070.0], ["TopMetal1", 1070.16, 1070.0], ["TopMetal1", 1130.16, 1070.0],
+  ["TopMetal1", 1190.16, 1070.0], ["TopMetal1", 1250.16, 1070.0], ["TopMetal1", 1310.16, 1070.0], ["TopMetal1", 1370.16, 1070.0],
+  ["TopMetal1", 1430.16, 1070.0], ["TopMetal1", 1490.16, 1070.0], ["TopMetal1", 1550.16, 1070.0], ["TopMetal1", 1610.16, 1070.0],
+  ["TopMetal1", 1670.16, 1070.0], ["TopMetal1", 1730.16, 1070.0], ["TopMetal1", 1790.16, 1070.0], ["TopMetal1", 1850.16, 1070.0],
+  ["TopMetal1", 1910.16, 1070.0], ["TopMetal1", 1970.16, 1070.0], ["TopMetal1", 2030.16, 1070.0], ["TopMetal1", 2090.16, 1070.0],
+  ["TopMetal1", 2150.16, 1070.0], ["TopMetal1", 2210.16, 1070.0], ["TopMetal1", 2270.16, 1070.0], ["TopMetal1", 2330.16, 1070.0],
 ]

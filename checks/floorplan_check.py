@@ -20,7 +20,7 @@ CHAIN_CLOCKS = ["pix_clk"] * 7 + ["cfg_clk"]
 CHAIN_SPREAD = 1
 GRID_UM = 0.001
 
-# The router and the repair steps name the cells they add like this. Those
+# The layout steps name the cells that they add like this. Those
 # cells are left out of the floorplan figure, since the outline was sized
 # before they existed.
 LAYOUT_ADDED = re.compile(

@@ -2,5 +2,8 @@ run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 synthesis_width_3,6a38e38,synthesis,-1.105,-2.78,,,,1320006
 synthesis_width_5,6a38e38,synthesis,-0.759,-1.43,,,,1446854
 synthesis_width_7,6a38e38,synthesis,-0.688,-2.79,,,,1645255
-first_placement,3763e23,detailed placement,-0.329,-0.797,-0.538,0.094,,1550075
-placement_setup_repair,2147918,detailed placement,0.547,0.000,-0.558,0.094,,1551189
+first_placement,3763e23,detailed placement,-0.329,-0.797,-0.538,,,1550075
+placement_setup_repair,2147918,detailed placement,0.547,0.000,-0.558,,,1551189
+first_route_cts,33faba8,clock tree,0.993,0.000,0.082,,,1573691
+first_route_global,33faba8,global route,1.003,0.000,0.100,0,,1576734
+first_route,33faba8,routed and extracted,1.015,0.000,0.056,0,0,1575094

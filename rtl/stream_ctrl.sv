@@ -518,7 +518,8 @@ module stream_ctrl #(
     end
   end
 
-  assign in_accept    = port_state_next != PORT_STOP;
+  // A frame whose first beat waits for a parameter copy or for BIST takes no further beats
+  assign in_accept    = (port_state_next != PORT_STOP) & ((frame_state_next != FRAME_IDLE) | frame_allowed);
   assign in_push_drop = (port_state == PORT_DISCARD) | ((port_state == PORT_IDLE) & ~in_push_tuser);
 
   // Accepted beats are counted a cycle late, which keeps in_tvalid off the counter. The beat

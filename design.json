@@ -28,24 +28,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 9.26, "target_ns": 9.26},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 9.26,
+      "target_ns": 9.26
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "nr3d_tb",
-    "files": ["tb/nr3d_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": [
+      "tb/nr3d_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases/cases.hex",
+      "tests/cases/pixels.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=blanking",
+      "+test=single",
+      "+test=params +seed=2",
+      "+test=errors +seed=3",
+      "+test=stream +seed=4",
+      "+test=registers",
+      "+test=resets +seed=5",
+      "+test=bist +seed=6",
+      "+test=backtoback"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/nr3d_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/nr3d_func.sdc", "constraints/nr3d_shift.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/nr3d_func.sdc",
+      "constraints/nr3d_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -31,8 +31,12 @@ module blend (
   );
 
   // PRODUCT
-  // Without blending the factor is 16, which returns the current value
-  // exactly and saves carrying it to the add stage.
+  // Without blending the factor is 16 and the previous values are forced to
+  // 0, which returns the current value exactly and saves carrying it to the
+  // add stage. The forcing also keeps an unread previous-frame window, which
+  // may be unknown in simulation, out of the result.
+  logic [7:0]         used_y;
+  logic [7:0]         used_c;
   logic signed [5:0]  scale;
   logic signed [8:0]  difference_y;
   logic signed [8:0]  difference_c;
@@ -41,15 +45,17 @@ module blend (
   logic [7:0]         base_y;
   logic [7:0]         base_c;
 
+  assign used_y       = temporal ? previous_y : 8'd0;
+  assign used_c       = temporal ? previous_c : 8'd0;
   assign scale        = temporal ? $signed({2'b0, factor}) : 6'sd16;
-  assign difference_y = $signed({1'b0, current_y}) - $signed({1'b0, previous_y});
-  assign difference_c = $signed({1'b0, current_c}) - $signed({1'b0, previous_c});
+  assign difference_y = $signed({1'b0, current_y}) - $signed({1'b0, used_y});
+  assign difference_c = $signed({1'b0, current_c}) - $signed({1'b0, used_c});
 
   always_ff @(posedge product_clk) begin
     product_y <= 13'(scale) * 13'(difference_y);
     product_c <= 13'(scale) * 13'(difference_c);
-    base_y    <= previous_y;
-    base_c    <= previous_c;
+    base_y    <= used_y;
+    base_c    <= used_c;
   end
 
   // ROUND AND ADD

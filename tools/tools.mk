@@ -8,7 +8,7 @@ define SYNTH_RECIPE
 	SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_NETLIST=$@ \
 	  $(GATESYN) --run-record $(SYNTH_DIR)/run-record.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	  || { grep -h "Error\|Warning" $(SYNTH_DIR)/synth.log | tail -20; exit 1; }
 	@grep -h "FLOW-04[012]" $(SYNTH_DIR)/synth.log || true
 endef
 

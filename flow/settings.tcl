@@ -129,19 +129,28 @@ proc check_macros {} {
 }
 
 # Repairs put their buffers into the group of the cell that they split, so
-# the SRAM pin bands are handed back to their registers and the cells on the
-# SRAM's own pins before legalizing.
+# each SRAM pin band is handed back to its registers and to the cells that
+# drive that SRAM's inputs or take its outputs before legalizing.
 proc clear_pin_bands {} {
+  set block [ord::get_db_block]
   set registers [dict values $::scan_twins]
-  foreach group [[ord::get_db_block] getGroups] {
+  foreach group [$block getGroups] {
+    set sram [$block findInst [string range [$group getName] [string length band_] end]]
     foreach inst [$group getInsts] {
       if {[[$inst getMaster] getName] in $registers} continue
       set on_sram 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] {
-          if {[[[$other getInst] getMaster] isBlock]} {
+        if {[$iterm isOutputSignal]} {
+          foreach load [$net getITerms] {
+            if {[$load getInst] eq $sram} {
+              set on_sram 1
+            }
+          }
+        } else {
+          set driver [$net getFirstOutput]
+          if {$driver ne "NULL" && [$driver getInst] eq $sram} {
             set on_sram 1
           }
         }

@@ -247,9 +247,13 @@ def parameters(book):
                      core=1, gain=0x80, t1=0x7FF, t2=0x800, t3=0xFFF, k=[0xF, 0x7, 0x3, 0x1]),
         model.Params(temporal_en=1, width=16, height=16, lo=5, shift=0, ws=[1, 2, 4, 8, 15, 8, 4, 2, 1],
                      core=0x400, gain=0x01, t1=10, t2=20, t3=40, k=[8, 4, 2, 0]),
+        # On noise with a zero center weight, many pixels have a weight sum of 0 or a single nonzero tap
+        model.Params(temporal_en=0, width=24, height=16, lo=21, shift=0, ws=[0, 9, 4, 12, 7, 3, 11, 6, 2],
+                     core=40, gain=20, t1=64, t2=192, t3=512, k=[4, 8, 12, 15]),
     ]
     check_field_coverage(sets)
-    contents = [scene, noise_image, scene, extremes_image, scene, scene, extremes_image, scene, noise_image]
+    contents = [scene, noise_image, scene, extremes_image, scene, scene, extremes_image, scene, noise_image,
+                noise_image]
     previous = None
     for index, (params, content) in enumerate(zip(sets, contents)):
         frame = content(rng, params.width, params.height)

@@ -171,6 +171,7 @@ module nr3d_tb;
   string  cases_folder;
   int     error_count;
   longint pix_cycle;
+  int     pix_edges_since_reset;
   longint cfg_cycle;
   longint watchdog_cycles;
   logic   checks_on;
@@ -526,6 +527,10 @@ module nr3d_tb;
       if (pix_rst_n !== 1'b1) begin
         pixel_reset_checks();
       end else begin
+        pix_edges_since_reset++;
+        if (pix_edges_since_reset <= 2 && (in_tready === 1'b1 || prev_tready === 1'b1 || out_tvalid === 1'b1 ||
+                                           bist_ready === 1'b1))
+          fail("a pixel-side output rose sooner after a pixel reset than the reset synchronizer allows");
         input_monitor();
         prev_monitor();
         output_monitor();
@@ -534,12 +539,15 @@ module nr3d_tb;
     end
   end
 
+  // Behind a synchronizer of even one flop, registered outputs can rise at the third edge after the release at the
+  // earliest.
   function automatic void pixel_reset_checks();
     if (in_tready !== 1'b0 || prev_tready !== 1'b0 || out_tvalid !== 1'b0 || bist_ready !== 1'b0)
       fail($sformatf("pixel reset: in_tready %b prev_tready %b out_tvalid %b bist_ready %b, all must be 0",
                      in_tready, prev_tready, out_tvalid, bist_ready));
     if (out_tdata !== 16'h0 || out_tuser !== 1'b0 || out_tlast !== 1'b0 || bist_dout !== 32'h0)
       fail("pixel reset: data outputs are not 0");
+    pix_edges_since_reset = 0;
     out_index = 0;
     out_seen = 1'b0;
     out_stalled = 1'b0;
@@ -1027,21 +1035,27 @@ module nr3d_tb;
     cfg_rst_n = 1'b1;
   endtask
 
-  // Both resets fall before the first edge of either clock.
+  // Both resets fall before the first edge of either clock. A flop whose asynchronous reset is already low when the
+  // simulation starts, as behind a synchronizer that starts at 0, takes the reset only at its first clock edge, so the
+  // outputs are judged from the second edge of this reset on.
   task automatic power_up();
     #1.0;
     pix_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    checks_on = 1'b1;
-    cfg_checks_on = 1'b1;
     fork
       begin
-        repeat (4) @(posedge pix_clk);
+        @(posedge pix_clk);
+        #(pix_drive);
+        checks_on = 1'b1;
+        repeat (3) @(posedge pix_clk);
         #(0.45 * pix_period);
         pix_rst_n = 1'b1;
       end
       begin
-        repeat (4) @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        #(cfg_drive);
+        cfg_checks_on = 1'b1;
+        repeat (3) @(posedge cfg_clk);
         #(0.45 * cfg_period);
         cfg_rst_n = 1'b1;
       end
@@ -1371,7 +1385,7 @@ module nr3d_tb;
     latency_asserted = 1'b1;
     power_up();
     ids = '{CASE_PARAMS_0, CASE_PARAMS_1, CASE_PARAMS_2, CASE_PARAMS_3, CASE_PARAMS_4, CASE_PARAMS_5,
-            CASE_PARAMS_6, CASE_PARAMS_7, CASE_PARAMS_8};
+            CASE_PARAMS_6, CASE_PARAMS_7, CASE_PARAMS_8, CASE_PARAMS_9};
     play_frames(ids, 0, 0, 1'b1);
     wait_drained();
 
@@ -2209,6 +2223,7 @@ module nr3d_tb;
   initial begin
     error_count = 0;
     pix_cycle = 0;
+    pix_edges_since_reset = 0;
     cfg_cycle = 0;
     checks_on = 1'b0;
     cfg_checks_on = 1'b0;

@@ -7,3 +7,7 @@ placement_setup_repair,2147918,detailed placement,0.547,0.000,-0.558,,,1551189
 first_route_cts,33faba8,clock tree,0.993,0.000,0.082,,,1573691
 first_route_global,33faba8,global route,1.003,0.000,0.100,0,,1576734
 first_route,33faba8,routed and extracted,1.015,0.000,0.056,0,0,1575094
+width3_placement,e89535f,detailed placement,1.023,0.000,-0.461,,,1413454
+width3_cts,e89535f,clock tree,0.886,0.000,0.101,,,1431291
+width3_global,e89535f,global route,0.923,0.000,0.083,0,,1433944
+width3_route,e89535f,routed and extracted,0.909,0.000,0.046,0,0,1433944

@@ -1173,7 +1173,6 @@ module nr3d_tb;
     return frame.serial;
   endfunction
 
-  // A frame closed early in line r keeps r lines, of which the last two carry no defined values.
   function automatic int expect_damaged(int id, int line);
     if (line == 0)
       return -1;
@@ -1466,7 +1465,7 @@ module nr3d_tb;
     wait_pix(40);
   endtask
 
-  // A damaged input frame: its flag must rise in time and clear, and the next frame must be exact.
+  // DAMAGED INPUT FRAMES
   task automatic after_damage(input int next);
     wait_input_mark();
     expect_flag_by(input_mark_time, STREAM_ERR, "the mismatching input beat");
@@ -1812,7 +1811,7 @@ module nr3d_tb;
     check_all_registers();
   endtask
 
-  // A request raised while the configuration reset is held must wait for its end and then be served at once.
+  // REQUEST OVER A CONFIGURATION RESET
   task automatic cfg_reset_with_request(input logic [7:0] address, input logic [31:0] data);
     int waited;
     cfg_align();

@@ -119,3 +119,11 @@ picture: runs/placed.png
 .PHONY: equiv
 equiv: $(FLOW_DIR)/scan_stitch.odb
 	$(EQUIV_RECIPE)
+
+# CI
+# The stages through global placement and scan stitch stop on a constraint
+# that matches nothing, an unconstrained endpoint, a misplaced macro or a
+# supply pin off its net. The placed DEF then serves the early sign-off run
+# and the floorplan check.
+.PHONY: flow-ci
+flow-ci: global-place equiv place

@@ -14,6 +14,38 @@ SIGNOFF_CONFIG := signoff/nr3d.toml
 model-test:
 	python3 -m pytest model -q
 
+# CONTINUOUS INTEGRATION
+# Function, flow through placement, equivalence and the early constraint run.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-function ci-early
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out $(SIGNOFF_OUT)/ci-early
+
+ci:
+	$(MAKE) model-test
+	$(MAKE) check-xprop-rtl check-xprop-selftest
+	$(MAKE) ci-function
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) equiv
+	$(MAKE) ci-early
+	@echo "ci: 7 passed, 0 failed"
+
+# SIGN-OFF
+# Every stage from a clean checkout to GDS, the whole sign-off run and the
+# project's own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/nr3d || status=1; \
+	$(MAKE) -k check-xprop check-scan check-skew check-floorplan || status=1; \
+	exit $$status
+
 .PHONY: help
 help:
 	@echo "targets: bench cases model-test synth floorplan place route final check-floorplan equiv ci signoff"

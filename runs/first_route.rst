@@ -3,8 +3,9 @@ First routed layout
 
 This run took the placed design of ``first_placement.rst``, at width 5,
 through the clock tree, global and detailed routing and extraction
-(``make final``) at commit ``33faba8``. It decided the clock tree settings, the SRAM clock hook-up, the
-row cuts beside the SRAMs and how the flow times extracted wires.
+(``make final``) at commit ``33faba8``. It decided the clock tree settings,
+the SRAM clock hook-up, the row cuts beside the SRAMs and how the flow times
+extracted wires.
 
 SRAM clock pins
 ---------------

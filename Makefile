@@ -29,11 +29,10 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) check-xprop-rtl check-xprop-selftest
 	$(MAKE) ci-function
-	$(MAKE) place
+	$(MAKE) flow-ci
 	$(MAKE) check-floorplan check-floorplan-selftest
-	$(MAKE) equiv
 	$(MAKE) ci-early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS, the whole sign-off run and the

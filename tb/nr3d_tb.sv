@@ -322,6 +322,7 @@ module nr3d_tb;
   logic   prev_busy;
   int     prev_wait;
   int     prev_gap_percent;
+  logic   prev_flood;
   logic   prev_marked;
   logic   prev_closes;
 
@@ -390,6 +391,7 @@ module nr3d_tb;
   end
 
   // PREVIOUS-FRAME SOURCE
+  // In flood mode junk beats are offered whenever nothing else is, for runs in which blending stays off.
   initial begin
     prev_busy = 1'b0;
     prev_wait = -1;
@@ -404,6 +406,8 @@ module nr3d_tb;
       if (prev_busy && prev_tvalid === 1'b1 && prev_tready === 1'b1)
         prev_busy = 1'b0;
       #(pix_drive);
+      if (!prev_busy && prev_queue.size() == 0 && prev_flood)
+        send_junk(1);
       if (!prev_busy && prev_queue.size() > 0) begin
         if (prev_wait < 0)
           prev_wait = prev_queue[0].gap;
@@ -603,6 +607,8 @@ module nr3d_tb;
       fail("prev_tready is unknown");
     if (prev_tvalid === 1'b1 && prev_tready === 1'b1) begin
       prevs_accepted++;
+      if (prev_flood)
+        fail("a previous-frame beat was taken while temporal blending was off");
       if (prev_between && prev_quiet_check)
         fail("a previous-frame beat was taken between the end of one previous frame and the next frame's start");
       if (prev_closes)
@@ -1292,6 +1298,7 @@ module nr3d_tb;
     power_up();
     load_case(CASE_BACKTOBACK_0);
     prev_must_idle = 1'b1;
+    prev_flood = 1'b1;
     first = send_frame(CASE_BACKTOBACK_0, 0);
     void'(expect_case(CASE_BACKTOBACK_0, 0));
     void'(send_frame(CASE_BACKTOBACK_1, 1));
@@ -1341,6 +1348,15 @@ module nr3d_tb;
     if (inputs_accepted + prevs_accepted != accepted)
       fail($sformatf("%0d beats were taken while the output was held off", inputs_accepted + prevs_accepted - accepted));
     output_blocked = 1'b0;
+    wait_outcome(serial);
+    wait_drained();
+
+    // SLOW PREVIOUS FRAME
+    // Only the DMA is slow, so slots that read the previous frame alone, as in the flush, must wait for it.
+    prev_gap_percent = 75;
+    send_prev(CASE_STALLS_4);
+    void'(send_frame(CASE_STALLS_4));
+    serial = expect_case(CASE_STALLS_4);
     wait_outcome(serial);
     wait_drained();
   endtask
@@ -1685,6 +1701,7 @@ module nr3d_tb;
     power_up();
     load_case(CASE_STREAM_0);
     prev_must_idle = 1'b1;
+    prev_flood = 1'b1;
     sensor_mode = 1'b1;
     foreach (ids[index]) begin
       build_frame(ids[index], -1, 10, index == 0 ? 0 : 10 + 4 * 42);
@@ -2244,6 +2261,7 @@ module nr3d_tb;
     prev_mark_edge = 0;
     prev_mark_time = 0.0;
     prev_must_idle = 1'b0;
+    prev_flood = 1'b0;
     prev_between = 1'b0;
     prev_quiet_check = 1'b0;
     flushing_frame = -1;

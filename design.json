@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/nr3d_func.sdc",
-      "constraints/nr3d_shift.sdc"
+      "constraints/nr3d_func.sdc"
     ]
   },
   "goal": {

@@ -84,8 +84,12 @@ the chip sees one supply pair.
 The chip feeds the block with its own TopMetal2 straps, running east-west
 across it, with TopVia2 at every crossing of a strap of the same net. We ask
 for at least four VDD and four VSS straps across the height, no more than
-300 um apart. The arithmetic below uses our estimates of current and of the
-TopMetal1 straps (2.2 um wide, 75.6 um apart).
+300 um apart. Sign-off feeds the block at exactly such crossings: VDD straps
+at y = 150, 450, 750 and 1,050 um and VSS straps 20 um above each, meeting
+every TopMetal1 strap of their net. The TopMetal1 straps are 2.4 um wide at a
+pitch of 60 um for each net. The arithmetic below uses our estimates of
+current and an older strap plan (2.2 um wide, 75.6 um apart), which gives a
+slightly larger drop than the built grid.
 
 .. list-table:: Drop along a TopMetal1 strap between TopMetal2 feeds (estimate)
    :header-rows: 1

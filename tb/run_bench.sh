@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tb/run_bench.sh LOG_FOLDER JOBS PROGRAM [ARGUMENTS]
 set -u
 folder=$1
 jobs=$2

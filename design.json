@@ -73,7 +73,7 @@
       "+test=errors +seed=3",
       "+test=stream +seed=4",
       "+test=registers",
-      "+test=resets +seed=5",
+      "+test=resets +seed=5 +verilator+rand+reset+2",
       "+test=bist +seed=6",
       "+test=backtoback"
     ]

@@ -95,7 +95,7 @@ here. Results stand in the README's table and in runs/.
      - A commit loads a commit bank, frozen until the acknowledge falls and
        not reset by ``cfg_rst_n``. Writes during a pending commit take effect
        at the next commit.
-     - test=regs (writes in every cfg cycle around a commit), test=resets
+     - test=registers (writes in every cfg cycle around a commit), test=resets
        (``cfg_rst_n`` in each cycle of the handshake). Each frame uses one
        committed set.
    * - DR-8. Frames offered back to back run below one pixel per cycle
@@ -195,7 +195,7 @@ here. Results stand in the README's table and in runs/.
      - It is acknowledged at once and remembered. After the first handshake
        the bank is reloaded and requested again, and STATUS.COMMIT_PENDING
        stays 1 until then.
-     - test=regs
+     - test=registers
    * - R2-5. Sharpening had no exact formula
      - The plan named coring by CORE and a 4.4 gain but gave no integer
        formula, so the model and the RTL could round differently.

@@ -284,7 +284,10 @@ waiting, which is kept for the next frame.
 A later previous-frame beat whose TUSER or TLAST does not match the count is
 a previous-frame mismatch. STATUS.PREV_ERR is set, the values of the output
 pixels of this frame from that point on are unspecified (the framing stays
-exact), and the next frame checks its alignment afresh as above.
+exact), and the next frame checks its alignment afresh as above. Whether the
+rest of the damaged previous frame is read, and whether a misplaced beat with
+TUSER is kept for the next frame, is not specified, so the next frame may be
+output without blending.
 
 When an input frame is closed early, the previous-frame beats that it did not
 read stay in the stream, so the next frame normally finds it not aligned.
@@ -509,12 +512,14 @@ side takes it only while it is idle between frames, with the previous frame's
 output complete, and the first frame whose TUSER beat is accepted after that
 uses the new set. Every frame therefore uses exactly one committed set.
 
-- A register write during a pending commit changes the register file only,
-  and takes effect at the next commit.
+- A register write during a pending commit changes the register file only.
+  It reaches the pixel side with the next load of the bank.
 - A commit during a pending commit is acknowledged at once and remembered.
-  When the pending transfer is complete, the bank is loaded again from the
-  registers and transferred, and COMMIT_PENDING stays 1 throughout. Several
-  such commits count as one.
+  When the pending transfer's handshake is complete, the bank is loaded again
+  from the registers as they are at that moment, so it also carries writes
+  made after the second commit, and transferred. COMMIT_PENDING stays 1
+  until the handshake of the last transfer is complete. Several such commits
+  count as one.
 - Reading the registers returns the register file, not the set in use.
 
 Status flags

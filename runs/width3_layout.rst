@@ -113,4 +113,9 @@ antenna, corners, parasitics) passed every item of the layout on
 
 The only failures were pending rows that no longer cover a failing item.
 Power and IR drop stayed open, because the testbench that gives the activity
-did not build, and DRC and LVS ran separately.
+did not build.
+
+``signoff run --only drc,lvs`` on ``build/flow/final.gds`` then passed both
+decks: LVS in about 10 minutes and DRC in 33, with the SRAMs as the kit's
+black boxes. The DRC run did not check metal density, and the layout has no
+fill yet.

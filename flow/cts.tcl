@@ -7,8 +7,10 @@ set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $in
 # SRAM CLOCK PINS
 # The tree builder clocks the SRAMs about 0.3 ns ahead of the registers, and
 # the SRAM's setup on its enables pays for that. Their clock pins leave the
-# clock while the tree is built, and each SRAM then gets a buffer of its own
-# beside the leaf buffer of its pin registers, on that buffer's input net.
+# clock while the tree is built. Each SRAM then gets a chain of buffers from
+# the free clock at the input of its pin registers' clock gate, as deep as
+# the way from there to those registers, so that its edges come close to
+# theirs.
 set sram_clock_pins {A_CLK A_BIST_CLK}
 foreach inst $srams {
   foreach pin $sram_clock_pins {
@@ -21,38 +23,70 @@ foreach inst $srams {
 # keeps the tree from trading balance for slack at the port registers.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
+proc clock_input {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL"} {
+    return $clock
+  }
+  lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0
+}
+
 foreach inst $srams {
+  set name [$inst getName]
   set leaves {}
-  foreach member [[$block findGroup "band_[$inst getName]"] getInsts] {
+  foreach member [[$block findGroup "band_$name"] getInsts] {
     set clock [$member findITerm CLK]
     if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
       dict incr leaves [[$clock getNet] getName]
     }
   }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
-  set trunk [[lindex [lmap iterm [$leaf_buffer getITerms] {
-    expr {[$iterm isInputSignal] ? $iterm : [continue]}
-  }] 0] getNet]
+  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+  set leaf_buffer [[$net getFirstOutput] getInst]
 
-  set index [lsearch $srams $inst]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$index"]
-  set net [odb::dbNet_create $block "clknet_sram_$index"]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $trunk
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
+  # Walk up to the root and keep the input of the last clock gate met.
+  set depth 0
+  set free [[clock_input $leaf_buffer] getNet]
+  set free_depth 1
+  while {[$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    set net [[clock_input $cell] getNet]
+    incr depth
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      set free $net
+      set free_depth $depth
     }
   }
-  foreach pin $sram_clock_pins {
-    [$inst findITerm $pin] connect $net
+
+  # A net already at the fanout limit hands the chain one level up.
+  while {[llength [$free getITerms]] > $max_fanout && [$free getFirstOutput] ne "NULL"} {
+    set free [[clock_input [[$free getFirstOutput] getInst]] getNet]
+    incr free_depth
   }
+
+  set index [lsearch $srams $inst]
   set pin_box [[$inst findITerm A_CLK] getBBox]
-  $buffer setLocation [$pin_box xMin] [expr {[$inst getOrient] eq "R0" ? [$pin_box yMin] - 4000 : [$pin_box yMax] + 1000}]
-  $buffer setPlacementStatus PLACED
-  [$block findGroup "band_[$inst getName]"] addInst $buffer
+  set x [$pin_box xMin]
+  set y [expr {[$inst getOrient] eq "R0" ? [$pin_box yMin] - 4000 : [$pin_box yMax] + 1000}]
+  set step [expr {[$inst getOrient] eq "R0" ? -4000 : 4000}]
+  set previous $free
+  for {set stage 0} {$stage < $free_depth} {incr stage} {
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_${index}_$stage"]
+    set net [odb::dbNet_create $block "clknet_sram_${index}_$stage"]
+    $net setSigType CLOCK
+    [clock_input $buffer] connect $previous
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $buffer setLocation $x [expr {$y + ($free_depth - 1 - $stage) * $step}]
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  foreach pin $sram_clock_pins {
+    [$inst findITerm $pin] connect $previous
+  }
+  [$block findGroup "band_$name"] addInst $buffer
 }
 
 # PORT BUDGETS

@@ -6,6 +6,7 @@ set sdc_file $::env(FLOW_SDC)
 
 # KIT
 set site_name CoreSite
+set max_fanout 8              ;# Liberty's limit, clock nets included
 set sram_master RM_IHPSG13_1P_1024x32_c2_bm_bist
 
 set dont_use_cells {

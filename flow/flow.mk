@@ -112,7 +112,13 @@ runs/placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
-picture: runs/placed.png
+runs/routed.png runs/congestion.png &: $(FLOW_DIR)/final.gds flow/routed_picture.tcl
+	@mkdir -p $(FLOW_DIR)/reports/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=runs/routed.png \
+	  CONGESTION_PICTURE=runs/congestion.png CONGESTION_REPORT=$(FLOW_DIR)/reports/picture/congestion.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl
+
+picture: runs/placed.png runs/routed.png runs/congestion.png
 
 # EQUIVALENCE
 # The last netlist of the checked flow, with scan stitched, against the RTL.

@@ -25,7 +25,7 @@ GRID_UM = 0.001
 # before they existed.
 LAYOUT_ADDED = re.compile(
     r"^((input|output|wire|rebuffer|split|max_length|max_cap|hold|clkload|clone|load_slew|fanout|place|tie)\d+"
-    r"|(clkbuf|ANTENNA|FILLER|TAP|PHY|decap)_.*)$"
+    r"|(clkbuf|ANTENNA|FILLER|TAP|PHY|decap)_.*|scan_out_gate_\d+)$"
 )
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
 
@@ -488,7 +488,7 @@ def check_chains(report, design, masters, before_stitch):
                     found += [("PIN", pin)] if pin.startswith("scan_out") else []
                 elif pin == "SCD":
                     found.append((instance, pin))
-                elif passes(instance):
+                elif passes(instance) or (instance.startswith("scan_out_gate_") and pin == "A"):
                     queue += [pins_of[instance].get(out) for out in pins(instance, "OUTPUT")]
         return found
 

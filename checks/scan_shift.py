@@ -10,6 +10,7 @@ CHAINS = 8
 PASS_THROUGH = [
     (re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$"), "A", "X", False),
     (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True),
+    (re.compile(r"sg13g2_and2_\d+$"), "A", "X", False),
 ]
 FLOP_OUTPUTS = {"Q": False, "Q_N": True}
 PLAIN_FLOP = re.compile(r"sg13g2_(df|dlh|dll)\w*$")

@@ -597,6 +597,6 @@ Scan and test
 Every register is on one of eight scan chains: chains 0 to 6 on ``pix_clk``,
 chain 7 on ``cfg_clk``. With ``scan_en`` at 1 the chains shift from
 ``scan_in[i]`` to ``scan_out[i]``, one bit per rising edge, and every clock
-gate is open. ``test_mode`` at 1 makes both reset synchronizers pass their
+gate is open. With ``scan_en`` at 0 every scan output reads 0. ``test_mode`` at 1 makes both reset synchronizers pass their
 reset input straight through. In functional operation both are 0. The chain
 lengths and order are given in the layout's scan report.

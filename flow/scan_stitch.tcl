@@ -173,6 +173,9 @@ proc attach_scan_out {name net} {
   error "$name is driven by logic, not by a tie"
 }
 
+set scan_out_gate [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_enable_net [port_net $scan_enable_port]
+
 set scan_report [open $reports/scan_chains.rpt w]
 puts $scan_report [format "%-5s %-8s %6s  %s" chain clock length "first and last flop"]
 set detail {}
@@ -186,7 +189,18 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous [output_net $inst]
     lappend detail "$chain [$inst getName]"
   }
-  attach_scan_out "scan_out\[$chain\]" $previous
+
+  # Outside shift every output reads 0 after reset, the scan outputs too, so
+  # the last flop reaches its port through an AND gate with the scan enable.
+  set last [lindex $members end]
+  set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm X] connect $gated
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  attach_scan_out "scan_out\[$chain\]" $gated
   set clock [expr {$chain < $scan_chains_pix ? "pix_clk" : "cfg_clk"}]
   puts $scan_report [format "%-5d %-8s %6d  %s .. %s" $chain $clock [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]

@@ -133,3 +133,27 @@ equiv: $(FLOW_DIR)/scan_stitch.odb
 # and the floorplan check.
 .PHONY: flow-ci
 flow-ci: global-place equiv place
+
+# HAND-OFF VIEWS
+# GDS, abstract, slow and fast timing views, netlist, parasitics and the
+# constraints of both modes.
+HANDOFF_DIR ?= build/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR) $(FLOW_DIR)/reports/handoff
+	mkdir -p $(FLOW_DIR)/reports/handoff
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_DIR)/view.sdc
+	FLOW_INPUT=$(FLOW_DIR)/finish.odb FLOW_REPORTS=$(FLOW_DIR)/reports/handoff HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/view.sdc \
+	  HANDOFF_CORNER=slow HANDOFF_CELL_LIB=$(STDCELL_SLOW_LIB) HANDOFF_SRAM_LIB=$(SRAM_SLOW_LIB) \
+	  $(call STAGE_RUN,handoff_slow,flow/handoff.tcl)
+	FLOW_INPUT=$(FLOW_DIR)/finish.odb FLOW_REPORTS=$(FLOW_DIR)/reports/handoff HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/view.sdc \
+	  HANDOFF_CORNER=fast HANDOFF_CELL_LIB=$(STDCELL_FAST_LIB) HANDOFF_SRAM_LIB=$(SRAM_FAST_LIB) \
+	  $(call STAGE_RUN,handoff_fast,flow/handoff.tcl)
+	rm $(HANDOFF_DIR)/view.sdc
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/nr3d.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/nr3d.v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/nr3d.spef
+	cp constraints/nr3d_func.sdc constraints/nr3d_shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)

@@ -307,13 +307,18 @@ Line-buffer cascade
 ~~~~~~~~~~~~~~~~~~~
 
 Each SRAM word holds one pixel pair (Y and chroma of two pixels). In slot 2p
-an SRAM reads pair p+1, and in slot 2p+1 it writes pair p-1 at address p-1,
-taking the data from the pin register of the SRAM before it in the cascade. At
-that edge the pin register still holds pair p-1, because pair p lands only
-about 7.45 ns after edge 2p. The last pair of a line is written in the next
-line's first write slot, or in the flush. No write falls in a frame's first
-slot. A single port thus carries one pixel a cycle in each direction. The
-previous-frame cascade works the same way.
+an SRAM reads pair p+1. Its pin register loads at the first slot edge after
+the read, so it holds pair p through slots 2p and 2p+1. In slot 2p+1 the next
+SRAM of the cascade writes pair p at address p from that pin register, so the
+last pair of a line is written in the line's own last slot. Slot W-2 reads
+pair 0 for the next line. Writes fall in odd slots only, so none falls in a
+frame's first slot. A single port thus carries one pixel a cycle in each
+direction. The previous-frame cascade works the same way.
+
+This differs from the first plan, which wrote pair p-1 in slot 2p+1. That
+plan assumed a pin register that loads one edge later, and it had to carry
+the last pair of a line into the next line (design review DR-3). Every bench
+run is bit-exact with the schedule as built.
 
 SRAM read path
 ~~~~~~~~~~~~~~

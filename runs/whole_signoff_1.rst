@@ -3,8 +3,7 @@ First whole sign-off run
 
 We ran ``signoff run signoff/nr3d.toml`` (every check, both modes, the slow,
 typical and fast corners) on the routed width-3 layout of
-``sram_clock_fix.rst``, at commit ``a42bdfb`` of the configuration and RTL
-``8ba0d54``. It took 47 minutes on 12 cores, 33 of them in the DRC deck's
+``sram_clock_fix.rst``, built at commit ``89d241b`` (RTL of ``8ba0d54``). It took 47 minutes on 12 cores, 33 of them in the DRC deck's
 extra rules. The verdict was SIGNOFF FAIL, and every failure was a row of
 ``signoff/pending`` written before the layout existed, under which nothing
 failed any more::
@@ -76,7 +75,7 @@ Other figures
    * - drc, lvs
      - 3 of 3 and 10 of 10, no marker; density not checked
    * - gatesim
-     - 22 of 23, the 11 runs on the synthesized and final netlists from four starts
+     - every run on the synthesized and final netlists from four starts, the 23rd item being the stale row
    * - mutants
      - 28 of 30 and 20 of 20 in control logic
    * - coverage

@@ -536,6 +536,47 @@ is the weaker figure. A count by unit gives 37,000 to 40,000 cells in all at
 width 5, against the 32,000 planned. The first synthesis counts them, and
 ``WINDOW_WIDTH`` is then set to the value that comes nearest.
 
+Window width and frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the full RTL gave 31,377 cells at width 3, 41,206 at width 5 and
+55,694 at width 7, SRAMs left out (run record "Synthesis at three window
+widths"). Width 3 comes nearest the planned 32,000 cells, so
+``WINDOW_WIDTH`` is 3, with a window lag of 2 as at width 5. The filter's
+arithmetic and every interface figure are unchanged.
+
+The RTL is frozen at commit ``8ba0d54``. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit. The
+outline is frozen with it, sized from the scan netlist of that RTL (run
+record "Layout at a window width of 3"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Figure
+   * - Cells and clock gates, 4,613 flops counted as scan flops
+     - 31,030 cells
+     - 548,500 um2
+   * - SRAMs
+     - 6 x 416.64 x 336.46 um
+     - 841,096 um2
+   * - Core at 54%
+     - (548,500 + 841,096) / 0.54
+     - 2,573,327 um2
+   * - Core at 2:1
+     - height sqrt(2,573,327 / 2) = 1,134.3 um, rounded up to 301 rows of
+       3.78 um, width to sites of 0.48 um
+     - 2,261.76 x 1,137.78 um (54.00%)
+   * - Die
+     - core plus 20.16 um east and west and 22.68 um north and south
+     - 2,302.08 x 1,183.14 um = 2,723,683 um2
+
+The margins hold the 14 um supply ring and put the core on the Metal1 to
+Metal5 tracks. After the clock tree and repair the cells fill 55.7% of the
+core (sign-off's placement figure).
+
 Placement
 ~~~~~~~~~
 

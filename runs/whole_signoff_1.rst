@@ -80,3 +80,21 @@ Other figures
      - 28 of 30 and 20 of 20 in control logic
    * - coverage
      - 99.85% of lines, 98.83% of branches
+
+Surviving mutants
+-----------------
+
+Two of the 30 mutants of the default draw survived, inside the bar of 26::
+
+  note: survivor 19 (all): rtl/reset_sync.sv:19: u_cfg_reset.test_mode stuck at 1
+    as the condition of 'test_mode ? rst_n_in : released', in the logic of u_pix_reset.rst_n_out
+  note: survivor 24 (all): rtl/stream_ctrl.sv:339: u_stream_ctrl.row_select[21] stuck at 0
+
+The first lets the pixel reset's release through two cycles early. The pixel
+side then asks for a parameter copy, which takes far longer than two cycles,
+so no output moves earlier. The second changes a row select that only the
+last two output lines of a frame damaged in its second line use, and the
+interface specification leaves their values open. The bench already checks
+that no output rises sooner than a synchronizer allows and that the lines of
+a damaged frame keep their framing. We found no test from the specification
+that tells either mutant apart, so both stay listed here.

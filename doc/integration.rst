@@ -1,8 +1,8 @@
 Cordillera-3DNR integration notes
 =================================
 
-The ``nr3d`` block reaches the chip as one flat hard block on IHP SG13G2, about
-2,400 x 1,220 um, with its six SRAMs inside. It runs on the 108 MHz pixel clock
+The ``nr3d`` block reaches the chip as one flat hard block on IHP SG13G2,
+2,302.08 x 1,183.14 um, with its six SRAMs inside. It runs on the 108 MHz pixel clock
 between color conversion and the scaler, and talks to the frame-store DMA for
 the previous frame. These notes give what the chip team needs to place, feed,
 clock and test it. Ports and behaviour are in the interface specification, and
@@ -11,9 +11,9 @@ the structure and budgets in the design specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from the checkout (see the README). Until
-sign-off passes, the views come from the best routed database and the README
-says that the block is not signed off.
+``make handoff`` builds every view from the checkout into ``build/handoff/``.
+Until sign-off passes, the views come from the best routed database and the
+README says that the block is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ says that the block is not signed off.
    * - Netlist
      - Verilog, scan chains stitched, SRAMs as instances
    * - SPEF
-     - Parasitics extracted from the routed layout, slow and fast
+     - Parasitics extracted from the routed layout with the kit's nominal
+       rules, the same file under both timing views
    * - SDC
      - The block's constraints for ``func`` and ``shift``
 

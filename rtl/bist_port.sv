@@ -92,9 +92,13 @@ module bist_port (
     select_pin  <= select_read;
   end
 
+  // The gate also opens in reset, so that the output register sees a clock
+  // edge while its reset is low. A reset that is already low when simulation
+  // starts has no falling edge, and the register would otherwise keep its
+  // start value.
   clock_gate u_dout_gate (
     .clk        (clk),
-    .enable     (dout_load),
+    .enable     (dout_load | ~rst_n),
     .test_enable(test_enable),
     .gated_clk  (dout_clk)
   );

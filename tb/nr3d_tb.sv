@@ -1870,6 +1870,67 @@ module nr3d_tb;
     wait_drained();
   endtask
 
+  task automatic power_up_set_check();
+    localparam int RESET_WIDTH = 1280;
+    beat_t beat;
+    frame_t frame;
+    logic [31:0] status;
+    logic blending_seen;
+    blending_seen = 1'b0;
+    frame_counter++;
+    for (int index = 0; index <= RESET_WIDTH; index++) begin
+      beat.data = 16'(random_next(STREAM_SCENARIO));
+      beat.user = index == 0;
+      beat.last = index >= RESET_WIDTH - 1;
+      beat.opens = index == 0;
+      beat.closes = 1'b0;
+      beat.marked = index == RESET_WIDTH;
+      beat.gap = 0;
+      beat.tag = -1;
+      beat.frame = frame_counter;
+      if (index < RESET_WIDTH)
+        input_queue.push_back(beat);
+      else
+        scratch = '{beat};
+    end
+    frames_sent++;
+    while (input_queue.size() > 0 || input_busy) begin
+      @(posedge pix_clk);
+      blending_seen |= prev_tready === 1'b1;
+    end
+    wait_cfg(20);
+    read_status(status);
+    if (status & STREAM_ERR)
+      fail($sformatf("STATUS %h after a 1280-pixel line with nothing committed: the reset width was not in use", status));
+    frame.case_id = CASE_RESETS_FIRST_A;
+    frame.width = RESET_WIDTH;
+    frame.height = 1024;
+    frame.lines = 1;
+    frame.checked_lines = 0;
+    frame.alternatives = 1;
+    frame.first_image = 0;
+    frame.second_image = 0;
+    frame.slot = -1;
+    frame.serial = frame_serial;
+    frame.input_frame = frame_counter;
+    frame.prev_marked = 1'b0;
+    frame_outcome[frame_serial % FRAMES_KEPT] = -1;
+    frame_serial++;
+    expect_queue.push_back(frame);
+    input_queue.push_back(scratch[0]);
+    wait_input_mark();
+    expect_flag_by(input_mark_time, STREAM_ERR, "a one-pixel second line");
+    while (expect_queue.size() > 0 || input_queue.size() > 0 || input_busy) begin
+      @(posedge pix_clk);
+      blending_seen |= prev_tready === 1'b1;
+    end
+    if (blending_seen)
+      fail("prev_tready rose with nothing committed: blending is not off after power-up");
+    wait_drained();
+    input_mark_seen = 1'b0;
+    clear_flags(STREAM_ERR);
+  endtask
+
   task automatic run_resets();
     int serial;
     int frame;
@@ -1880,6 +1941,11 @@ module nr3d_tb;
     watchdog_cycles = 40000;
     latency_asserted = 1'b0;
     power_up();
+
+    // POWER-UP SET
+    // With nothing committed the pixel side must run with the reset values, whatever the commit bank held at power-up:
+    // a 1280-pixel line is whole and blending is off. A line one pixel long then closes the frame after one line.
+    power_up_set_check();
 
     // POWER-UP FROM A RANDOM STATE
     load_case(CASE_RESETS_FIRST_A);

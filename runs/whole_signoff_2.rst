@@ -56,5 +56,5 @@ RTL of this layout, so the RTL changed once more and the layout was rebuilt
      - PASS
 
 The worst hold path at the fast corner is still the line-buffer cascade, one
-SRAM's pin register into the next SRAM's write data. The gated scan outputs
-moved some cells near the SRAMs and took 13 ps of it.
+SRAM's pin register into the next SRAM's write data. It lost 13 ps against
+run 1. We did not trace which placement change moved it.

@@ -546,7 +546,11 @@ widths"). Width 3 comes nearest the planned 32,000 cells, so
 arithmetic and every interface figure are unchanged.
 
 The RTL is frozen at commit ``8ba0d54``. From then on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit. The
+reason from a report, a review or a failing test, written in its commit. One
+such change followed, in ``d3b27de``: a bench run from a random start state
+showed the BIST read-data register keeping its start value in reset, and its
+clock gate now opens while reset is low. It adds no register, so the outline
+stands. The
 outline is frozen with it, sized from the scan netlist of that RTL (run
 record "Layout at a window width of 3"):
 

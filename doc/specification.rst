@@ -417,6 +417,10 @@ its synchronizers near the north pins. The kit's fanout limit of 8 binds the
 clock tree too, so some 5,800 sinks (registers, gates and SRAMs) need at least
 five levels (8^4 = 4,096 is too few).
 
+The block is hardened flat, with no partition inside it, so sign-off's
+timing of the flat layout is the whole timing and there is no hierarchy to
+time flat across levels.
+
 Port budgets count from the mean clock arrival at the registers, so
 insertion delay cancels at the ports. The port registers are kept within
 sign-off's window of that mean (3% of the period or 500 ps in a design with

@@ -415,7 +415,10 @@ balanced with the registers. The skew within pix_clk is held to 0.6 ns or
 less, measured by our own script. cfg_clk clocks only the register file and
 its synchronizers near the north pins. The kit's fanout limit of 8 binds the
 clock tree too, so some 5,800 sinks (registers, gates and SRAMs) need at least
-five levels (8^4 = 4,096 is too few).
+five levels (8^4 = 4,096 is too few). As built, each SRAM hangs on free
+pix_clk through a buffer chain as deep as the register tree, and its clock
+pins lie up to 0.14 ns ahead of the earliest register (run record "SRAM
+clocks off the gated tree").
 
 The block is hardened flat, with no partition inside it, so sign-off's
 timing of the flat layout is the whole timing and there is no hierarchy to

@@ -1,0 +1,19 @@
+name,figure,value
+nr3d,bench_backtoback_pixels_per_kilocycle,967
+nr3d,bench_cycles,26007
+nr3d,bench_input_stall_cycles,0
+nr3d,bench_latency_cycles,19
+nr3d,bench_output_gap_cycles,0
+nr3d,cell_area_um2,592853
+nr3d,core_area_um2,2.57339e+06
+nr3d,die_area_um2,2.72368e+06
+nr3d,excepted_endpoints,1786
+nr3d,exceptions,20
+nr3d,hold_slack_ns,0.041409
+nr3d,max_delays_ns,34.26
+nr3d,period_ns,9.26
+nr3d,power_mw,64.4583
+nr3d,setup_slack_ns,1.06473
+nr3d,synth_cells,31007
+nr3d,timed_endpoints,21340
+nr3d,wire_length_um,2.00825e+06

@@ -62,5 +62,5 @@ pins included; the scan shift through all eight chains (612 or 613 flops on
 pix_clk, 324 on cfg_clk); the four-state reset check of the routed netlist;
 and the floorplan and scan target check.
 
-Not checked: metal density and fill, which the block's rules do not ask for
-at this level and the chip's fill will cover.
+Not checked: metal density and fill. Sign-off checks density only when the
+configuration asks for it, and ours does not, since the block has no fill.

@@ -1,5 +1,10 @@
-# Cordillera-3DNR block build
 .DEFAULT_GOAL := help
+
+# KIT AND PLATFORM
+# The machine's usual places, where the environment gives none.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 -include tools/tools.mk
 -include tools/sim.mk

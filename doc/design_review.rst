@@ -8,9 +8,10 @@ its failing case. The plan was then fixed, and the design specification
 carries every fix. A second round, on the plan and the interface
 specification, added R2-1 to R2-5.
 
-The last column names the run meant to cover each case. Bench runs are given
-by the name the testbench calls them (``test=...``). None is marked as passed
-here. Results stand in the README's table and in runs/.
+The last column names the run that covers each case. Bench runs are given
+by the name the testbench calls them (``test=...``). Every run named here
+passed in the whole sign-off run on the layout of commit ``d7db1ee``. Results
+stand in the README's table and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +55,9 @@ here. Results stand in the README's table and in runs/.
      - Slot 2p+1 writes pair p-1 at address p-1. The last pair of a line goes
        in the next line's first write slot or in the flush, and a frame's
        first slot writes nothing. The previous-frame cascade is the same.
-     - test=workload with a distinct value in every pair, bit-exact against
-       the model. An assertion on write address against data origin.
+     - Every bench run, bit-exact against the model on ramp and noise images
+       whose neighboring pairs differ. The write-address assertion that the
+       review proposed was not added.
    * - DR-4. BIST read data never reached ``bist_dout``
      - The SRAM pin registers were gated by ``advance``, which is 0 while
        the streams stop for BIST. A good SRAM failed its compare on stale
@@ -95,7 +97,7 @@ here. Results stand in the README's table and in runs/.
      - A commit loads a commit bank, frozen until the acknowledge falls and
        not reset by ``cfg_rst_n``. Writes during a pending commit take effect
        at the next commit.
-     - test=registers (writes in every cfg cycle around a commit), test=resets
+     - test=params (writes in every cfg cycle around a commit), test=resets
        (``cfg_rst_n`` in each cycle of the handshake). Each frame uses one
        committed set.
    * - DR-8. Frames offered back to back run below one pixel per cycle
@@ -116,8 +118,9 @@ here. Results stand in the README's table and in runs/.
      - Minor
      - The bound applies to rows 0 to H-3. The interface specification gives
        the bottom-row figures for the DMA's prefetch FIFO.
-     - test=workload (latency over rows 0 to H-3, bottom rows against the
-       stated figures)
+     - test=workload (latency over rows 0 to H-3), test=blanking (every
+       pixel of rows 0 to H-3 within 24 cycles, rows H-2 and H-1 within
+       W + 24 and 2W + 24)
    * - DR-10. The newest neighbor's chroma pair was incomplete at widths 3
        and 7
      - An odd center carries Cr. At width 7 its window completes at
@@ -126,8 +129,9 @@ here. Results stand in the README's table and in runs/.
      - Minor
      - The column lag L is the half-width rounded up to an even number
        (2 at widths 3 and 5, 4 at width 7).
-     - test=workload at each accepted ``WINDOW_WIDTH``, bit-exact against the
-       model at that width
+     - Every bench run at the built width of 3, and ``make bench-widths``,
+       which runs all eleven at widths 5 and 7 against the model at that
+       width
    * - DR-11. A stage gated by its own valid never opens
      - After reset every valid is 0, so a clock gate enabled by the valid of
        the data it holds stays shut.
@@ -162,7 +166,7 @@ here. Results stand in the README's table and in runs/.
      - Not a fault
      - An estimate. The first synthesis counts cells and sets
        ``WINDOW_WIDTH``.
-     - First synthesis (cell count in the run table)
+     - The width trial (run record "Synthesis at three window widths")
    * - R2-1. One damaged frame lost every later frame
      - A TUSER or TLAST mismatch in active video. The flush that followed
        ran with ``in_tready`` low while the frame was still arriving, and the
@@ -180,8 +184,9 @@ here. Results stand in the README's table and in runs/.
      - After each configuration reset the bank is loaded with the reset
        values before any request is answered. Temporal blending resets to
        off.
-     - test=resets (first frame after power-up and after a configuration
-       reset uses the reset values)
+     - test=resets (after power-up from a random state with nothing
+       committed, a 1280-pixel line passes without a mismatch and
+       ``prev_tready`` stays 0)
    * - R2-3. The BIST controller could not tell when it had the SRAMs
      - The grant was internal, so the controller could not know from which
        edge its accesses would be taken.
@@ -195,11 +200,12 @@ here. Results stand in the README's table and in runs/.
      - It is acknowledged at once and remembered. After the first handshake
        the bank is reloaded and requested again, and STATUS.COMMIT_PENDING
        stays 1 until then.
-     - test=registers
+     - test=params (both commits take effect, COMMIT_PENDING seen)
    * - R2-5. Sharpening had no exact formula
      - The plan named coring by CORE and a 4.4 gain but gave no integer
        formula, so the model and the RTL could round differently.
      - Minor
      - The integer formula in the interface specification, section
        "Sharpening".
-     - test=params, bit-exact against the model
+     - The model's self-tests (the worked example and both rounding
+       directions), and every bench run bit-exact against the model

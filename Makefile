@@ -47,7 +47,8 @@ signoff:
 	$(MAKE) final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/nr3d || status=1; \
-	$(MAKE) -k check-xprop check-scan check-skew check-floorplan || status=1; \
+	$(MAKE) -k check-xprop XPROP_NETLIST=build/flow/final.v check-scan check-skew \
+	  check-floorplan FLOORPLAN_DEF=build/flow/final.def || status=1; \
 	exit $$status
 
 .PHONY: help

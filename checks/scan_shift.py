@@ -10,8 +10,9 @@ CHAINS = 8
 PASS_THROUGH = [
     (re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$"), "A", "X", False),
     (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True),
-    (re.compile(r"sg13g2_and2_\d+$"), "A", "X", False),
 ]
+# The stitch's own gate of each scan output with scan_en, and no other AND
+SCAN_OUT_GATE = (re.compile(r"sg13g2_and2_\d+$"), re.compile(r"^\\?scan_out_gate_\d+$"), "A", "X")
 FLOP_OUTPUTS = {"Q": False, "Q_N": True}
 PLAIN_FLOP = re.compile(r"sg13g2_(df|dlh|dll)\w*$")
 
@@ -122,10 +123,13 @@ def parse(text, top):
     raise NetlistError(f"module {top} has no endmodule")
 
 
-def pass_through(master):
+def pass_through(master, name):
     for pattern, source, target, inverting in PASS_THROUGH:
         if pattern.match(master):
             return source, target, inverting
+    cell, instance, source, target = SCAN_OUT_GATE
+    if cell.match(master) and instance.match(name):
+        return source, target, False
     return None
 
 
@@ -140,7 +144,7 @@ def trace(instances, assigns):
             flops[name] = (master, pins)
             loads[pins["SCD"]].append(("flop", name, False))
             continue
-        role = pass_through(master)
+        role = pass_through(master, name)
         if role and role[0] in pins and role[1] in pins:
             loads[pins[role[0]]].append(("net", pins[role[1]], role[2]))
     for target, source in assigns:

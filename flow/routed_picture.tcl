@@ -1,11 +1,5 @@
-read_lef $::env(TECH_LEF)
-read_lef $::env(STDCELL_LEF)
-read_lef $::env(SRAM_LEF)
-read_def $::env(PICTURE_DEF)
-
 # ROUTED BLOCK
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} $::env(PICTURE)
+source flow/picture.tcl
 
 # CONGESTION
 # A fresh global route of the final netlist on the signal layers gives the

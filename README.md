@@ -61,13 +61,17 @@ Open:
 - the locked limits plan 64,000 cells, while the requirements give about
   32,000. The design has 31,007, so the size check passes under either
   figure. The row stands in `signoff/pending` as the project's own.
-- metal density and fill are not checked.
+- metal density and fill are not checked (a project-own row in
+  `signoff/pending`).
 - no ECO was needed, so the flow has no ECO stage.
 - two mutants of the default draw survive. Both change only behaviour that
   the specification leaves open
   ([runs/whole_signoff_1.rst](runs/whole_signoff_1.rst)).
 - the hand-off timing views are written from one nominal extraction for both
   corners.
+- the write-address assertion that the review proposed for the line-buffer
+  cascade (DR-3) was not added. Every bench run is bit-exact instead (a
+  project-own row in `signoff/pending`).
 
 ## Layout of the repository
 

@@ -89,3 +89,9 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# OUTLINE
+# Frozen with the RTL: 54% utilization of the frozen scan netlist, 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 2723683

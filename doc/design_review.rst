@@ -1,11 +1,10 @@
 Cordillera-3DNR design review
 =============================
 
-Before design work the plan was read against the requirements alone, by
-engineers who had no part in it. They worked concrete cases through it,
-recomputed its budgets and listed only the faults they could show, each with
-its failing case. The plan was then fixed, and the design specification
-carries every fix. A second round, on the plan and the interface
+Before design work the plan was checked against the requirements alone.
+Concrete cases were worked through it, its budgets were recomputed, and only
+faults that could be shown were listed, each with its failing case. The plan
+was then fixed, and the design specification carries every fix. A second round, on the plan and the interface
 specification, added R2-1 to R2-5.
 
 The last column names the run that covers each case. Bench runs are given

@@ -57,12 +57,12 @@ Closed:
   four-state reset, scan shift through all eight chains, clock skew
 - the whole sign-off run on the routed layout
 
+Not checked, by design:
+- metal density and fill. The block is a hard macro inside the chip, and
+  fill, like TopMetal2, belongs to the chip. The kit's density rules apply
+  after fill, at chip level, so the block's sign-off leaves them out.
+
 Open:
-- the locked limits plan 64,000 cells, while the requirements give about
-  32,000. The design has 31,007, so the size check passes under either
-  figure. The row stands in `signoff/pending` as the project's own.
-- metal density and fill are not checked (a project-own row in
-  `signoff/pending`).
 - no ECO was needed, so the flow has no ECO stage.
 - two mutants of the default draw survive. Both change only behaviour that
   the specification leaves open

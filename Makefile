@@ -14,6 +14,7 @@ export PDK_ROOT FLOW_HOME
 -include checks/own.mk
 
 SIGNOFF_CONFIG := signoff/nr3d.toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: model-test
 model-test:
@@ -46,11 +47,19 @@ ci:
 signoff:
 	$(MAKE) final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/nr3d || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d || status=1; \
 	$(MAKE) -k check-xprop XPROP_NETLIST=build/flow/final.v check-scan check-skew \
 	  check-floorplan FLOORPLAN_DEF=build/flow/final.def || status=1; \
 	exit $$status
 
+# RELEASE
+# Sign-off from the checkout, the release bars, then the hand-off views.
+.PHONY: release
+release:
+	$(MAKE) signoff
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	$(MAKE) handoff
+
 .PHONY: help
 help:
-	@echo "targets: bench cases model-test synth floorplan place route final check-floorplan equiv ci signoff"
+	@echo "targets: bench cases model-test synth floorplan place route final check-floorplan equiv ci signoff handoff release"

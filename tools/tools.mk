@@ -15,9 +15,11 @@ endef
 # LAYOUT
 LAYPNR ?= laypnr
 
-# name, script; threads and effort are pinned so that reruns repeat
+# name, script, log folder (the flow's by default); threads and effort are
+# pinned so that reruns repeat
+STAGE_LOG = $(or $(3),$(FLOW_DIR)/logs)/$(1).log
 STAGE_RUN = $(LAYPNR) -no_init -no_splash -threads $(FLOW_THREADS) -effort normal \
-	-log $(FLOW_DIR)/logs/$(1).log -exit $(2) > /dev/null || { tail -25 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	-log $(STAGE_LOG) -exit $(2) > /dev/null || { tail -25 $(STAGE_LOG); exit 1; }
 
 # EQUIVALENCE
 EQCHECK ?= eqcheck

@@ -13,6 +13,7 @@ set skew_limit $::env(SKEW_LIMIT_NS)
 set slew_override $::env(SKEW_SLEW_LIMIT_NS)
 
 set judged_clock pix_clk
+set insertion_clocks {pix_clk cfg_clk}
 set run "$mode $corner"
 
 proc give_up {message} {
@@ -283,6 +284,33 @@ if {!$judged} {
 }
 if {$over > 0} {
   lappend failures "$over clock network pins over their slew limit"
+}
+
+# INSERTION DELAY
+# The chip balances its own tree against these, with its own derates, so we
+# read the arrivals again with the SDC's derates taken off.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+foreach clock $insertion_clocks {
+  if {![dict exists $sinks $clock]} {
+    lappend failures "$clock has no clock pins for its insertion delay"
+    continue
+  }
+  set arrivals {}
+  foreach pin [dict get $sinks $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {$arrivals eq ""} {
+    lappend failures "$clock has no arrival for its insertion delay"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "clock_insertion %s %s: %d clock pins, without derate, min %.3f mean %.3f max %.3f ns" \
+    $run $clock [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # VERDICT

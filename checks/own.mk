@@ -87,7 +87,7 @@ check-xprop-selftest:
 	  exit 1; \
 	fi
 
-# CLOCK SKEW AND CLOCK SLEW
+# CLOCK SKEW, CLOCK SLEW AND INSERTION DELAY
 SKEW_DIR := $(CHECK_DIR)/skew
 SKEW_DEF ?= build/flow/final.def
 SKEW_SPEF ?= $(basename $(SKEW_DEF)).spef
@@ -106,7 +106,7 @@ SKEW_RC_SETUP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 SKEW_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 OPENROAD ?= openroad
 
-# report folder, runs (mode-corner), skew limit, slew limit
+# report folder, runs (mode-corner), skew limit, slew limit, constraint folder
 # One timer session for each mode and corner, four at a time.
 define skew_runs
 	@mkdir -p $(1)
@@ -114,7 +114,7 @@ define skew_runs
 	  mode=$${run%-*}; \
 	  corner=$${run#*-}; \
 	  case $$corner in slow) libs="$(SKEW_LIBS_slow)";; fast) libs="$(SKEW_LIBS_fast)";; *) libs=;; esac; \
-	  SKEW_MODE=$$mode SKEW_CORNER=$$corner SKEW_SDC=constraints/nr3d_$$mode.sdc \
+	  SKEW_MODE=$$mode SKEW_CORNER=$$corner SKEW_SDC=$(5)/nr3d_$$mode.sdc \
 	  SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF) SKEW_LEFS="$(SKEW_LEFS)" SKEW_LIBS="$$libs" \
 	  SKEW_RC_SETUP=$(SKEW_RC_SETUP) SKEW_RCX_RULES=$(SKEW_RCX_RULES) SKEW_REPORTS=$(1)/$$run \
 	  SKEW_LIMIT_NS=$(3) SKEW_SLEW_LIMIT_NS=$(4) \
@@ -123,7 +123,7 @@ define skew_runs
 	wait
 	@for run in $(2); do \
 	  if grep -q '^CLOCK SKEW' $(1)/$$run.log; then \
-	    grep '^clock_skew\|^CLOCK SKEW' $(1)/$$run.log; \
+	    grep '^clock_skew\|^clock_insertion\|^CLOCK SKEW' $(1)/$$run.log; \
 	  else \
 	    tail -5 $(1)/$$run.log; \
 	    echo "CLOCK SKEW FAIL $$run: no verdict, see $(1)/$$run.log"; \
@@ -138,7 +138,7 @@ check-skew:
 	  echo "check-skew: FAIL ($(SKEW_DEF) does not exist)"; \
 	  exit 1; \
 	fi
-	$(call skew_runs,$(SKEW_DIR),$(SKEW_RUNS),$(SKEW_LIMIT_NS),$(SKEW_SLEW_LIMIT_NS))
+	$(call skew_runs,$(SKEW_DIR),$(SKEW_RUNS),$(SKEW_LIMIT_NS),$(SKEW_SLEW_LIMIT_NS),constraints)
 	@passed=$$(cat $(foreach run,$(SKEW_RUNS),$(SKEW_DIR)/$(run).log) | grep -c '^CLOCK SKEW PASS'); \
 	if [ $$passed -eq $(words $(SKEW_RUNS)) ]; then \
 	  echo "check-skew: PASS ($$passed of $(words $(SKEW_RUNS)) modes and corners)"; \
@@ -147,18 +147,33 @@ check-skew:
 	  exit 1; \
 	fi
 
+# BROKEN INPUT
 # A skew limit of zero and a clock slew limit of 1 ps, which no layout meets,
-# must fail both parts of one run.
+# must fail both parts of one run. A copy of the functional SDC that puts
+# cfg_clk on a data port leaves that clock no clock pin, and the run must fail
+# for want of its insertion delay.
+SKEW_MOVED_CLOCK_EDIT := s/-period $$cfg_period \[get_ports cfg_clk\]/-period $$cfg_period [get_ports reg_req]/
+SKEW_MOVED_CLOCK_DIR := $(SKEW_DIR)/selftest-insertion
+
 check-skew-selftest:
 	@if [ ! -f $(SKEW_DEF) ]; then \
 	  echo "check-skew-selftest: FAIL ($(SKEW_DEF) does not exist)"; \
 	  exit 1; \
 	fi
-	$(call skew_runs,$(SKEW_DIR)/selftest,func-slow,0,0.001)
-	@if grep -q '^CLOCK SKEW FAIL func slow: pix_clk skew .* over 0.000 ns; .* over their slew limit' $(SKEW_DIR)/selftest/func-slow.log; then \
-	  echo "check-skew-selftest: PASS (the tight limits failed as expected)"; \
+	$(call skew_runs,$(SKEW_DIR)/selftest,func-slow,0,0.001,constraints)
+	@rm -rf $(SKEW_MOVED_CLOCK_DIR)
+	@mkdir -p $(SKEW_MOVED_CLOCK_DIR)
+	@sed '$(SKEW_MOVED_CLOCK_EDIT)' constraints/nr3d_func.sdc > $(SKEW_MOVED_CLOCK_DIR)/nr3d_func.sdc
+	@if cmp -s constraints/nr3d_func.sdc $(SKEW_MOVED_CLOCK_DIR)/nr3d_func.sdc; then \
+	  echo "check-skew-selftest: FAIL (the edit left constraints/nr3d_func.sdc unchanged)"; \
+	  exit 1; \
+	fi
+	$(call skew_runs,$(SKEW_MOVED_CLOCK_DIR),func-slow,$(SKEW_LIMIT_NS),$(SKEW_SLEW_LIMIT_NS),$(SKEW_MOVED_CLOCK_DIR))
+	@if grep -q '^CLOCK SKEW FAIL func slow: pix_clk skew .* over 0.000 ns; .* over their slew limit' $(SKEW_DIR)/selftest/func-slow.log \
+	  && grep -q '^CLOCK SKEW FAIL func slow: cfg_clk has no clock pins for its insertion delay' $(SKEW_MOVED_CLOCK_DIR)/func-slow.log; then \
+	  echo "check-skew-selftest: PASS (the tight limits and the moved clock failed as expected)"; \
 	else \
-	  echo "check-skew-selftest: FAIL (the tight limits were not caught, log $(SKEW_DIR)/selftest/func-slow.log)"; \
+	  echo "check-skew-selftest: FAIL (a broken input was not caught, logs $(SKEW_DIR)/selftest and $(SKEW_MOVED_CLOCK_DIR))"; \
 	  exit 1; \
 	fi
 

@@ -2,18 +2,20 @@ Cordillera-3DNR integration notes
 =================================
 
 The ``nr3d`` block reaches the chip as one flat hard block on IHP SG13G2,
-2,302.08 x 1,183.14 um, with its six SRAMs inside. It runs on the 108 MHz pixel clock
-between color conversion and the scaler, and talks to the frame-store DMA for
-the previous frame. These notes give what the chip team needs to place, feed,
-clock and test it. Ports and behaviour are in the interface specification, and
-the structure and budgets in the design specification.
+2,302.08 x 1,183.14 um, with its six SRAMs inside. It runs on the 108 MHz pixel
+clock between color conversion and the scaler, and talks to the frame-store
+DMA for the previous frame. Ports and behaviour are in the interface
+specification, and the structure and budgets in the design specification.
+
+The block is signed off on the layout built at commit ``d7db1ee``, in whole
+sign-off run 3 (run record "Third whole sign-off run"). Every figure below
+comes from that layout, and each names the run that measured it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the checkout into ``build/handoff/``.
-Until sign-off passes, the views come from the best routed database and the
-README says that the block is not signed off.
+``make handoff`` builds every view from the finished layout into
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -21,107 +23,194 @@ README says that the block is not signed off.
    * - View
      - Content
    * - GDS
-     - Full layout, SRAMs included
+     - The routed layout with the SRAMs, without metal fill and with no shape
+       on TopMetal2 or TopVia2
    * - LEF
-     - Outline, signal pins, supply pins on TopMetal1, obstructions
+     - Abstract with the outline, the signal pins, the supply pins on
+       TopMetal1 and obstructions on Metal1 to Metal5 over the whole outline
    * - Liberty, slow corner
-     - 1.08 V, 125 C, mode ``func``, from the routed layout
+     - 1.08 V, 125 C, mode ``func``, written in a timing session of its own
    * - Liberty, fast corner
-     - 1.32 V, mode ``func``, from the routed layout
+     - 1.32 V, -40 C, mode ``func``, written in a timing session of its own
    * - Netlist
      - Verilog, scan chains stitched, SRAMs as instances
    * - SPEF
-     - Parasitics extracted from the routed layout with the kit's nominal
-       rules, the same file under both timing views
+     - Parasitics extracted from the routed layout
    * - SDC
-     - The block's constraints for ``func`` and ``shift``
+     - The ``func`` and ``shift`` constraints for each corner, self-contained.
+       The mean clock arrival that the port budgets count from is written in
+       as a number, measured on this layout by the hand-off stage.
 
-The Liberty views carry the clock insertion delay in their port timing. The
-LEF blocks Metal1 to Metal5 over the whole outline and shows the TopMetal1
-straps as supply pins. TopMetal2 is free over the block.
+The kit has one extraction rule set, so both Liberty views are timed with the
+same parasitics, those of the SPEF. The Liberty views carry the clock insertion
+delay in their port timing, counted from the clock port with no driver outside,
+so the chip's own slew at the port applies. TopMetal1 holds only the supply
+pins, and TopMetal2 is free over the block.
 
-Outline and pins
-----------------
+Outline, pins and SRAMs
+-----------------------
 
-The outline is 2:1 with the long side east-west. Its figures are estimates
-until the outline is frozen at RTL freeze, and the LEF is then the record.
+The outline is 2,302.08 x 1,183.14 um with the long side east-west, and the
+core is 2,261.76 x 1,137.78 um with its lower left corner at (20.16, 22.68).
+We read the pins and the SRAM positions once from the DEF of the layout of
+``d7db1ee``, which is the DEF of whole sign-off run 3. Coordinates are pin
+centres in um from the lower left corner of the outline. Every signal pin is
+0.2 um wide and 0.72 um deep, on the edge of the outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Ports
      - Pins
+     - Span (um)
      - Faces
    * - West
+     - Metal3
      - ``in_``
      - 20
+     - y = 610.26 to 626.22
      - color conversion
    * - East
+     - Metal3
      - ``out_``
-     - 20, at mid-height
+     - 20
+     - y = 615.30 to 631.26
      - scaler and encoder
    * - South
+     - Metal2
      - ``prev_``
      - 20
+     - x = 967.20 to 985.44
      - frame-store DMA
    * - North
-     - ``reg_``, ``bist_``, ``scan_``, ``test_mode``, clocks and resets
-     - 216
-     - register bus, memory test controller, clock and reset sources
+     - Metal2
+     - ``bist_``
+     - 119
+     - x = 934.56 to 1,048.80
+     - memory test controller
+   * - North
+     - Metal2
+     - ``pix_clk``, ``cfg_clk``, ``cfg_rst_n``, ``pix_rst_n``
+     - 4
+     - x = 1,131.36, 1,156.32, 1,169.76 and 1,170.72
+     - clock and reset sources
+   * - North
+     - Metal2
+     - ``reg_``
+     - 75
+     - x = 1,231.20 to 1,406.88
+     - register bus
+   * - North
+     - Metal2
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18
+     - x = 1,671.84 to 1,791.84
+     - test controller
 
-The clock pins are near the middle of the north edge. Placed in another
-orientation, the block takes its pins with it, so the sides above assume the
-block as drawn.
+The SRAMs are RM_IHPSG13_1P_1024x32_c2_bm_bist, 416.64 x 336.46 um each. The
+origin is the lower left corner of the placed SRAM, as the DEF gives it. The
+SRAM numbers are those of ``bist_men`` and ``bist_rsel``.
 
-Supplies
---------
-
-VDD and VSS reach the block only through its TopMetal1 straps, which run
-north-south over the whole height and are its supply pins. The LEF gives their
-width and pitch. The SRAM array supply is joined to VDD inside the block, so
-the chip sees one supply pair.
-
-The chip feeds the block with its own TopMetal2 straps, running east-west
-across it, with TopVia2 at every crossing of a strap of the same net. We ask
-for at least four VDD and four VSS straps across the height, no more than
-300 um apart. Sign-off feeds the block at exactly such crossings: VDD straps
-at y = 150, 450, 750 and 1,050 um and VSS straps 20 um above each, meeting
-every TopMetal1 strap of their net. The TopMetal1 straps are 2.4 um wide at a
-pitch of 60 um for each net. The arithmetic below uses our estimates of
-current and an older strap plan (2.2 um wide, 75.6 um apart), which gives a
-slightly larger drop than the built grid.
-
-.. list-table:: Drop along a TopMetal1 strap between TopMetal2 feeds (estimate)
+.. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure
-   * - Peak current density (SRAMs and tap array)
-     - 3.5e-8 A/um2
-   * - Current collected by one TopMetal1 strap, 3.5e-8 x 75.6
-     - 2.6 uA/um
-   * - TopMetal1 resistance, 0.021 / 2.2
-     - 0.0095 ohm/um
-   * - Midway between feeds 300 um apart, 2.6e-6 x 0.0095 x 300^2 / 8
-     - 0.28 mV
-   * - Through the vias of one crossing, 0.78 mA through 4 cuts of 2.2 ohm
-     - 0.43 mV
-   * - For comparison, fed only at the north and south ends (1,180 um)
-     - 4.3 mV
+   * - SRAM
+     - Instance
+     - Origin (um)
+     - Orientation
+     - Pins face
+   * - 0
+     - ``u_line_buffer.g_row[0].u_sram.u_macro``
+     - 20.16, 820.26
+     - N
+     - south
+   * - 1
+     - ``u_line_buffer.g_row[1].u_sram.u_macro``
+     - 477.12, 820.26
+     - N
+     - south
+   * - 2
+     - ``u_line_buffer.g_row[2].u_sram.u_macro``
+     - 477.12, 22.68
+     - FS
+     - north
+   * - 3
+     - ``u_line_buffer.g_row[3].u_sram.u_macro``
+     - 20.16, 22.68
+     - FS
+     - north
+   * - 4
+     - ``u_prev_buffer.u_cascade.g_row[0].u_sram.u_macro``
+     - 1,151.04, 22.68
+     - FS
+     - north
+   * - 5
+     - ``u_prev_buffer.u_cascade.g_row[1].u_sram.u_macro``
+     - 1,608.00, 22.68
+     - FS
+     - north
 
-The block's limit of 3% static drop per rail (36 mV at 1.2 V) counts from its
-TopMetal1 pins. The chip's drop to those pins, including the part above,
-adds to it and must fit in the chip's own share. The block draws about 50 mA
-on each rail at 108 MHz (estimate, more than half of it in the SRAMs).
+Placed in another orientation, the block takes its pins with it, so the edges
+above assume the block as drawn.
 
-On TopMetal2 the kit's rule TM2.bR asks for 5 um between lines that run side
-by side for more than 50 um where one of them is wider than 5 um. This holds
-for the chip's supply straps over the block too, which run as pairs across
-its whole width.
+Port budgets
+------------
 
-Clocks and resets
------------------
+The chip must meet these budgets outside the block, in both directions of each
+port group. Each share counts from the mean clock arrival at the block's
+registers, so the insertion delay cancels at the ports. The hand-off SDC gives
+that arrival as a number at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, ``func``
+     - Outside (ns)
+   * - ``in_``
+     - ``pix_clk``
+     - 45%
+     - 4.17
+   * - ``out_``
+     - ``pix_clk``
+     - 40%
+     - 3.70
+   * - ``prev_``
+     - ``pix_clk``
+     - 65%
+     - 6.02
+   * - ``reg_``
+     - ``cfg_clk``
+     - 50%
+     - 10.00
+   * - ``bist_``
+     - ``pix_clk``
+     - 50%
+     - 4.63
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``pix_clk``
+     - 50%
+     - 4.63
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 50%
+     - 10.00
+   * - ``scan_en``, ``test_mode``
+     - both
+     - 50% of each
+     - 4.63 and 10.00
+
+In ``shift`` both clocks run at 20 MHz and every port has 50% of the 50 ns
+period (25 ns) outside. The minimum delay outside is 0 ns on every port. The
+resets are asynchronous and have no budget. The block was closed with an
+sg13g2_buf_4 driving every input, the clock ports included, and 10 fF on every
+output, 20 fF on ``prev_tready``.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -129,26 +218,136 @@ Clocks and resets
    * - Port
      - ``func``
      - ``shift``
-     - Note
+     - Clocks
    * - ``pix_clk``
      - 108 MHz (9.26 ns)
      - 20 MHz
-     - Streams, filter, SRAM BIST port
+     - streams, filter, SRAMs and their BIST port
    * - ``cfg_clk``
      - 50 MHz (20 ns)
      - 20 MHz
-     - Register port only, asynchronous to ``pix_clk``
-   * - ``pix_rst_n``, ``cfg_rst_n``
-     - active low
-     - bypassed by ``test_mode``
-     - Asserted asynchronously, released through a synchronizer inside
+     - register port only, asynchronous to ``pix_clk``
 
-The chip needs no order between the two resets. Their minimum length and what
-each does alone are in the interface specification, sections "Clocks and
-resets" and "Resets". The budgets that the chip must meet outside the block
-(45% of the period on ``in_``, 40% on ``out_``, 65% on ``prev_``, 50% on the
-rest) are derived in the design specification, section "Port timing budgets".
-They assume a driver like sg13g2_buf_4 and 10 fF of load, 20 fF on ``prev_``.
+Each clock has one tree from its north pin. The six SRAMs hang on ``pix_clk``
+with their two clock pins each (A_CLK and A_BIST_CLK). The table gives the
+insertion delay from the clock port to the clock pins of every register and
+SRAM, without the 5% derate, as ``make check-skew`` measured it on the layout
+of ``d7db1ee``. It is the same in both modes. The figures include the slew of
+an sg13g2_buf_4 driving the clock port, as the block was closed.
+
+.. list-table:: Clock insertion delay (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Clock pins
+     - Min
+     - Mean
+     - Max
+   * - ``pix_clk``
+     - slow, 1.08 V, 125 C
+     - 4,301 (12 on SRAMs)
+     - 1.005
+     - 1.198
+     - 1.268
+   * - ``pix_clk``
+     - fast, 1.32 V, -40 C
+     - 4,301 (12 on SRAMs)
+     - 0.465
+     - 0.542
+     - 0.573
+   * - ``cfg_clk``
+     - slow, 1.08 V, 125 C
+     - 324
+     - 0.702
+     - 0.734
+     - 0.747
+   * - ``cfg_clk``
+     - fast, 1.32 V, -40 C
+     - 324
+     - 0.294
+     - 0.316
+     - 0.323
+
+The skew within ``pix_clk``, with the 5% late derate on every pin, is
+0.276 ns at the slow corner and 0.114 ns at the fast one, against the
+specification's 0.6 ns (same check and layout). The earliest ``pix_clk`` pins
+are the SRAMs'. Whole sign-off run 3 found the port registers within 0.082 ns
+of the mean arrival.
+
+Resets
+------
+
+``pix_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
+released through a synchronizer in their own domain. The chip needs no order
+between them, and they may overlap. Each must be held low for at least four
+rising edges of its own clock. While a domain is in reset its ports accept
+nothing.
+
+A pixel reset alone ends the frame in progress and keeps the registers and
+the committed set, which the pixel side copies again after the release. A
+configuration reset alone returns the registers to their reset values and
+leaves the pixel side running with the set that it holds. The interface
+specification, section "Resets", gives the details.
+
+Supplies
+--------
+
+VDD and VSS reach the block only through its TopMetal1 straps, which are its
+supply pins. They are 2.4 um wide at a pitch of 60 um for each net and run
+north-south from y = 8.68 to 1,174.46 um, VDD at x = 80.16 to 2,240.16 um
+(37 straps) and VSS at x = 50.16 to 2,270.16 um (38 straps). The north-south
+sides of the supply ring, 5 um wide on TopMetal1 near the west and east edges,
+are supply pins too. The SRAM array supply is joined to VDD inside the block,
+so the chip sees one supply pair.
+
+The chip feeds the block from its own TopMetal2 straps, running east-west
+across it, with TopVia2 at every crossing of a TopMetal1 strap of the same
+net. We ask for at least four VDD and four VSS straps across the height, no
+more than 300 um apart. The static drop of whole sign-off run 3 assumed
+exactly such a feed, with ideal supplies at the crossings:
+
+- VDD straps at y = 150, 450, 750 and 1,050 um, and VSS straps 20 um above
+  each (y = 170, 470, 770 and 1,070 um)
+- a TopVia2 at every crossing with a TopMetal1 strap of the same net, 148 for
+  VDD and 152 for VSS
+
+.. list-table:: Static drop below the TopMetal1 pins, whole sign-off run 3
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+   * - VDD
+     - 0.069% (0.83 mV)
+     - 3% (36 mV at 1.2 V)
+   * - VSS
+     - 0.062% (0.75 mV)
+     - 3% (36 mV at 1.2 V)
+
+The block's limit counts from its TopMetal1 pins. The chip's drop to those
+pins adds to it and must fit in the chip's own share.
+
+On TopMetal2 the kit's rule TM2.bR asks for 5 um between lines that run side
+by side for more than 50 um where one of them is wider than 5 um. The chip
+keeps it, in its supply straps over the block too, which run as pairs across
+the whole width. With the pairs 20 um apart centre to centre as above, straps
+of equal width meet the rule up to 15 um wide.
+
+Metal fill and density are the chip's. The block is a hard macro inside the
+chip, and fill belongs to the chip as TopMetal2 does. The kit's density rules
+apply after fill at chip level, so the block's sign-off does not check
+density and its GDS holds no fill.
+
+Power
+-----
+
+On the sustained workload (bench run ``test=workload``) at the typical corner,
+1.2 V and 25 C, the block draws 64.5 mW, 24.1 mW of it in the SRAMs and
+7.2 mW in the clock network (whole sign-off run 3). That is about 54 mA on
+each rail. The figure is an estimate, since the SRAM's power rests on its
+typical view alone and the activity comes from a simulation without cell
+delays, which leaves out glitch power.
 
 Frame-store DMA
 ---------------
@@ -162,27 +361,35 @@ over the previous frame in place stays one line behind its reads.
 
 The bottom rows leave late, because three output rows become complete during
 the last input row. The interface specification, section "Throughput and
-latency", gives the bounds. At the sensor's 1280 x 1024 (L = 2) they come to
-the following.
+latency", gives the bounds. At the sensor's 1280 x 1024 they come to the
+following, with the window lag L = 2 of the 3-column window as built.
 
 .. list-table:: Figures for the DMA's prefetch FIFO at 1280 x 1024
    :header-rows: 1
 
    * - Event
      - Bound (cycles)
-     - Planned (cycles)
+     - Measured (cycles)
    * - Output rows 0 to 1021, after their completing input beat
      - 24
-     - 16, up to 18 for the last two pixels of a line
+     - 19 at most
    * - Output row 1022, after its completing beat in row 1023
      - W + 24 = 1,304
-     - W + 16 = 1,296
+     - checked against the bound, not printed
    * - Output row 1023, after its completing beat in row 1023
      - 2W + 24 = 2,584
-     - 2W + 16 = 2,576
+     - checked against the bound, not printed
    * - Flush and drain, ``in_tready`` low between frames
      - 2W + L + 24 = 2,586
-     - 2W + L + 16 = 2,578
+     - not measured at this size
+
+The measured latency is the largest over lines 0 to H-3 of the bench's
+workload on 128 x 64 frames, in whole sign-off run 3. The latency within a
+line comes from the pipeline depth and the border slots, neither of which
+depends on the frame width. The bench checks every pixel of the bottom rows against its bound but prints no
+figure for them. Frames offered back to back ran at 967 pixels per 1,000
+cycles at 128 x 64 (bench run ``test=backtoback``, same sign-off run), the
+rate that the flush and drain at their bound give.
 
 During the flush the DMA must deliver previous-frame row 1023 at one beat a
 cycle while it takes the last two output rows at one beat a cycle. The flush
@@ -197,48 +404,55 @@ SRAMs through the north ``bist_`` ports. The sequence, the SRAM numbering and
 the read latency are in the interface specification, section "SRAM BIST".
 What the controller must allow for:
 
-- ``bist_ready`` rises only between frames. A frame in progress is finished
-  first, so the wait can be up to one frame time (1,688 x 1,066 cycles, or
-  16.7 ms at 60 frames/s).
+- After it raises ``bist_en``, it must wait for ``bist_ready`` before its
+  first access. ``bist_ready`` rises only between frames. A frame in progress
+  is finished first, so the wait can be up to one frame time (1,688 x 1,066
+  cycles, or 16.7 ms at 60 frames/s).
 - A frame ends with its last pixel, a stream mismatch or a pixel reset. If
   the video source stops in the middle of a frame, ``bist_ready`` stays low
   until one of these happens.
+- ``bist_ready`` is low while ``pix_rst_n`` is asserted.
 - No frame starts while ``bist_en`` is high. After ``bist_en`` falls the
   filter has its SRAMs back two cycles later, and the next frame reads no row
   stored before or during the test, so nothing needs to be restored.
+
+The bench's BIST run (``test=bist,seed=6``, whole sign-off run 3) took 1,128
+writes and 548 reads through these ports.
 
 Scan
 ----
 
 Every register of the block is on one of eight chains, chains 0 to 6 on
-``pix_clk`` and chain 7 on ``cfg_clk``. ``scan_en`` also opens every clock
-gate. ``scan_en`` and ``test_mode`` must be 0 in functional operation. The
-SRAM arrays are tested by BIST, not by scan.
+``pix_clk`` and chain 7 on ``cfg_clk``, so no chain crosses clocks.
+``scan_en`` also opens every clock gate. The SRAM arrays are tested by BIST,
+not by scan. ``make check-scan`` traced the chains in the netlist of the
+layout of ``d7db1ee`` and shifted each one at its length.
 
-.. list-table:: Chain lengths (estimate)
+.. list-table:: Chain lengths
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
      - Length (registers)
-   * - 0 to 6
+   * - 0 and 3
      - ``pix_clk``
-     - about 740 each
+     - 612 each
+   * - 1, 2, 4, 5 and 6
+     - ``pix_clk``
+     - 613 each
    * - 7
      - ``cfg_clk``
-     - about 350
+     - 324
 
-The tester pads chain 7 to the length of the others. The layout's scan report
-gives the real lengths and order.
+The 4,613 registers of the block are all on a chain. At 20 MHz a load of the
+longest chain takes 613 x 50 ns = 30.65 us. The tester pads chain 7 to 613
+bits. The order of the flops is in the layout's scan report.
 
-What is estimated
------------------
-
-These figures rest on estimates or on the SRAM's typical view. Measured ones
-replace them in the README's table as the flow reaches them.
-
-- The outline until it is frozen, the area and the cell count
-- Power, supply current and the static drop below and above the pins
-- The planned latency and flush figures (the bounds with 24 are the
-  guaranteed ones)
-- The scan chain lengths
+``test_mode`` must rise before ``scan_en`` and fall after it. The reset
+synchronizers' flops are on chains 3 and 7, and ``test_mode`` takes them out
+of the reset path, so a shift with ``test_mode`` low would reset the registers
+at random. Both resets must stay high while the chains shift, because in test
+mode they reach every flop of their domain directly. After the test the
+synchronizers hold shifted data, so the chip applies both resets before
+functional operation. ``scan_en`` and ``test_mode`` are 0 in functional
+operation, and every scan output then reads 0.

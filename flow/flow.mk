@@ -136,24 +136,42 @@ flow-ci: global-place equiv place
 
 # HAND-OFF VIEWS
 # GDS, abstract, slow and fast timing views, netlist, parasitics and the
-# constraints of both modes.
+# constraints of both modes at each corner. The views are taken from the
+# finished layout as it stands, so this target never reruns a layout stage.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_INPUTS = $(addprefix $(FLOW_DIR)/,finish.odb final.gds final.v final.spef)
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# corner, cell library, SRAM library
+define handoff_views
+	FLOW_INPUT=$(FLOW_DIR)/finish.odb FLOW_REPORTS=$(HANDOFF_REPORTS) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_SDC=$(HANDOFF_LOGS)/view.sdc HANDOFF_SPEF=$(FLOW_DIR)/final.spef \
+	  HANDOFF_CORNER=$(1) HANDOFF_CELL_LIB=$(2) HANDOFF_SRAM_LIB=$(3) \
+	  $(call STAGE_RUN,handoff_$(1),flow/handoff.tcl,$(HANDOFF_LOGS))
+	for mode in func shift; do \
+	  FLOW_INPUT=$(FLOW_DIR)/finish.odb FLOW_REPORTS=$(HANDOFF_REPORTS) HANDOFF_SPEF=$(FLOW_DIR)/final.spef \
+	    HANDOFF_CORNER=$(1) HANDOFF_CELL_LIB=$(2) HANDOFF_SRAM_LIB=$(3) HANDOFF_MODE=$$mode \
+	    HANDOFF_MODE_SDC=constraints/$(DESIGN)_$$mode.sdc HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(DESIGN)_$${mode}_$(1).sdc \
+	    $(call STAGE_RUN,handoff_sdc_$${mode}_$(1),flow/handoff_sdc.tcl,$(HANDOFF_LOGS)); \
+	done
+endef
 
 .PHONY: handoff
-handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
-	rm -rf $(HANDOFF_DIR) $(FLOW_DIR)/reports/handoff
-	mkdir -p $(FLOW_DIR)/reports/handoff
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_DIR)/view.sdc
-	FLOW_INPUT=$(FLOW_DIR)/finish.odb FLOW_REPORTS=$(FLOW_DIR)/reports/handoff HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/view.sdc \
-	  HANDOFF_CORNER=slow HANDOFF_CELL_LIB=$(STDCELL_SLOW_LIB) HANDOFF_SRAM_LIB=$(SRAM_SLOW_LIB) \
-	  $(call STAGE_RUN,handoff_slow,flow/handoff.tcl)
-	FLOW_INPUT=$(FLOW_DIR)/finish.odb FLOW_REPORTS=$(FLOW_DIR)/reports/handoff HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/view.sdc \
-	  HANDOFF_CORNER=fast HANDOFF_CELL_LIB=$(STDCELL_FAST_LIB) HANDOFF_SRAM_LIB=$(SRAM_FAST_LIB) \
-	  $(call STAGE_RUN,handoff_fast,flow/handoff.tcl)
-	rm $(HANDOFF_DIR)/view.sdc
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/nr3d.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/nr3d.v
-	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/nr3d.spef
-	cp constraints/nr3d_func.sdc constraints/nr3d_shift.sdc $(HANDOFF_DIR)/
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "handoff: $$file is missing; make final builds it"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_LOGS)/view.sdc
+	$(call handoff_views,slow,$(STDCELL_SLOW_LIB),$(SRAM_SLOW_LIB))
+	$(call handoff_views,fast,$(STDCELL_FAST_LIB),$(SRAM_FAST_LIB))
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	$(KLAYOUT) -zz -r flow/handoff_gds.py -rd layers=$(KIT_LAYERS) -rd design=$(HANDOFF_DIR)/$(DESIGN).gds \
+	  -rd top=$(DESIGN) -rd report=$(HANDOFF_REPORTS)/gds_layers.rpt \
+	  || { rm -f $(HANDOFF_DIR)/$(DESIGN).gds; exit 1; }
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	ls -l $(HANDOFF_DIR)

@@ -11,12 +11,81 @@ read_liberty -corner $corner $::env(HANDOFF_SRAM_LIB)
 read_db $::env(FLOW_INPUT)
 
 # The view's constraints leave out the input drivers, which the timing model
-# would otherwise count into every arc.
-read_sdc $::env(HANDOFF_SDC)
-read_spef -corner $corner $flow_dir/final.spef
+# would otherwise count into every arc. Loads count only once the parasitics
+# are read after them.
+set sdc_file $::env(HANDOFF_SDC)
+read_constraints
+read_spef -corner $corner $::env(HANDOFF_SPEF)
 
-# VIEWS
-write_timing_model -corner $corner -library_name nr3d_$corner $handoff/nr3d_$corner.lib
+# TIMING VIEW
+write_timing_model -corner $corner -library_name ${design}_$corner $handoff/${design}_$corner.lib
+
+# ABSTRACT
+# The writer blocks every layer in use over the whole outline, TopMetal1 too,
+# which would bury the supply pins. TopMetal1 keeps only its pins, and the
+# chip reaches them from TopMetal2.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/nr3d.lef
+  write_abstract_lef -bloat_occupied_layers $reports/abstract.lef
+  set abstract_file [open $reports/abstract.lef]
+  set abstract [read $abstract_file]
+  close $abstract_file
+
+  set start [string first "\n  OBS\n" $abstract]
+  set end [string first "\n  END\n" $abstract $start]
+  if {$start < 0 || $end < 0} {
+    error "the abstract has no obstruction section"
+  }
+  set blocked [string range $abstract $start $end]
+  regsub {\n +LAYER TopMetal1 ;(\n +RECT [^\n]*)+} $blocked {} blocked
+  set abstract [string replace $abstract $start $end $blocked]
+
+  set blocked_layers [regexp -all -inline {LAYER \w+} $blocked]
+  if {$blocked_layers ne {{LAYER Metal1} {LAYER Metal2} {LAYER Metal3} {LAYER Metal4} {LAYER Metal5}}} {
+    error "the abstract blocks $blocked_layers, not Metal1 to Metal5"
+  }
+  if {[string match "*TopMetal2*" $abstract] || [string match "*TopVia2*" $abstract]} {
+    error "the abstract has shapes on TopMetal2 or TopVia2"
+  }
+  set abstract_file [open $handoff/$design.lef w]
+  puts -nonewline $abstract_file $abstract
+  close $abstract_file
 }
+
+# CLOCK INSERTION DELAY
+# Rising-edge arrival at the clock pins of registers and SRAMs, early and late
+# with the derates, from the clock port with no driver outside, as the views
+# count it. Clock gates are no sinks and are left out.
+set report [open $reports/insertion_$corner.rpt w]
+puts $report "Clock insertion delay, $corner corner (ns)"
+puts $report [format "%-8s %-10s %6s %8s %8s %8s" clock sinks pins min mean max]
+foreach clock {pix_clk cfg_clk} {
+  set sinks(registers) {}
+  set sinks(SRAMs) {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set gate 1
+      }
+    }
+    if {$gate} continue
+    set kind [expr {[get_property $cell ref_name] eq $sram_master ? "SRAMs" : "registers"}]
+    lappend sinks($kind) [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  set sinks(all) [concat $sinks(registers) $sinks(SRAMs)]
+  foreach kind {registers SRAMs all} {
+    if {![llength $sinks($kind)]} {
+      puts $report [format "%-8s %-10s %6d %8s %8s %8s" $clock $kind 0 - - -]
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap sink $sinks($kind) { lindex $sink 0 }]]
+    set latest [tcl::mathfunc::max {*}[lmap sink $sinks($kind) { lindex $sink 1 }]]
+    set middles [lmap sink $sinks($kind) { expr {([lindex $sink 0] + [lindex $sink 1]) / 2} }]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    puts $report [format "%-8s %-10s %6d %8.3f %8.3f %8.3f" $clock $kind [llength $middles] $earliest $mean $latest]
+  }
+}
+puts $report "min is the earliest early arrival, max the latest late one, and mean the"
+puts $report "mean over the pins of the midway between early and late."
+close $report

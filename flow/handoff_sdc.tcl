@@ -16,8 +16,9 @@ read_spef -corner $corner $::env(HANDOFF_SPEF)
 
 # MEAN CLOCK ARRIVAL
 # Port budgets count from the mean clock arrival at the registers. The chip
-# reads no helper, so each delay gets the mean of this layout and corner as a
-# number: added to an input delay, and taken from an output delay.
+# has no sign-off script to source, so each delay gets the mean of this layout
+# and corner as a number, added to an input delay and taken from an output
+# delay.
 set constraints_file [open $sdc_file]
 set constraints [read $constraints_file]
 close $constraints_file
@@ -63,7 +64,7 @@ foreach command $commands {
 
   if {[regexp {^source } $text]} {
     if {![regexp {^source \S*/sdc\.tcl$} $text]} {
-      error "the constraints source a script other than the port budget helper: $text"
+      error "the constraints source a script other than the port budget script: $text"
     }
     continue
   }
@@ -89,7 +90,7 @@ foreach command $commands {
 
   if {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) (.*)$} $text -> verb name rest]} {
     if {![dict exists $budget_clocks $name]} {
-      error "\$$name is no port budget of the helper: $text"
+      error "\$$name is no port budget of the sign-off script: $text"
     }
     set clock [dict get $budget_clocks $name]
     set sign [expr {$verb eq "set_input_delay" ? "+" : "-"}]

@@ -16,3 +16,4 @@ whole_signoff_1,89d241b,whole sign-off,1.097,0.000,0.040,0,0,1432160
 scan_out_gate,d654036,routed and extracted,1.026,0.000,0.032,0,0,1432542
 whole_signoff_2,d654036,whole sign-off,1.047,0.000,0.027,0,0,1432541
 whole_signoff_3,d7db1ee,whole sign-off,1.065,0.000,0.041,0,0,1433949
+handoff_readback,8e90ba8,hand-off views,1.053,,0.057,,,

@@ -54,9 +54,16 @@ stand in the README's table and in runs/.
      - Slot 2p+1 writes pair p-1 at address p-1. The last pair of a line goes
        in the next line's first write slot or in the flush, and a frame's
        first slot writes nothing. The previous-frame cascade is the same.
+       As built, the pin register loads one edge earlier, so slot 2p+1
+       writes pair p at address p (specification, section "Line-buffer
+       cascade").
      - Every bench run, bit-exact against the model on ramp and noise images
-       whose neighboring pairs differ. The write-address assertion that the
-       review proposed was not added.
+       whose neighboring pairs differ. Added after the sign-off run named
+       above, the write-address assertion in ``nr3d`` (simulation only)
+       checks every write of both cascades against the pair of its column,
+       counted from the slots and the frame width, in every bench run. The
+       sign-off fault ``cascade_stall_address``, a stall that moves the
+       address on, is caught by it in test=stalls.
    * - DR-4. BIST read data never reached ``bist_dout``
      - The SRAM pin registers were gated by ``advance``, which is 0 while
        the streams stop for BIST. A good SRAM failed its compare on stale

@@ -346,6 +346,39 @@ module nr3d
     .rows        (prev_stored)
   );
 
+  // CASCADE WRITE CHECK
+  // Simulation only. A write in column 2p + 1 must go to address p, with the column counted from the
+  // slots and the frame width, not from the schedule's registers. A frame is whole rows of W slots,
+  // so the count is 0 at each frame's first slot.
+`ifndef SYNTHESIS
+  logic [11:0] check_column;
+  int unsigned writes_checked = 0;
+
+  always_ff @(posedge pix_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      check_column <= '0;
+    end else if (column_go) begin
+      check_column <= (check_column == params.width - 12'd1) ? 12'd0 : check_column + 12'd1;
+    end
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (pix_reset_n && (sram_men || prev_sram_men) && sram_wen && !bist_active) begin
+      writes_checked <= writes_checked + (sram_men ? 4 : 0) + (prev_sram_men ? 2 : 0);
+      assert (column_go && check_column[0] && sram_addr == check_column[10:1])
+        else $error("cascade write address %0d in column %0d, which carries pair %0d",
+                    sram_addr, check_column, check_column[11:1]);
+    end
+  end
+
+  // The count is printed after the bench's verdict, as a figure line
+  final begin
+    $display("FIGURE cascade_writes_checked %0d", writes_checked);
+    assert (writes_checked != 0)
+      else $error("no cascade write was checked");
+  end
+`endif
+
   // WINDOWS
   logic                              win_first;
   logic                              win_last;

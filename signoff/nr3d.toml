@@ -63,6 +63,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains in the layout, and the RTL only declares the ports"
 
+# FAULTS
+# A stall in a write slot moves the line-buffer address on, and the write-address assertion must
+# report it in one short run.
+[[fault]]
+name = "cascade_stall_address"
+patch = "tests/faults/cascade_stall_address.patch"
+command = "make bench-one BENCH_DIR=build/fault-bench"
+says = "cascade write address"
+
 # SUPPLY FEED
 # The chip's TopMetal2 straps run east-west over the block in VDD and VSS
 # pairs, 300 um apart, VDD at y = 150, 450, 750 and 1050 um and VSS 20 um

@@ -70,3 +70,15 @@ bench-widths: $(foreach width,$(BENCH_WIDTHS),$(BENCH_DIR)/width$(width)/obj/ben
 	    +cases=$(BENCH_DIR)/width$$width/cases || failed=1; \
 	done; \
 	exit $${failed:-0}
+
+# ONE RUN
+# A single run in the simulator, for a quick test such as a planted fault's. It passes as sign-off's
+# bench runs do: exit 0, BENCH PASS and no BENCH FAIL.
+BENCH_RUN ?= +test=stalls +seed=1
+
+.PHONY: bench-one
+bench-one: $(BENCH_DIR)/bench.f
+	$(call BENCH_SIM,$(BENCH_DIR)/bench.f,$(BENCH_TOP),1) $(BENCH_RUN) > $(BENCH_DIR)/one.log 2>&1; \
+	  status=$$?; \
+	  cat $(BENCH_DIR)/one.log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/one.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/one.log

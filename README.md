@@ -69,9 +69,6 @@ Open:
   ([runs/whole_signoff_1.rst](runs/whole_signoff_1.rst)).
 - the hand-off timing views are written from one nominal extraction for both
   corners.
-- the write-address assertion that the review proposed for the line-buffer
-  cascade (DR-3) was not added. Every bench run is bit-exact instead (a
-  project-own row in `signoff/pending`).
 
 ## Layout of the repository
 

@@ -134,6 +134,11 @@ def plane(values, params, name):
 def filter_frame(y, c, prev_y, prev_c, params, window_width=5, blend=True):
     if params.width % 2 or not 8 <= params.width <= 2048 or not 4 <= params.height <= 2048:
         raise ValueError(f"frame size {params.width} x {params.height} is not allowed")
+    return filter_planes(y, c, prev_y, prev_c, params, window_width, blend)
+
+
+# Any number of rows, for the rows that an early close leaves
+def filter_planes(y, c, prev_y, prev_c, params, window_width, blend):
     half = half_width(window_width)
     luma = plane(y, params, "y")
     chroma = plane(c, params, "c")
@@ -204,6 +209,38 @@ def filter_frame(y, c, prev_y, prev_c, params, window_width=5, blend=True):
     out_y = prev_luma + (factor * (sharpened_y - prev_luma) + 8) // 16
     out_c = prev_chroma + (factor * (filtered_c - prev_chroma) + 8) // 16
     return out_y.astype(np.uint8), out_c.astype(np.uint8)
+
+
+# EARLY CLOSE
+# Takes the beats that the block accepted for the frame, in raster order, up to and including the beat that
+# mismatched. The bottom row of the window is then the mismatch line as received up to that beat, continued by the
+# line above it, for output line r-2, and the line above it alone for output line r-1. The frame is output without
+# blending.
+def closed_frame(accepted_y, accepted_c, params, window_width=5):
+    luma = np.asarray(accepted_y).astype(np.int64).ravel()
+    chroma = np.asarray(accepted_c).astype(np.int64).ravel()
+    width = params.width
+    if luma.size == 0 or luma.size != chroma.size:
+        raise ValueError("the accepted beats need the same number of luma and chroma values, at least one")
+    mismatch = luma.size - 1
+    line = mismatch // width
+    column = mismatch % width
+    if line == 0:
+        return np.zeros((0, width), np.uint8), np.zeros((0, width), np.uint8)
+
+    def rows(values):
+        received = values[:line * width].reshape(line, width)
+        bottom = np.concatenate([values[line * width:], received[line - 1, column + 1:]])
+        return np.vstack([received, bottom])
+
+    plain = dataclasses.replace(params, temporal_en=0)
+    luma_rows = rows(luma)
+    chroma_rows = rows(chroma)
+    upper_y, upper_c = filter_planes(luma_rows, chroma_rows, None, None,
+                                     dataclasses.replace(plain, height=line + 1), window_width, False)
+    last_y, last_c = filter_planes(luma_rows[:line], chroma_rows[:line], None, None,
+                                   dataclasses.replace(plain, height=line), window_width, False)
+    return np.vstack([upper_y[:line - 1], last_y[line - 1:]]), np.vstack([upper_c[:line - 1], last_c[line - 1:]])
 
 
 # STREAM BEATS

@@ -532,6 +532,115 @@ def test_frame_must_match_registers():
         model.filter_frame(flat(0), flat(0), None, None, frame_params(), window_width=9)
 
 
+# EARLY CLOSE
+def vertical_params(width):
+    # Only the taps two rows above and below the center, with equal weights and no sharpening
+    return model.Params(width=width, height=HEIGHT, lo=511, ws=class_weights(3), gain=0)
+
+
+def test_closed_frame_bottom_row():
+    width = WIDTH
+    rows, columns = np.mgrid[0:4, 0:width]
+    luma = (10 * columns + 20 * rows).astype(np.uint8)
+    received = np.array([200, 201, 202], dtype=np.uint8)
+    accepted_y = np.concatenate([luma.ravel(), received])
+    accepted_c = np.full(accepted_y.size, 128, dtype=np.uint8)
+    out_y, out_c = model.closed_frame(accepted_y, accepted_c, vertical_params(width), window_width=3)
+    assert out_y.shape == (4, width)
+    for x in range(width):
+        bottom = 200 + x if x <= 2 else 10 * x + 60
+        assert out_y[2, x] == (10 * x + bottom + 1) // 2
+        assert out_y[3, x] == (10 * x + 20 + 10 * x + 60 + 1) // 2
+    assert (out_c == 128).all()
+
+
+def test_closed_frame_keeps_lines_before():
+    rng = np.random.default_rng(20)
+    for window_width in (3, 5, 7):
+        params = random_params(rng, 16, 8)
+        params.temporal_en = 0
+        luma = random_plane(rng, 8, 16, "noise")
+        chroma = random_plane(rng, 8, 16, "noise")
+        complete_y, complete_c = model.filter_frame(luma, chroma, None, None, params, window_width=window_width)
+        for line in range(3, 8):
+            for column in (0, 5, 15):
+                count = line * 16 + column + 1
+                out_y, out_c = model.closed_frame(luma.ravel()[:count], chroma.ravel()[:count], params,
+                                                  window_width=window_width)
+                assert out_y.shape == (line, 16)
+                np.testing.assert_array_equal(out_y[:line - 2], complete_y[:line - 2])
+                np.testing.assert_array_equal(out_c[:line - 2], complete_c[:line - 2])
+                if column == 15:
+                    np.testing.assert_array_equal(out_y[line - 2], complete_y[line - 2])
+
+
+def test_closed_frame_last_line_is_bottom_border():
+    rng = np.random.default_rng(21)
+    params = random_params(rng, 16, 8)
+    params.temporal_en = 0
+    luma = random_plane(rng, 8, 16, "noise")
+    chroma = random_plane(rng, 8, 16, "noise")
+    for line in (4, 6):
+        cut = dataclasses.replace(params, height=line)
+        cut_y, cut_c = model.filter_frame(luma[:line], chroma[:line], None, None, cut)
+        first_y, first_c = model.closed_frame(luma.ravel()[:line * 16 + 1], chroma.ravel()[:line * 16 + 1], params)
+        other = np.concatenate([luma.ravel()[:line * 16], 255 - luma.ravel()[line * 16:line * 16 + 9]])
+        second_y, second_c = model.closed_frame(other, chroma.ravel()[:line * 16 + 9], params)
+        np.testing.assert_array_equal(first_y[line - 1], cut_y[line - 1])
+        np.testing.assert_array_equal(first_c[line - 1], cut_c[line - 1])
+        np.testing.assert_array_equal(second_y[line - 1], cut_y[line - 1])
+
+
+def test_closed_frame_short():
+    rng = np.random.default_rng(22)
+    params = frame_params(lo=40, ws=[15] * 9)
+    luma = random_plane(rng, 2, WIDTH, "noise")
+    chroma = random_plane(rng, 2, WIDTH, "noise")
+    empty_y, empty_c = model.closed_frame(luma[0, :5], chroma[0, :5], params)
+    assert empty_y.shape == (0, WIDTH)
+    assert empty_c.shape == (0, WIDTH)
+    one_y, one_c = model.closed_frame(luma.ravel()[:WIDTH + 3], chroma.ravel()[:WIDTH + 3], params)
+    repeated_y, repeated_c = scalar_frame(np.repeat(luma[:1], 4, axis=0), np.repeat(chroma[:1], 4, axis=0), None,
+                                          None, params, 5, False)
+    np.testing.assert_array_equal(one_y, np.array(repeated_y[:1]))
+    np.testing.assert_array_equal(one_c, np.array(repeated_c[:1]))
+
+
+def test_closed_frame_against_scalar_reference():
+    rng = np.random.default_rng(23)
+    for seed in range(6):
+        params = random_params(rng, 10, 6)
+        params.temporal_en = 1
+        luma = random_plane(rng, 6, 10, "smooth")
+        chroma = random_plane(rng, 6, 10, "noise")
+        line = 2 + seed % 4
+        column = int(rng.integers(0, 10))
+        count = line * 10 + column + 1
+        extra_y = rng.integers(0, 256, column + 1, dtype=np.uint8)
+        extra_c = rng.integers(0, 256, column + 1, dtype=np.uint8)
+        accepted_y = np.concatenate([luma[:line].ravel(), extra_y])
+        accepted_c = np.concatenate([chroma[:line].ravel(), extra_c])
+        assert accepted_y.size == count
+        window_width = (3, 5, 7)[seed % 3]
+        out_y, out_c = model.closed_frame(accepted_y, accepted_c, params, window_width=window_width)
+        bottom_y = np.concatenate([extra_y, luma[line - 1, column + 1:]])
+        bottom_c = np.concatenate([extra_c, chroma[line - 1, column + 1:]])
+        upper_y, upper_c = scalar_frame(np.vstack([luma[:line], bottom_y]), np.vstack([chroma[:line], bottom_c]),
+                                        None, None, params, window_width, False)
+        last_y, last_c = scalar_frame(luma[:line], chroma[:line], None, None, params, window_width, False)
+        assert out_y[line - 2].tolist() == upper_y[line - 2]
+        assert out_c[line - 2].tolist() == upper_c[line - 2]
+        assert out_y[line - 1].tolist() == last_y[line - 1]
+        assert out_c[line - 1].tolist() == last_c[line - 1]
+
+
+def test_closed_frame_needs_beats():
+    with pytest.raises(ValueError):
+        model.closed_frame([], [], frame_params())
+    with pytest.raises(ValueError):
+        model.closed_frame([1, 2], [1], frame_params())
+
+
 # STREAM BEATS
 def test_pack_beats():
     index = np.arange(WIDTH * HEIGHT).reshape(HEIGHT, WIDTH)

@@ -54,13 +54,36 @@ class Book:
             int(bool(blend and params.temporal_en)),
             *(registers[offset] for offset in REGISTER_OFFSETS),
         ]
+        self.add(name, record, params)
+        return expected
+
+    # A frame that the bench damages so that the block closes it early. The expected image holds the lines that
+    # come out, from the beats that the block accepts up to the mismatching one.
+    def closed(self, name, frame, params, accepted, complete):
+        expected = model.closed_frame(*accepted, params, window_width=self.window_width)
+        kept = max(expected[0].shape[0] - 2, 0)
+        for part in range(2):
+            if not np.array_equal(expected[part][:kept], complete[part][:kept]):
+                raise ValueError(f"{name}: the lines before the last two differ from the complete frame")
+        registers = params.to_registers()
+        record = [
+            self.image(frame),
+            self.image(expected),
+            NO_IMAGE,
+            params.width,
+            params.height,
+            0,
+            *(registers[offset] for offset in REGISTER_OFFSETS),
+        ]
+        self.add(name, record, params)
+
+    def add(self, name, record, params):
         record += [0] * (CASE_WORDS - len(record))
         if name in self.names:
             raise ValueError(f"case {name} is defined twice")
         self.names.append(name)
         self.records.append(record)
         self.params.append(params)
-        return expected
 
     def check_beats(self, frame):
         # The bench builds TUSER and TLAST itself, so only the data layout is shared with the model
@@ -278,10 +301,13 @@ def parameters(book):
 def errors(book):
     rng = np.random.default_rng(6)
     plain = random_params(rng, 16, 8, 0)
+    frames = {}
+    outputs = {}
     for name in ("good_0", "drop", "good_1", "tlast_early", "good_2", "tlast_late", "good_3", "tuser_early",
                  "restart", "good_4", "tuser_missing", "good_5", "line0", "good_6", "line1", "good_7",
                  "last_line", "good_8"):
-        book.case(f"errors_{name}", scene(rng, 16, 8, motion=int(rng.integers(0, 8))), plain)
+        frames[name] = scene(rng, 16, 8, motion=int(rng.integers(0, 8)))
+        outputs[name] = book.case(f"errors_{name}", frames[name], plain)
 
     blended = dataclass_copy(plain, temporal_en=1)
     previous = [scene(rng, 16, 8, motion=number) for number in range(9)]
@@ -301,6 +327,33 @@ def errors(book):
     book.case("errors_prev_tuser_1", frame, blended, prev=previous[7])
     book.case("errors_prev_tuser_1_plain", frame, blended, blend=False)
     book.case("errors_prev_tuser_2", scene(rng, 16, 8, motion=7), blended, prev=previous[8])
+
+    # DAMAGED FRAMES
+    # The beats that the block accepts from each frame as the bench's errors run damages it, up to and including
+    # the one that mismatches: (x, y) positions in the frame, then the restarted frame's first beat where there is one.
+    def beats(name, positions, then=None):
+        luma, chroma = frames[name]
+        taken_y = [int(luma[y, x]) for x, y in positions]
+        taken_c = [int(chroma[y, x]) for x, y in positions]
+        if then is not None:
+            taken_y.append(int(frames[then][0][0, 0]))
+            taken_c.append(int(frames[then][1][0, 0]))
+        return np.array(taken_y), np.array(taken_c)
+
+    def upto(line, column, skip=None):
+        return [(x, y) for y in range(line + 1) for x in range(16)
+                if (y < line or x <= column) and (x, y) != skip]
+
+    damage = {
+        "drop": beats("drop", upto(4, 15, skip=(5, 4))),
+        "tlast_early": beats("tlast_early", upto(3, 7)),
+        "tlast_late": beats("tlast_late", upto(5, 15)),
+        "tuser_early": beats("tuser_early", upto(3, 4), then="restart"),
+        "line1": beats("line1", upto(1, 5)),
+        "last_line": beats("last_line", upto(7, 9)),
+    }
+    for name, accepted in damage.items():
+        book.closed(f"errors_{name}_closed", frames[name], plain, accepted, outputs[name])
 
 
 def stream(book):

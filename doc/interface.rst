@@ -243,11 +243,27 @@ TLAST of every later beat with its count. A mismatch is any of the following:
 After a mismatch in line r (the line of the beat that mismatched), the frame
 is closed early. Its output has r lines (lines 0 to r-1, none if r = 0), with
 exact framing. Output lines 0 to r-3 carry exactly the values that the
-complete frame would have had. The values of output lines r-2 and r-1 are
-unspecified. The beat that mismatched and every later input beat are accepted
-and discarded until the block is idle again and a beat with TUSER arrives.
-A beat with TUSER that arrives while the damaged frame is being closed is
-discarded too. STATUS.STREAM_ERR is set.
+complete frame would have had. The beat that mismatched and every later input
+beat are accepted and discarded until the block is idle again and a beat with
+TUSER arrives. A beat with TUSER that arrives while the damaged frame is being
+closed is discarded too. STATUS.STREAM_ERR is set.
+
+Output lines r-2 and r-1 are filtered as the bottom of the frame, from the
+beats that the block accepted. Let m be the column of the beat that
+mismatched, so that the block accepted beats r * W to r * W + m of the frame
+in line r, counted from its TUSER beat:
+
+- For line r-2, row r of the window is line r as received. Its pixels 0 to m
+  are those accepted beats, the one that mismatched included, and its pixels
+  m+1 to W-1 are those of line r-1. A pair that m splits takes its Cb from the
+  accepted beat and its Cr from line r-1.
+- Line r-1 is the last line of a frame of r lines: rows r and r+1 of its
+  window are line r-1, and line r plays no part.
+
+Rows above line 0 and columns outside the frame are replicated as in every
+window. These values hold for a frame that is output without blending. When
+the frame is blended, lines r-2 and r-1 are unspecified, because the block
+stops reading the previous frame at the mismatch.
 
 Out of reset the block discards input beats in the same way until a beat with
 TUSER arrives while it is idle.
@@ -561,6 +577,65 @@ The first access on each port after its reset ends is served normally: a
 register access requested in the first ``cfg_clk`` cycle after the
 synchronized release, and an input beat in the first cycle that ``in_tready``
 is 1.
+
+Release timing
+~~~~~~~~~~~~~~
+
+We count the edges of a reset's own clock from its release: edge n is the
+n-th rising edge at which the reset input is 1. The synchronizer holds the
+logic in reset over edges 1 and 2, so the logic behind it acts first at edge
+3. The table gives the edge at which each output that can move first after a
+reset takes its new value, when nothing else is waiting: no commit pending or
+in transfer, and the other reset released long before unless the row names
+both. An output that rises at edge n is 1 in the cycle after edge n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset released
+     - Output
+     - Condition
+     - Rises at
+   * - ``pix_rst_n``
+     - ``bist_ready``
+     - ``bist_en`` at 1 from the reset up to edge 4
+     - ``pix_clk`` edge 4
+   * - ``pix_rst_n``
+     - ``in_tready``
+     - ``bist_en`` at 0
+     - ``pix_clk`` edge p + 3, where p is the first ``pix_clk`` edge after
+       ``cfg_clk`` edge c + 3, and c is the first ``cfg_clk`` edge after
+       ``pix_clk`` edge 5
+   * - ``pix_rst_n``
+     - ``prev_tready``
+     - As for ``in_tready``, with TEMPORAL_EN at 1 in the committed set
+     - The same edge as ``in_tready``. With TEMPORAL_EN at 0 it stays 0.
+   * - ``cfg_rst_n``
+     - ``reg_ack``, and ``reg_rdata`` for a read
+     - ``reg_req`` at 1 at edge 3
+     - ``cfg_clk`` edge 3
+   * - Both, ``cfg_rst_n`` last
+     - ``in_tready``
+     - ``pix_clk`` edge 5 before ``cfg_clk`` edge 2, ``bist_en`` at 0
+     - ``pix_clk`` edge p + 3, where p is the first ``pix_clk`` edge after
+       ``cfg_clk`` edge 7
+
+No pixel-clock output rises before ``pix_clk`` edge 4, and none earlier than
+its row gives. A request held at edges 1 and 2 of a configuration reset waits
+for edge 3. After a configuration reset alone, the pixel side keeps its set,
+so no pixel-clock output moves, and STATUS reads 0 until a new error is
+reported. The other outputs move only with a transfer: ``out_tvalid`` after an
+input frame, ``bist_dout`` after a BIST read and ``reg_rdata`` after a read.
+
+Where a row names edges of both clocks, the signal crosses between them, and
+each crossing may take one edge of its receiving clock more than the row
+gives. ``in_tready`` may then rise up to one ``pix_clk`` edge later for each
+crossing: after a pixel reset, at edge p' + 3 at the latest, where p' is the
+second ``pix_clk`` edge after ``cfg_clk`` edge c' + 3 and c' the second
+``cfg_clk`` edge after ``pix_clk`` edge 5. At the nominal clocks p + 3 falls
+between ``pix_clk`` edges 15 and 17 and p' + 3 at edge 20 at the latest.
+After power-up the latest edge is the second ``pix_clk`` edge after
+``cfg_clk`` edge 7, plus 3.
 
 SRAM BIST
 ---------

@@ -318,7 +318,11 @@ direction. The previous-frame cascade works the same way.
 This differs from the first plan, which wrote pair p-1 in slot 2p+1. That
 plan assumed a pin register that loads one edge later, and it had to carry
 the last pair of a line into the next line (design review DR-3). Every bench
-run is bit-exact with the schedule as built.
+run is bit-exact with the schedule as built. A simulation-only assertion in
+the top module also checks every write of both cascades, stalls included: the
+write must fall in an odd slot 2p+1 and go to address p, with the column
+counted from the slot enable and the frame width (run record "Cascade
+write-address assertion").
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -557,8 +561,9 @@ reason from a report, a review or a failing test, written in its commit. One
 such change followed, in ``d3b27de``: a bench run from a random start state
 showed the BIST read-data register keeping its start value in reset, and its
 clock gate now opens while reset is low. It adds no register, so the outline
-stands. The
-outline is frozen with it, sized from the scan netlist of that RTL (run
+stands. A second change, in ``34d34af``, adds the cascade write-address
+assertion above as simulation-only code, and synthesis gives a byte-identical
+netlist. The outline is frozen with it, sized from the scan netlist of that RTL (run
 record "Layout at a window width of 3"):
 
 .. list-table::

@@ -656,6 +656,16 @@ SRAM faces the logic with that edge.
 - SRAMs stay 40 um apart and 40 um from other logic. The band at each SRAM's
   pin edge holds only its own pin registers and drivers.
 
+As built, the floorplan script steps the SRAMs by 456.96 um (their width
+plus 40 um, rounded up to sites) and puts the north SRAMs at y = 797.58 um,
+the core height less 90 rows. SRAMs 2 and 3 swap places, so the column at
+x = 0 holds SRAMs 0 and 3. The previous-frame SRAMs start at the middle of
+the core (x = 1,130.88 and 1,587.84 um) instead of the east end, which leaves
+the east end of the south edge to logic. The north pins sit in four groups
+(``bist_``, clocks and resets, ``reg_``, scan) between x = 934 and 1,792 um of
+the die. The integration notes, section "Outline, pins and SRAMs", give the
+built positions.
+
 The logic region is the core less the SRAMs with their keep-outs, about
 (2,360 - 913.28) x 1,180 - 913.28 x 376.46 + 873.28 x 427.08 = 1.74 mm2. The
 standard cells (0.671 mm2) fill about 39% of it, which leaves room for the

@@ -522,6 +522,20 @@ module nr3d_tb;
   longint      bist_reads;
   longint      bist_writes;
 
+  // RELEASE TIMING STATE
+  logic   pix_in_reset;
+  logic   bist_held;                 // bist_en 1 from the pixel reset up to edge 4
+  logic   tready_rule;               // armed by a run whose reset meets the conditions of the in_tready rule
+  logic   tready_temporal;           // TEMPORAL_EN of the set that the pixel side will hold
+  logic   tready_power_up;           // both resets, the configuration reset released last
+  int     cfg_after_edge5;           // cfg_clk edges since pixel edge 5, or -1
+  real    request_first_time;        // cfg_clk edge after which the earliest and the latest count start, or -1
+  real    request_last_time;
+  int     pix_after_first;
+  int     pix_after_last;
+  int     tready_earliest;
+  int     tready_latest;
+
   // PIXEL-SIDE MONITOR
   always @(posedge pix_clk) begin
     pix_cycle++;
@@ -532,9 +546,7 @@ module nr3d_tb;
         pixel_reset_checks();
       end else begin
         pix_edges_since_reset++;
-        if (pix_edges_since_reset <= 2 && (in_tready === 1'b1 || prev_tready === 1'b1 || out_tvalid === 1'b1 ||
-                                           bist_ready === 1'b1))
-          fail("a pixel-side output rose sooner after a pixel reset than the reset synchronizer allows");
+        release_monitor();
         input_monitor();
         prev_monitor();
         output_monitor();
@@ -543,9 +555,12 @@ module nr3d_tb;
     end
   end
 
-  // Behind a synchronizer of even one flop, registered outputs can rise at the third edge after the release at the
-  // earliest.
   function automatic void pixel_reset_checks();
+    if (!pix_in_reset)
+      bist_held = 1'b1;
+    pix_in_reset = 1'b1;
+    if (bist_en !== 1'b1)
+      bist_held = 1'b0;
     if (in_tready !== 1'b0 || prev_tready !== 1'b0 || out_tvalid !== 1'b0 || bist_ready !== 1'b0)
       fail($sformatf("pixel reset: in_tready %b prev_tready %b out_tvalid %b bist_ready %b, all must be 0",
                      in_tready, prev_tready, out_tvalid, bist_ready));
@@ -564,6 +579,75 @@ module nr3d_tb;
     bist_expected = 32'h0;
     bist_expected_known = 32'hFFFF_FFFF;
     bist_en_before = 1'b0;
+  endfunction
+
+  // Edge n is the n-th pix_clk edge at which pix_rst_n is 1, and the monitor sees at edge n what edge n - 1 drove.
+  // No output rises before edge 4, where bist_ready rises if bist_en is held. in_tready rises three edges after the
+  // pixel side sees the copy request, which a run arms for a reset that the rule covers.
+  function automatic void release_monitor();
+    int edge_number;
+    edge_number = pix_edges_since_reset;
+    pix_in_reset = 1'b0;
+    if (edge_number <= 4) begin
+      if (in_tready === 1'b1 || prev_tready === 1'b1 || out_tvalid === 1'b1 || bist_ready === 1'b1)
+        fail($sformatf("in_tready %b prev_tready %b out_tvalid %b bist_ready %b at pixel edge %0d after the %s",
+                       in_tready, prev_tready, out_tvalid, bist_ready, edge_number - 1,
+                       "release, none may rise before edge 4"));
+      if (bist_en !== 1'b1)
+        bist_held = 1'b0;
+    end
+    if (edge_number == 5 && bist_held && bist_ready !== 1'b1)
+      fail("bist_ready did not rise at pixel edge 4 after the release with bist_en held");
+    if (edge_number == 5 && tready_rule && !tready_power_up)
+      cfg_after_edge5 = 0;
+    if (!tready_rule || request_first_time < 0.0)
+      return;
+
+    // IN_TREADY AFTER THE COPY REQUEST
+    if ($realtime > request_first_time) begin
+      pix_after_first++;
+      if (pix_after_first == 1)
+        tready_earliest = edge_number + 3;
+    end
+    if (request_last_time >= 0.0 && $realtime > request_last_time) begin
+      pix_after_last++;
+      if (pix_after_last == 2)
+        tready_latest = edge_number + 3;
+    end
+    if (in_tready === 1'b1) begin
+      if (tready_earliest < 0 || edge_number - 1 < tready_earliest)
+        fail($sformatf("in_tready rose at pixel edge %0d after the release, before the copy request allows",
+                       edge_number - 1));
+      else if (tready_latest >= 0 && edge_number - 1 > tready_latest)
+        fail($sformatf("in_tready rose at pixel edge %0d after the release, the copy request gives edges %0d to %0d",
+                       edge_number - 1, tready_earliest, tready_latest));
+      if (prev_tready !== tready_temporal)
+        fail($sformatf("prev_tready is %b when in_tready rises after a reset, TEMPORAL_EN is %b", prev_tready,
+                       tready_temporal));
+      if (trace)
+        $display("TRACE %0.2f ns: in_tready rose at pixel edge %0d, the rule gives %0d to %0d", $realtime,
+                 edge_number - 1, tready_earliest, tready_latest);
+      tready_rule = 1'b0;
+    end else if (prev_tready !== 1'b0) begin
+      fail("prev_tready rose before in_tready after a reset");
+    end else if (tready_latest >= 0 && edge_number - 1 > tready_latest) begin
+      fail($sformatf("in_tready had not risen by pixel edge %0d after the release", tready_latest));
+      tready_rule = 1'b0;
+    end
+  endfunction
+
+  // A run arms the rule before the reset whose release it covers.
+  function automatic void arm_tready_rule(logic temporal, logic power_up);
+    tready_rule = 1'b1;
+    tready_temporal = temporal;
+    tready_power_up = power_up;
+    cfg_after_edge5 = -1;
+    request_first_time = -1.0;
+    request_last_time = -1.0;
+    pix_after_first = 0;
+    pix_after_last = 0;
+    tready_earliest = -1;
+    tready_latest = -1;
   endfunction
 
   function automatic void input_monitor();
@@ -801,7 +885,7 @@ module nr3d_tb;
       if (cfg_rst_n !== 1'b1) begin
         if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
           fail("configuration reset: reg_ack and reg_rdata must be 0");
-        cfg_settle = 3;
+        cfg_settle = 2;
         cfg_edges_since_reset = 0;
         read_hold = 32'h0;
         request_sampled = 1'b0;
@@ -810,17 +894,39 @@ module nr3d_tb;
         register_monitor();
       end
     end
+    copy_request_edges();
   end
 
-  // The first three edges after a configuration reset may still fall in the synchronized reset, and a request can be
-  // served at the third at the earliest, since even one synchronizer flop holds the reset over the first.
+  // The copy request that a pixel reset alone raises leaves at cfg_clk edge c + 3, where c is the first edge after
+  // pixel edge 5, or a cycle later if the acknowledge is seen an edge late. After power-up, with pixel edge 5 before
+  // configuration edge 2, it leaves at configuration edge 7.
+  function automatic void copy_request_edges();
+    if (!tready_rule || request_last_time >= 0.0)
+      return;
+    if (cfg_after_edge5 >= 0) begin
+      cfg_after_edge5++;
+      if (cfg_after_edge5 == 4)
+        request_first_time = $realtime;
+      if (cfg_after_edge5 == 5)
+        request_last_time = $realtime;
+    end else if (tready_power_up && cfg_rst_n === 1'b1 && cfg_edges_since_reset == 2 && pix_edges_since_reset < 5) begin
+      fail("pixel edge 5 came after configuration edge 2 at power-up, so the in_tready rule does not apply");
+      tready_rule = 1'b0;
+    end else if (tready_power_up && cfg_rst_n === 1'b1 && cfg_edges_since_reset == 7) begin
+      request_first_time = $realtime;
+      request_last_time = $realtime;
+    end
+  endfunction
+
+  // Edges 1 and 2 after a configuration reset fall in the synchronized reset, and a request is first taken at edge 3.
   function automatic void register_monitor();
     cfg_edges_since_reset++;
     if (reg_ack === 1'b1) begin
       if (!request_sampled)
         fail("reg_ack is 1 without a request at the edge before");
-      if (cfg_edges_since_reset <= 2)
-        fail("reg_ack came sooner after a configuration reset than the reset synchronizer allows");
+      if (cfg_edges_since_reset <= 3)
+        fail($sformatf("reg_ack rose at configuration edge %0d after the release, a request is first taken at edge 3",
+                       cfg_edges_since_reset - 1));
       if (request_sampled && request_was_read)
         read_hold = reg_rdata;
     end else if (reg_ack !== 1'b0) begin
@@ -1043,8 +1149,10 @@ module nr3d_tb;
 
   // Both resets fall before the first edge of either clock. A flop whose asynchronous reset is already low when the
   // simulation starts, as behind a synchronizer that starts at 0, takes the reset only at its first clock edge, so the
-  // outputs are judged from the second edge of this reset on.
+  // outputs are judged from the second edge of this reset on. The pixel side then waits for the reset set, with
+  // blending off, until the configuration side sends it.
   task automatic power_up();
+    arm_tready_rule(1'b0, 1'b1);
     #1.0;
     pix_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1183,6 +1291,11 @@ module nr3d_tb;
     if (line == 0)
       return -1;
     return expect_case(id, -1, line, line > 2 ? line - 2 : 0);
+  endfunction
+
+  // The case of a frame closed early holds every line that comes out, the last two from the model's early close.
+  function automatic int expect_closed(int id, int line);
+    return expect_case(id, -1, line, line);
   endfunction
 
   // WAITING
@@ -1515,14 +1628,14 @@ module nr3d_tb;
     mark(scratch_index(CASE_ERRORS_DROP, 15, 4), 1'b1, 1'b0);
     scratch.delete(scratch_index(CASE_ERRORS_DROP, 5, 4));
     queue_input();
-    void'(expect_damaged(CASE_ERRORS_DROP, 4));
+    void'(expect_closed(CASE_ERRORS_DROP_CLOSED, 4));
     after_damage(CASE_ERRORS_GOOD_1);
 
     // TLAST EARLY
     build_frame(CASE_ERRORS_TLAST_EARLY, -1, 0, 0);
     mark(scratch_index(CASE_ERRORS_TLAST_EARLY, 7, 3), 1'b1, 1'b0);
     queue_input();
-    void'(expect_damaged(CASE_ERRORS_TLAST_EARLY, 3));
+    void'(expect_closed(CASE_ERRORS_TLAST_EARLY_CLOSED, 3));
     after_damage(CASE_ERRORS_GOOD_2);
 
     // TLAST LATE
@@ -1530,7 +1643,7 @@ module nr3d_tb;
     mark(scratch_index(CASE_ERRORS_TLAST_LATE, 15, 5), 1'b0, 1'b0);
     scratch[scratch_index(CASE_ERRORS_TLAST_LATE, 0, 6)].last = 1'b1;
     queue_input();
-    void'(expect_damaged(CASE_ERRORS_TLAST_LATE, 5));
+    void'(expect_closed(CASE_ERRORS_TLAST_LATE_CLOSED, 5));
     after_damage(CASE_ERRORS_GOOD_3);
 
     // TUSER EARLY
@@ -1543,7 +1656,7 @@ module nr3d_tb;
     build_frame(CASE_ERRORS_RESTART, -1, 0, 0);
     mark(0, 1'b0, 1'b1);
     queue_input();
-    void'(expect_damaged(CASE_ERRORS_TUSER_EARLY, 3));
+    void'(expect_closed(CASE_ERRORS_TUSER_EARLY_CLOSED, 3));
     after_damage(CASE_ERRORS_GOOD_4);
 
     // TUSER MISSING
@@ -1566,14 +1679,14 @@ module nr3d_tb;
     build_frame(CASE_ERRORS_LINE1, -1, 0, 0);
     mark(scratch_index(CASE_ERRORS_LINE1, 5, 1), 1'b0, 1'b1);
     queue_input();
-    void'(expect_damaged(CASE_ERRORS_LINE1, 1));
+    void'(expect_closed(CASE_ERRORS_LINE1_CLOSED, 1));
     after_damage(CASE_ERRORS_GOOD_7);
 
     // ERROR IN THE LAST LINE
     build_frame(CASE_ERRORS_LAST_LINE, -1, 0, 0);
     mark(scratch_index(CASE_ERRORS_LAST_LINE, 9, 7), 1'b1, 1'b0);
     queue_input();
-    void'(expect_damaged(CASE_ERRORS_LAST_LINE, 7));
+    void'(expect_closed(CASE_ERRORS_LAST_LINE_CLOSED, 7));
     after_damage(CASE_ERRORS_GOOD_8);
 
     // DAMAGED FRAME WITH BLENDING
@@ -1969,6 +2082,7 @@ module nr3d_tb;
     void'(expect_case(CASE_RESETS_MOVING_1));
     wait_started(frame);
     wait_pix(100 + random_below(STREAM_SCENARIO, 200));
+    arm_tready_rule(`CASE_WORD(CASE_RESETS_MOVING_0, FIELD_REGISTERS) % 2 == 1, 1'b0);
     fork
       pix_reset_pulse(4, 1'b1);
       begin
@@ -1990,6 +2104,7 @@ module nr3d_tb;
     load_case(CASE_RESETS_FIRST_B);
     void'(send_frame(CASE_RESETS_FIRST_B));
     serial = expect_case(CASE_RESETS_FIRST_B);
+    arm_tready_rule(`CASE_WORD(CASE_RESETS_FIRST_B, FIELD_REGISTERS) % 2 == 1, 1'b0);
     pix_reset_pulse(4, 1'b0);
     waited = 0;
     while (in_tready !== 1'b1 && waited < 1000) begin
@@ -2257,6 +2372,20 @@ module nr3d_tb;
     for (int index = 0; index < 64; index++)
       bist_cycle(6'h3F, 1'b0, 1'b1, 700 + index, 32'h0, 32'h0, index % 6);
     bist_idle(6);
+
+    // PIXEL RESET WITH BIST_EN HELD
+    // The reset falls in the middle of test traffic. bist_ready must rise again at pixel edge 4 after the release,
+    // which the pixel-side monitor checks. Every access is a write-through to an address of its own, so each one
+    // taken, the one in the first cycle of bist_ready included, returns its data on bist_dout.
+    fork
+      begin
+        wait_pix(3);
+        pix_reset_pulse(4, 1'b0);
+      end
+      for (int index = 0; index < 24; index++)
+        bist_cycle(6'h3F, 1'b1, 1'b1, 900 + index, random_next(STREAM_SCENARIO), 32'hFFFF_FFFF, index % 6);
+    join
+    bist_program();
     bist_leave();
 
     // REQUEST IN MID-FRAME
@@ -2355,7 +2484,19 @@ module nr3d_tb;
     bist_en_before = 1'b0;
     bist_reads = 0;
     bist_writes = 0;
-    cfg_settle = 3;
+    pix_in_reset = 1'b0;
+    bist_held = 1'b0;
+    tready_rule = 1'b0;
+    tready_temporal = 1'b0;
+    tready_power_up = 1'b0;
+    cfg_after_edge5 = -1;
+    request_first_time = -1.0;
+    request_last_time = -1.0;
+    pix_after_first = 0;
+    pix_after_last = 0;
+    tready_earliest = -1;
+    tready_latest = -1;
+    cfg_settle = 2;
     cfg_edges_since_reset = 0;
     request_sampled = 1'b0;
     request_due = 1'b0;

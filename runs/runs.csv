@@ -18,3 +18,4 @@ whole_signoff_2,d654036,whole sign-off,1.047,0.000,0.027,0,0,1432541
 whole_signoff_3,d7db1ee,whole sign-off,1.065,0.000,0.041,0,0,1433949
 handoff_readback,8e90ba8,hand-off views,1.053,,0.057,,,
 cascade_assertion,34d34af,RTL bench,,,,,,
+mutant_survivors,4fb576f,RTL mutation check,,,,,,

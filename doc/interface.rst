@@ -272,7 +272,7 @@ When the last pixel (W-1, H-1) of a frame has been accepted, the block
 finishes the frame's output (the flush) and drains its pipeline. During the
 flush and the drain ``in_tready`` is 0. The next frame's first beat is then
 accepted. The flush takes 2W + L slot cycles and the drain at most 24 cycles,
-where L is the window lag (2 at the planned width of 5 columns).
+where L is the window lag (2 at the built width of 3 columns, as at 5).
 
 A beat without TUSER that arrives while the block is idle is discarded.
 Discarded beats never set STREAM_ERR, only the mismatch itself does.

@@ -42,7 +42,17 @@ Hand-off views
        as a number, measured on this layout by the hand-off stage.
 
 The kit has one extraction rule set, so both Liberty views are timed with the
-same parasitics, those of the SPEF. The Liberty views carry the clock insertion
+same parasitics, those of the SPEF. The kit's only fast SRAM view is
+characterized at -55 C, so the fast view's SRAM arcs come from it while the
+cells are at -40 C. The views carry no check on ``pix_rst_n`` and
+``cfg_rst_n``: the chip applies the SDC's bound of one pixel period on them
+itself. In ``func`` the views give ``scan_out`` no arc, since it is held at 0.
+Read back once, the views' port setup and hold figures were within 6 ps
+(setup) and 43 ps (hold) of the block's own timing at the same corner, with
+the 5% derates applied at the top. Where they differ most the view is the
+more pessimistic. The output arcs carry no derate of their own, so a chip that
+times without one reads outputs up to 144 ps better than the block (run
+record "Hand-off views, read back once"). The Liberty views carry the clock insertion
 delay in their port timing, counted from the clock port with no driver outside,
 so the chip's own slew at the port applies. TopMetal1 holds only the supply
 pins, and TopMetal2 is free over the block.
@@ -153,7 +163,10 @@ SRAM numbers are those of ``bist_men`` and ``bist_rsel``.
      - north
 
 Placed in another orientation, the block takes its pins with it, so the edges
-above assume the block as drawn.
+above assume the block as drawn. The block's origin must lie on the signal
+tracks (0.48 um in x and 0.42 um in y on Metal1 to Metal5). Placed off them,
+no pin of the abstract lies on a routing track (run record "Hand-off views,
+read back once").
 
 Port budgets
 ------------
@@ -299,7 +312,9 @@ north-south from y = 8.68 to 1,174.46 um, VDD at x = 80.16 to 2,240.16 um
 (37 straps) and VSS at x = 50.16 to 2,270.16 um (38 straps). The north-south
 sides of the supply ring, 5 um wide on TopMetal1 near the west and east edges,
 are supply pins too. The SRAM array supply is joined to VDD inside the block,
-so the chip sees one supply pair.
+so the chip sees one supply pair. Between the straps TopMetal1 is neither pin
+nor obstruction in the LEF. The GDS has nothing there, but the chip must keep
+its own TopMetal1 off the block.
 
 The chip feeds the block from its own TopMetal2 straps, running east-west
 across it, with TopVia2 at every crossing of a TopMetal1 strap of the same

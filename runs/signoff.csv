@@ -1,5 +1,6 @@
 name,figure,value
 nr3d,bench_backtoback_pixels_per_kilocycle,967
+nr3d,bench_cascade_writes_checked,67584
 nr3d,bench_cycles,26007
 nr3d,bench_input_stall_cycles,0
 nr3d,bench_latency_cycles,19

@@ -19,3 +19,4 @@ whole_signoff_3,d7db1ee,whole sign-off,1.065,0.000,0.041,0,0,1433949
 handoff_readback,8e90ba8,hand-off views,1.053,,0.057,,,
 cascade_assertion,34d34af,RTL bench,,,,,,
 mutant_survivors,4fb576f,RTL mutation check,,,,,,
+release_1_0,5a7c02e,whole sign-off and release bars,1.065,0.000,0.041,0,0,1433949

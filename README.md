@@ -10,52 +10,71 @@ on at one pixel per cycle. The block is hardened flat on IHP SG13G2 at a
 
 ![Routed block](runs/routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit `5a7c02e`. From a clean checkout of that commit, with an
+empty `build/`, `make signoff` ended in SIGNOFF PASS with every own check
+passing, `signoff run signoff/nr3d.toml --release` passed the release bars,
+and `make handoff` wrote the views (run record
+[runs/release_1_0.rst](runs/release_1_0.rst)). To rebuild the release and its
+views, check out the commit, point `build/` at an empty folder and run
+`make release`, which runs the same three steps in order. The views land in
+`build/handoff/` and are described in the integration notes
+([doc/integration.rst](doc/integration.rst)).
+
 ## Targets and results
 
-The block is signed off: the whole `signoff run` on the layout of commit
-`d7db1ee` ended in SIGNOFF PASS (run record
-[runs/whole_signoff_3.rst](runs/whole_signoff_3.rst)). The figures below come
-from that run unless the row names another. Bench figures come from the same
-run's bench check. Power rests on the SRAM's typical Liberty view and is an
-estimate.
+The block is signed off. Every figure below comes from the release run at
+commit `5a7c02e` unless the row names another; bench figures come from the
+same run's bench check. The layout is byte for byte the one built at
+`d7db1ee` and signed off by the third whole run. Power rests on the SRAM's
+typical Liberty view and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, slow corner (1.08 V, 125 C) | slack >= 0 at 9.26 ns, 0.28 ns uncertainty, 5% OCV | +1.065 ns | whole sign-off 3 |
-| Hold, both modes, fast corner (1.32 V, -40 C) | slack >= 0, 0.05 ns uncertainty | +0.041 ns | whole sign-off 3 |
-| Setup, `shift` at 20 MHz, slow corner | slack >= 0 | +8.346 ns | whole sign-off 3 |
-| Port budgets: in 45%, out 40%, prev 65%, reg and the rest 50% | as the locked limits | sdc 21 of 21, port registers within 0.082 ns of the mean arrival | whole sign-off 3 |
-| Skew within `pix_clk`, every corner and mode | <= 0.6 ns | 0.276 ns slow, 0.114 ns fast, SRAM clock pins included | `make check-skew`, layout of `d7db1ee` |
-| Global enable, no exception on enable, stall or broadcast nets | one cycle | 20 exceptions, none on those nets; exceptions 3 of 3 | whole sign-off 3 |
-| Latency, lines 0 to H-3 | <= 24 cycles | 19 cycles | bench `test=workload` |
-| Throughput within a frame | 0 input stalls, 0 output gaps | 0 and 0 | bench `test=workload` |
-| Back-to-back 128 x 64 frames | stated in the interface specification | 967 pixels per 1,000 cycles | bench `test=backtoback` |
-| Bit-exact, with random back-pressure and gaps | every pixel | 11 of 11 runs on the RTL, the synthesized and the routed netlist | whole sign-off 3 (bench, gatesim) |
-| Cells | about 32,000 | 31,007 | whole sign-off 3 (size) |
-| Utilization at floorplan | 54% | 53.7% (55.7% after the tree and repair) | `make check-floorplan`, whole sign-off 3 |
-| Static IR drop per rail | <= 3% | 0.069% (0.83 mV) | whole sign-off 3 |
-| DRC and LVS | no marker | 0 markers, LVS clean | whole sign-off 3 |
-| Coverage | 90% of lines and branches | 100.00% and 99.61% | whole sign-off 3 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | whole sign-off 3 |
-| Die, 2:1 with the long side east-west | frozen at RTL freeze | 2,302.08 x 1,183.14 um (2.724 mm2) | whole sign-off 3 |
-| Power on the workload, typical corner | none | 64.5 mW, 24.1 mW of it in the SRAMs (estimate) | whole sign-off 3 |
+| Setup, `func`, slow corner (1.08 V, 125 C) | slack >= 0 at 9.26 ns, 0.28 ns uncertainty, 5% OCV | +1.065 ns | release 1.0 |
+| Hold, both modes, fast corner (1.32 V, -40 C) | slack >= 0, 0.05 ns uncertainty | +0.041 ns | release 1.0 |
+| Setup, `shift` at 20 MHz, slow corner | slack >= 0 | +8.346 ns | release 1.0 |
+| Port budgets: in 45%, out 40%, prev 65%, reg and the rest 50% | as the specification's limits | sdc 21 of 21, port registers within 0.082 ns of the mean arrival | release 1.0 |
+| Skew within `pix_clk`, every corner and mode | <= 0.6 ns | 0.276 ns slow, 0.114 ns fast, SRAM clock pins included | `make check-skew` in release 1.0 |
+| Global enable, no exception on enable, stall or broadcast nets | one cycle | 20 exceptions, none on those nets; exceptions 3 of 3 | release 1.0 |
+| Latency, lines 0 to H-3 | <= 24 cycles | 19 cycles | release 1.0, bench `test=workload` |
+| Throughput within a frame | 0 input stalls, 0 output gaps | 0 and 0 | release 1.0, bench `test=workload` |
+| Back-to-back 128 x 64 frames | stated in the interface specification | 967 pixels per 1,000 cycles | release 1.0, bench `test=backtoback` |
+| Bit-exact, with random back-pressure and gaps | every pixel | 11 of 11 runs on the RTL, the synthesized and the routed netlist | release 1.0 (bench, gatesim) |
+| Cells | about 32,000 | 31,007 | release 1.0 (size) |
+| Utilization at floorplan | 54% | 53.7% (55.7% after the tree and repair) | `make check-floorplan`, release 1.0 |
+| Static IR drop per rail | <= 3% | 0.069% (0.83 mV) | release 1.0 |
+| DRC and LVS | no marker | 0 markers, LVS clean | release 1.0 |
+| Coverage | 90% of lines and branches | 100.00% and 99.62% | release 1.0 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | release 1.0 |
+| Die, 2:1 with the long side east-west | at most 2,723,683 um2, frozen at RTL freeze | 2,302.08 x 1,183.14 um (2,723,683 um2) | release 1.0 (goals) |
+| Power on the workload, typical corner | none | 64.5 mW, 24.1 mW of it in the SRAMs (estimate) | release 1.0 |
 
 ## Status
 
 The RTL is frozen at commit `8ba0d54`, with one later change from a failing
-test (`d3b27de`), and the outline is frozen with it. The window width is 3
-columns, the width whose synthesis count came nearest the planned 32,000
-cells (31,377 at width 3, 41,206 at 5, 55,694 at 7).
+test (`d3b27de`) and one simulation-only assertion (`34d34af`) that leaves the
+synthesized netlist unchanged. The outline is frozen with the RTL. The window
+width is 3 columns, the width whose synthesis count came nearest the planned
+32,000 cells (31,377 at width 3, 41,206 at 5, 55,694 at 7).
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
 - reference model, full RTL and eleven-run testbench, bit-exact on the RTL,
   the synthesized and the routed netlist, in Verilator and the simulator
+- the release timing of every output after each reset, and the last lines of
+  a frame closed early, specified and checked by the bench
+- the cascade write-address assertion of review DR-3, with a planted fault
+  that it catches
 - constraints for both modes, and the flow from synthesis to GDS with scan,
-  clock trees, routing and hand-off views
+  clock trees, routing and hand-off views, each view read back once
+  ([runs/handoff_readback.rst](runs/handoff_readback.rst))
 - the project's own checks on the final layout: floorplan and scan targets,
-  four-state reset, scan shift through all eight chains, clock skew
-- the whole sign-off run on the routed layout
+  four-state reset, scan shift through all eight chains, clock skew and
+  insertion delay
+- the whole sign-off run and the release bars at the release commit;
+  `signoff/pending` is empty
 
 Not checked, by design:
 - metal density and fill. The block is a hard macro inside the chip, and
@@ -63,12 +82,11 @@ Not checked, by design:
   after fill, at chip level, so the block's sign-off leaves them out.
 
 Open:
+- mutant 24 of the default draw survives. It changes a row select that no
+  output line uses, and a cycle-by-cycle comparison showed no output
+  difference, so no test at the ports can catch it
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - no ECO was needed, so the flow has no ECO stage.
-- two mutants of the default draw survive. Both change only behaviour that
-  the specification leaves open
-  ([runs/whole_signoff_1.rst](runs/whole_signoff_1.rst)).
-- the hand-off timing views are written from one nominal extraction for both
-  corners.
 
 ## Layout of the repository
 
@@ -102,6 +120,7 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make final` | synthesis to GDS in `build/flow/` |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run and the own checks |
 | `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC in `build/handoff/` |
+| `make release` | `make signoff`, the release bars and `make handoff`, in order |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.

@@ -9,7 +9,8 @@ specification, added R2-1 to R2-5.
 
 The last column names the run that covers each case. Bench runs are given
 by the name the testbench calls them (``test=...``). Every run named here
-passed in the whole sign-off run on the layout of commit ``d7db1ee``. Results
+passed in the release 1.0 run at commit ``5a7c02e`` (run record "Release
+1.0"), on the layout first built at commit ``d7db1ee``. Results
 stand in the README's table and in runs/.
 
 .. list-table::
@@ -58,9 +59,8 @@ stand in the README's table and in runs/.
        writes pair p at address p (specification, section "Line-buffer
        cascade").
      - Every bench run, bit-exact against the model on ramp and noise images
-       whose neighboring pairs differ. Added after the sign-off run named
-       above, the write-address assertion in ``nr3d`` (simulation only)
-       checks every write of both cascades against the pair of its column,
+       whose neighboring pairs differ. The write-address assertion in
+       ``nr3d`` (simulation only) checks every write of both cascades against the pair of its column,
        counted from the slots and the frame width, in every bench run. The
        sign-off fault ``cascade_stall_address``, a stall that moves the
        address on, is caught by it in test=stalls.

@@ -7,9 +7,11 @@ clock between color conversion and the scaler, and talks to the frame-store
 DMA for the previous frame. Ports and behaviour are in the interface
 specification, and the structure and budgets in the design specification.
 
-The block is signed off on the layout built at commit ``d7db1ee``, in whole
-sign-off run 3 (run record "Third whole sign-off run"). Every figure below
-comes from that layout, and each names the run that measured it.
+Release 1.0 is commit ``5a7c02e``, signed off in the release run from a
+clean checkout (run record "Release 1.0"). Its layout is byte for byte the
+one built at commit ``d7db1ee`` and signed off in whole sign-off run 3 (run
+record "Third whole sign-off run"). Every figure below comes from that
+layout, and each names the run that measured it.
 
 Hand-off views
 --------------

@@ -149,3 +149,13 @@ Not run
 - Gate-level runs. The check is absent from netlists by construction.
 - A whole sign-off run. The fault adds one copy of the project and two short
   runs to it.
+
+Limits of the check
+-------------------
+
+- The column comes from the slot enable and the frame width, not from the
+  beats at the ports. A fault that moved ``column_go`` in step with the
+  schedule would not be seen by the assertion, only by the bit-exact data.
+- It watches the nets in ``nr3d`` that feed the cascades. A wiring fault
+  inside ``line_buffer`` or ``prev_buffer`` is left to the data comparison,
+  and reads are not checked.

@@ -472,4 +472,6 @@ at random. Both resets must stay high while the chains shift, because in test
 mode they reach every flop of their domain directly. After the test the
 synchronizers hold shifted data, so the chip applies both resets before
 functional operation. ``scan_en`` and ``test_mode`` are 0 in functional
-operation, and every scan output then reads 0.
+operation, and every scan output then reads 0. The order above follows
+from the RTL. The scan shift check holds both signals at 1 throughout, so no
+run has simulated it.

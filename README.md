@@ -88,6 +88,19 @@ Open:
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - no ECO was needed, so the flow has no ECO stage.
 
+Known limits, each written in its record:
+- the cascade write-address assertion counts columns from the slot enable,
+  not from the port beats, and is absent from gate-level runs
+  ([runs/cascade_assertion.rst](runs/cascade_assertion.rst)).
+- the hand-off SDC gives the mean clock arrival as one number a corner, so the
+  block's port slacks read 26 to 111 ps better with it than in sign-off,
+  and the kit's fast SRAM view is characterized at -55 C, not -40 C
+  ([runs/handoff_readback.rst](runs/handoff_readback.rst)).
+- the order of `test_mode` and `scan_en` follows from the RTL and is not
+  simulated, and the bottom-row and flush latencies are checked against
+  their bounds but not measured at 1280 x 1024
+  ([doc/integration.rst](doc/integration.rst)).
+
 ## Layout of the repository
 
 | Folder | Contents |

@@ -82,9 +82,10 @@ Not checked, by design:
   after fill, at chip level, so the block's sign-off leaves them out.
 
 Open:
-- mutant 24 of the default draw survives. It changes a row select that no
-  output line uses, and a cycle-by-cycle comparison showed no output
-  difference, so no test at the ports can catch it
+- mutant 24 of the default draw survives. It changes a row select that is
+  used only in slot rows that give no output, so no sequence at the ports
+  tells it apart, and a cycle-by-cycle comparison with the RTL over 7,649
+  output beats found no difference
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - no ECO was needed, so the flow has no ECO stage.
 

@@ -269,8 +269,11 @@ smallest load, so hold at the chip is not hidden by the slow one.
 Clock insertion delay
 ---------------------
 
-The stage reports the rising-edge arrival at every register and SRAM clock
-pin for each corner, from its own session. It counts from the block's clock
+At the commit of this reading the stage also reported the rising-edge
+arrival at every register and SRAM clock pin for each corner, from its own
+session. That report was later dropped, since ``make check-skew`` measures the
+insertion delay on the same layout and the integration notes quote it; the
+figures below stay as read. It counts from the block's clock
 port with no driver outside, as the views do, with the 5% derates. The
 minimum is the earliest early arrival, the maximum the latest late one, and
 the mean that of each pin's midpoint.

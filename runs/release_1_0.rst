@@ -204,3 +204,21 @@ What was not run
   the RTL runs only.
 - Mutant 24 of the default draw survives. It changes no output in any cycle
   (run record "Surviving mutants of the default draw").
+
+Shorter runs around the release
+-------------------------------
+
+- At ``35bf12e``, ``signoff run --only lock,placement,goals`` on the routed
+  layout measured ``die_area_um2=2.7237e+06`` against the new outline goal.
+  The goal passed, and the three bench goals failed only because that run
+  left the bench out, as its report said (``this run measured no figure
+  bench_input_stall_cycles``).
+- At ``9fd87ca``, ``signoff run --only bench --record`` passed 15 of 15 and
+  wrote the new figure ``bench_cascade_writes_checked=67584`` to
+  ``runs/signoff.csv``. The other bench figures were unchanged.
+- ``.ci/run`` on a clean clone with an empty HOME printed ``ci: 6 passed, 0
+  failed`` at ``5a7c02e`` (3 min 43 s) and at ``0f92b88`` (3 min 36 s).
+- At ``2242a56``, after the hand-off stage lost its own insertion report and
+  the bench's rule state got one starting point, ``make bench`` and
+  ``make bench-sim`` passed 11 of 11, and ``make handoff`` wrote views equal
+  byte for byte to those of the release.

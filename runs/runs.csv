@@ -20,3 +20,8 @@ handoff_readback,8e90ba8,hand-off views,1.053,,0.057,,,
 cascade_assertion,34d34af,RTL bench,,,,,,
 mutant_survivors,4fb576f,RTL mutation check,,,,,,
 release_1_0,5a7c02e,whole sign-off and release bars,1.065,0.000,0.041,0,0,1433949
+goals_check,35bf12e,placement and goals of the routed layout,,,,,,
+bench_record,9fd87ca,RTL bench with record,,,,,,
+ci_clean_clone,5a7c02e,CI through early constraints,,,,,,
+ci_clean_clone_2,0f92b88,CI through early constraints,,,,,,
+review_checks,2242a56,RTL bench in both simulators and hand-off views,,,,,,

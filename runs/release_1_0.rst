@@ -217,7 +217,8 @@ Shorter runs around the release
   wrote the new figure ``bench_cascade_writes_checked=67584`` to
   ``runs/signoff.csv``. The other bench figures were unchanged.
 - ``.ci/run`` on a clean clone with an empty HOME printed ``ci: 6 passed, 0
-  failed`` at ``5a7c02e`` (3 min 43 s) and at ``0f92b88`` (3 min 36 s).
+  failed`` at ``5a7c02e`` (3 min 43 s), at ``0f92b88`` (3 min 36 s) and at
+  ``c360e5d`` (3 min 56 s).
 - At ``2242a56``, after the hand-off stage lost its own insertion report and
   the bench's rule state got one starting point, ``make bench`` and
   ``make bench-sim`` passed 11 of 11, and ``make handoff`` wrote views equal

@@ -12,8 +12,10 @@ export PDK_ROOT FLOW_HOME
 -include tb/tb.mk
 -include checks/checks.mk
 -include checks/own.mk
+-include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/nr3d.toml
+ECO_SIGNOFF_CONFIG := signoff/nr3d_eco1.toml
 SIGNOFF_FLAGS ?=
 
 .PHONY: model-test
@@ -41,8 +43,8 @@ ci:
 	@echo "ci: 6 passed, 0 failed"
 
 # SIGN-OFF
-# Every stage from a clean checkout to GDS, the whole sign-off run and the
-# project's own checks.
+# Release 1.0 from a clean checkout to GDS, its whole sign-off run and the
+# project's own checks, then ECO 1 on its routed database with the same.
 .PHONY: signoff
 signoff:
 	$(MAKE) final
@@ -50,16 +52,21 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d || status=1; \
 	$(MAKE) -k check-xprop XPROP_NETLIST=build/flow/final.v check-scan check-skew \
 	  check-floorplan FLOORPLAN_DEF=build/flow/final.def || status=1; \
+	$(MAKE) eco-final || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_eco1 || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # RELEASE
-# Sign-off from the checkout, the release bars, then the hand-off views.
+# Sign-off from the checkout, the release bars of the ECO, then its hand-off
+# views.
 .PHONY: release
 release:
 	$(MAKE) signoff
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 	$(MAKE) handoff
 
 .PHONY: help
 help:
 	@echo "targets: bench cases model-test synth floorplan place route final check-floorplan equiv ci signoff handoff release"
+	@echo "ECO 1: eco-src eco-bench eco-synth eco eco-final eco-checks handoff-1.0"

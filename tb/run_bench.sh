@@ -5,11 +5,12 @@ jobs=$2
 shift 2
 
 # RUNS
-# Each entry of the bench's plusargs in design.json is one run, named as sign-off names it.
+# Each entry of the bench's plusargs in the design file (design.json unless BENCH_DESIGN names another) is one run, named as sign-off names it.
 python3 - > "$folder/runs.txt" <<'PYTHON'
 import json
+import os
 import shlex
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("BENCH_DESIGN", "design.json")))
 period = design["clocks"][0]["period_ns"]
 for entry in design["bench"]["plusargs"]:
     words = shlex.split(entry)

@@ -419,7 +419,43 @@ frame, after replication.
   previous and the current value, so they need no clamp.
 
 When CTRL.TEMPORAL_EN is 0, or the frame is not aligned, Yout = Ys and
-Cout = Cf. The output beat is ``{Cout, Yout}``.
+Cout = Cf. The output beat is ``{Cout, Yout}``, unless the frame is bypassed.
+
+Bypass
+~~~~~~
+
+From release 1.1, CTRL.BYPASS (bit 1 of CTRL, reset 0) is committed with the
+other registers and takes effect per frame, like any parameter: every frame
+uses the BYPASS value of its committed set, and a write to CTRL changes
+nothing on the pixel side until a commit.
+
+In a frame whose committed set has BYPASS at 1, the output beat of pixel
+(x, y) is the input beat of pixel (x, y): ``out_tdata`` equals the
+``in_tdata`` that the block accepted for that pixel, luma in bits 7:0 and the
+pixel's own chroma sample (Cb for an even x, Cr for an odd x) in bits 15:8.
+None of the filter arithmetic above applies to its values. Everything else is
+as without bypass:
+
+- the framing, TUSER and TLAST, the number of output beats, the latency
+  bounds, the throughput, ``in_tready`` and the back-pressure behaviour, and
+  the flush and the drain between frames;
+- the previous-frame stream follows CTRL.TEMPORAL_EN of the same committed
+  set: it is read, its alignment is checked and STATUS.PREV_ERR is set
+  exactly as without bypass, and only the blend result is not used. A
+  previous-frame mismatch in a bypassed frame leaves its output values as
+  received, since no previous-frame value is used;
+- a damaged frame closed early after a mismatch in line r outputs lines 0 to
+  r-1, with the framing given under "Input stream", and each of those lines
+  carries its input beats as received. The input beats of line r and later
+  are never output.
+
+With BYPASS at 0 the output is exactly as in release 1.0. Bypass holds for
+the frame sizes that "Frame format" allows (an even W).
+
+A configuration reset alone does not end bypass: the pixel side keeps its
+set, as for any parameter, while CTRL reads 0. Bypass ends with a commit of
+BYPASS at 0 or with a pixel reset. Release 1.0 ignored writes to CTRL bit 1,
+so software written for it must write that bit as 0.
 
 Register port
 -------------
@@ -456,10 +492,11 @@ Register map
      - Description
    * - 0x00
      - CTRL
-     - [0] TEMPORAL_EN
-     - RW
-     - 0
-     - Temporal blending on.
+     - [0] TEMPORAL_EN, [1] BYPASS
+     - RW, RW
+     - 0, 0
+     - Temporal blending on. Bypass on (from release 1.1): the frame's
+       output beats are its input beats, see "Bypass".
    * - 0x04
      - FRAME_SIZE
      - [11:0] WIDTH, [27:16] HEIGHT
@@ -525,8 +562,12 @@ write of 1 to COMMIT copies all of them into the commit bank and requests a
 transfer to the pixel side, and STATUS.COMMIT_PENDING is 1 from the
 acknowledge of that write until the pixel side has taken the copy. The pixel
 side takes it only while it is idle between frames, with the previous frame's
-output complete, and the first frame whose TUSER beat is accepted after that
-uses the new set. Every frame therefore uses exactly one committed set.
+output complete, and every frame that starts after that uses the new set.
+Every frame therefore uses exactly one committed set. A frame starts when its
+TUSER beat has been accepted and the pixel side is free to begin it, which
+can be some cycles after the beat is accepted (for example when BIST or a
+parameter copy holds it back). A frame whose TUSER beat is accepted while
+COMMIT_PENDING is 1 may therefore use either the old or the new set.
 
 - A register write during a pending commit changes the register file only.
   It reaches the pixel side with the next load of the bank.
@@ -537,6 +578,7 @@ uses the new set. Every frame therefore uses exactly one committed set.
   until the handshake of the last transfer is complete. Several such commits
   count as one.
 - Reading the registers returns the register file, not the set in use.
+  CTRL reads back TEMPORAL_EN in bit 0 and BYPASS in bit 1.
 
 Status flags
 ~~~~~~~~~~~~
@@ -571,7 +613,7 @@ A reset of the configuration domain alone (``cfg_rst_n``):
   or not at all.
 
 After both resets (power-up) the pixel side starts with the reset values, with
-temporal blending off.
+temporal blending and bypass off.
 
 The first access on each port after its reset ends is served normally: a
 register access requested in the first ``cfg_clk`` cycle after the

@@ -833,6 +833,75 @@ mean, 0.6 ns from clock to output and an output buffer into 20 fF (about
 leaves about 1.5 ns (estimate). The minimum input delay is 0, so each input
 path needs its own hold margin, which an input buffer gives.
 
+Bypass (release 1.1)
+--------------------
+
+Release 1.1 adds CTRL.BYPASS, specified in the interface specification,
+sections "Register map" and "Bypass". It is made as an engineering change
+(ECO 1) on the routed database of release 1.0, whose RTL stays as released:
+the change to the RTL is the patch ``eco/rtl.patch``, applied to a copy.
+
+Function
+~~~~~~~~
+
+The filter already returns the center pixel exactly when the weight sum S is
+0: the scale stage then adds 2Yc + 1 and 2Cc + 1 over a weight of 1
+(section "Pipeline and latency"). A bypassed frame uses that path and the
+two others that already return their input unchanged:
+
+- ``spatial``, the copy of the spatial weights that the class and scale
+  stages read, loads 0 in place of WS, so every weight is 0 and the dividers
+  return the center's luma and its own chroma sample;
+- the gain into ``sharpen`` is 0, so the sharpening term is
+  floor((0 + 8) / 16) = 0 and Ys = Yf;
+- the pixel's blend flag is loaded as 0 at the copy stage, so the blend
+  takes a factor of 16 against 0 and returns its current value.
+
+BYPASS is the leading field of ``params_t``, so that every other field keeps
+its bit and its registers their names. It has a register in the register
+file (reset 0, read back in CTRL bit 1), one in the commit bank and one in
+the active set of ``param_sync``, each beside the TEMPORAL_EN register of the
+same stage and loaded by the same clock gate enable. It therefore commits
+exactly as every other parameter does, only between frames with the pipeline
+empty, and it is constant while a frame is in flight, as the section
+"Parameters and commit" requires of every parameter that the pipeline reads
+without a copy. Nothing
+else of the pipeline, the stream control or the previous-frame path changes,
+so framing, stalls, throughput, latency and the previous-frame stream are
+those of release 1.0 by construction.
+
+Gates
+~~~~~
+
+At the built window width of 3 columns the spatial copy has 20 bits (radius
+classes 0 to 4). The change at gate level is three scan flops, one data
+select for the register write, one gate for the bank load, one for the
+read-back, 20 gates into the spatial copy, 8 into the gain and 1 into the
+blend flag, and the buffers that keep the new enable within the fanout
+limit of 8.
+
+Every clock leaf of the register file's gate and of the active set's gate
+already drives 8 flops in release 1.0. Those two new flops therefore run on
+a leaf of the free clock above their gate, and a data select loads them only
+when the gate would open (its enable OR its test enable). This costs an OR
+gate for each and, in the register file, an AND gate with the address
+select. The bank's gate has leaves with room, so its new flop stays behind
+the gate. The ECO record in ``runs/`` gives the cells as built.
+
+Layout
+~~~~~~
+
+``make eco`` runs ``flow/eco1.tcl`` on the frozen routed database of
+release 1.0. It edits the netlist by query: the new flops take the names
+that synthesis of the patched RTL gives them, each is a scan flop stitched
+into its chain right after its TEMPORAL_EN twin (chain 7 for the two on
+``cfg_clk``, the twin's pixel chain for the third), and its clock pin joins
+an existing leaf net that has room under the fanout limit, as above.
+New cells go into free sites near their nets; no cell of release 1.0 moves.
+Only the nets whose pins changed are routed again, incrementally, before
+extraction and GDS. The patched RTL is synthesized only to give sign-off the
+reference netlist for its equivalence proof.
+
 Risks
 -----
 

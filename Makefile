@@ -23,24 +23,30 @@ model-test:
 	python3 -m pytest model -q
 
 # CONTINUOUS INTEGRATION
-# Function, flow through placement, equivalence and the early constraint run.
+# Function of release 1.0 and of the ECO's patched copy, flow through
+# placement, equivalence and the early constraint run.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-eco-function ci-early
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out $(SIGNOFF_OUT)/ci-early
 
+ci-eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco-function
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-xprop-rtl check-xprop-selftest
 	$(MAKE) ci-function
+	$(MAKE) eco-model-test
+	$(MAKE) ci-eco-function
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) ci-early
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # SIGN-OFF
 # Release 1.0 from a clean checkout to GDS, its whole sign-off run and the

@@ -133,4 +133,4 @@ ECO_PICTURE_AREA := 1100 840 1660 1140
 
 runs/eco1_cells.png: $(ECO_DIR)/final.gds flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE=$@ PICTURE_AREA="$(ECO_PICTURE_AREA)" \
-	  $(OPENROAD) -no_init -no_splash -exit flow/eco_picture.tcl
+	  $(OPENROAD) -gui -no_init -no_splash flow/eco_picture.tcl

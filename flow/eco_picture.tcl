@@ -11,5 +11,6 @@ foreach pattern {eco1_registers* eco1_reg_rdata* eco1_bank* eco1_params* eco1_sp
   u_config.u_param_sync.params\\\[144\\\]*} {
   select -type Inst -name $pattern -highlight 0
 }
-save_image -width 800 -area $::env(PICTURE_AREA) -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} $::env(PICTURE)
+save_image -width 800 -area $::env(PICTURE_AREA) -display_option {Nets/Power false} -display_option {Nets/Signal false} \
+  -display_option {Nets/Ground false} -display_option {Nets/Clock false} -display_option {Misc/Instances/Names false} $::env(PICTURE)
+exit

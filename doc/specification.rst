@@ -877,16 +877,19 @@ At the built window width of 3 columns the spatial copy has 20 bits (radius
 classes 0 to 4). The change at gate level is three scan flops, one data
 select for the register write, one gate for the bank load, one for the
 read-back, 20 gates into the spatial copy, 8 into the gain and 1 into the
-blend flag, and the buffers that keep the new enable within the fanout
-limit of 8.
+blend flag, and five buffers for the new enable: one strong buffer beside
+its flop drives the long wire east to four buffers, each at the middle of at
+most eight of the gates.
 
 Every clock leaf of the register file's gate and of the active set's gate
 already drives 8 flops in release 1.0. Those two new flops therefore run on
 a leaf of the free clock above their gate, and a data select loads them only
 when the gate would open (its enable OR its test enable). This costs an OR
 gate for each and, in the register file, an AND gate with the address
-select. The bank's gate has leaves with room, so its new flop stays behind
-the gate. The ECO record in ``runs/`` gives the cells as built.
+select. Of the free leaves within 300 um, each takes the one whose sinks are
+clocked nearest to its twin's arrival, so the skew stays that of release
+1.0. The bank's gate has leaves with room, so its new flop stays behind the
+gate. The ECO record in ``runs/`` gives the cells as built.
 
 Layout
 ~~~~~~

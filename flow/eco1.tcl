@@ -7,6 +7,10 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set eco_report [open $reports/eco_changes.rpt w]
 
+# Clock arrivals for the choice of a leaf, from the routed wires' estimate
+estimate_parasitics -placement
+set leaf_reach [expr {300 * $dbu}]
+
 # LOOK-UPS
 # Every object is found by name, and a name that is missing stops the stage.
 proc inst_named {name} {
@@ -237,7 +241,35 @@ proc clock_choice {twin_name point} {
   set gate [clock_gate_of $twin_name]
   set free [leaves_of [leaf_root [pin_net $gate CLK]]]
   puts $::eco_report "clock leaves of [[pin_net $gate GCLK] getName] are full: [$gate getName] gives the enable"
-  return [list [nearest_with_room $free $point] $gate]
+  return [list [latest_leaf $free $point [sta_pin [inst_named $twin_name] CLK]] $gate]
+}
+
+proc sta_pin {inst pin} {
+  get_pins "[string map {\\ {}} [$inst getName]]/$pin"
+}
+
+# A free leaf is reached earlier than the gated ones. Of the leaves with room
+# within reach of the flop, the one whose sinks are clocked nearest to the
+# twin's arrival keeps the skew down.
+proc latest_leaf {nets point twin_pin} {
+  set twin_arrival [get_property $twin_pin arrival_max_rise]
+  set best NULL
+  set best_gap 0
+  foreach net $nets {
+    if {[llength [loads $net]] >= $::max_fanout} continue
+    if {[distance [pin_point [driver $net]] $point] > $::leaf_reach} continue
+    set sink [lindex [loads $net] 0]
+    set gap [expr {abs([get_property [sta_pin [$sink getInst] [[$sink getMTerm] getName]] arrival_max_rise] - $twin_arrival)}]
+    if {$best eq "NULL" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq "NULL"} {
+    return [nearest_with_room $nets $point]
+  }
+  puts $::eco_report [format "free leaf %s, %.3f ns from the twin's arrival" [$best getName] $best_gap]
+  return $best
 }
 
 # NET of the clock gate's enable, test enable included, as the gate opens.
@@ -609,7 +641,13 @@ set new_cells {}
 
 # BYPASS DISTRIBUTION
 # The gates are grouped by place, eight at most to a buffer, and each buffer
-# sits at the middle of its group.
+# sits at the middle of its group. A strong buffer beside the flop drives the
+# long wire to the group buffers, since the flop alone would take 0.7 ns
+# into the sharpening multiplier's path.
+set trunk_net [new_net eco1_bypass_trunk]
+set trunk [new_cell sg13g2_buf_8 eco1_bypass_trunk_buffer [pin_point [$params_bypass findITerm Q]]]
+connect $trunk A $bypass_net
+connect $trunk X $trunk_net
 set waiting [lsort -real -index 1 [lmap gate $bypass_gates { list $gate [lindex [pin_point [$gate findITerm A]] 0] }]]
 set group_count 0
 while {[llength $waiting]} {
@@ -624,7 +662,7 @@ while {[llength $waiting]} {
   set group_net [new_net "eco1_bypass_$group_count"]
   set buffer [new_cell sg13g2_buf_2 "eco1_bypass_buffer_$group_count" \
     [centroid [lmap gate $group { $gate findITerm A }]]]
-  connect $buffer A $bypass_net
+  connect $buffer A $trunk_net
   connect $buffer X $group_net
   foreach gate $group {
     connect $gate A $group_net

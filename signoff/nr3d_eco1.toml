@@ -35,18 +35,18 @@ figure = "cells_removed"
 max = 0
 
 # 3 flops, 29 gates that force the spatial weights, the gain and the blend
-# flag, 4 buffers that keep the new enable under the fanout limit of 8, and
-# 7 gates for the register write, the read-back, the bank load and the enable
-# copies of the two clock gates whose leaves are full.
+# flag, 5 buffers that carry the new enable to them under the fanout limit of
+# 8, and 7 gates for the register write, the read-back, the bank load and the
+# enable copies of the two clock gates whose leaves are full.
 [[goal]]
 figure = "cells_added"
-max = 43
+max = 44
 
-# The 43 new nets, the 49 nets of release 1.0 whose pins changed, and 18 nets
+# The 44 new nets, the 49 nets of release 1.0 whose pins changed, and 18 nets
 # beside them that the detailed router moved to keep its spacing rules.
 [[goal]]
 figure = "nets_rerouted"
-max = 110
+max = 111
 
 # A bypassed frame keeps the release's throughput and latency bound.
 [[goal]]

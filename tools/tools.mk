@@ -58,3 +58,35 @@ define EQUIV_RECIPE
 	  "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
 endef
+
+# HAND-OFF READ-BACK
+# The abstract, then each timing view in a dummy top and the netlist with its
+# SPEF under every hand-off SDC of its corner, one session each. The dummy top
+# comes from runs/handoff_readback/dummy_top.py.
+READBACK_THREADS ?= 4
+READBACK_SCRIPTS := runs/handoff_readback_1_1
+READBACK_HANDOFF ?= build/handoff
+READBACK_OUT ?= build/readback/1.1
+READBACK_TOP ?= build/readback/chip.v
+READBACK_RUN = $(LAYPNR) -no_init -no_splash -threads $(READBACK_THREADS) -log $(1) -exit $(2) > /dev/null \
+	|| { tail -25 $(1); exit 1; }
+
+.PHONY: handoff-readback
+handoff-readback:
+	@test -f $(READBACK_TOP) || { echo "handoff-readback: $(READBACK_TOP) is missing"; exit 1; }
+	@mkdir -p $(READBACK_OUT)/logs
+	HANDOFF_DIR=$(READBACK_HANDOFF) $(call READBACK_RUN,$(READBACK_OUT)/logs/lef.log,$(READBACK_SCRIPTS)/lef_read.tcl)
+	for corner in slow fast; do \
+	  for derates in 1 0; do \
+	    HANDOFF_DIR=$(READBACK_HANDOFF) READBACK_VIEW=liberty READBACK_CORNER=$$corner READBACK_DERATES=$$derates \
+	      READBACK_SDC=$(READBACK_HANDOFF)/$(DESIGN)_func_$$corner.sdc READBACK_TOP=$(READBACK_TOP) \
+	      READBACK_TABLE=$(READBACK_OUT)/view_derates$${derates}_$$corner.txt \
+	      $(call READBACK_RUN,$(READBACK_OUT)/logs/view_derates$${derates}_$$corner.log,$(READBACK_SCRIPTS)/port_slack.tcl); \
+	  done; \
+	  for mode in func shift; do \
+	    HANDOFF_DIR=$(READBACK_HANDOFF) READBACK_VIEW=netlist READBACK_CORNER=$$corner \
+	      READBACK_SDC=$(READBACK_HANDOFF)/$(DESIGN)_$${mode}_$$corner.sdc \
+	      READBACK_TABLE=$(READBACK_OUT)/netlist_$${mode}_$$corner.txt \
+	      $(call READBACK_RUN,$(READBACK_OUT)/logs/netlist_$${mode}_$$corner.log,$(READBACK_SCRIPTS)/port_slack.tcl); \
+	  done; \
+	done

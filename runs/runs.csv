@@ -26,3 +26,4 @@ ci_clean_clone,5a7c02e,CI through early constraints,,,,,,
 ci_clean_clone_2,0f92b88,CI through early constraints,,,,,,
 review_checks,2242a56,RTL bench in both simulators and hand-off views,,,,,,
 ci_clean_clone_3,c360e5d,CI through early constraints,,,,,,
+handoff_readback_1_1,a35cc41,hand-off views,1.053,,0.057,,,

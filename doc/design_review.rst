@@ -5,7 +5,10 @@ Before design work the plan was checked against the requirements alone.
 Concrete cases were worked through it, its budgets were recomputed, and only
 faults that could be shown were listed, each with its failing case. The plan
 was then fixed, and the design specification carries every fix. A second round, on the plan and the interface
-specification, added R2-1 to R2-5.
+specification, added R2-1 to R2-5. The plan of ECO 1 (CTRL.BYPASS, release
+1.1) was reviewed once against the requirements, the interface
+specification and the ECO's plan before the netlist was touched, which added
+ECO1-1 to ECO1-9 at the end of the table.
 
 The last column names the run that covers each case. Bench runs are given
 by the name the testbench calls them (``test=...``). Every run named here
@@ -215,3 +218,77 @@ stand in the README's table and in runs/.
        "Sharpening".
      - The model's self-tests (the worked example and both rounding
        directions), and every bench run bit-exact against the model
+   * - ECO1-1. The new flops could not all join their gate's leaves
+     - Every clock leaf of the register file's gate (18) and of the active
+       set's gate (16) drives 8 flops in release 1.0, so two of the three
+       new flops have no leaf under the fanout limit.
+     - Serious
+     - Those two flops run on a free-clock leaf above their gate and load
+       through a data select that copies the gate's enable and test
+       enable. The design specification, section "Bypass (release 1.1)",
+       says so.
+     - Sign-off equiv and slack (hold in both modes at the fast corner) on
+       the ECO layout, and the bypass run on the final netlist (gatesim)
+   * - ECO1-2. BYPASS was never simulated
+     - No model or bench change existed, and the release bench fails its
+       registers run on the patched RTL, since CTRL now reads 3 after a write
+       of all ones.
+     - Serious
+     - The model and bench patches in ``eco/``. The registers run checks CTRL
+       bit 1 as read-write.
+     - test=bypass, test=registers, the model's bypass tests
+   * - ECO1-3. "The first frame whose TUSER beat is accepted after the copy"
+     - A TUSER beat can be accepted while the frame start is held back (BIST
+       entry, a parameter copy). A commit taken meanwhile applies to that
+       frame, against the text of release 1.0.
+     - Minor
+     - The interface specification says that a frame uses the set held when
+       it starts, and that a frame whose TUSER beat is accepted while
+       COMMIT_PENDING is 1 may use either set.
+     - test=bypass (a commit taken while BIST holds a frame back, and a
+       commit just before a frame)
+   * - ECO1-4. A configuration reset alone does not end bypass
+     - After a configuration reset, a bypassed set keeps running on the
+       pixel side while CTRL reads 0.
+     - Minor
+     - Stated in the Bypass section: bypass ends only when the pixel side
+       takes a set with BYPASS at 0. A pixel reset alone brings the
+       committed set back.
+     - test=bypass (configuration reset alone, then pixel reset alone; a
+       pixel reset alone with bypass committed), test=registers
+   * - ECO1-5. Software of release 1.0 may set BYPASS
+     - CTRL bit 1 was ignored in release 1.0, so a driver that writes all
+       ones to CTRL now turns bypass on.
+     - Minor
+     - The interface specification says that bit 1 must be written 0 for
+       the behaviour of release 1.0.
+     - test=registers (CTRL mask 3)
+   * - ECO1-6. Bypass at an odd width
+     - At W = 15, which the register accepts but the specification does not
+       allow, 32 of 120 bypassed beats differ from the input.
+     - Minor
+     - The Bypass section holds only for the frame sizes that "Frame
+       format" allows.
+     - None needed: no run uses an odd width
+   * - ECO1-7. One flop drives 29 new gates
+     - BYPASS fans out to the spatial copy, the gain gates in front of the
+       sharpening multiplier and the blend flag, with buffers sized by
+       fanout alone and no repair after rerouting.
+     - Risk
+     - Four buffers of eight loads at most, placed at the middle of their
+       gates.
+     - Sign-off electrical and slack (setup, slow corner) on the ECO layout
+   * - ECO1-8. The reference netlist is built differently
+     - Synthesis of the patched RTL restructures logic across the design
+       (32,456 cells against 31,007), so the proof compares differently
+       built cones.
+     - Risk
+     - None needed if the proof closes.
+     - Sign-off equiv and rtl on the ECO layout
+   * - ECO1-9. Scan chains change
+     - Chain 7 grows by two flops and one pixel chain by one.
+     - Risk
+     - Each new flop is stitched after its twin and the chain report is
+       rewritten by the ECO stage.
+     - The scan shift check (``make eco-checks``) on the ECO netlist with
+       the ECO's chain report

@@ -452,10 +452,13 @@ as without bypass:
 With BYPASS at 0 the output is exactly as in release 1.0. Bypass holds for
 the frame sizes that "Frame format" allows (an even W).
 
-A configuration reset alone does not end bypass: the pixel side keeps its
-set, as for any parameter, while CTRL reads 0. Bypass ends with a commit of
-BYPASS at 0 or with a pixel reset. Release 1.0 ignored writes to CTRL bit 1,
-so software written for it must write that bit as 0.
+Bypass ends only when the pixel side takes a set with BYPASS at 0, as for
+any parameter. A configuration reset alone does not end it: the pixel side
+keeps its set while CTRL reads 0. A pixel reset alone does not end it either,
+since the pixel side then takes the committed set again, unless a
+configuration reset has returned the bank to the reset values with no
+commit since. Release 1.0 ignored writes to CTRL bit 1, so software written
+for it must write that bit as 0.
 
 Register port
 -------------
@@ -689,7 +692,10 @@ previous-frame line buffers.
 1. The controller raises ``bist_en`` and holds it for the whole test.
 2. The block hands the SRAMs over when it is idle between frames, with the
    pipeline drained. A frame in progress is finished first, and no new frame
-   starts while ``bist_en`` is 1. Functional SRAM accesses stop at least one
+   starts while ``bist_en`` is 1. A frame whose TUSER beat is accepted at
+   the first edge that samples ``bist_en`` at 1 still starts, and the
+   handover waits for it. A commit made during the test is taken during it,
+   and the first frame after the test uses the new set. Functional SRAM accesses stop at least one
    cycle before the SRAMs switch to BIST, and BIST accesses start at least
    one cycle after it, as the SRAM datasheet requires.
 3. ``bist_ready`` then rises. A BIST access is taken at every rising edge at

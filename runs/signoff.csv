@@ -18,3 +18,25 @@ nr3d,setup_slack_ns,1.06473
 nr3d,synth_cells,31007
 nr3d,timed_endpoints,21340
 nr3d,wire_length_um,2.00825e+06
+nr3d_eco1,bench_backtoback_pixels_per_kilocycle,967
+nr3d_eco1,bench_bypass_input_stall_cycles,0
+nr3d_eco1,bench_bypass_latency_cycles,19
+nr3d_eco1,bench_bypass_output_gap_cycles,0
+nr3d_eco1,bench_cascade_writes_checked,67584
+nr3d_eco1,bench_cycles,26007
+nr3d_eco1,bench_input_stall_cycles,0
+nr3d_eco1,bench_latency_cycles,19
+nr3d_eco1,bench_output_gap_cycles,0
+nr3d_eco1,cell_area_um2,593452
+nr3d_eco1,core_area_um2,2.57339e+06
+nr3d_eco1,die_area_um2,2.72368e+06
+nr3d_eco1,excepted_endpoints,1798
+nr3d_eco1,exceptions,20
+nr3d_eco1,hold_slack_ns,0.041409
+nr3d_eco1,max_delays_ns,34.26
+nr3d_eco1,period_ns,9.26
+nr3d_eco1,power_mw,64.471
+nr3d_eco1,setup_slack_ns,1.06473
+nr3d_eco1,synth_cells,32450
+nr3d_eco1,timed_endpoints,21358
+nr3d_eco1,wire_length_um,2.01127e+06

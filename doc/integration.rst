@@ -11,7 +11,39 @@ Release 1.0 is commit ``5a7c02e``, signed off in the release run from a
 clean checkout (run record "Release 1.0"). Its layout is byte for byte the
 one built at commit ``d7db1ee`` and signed off in whole sign-off run 3 (run
 record "Third whole sign-off run"). Every figure below comes from that
-layout, and each names the run that measured it.
+layout, and each names the run that measured it, unless the section
+"Release 1.1" gives a new one.
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed layout of release 1.0 (run record "ECO 1:
+CTRL.BYPASS"). It adds CTRL.BYPASS, bit 1 of CTRL at 0x00, read-write, reset
+0, committed like every other parameter. A frame committed with it at 1
+leaves the block exactly as it came in, with the framing, latency,
+throughput and previous-frame reads of release 1.0 (interface
+specification, sections "Register map" and "Bypass"). CTRL bit 1 was ignored
+in release 1.0, so a driver written for it must write that bit as 0.
+
+For the chip the block is otherwise unchanged:
+
+- The ports, the pins, their shapes and order, the outline and every cell of
+  release 1.0 stay where they were. The abstract LEF of release 1.1 is byte
+  for byte that of release 1.0 (run record "Hand-off views of release 1.1,
+  read back").
+- The Liberty views have the same pins and arcs. Only the register port's
+  checks moved by more than 10 ps: ``reg_req`` and ``reg_wr`` need up to
+  0.37 ns more setup at the slow corner (0.16 ns at the fast one), which
+  leaves 7.35 ns of slack inside the block, and ``reg_wdata[1]`` gains up to
+  55 ps of hold slack (same run record).
+- The clock insertion delays below hold for release 1.1 within 2 ps
+  (``make eco-checks``, which runs the same skew check on the ECO layout).
+- Scan chain 3 has 613 flops and chain 7 has 326, so the block has 4,616
+  registers on its chains. The longest chain is still 613 bits. The order is
+  in the ECO's scan report (``build/eco1/reports/eco/scan_chains.rpt``).
+
+``make handoff`` writes release 1.1's views from the ECO layout, and
+``make handoff-1.0`` writes release 1.0's into ``build/handoff-1.0/``.
 
 Hand-off views
 --------------

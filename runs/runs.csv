@@ -27,3 +27,6 @@ ci_clean_clone_2,0f92b88,CI through early constraints,,,,,,
 review_checks,2242a56,RTL bench in both simulators and hand-off views,,,,,,
 ci_clean_clone_3,c360e5d,CI through early constraints,,,,,,
 handoff_readback_1_1,a35cc41,hand-off views,1.053,,0.057,,,
+eco1_stage,a35cc41,ECO stage and finishing stage,1.053,0,0.050,,0,
+eco1_checks,a35cc41,project checks on the ECO layout,,,,,,
+ci_clean_clone_4,86d655b,CI through early constraints with the ECO's function checks,,,,,,

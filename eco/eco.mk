@@ -6,7 +6,7 @@ ECO_NAME := eco1
 ECO_DIR ?= build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := eco/design.json
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_RTL_SOURCES := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
 ECO_COPIED := $(RTL_SOURCES) $(wildcard model/*.py) tb/nr3d_tb.sv $(wildcard tests/cases/*.*)
 

@@ -7,12 +7,17 @@ faults that could be shown were listed, each with its failing case. The plan
 was then fixed, and the design specification carries every fix. A second round, on the plan and the interface
 specification, added R2-1 to R2-5. The plan of ECO 1 (CTRL.BYPASS, release
 1.1) was reviewed once against the requirements, the interface
-specification and the ECO's plan before the netlist was touched, which added
-ECO1-1 to ECO1-9 at the end of the table.
+specification and the ECO's plan, which added ECO1-1 to ECO1-9 at the end of
+the table. The review ran while the first trial of the ECO stage was being
+written, so it saw that stage's first form too. Its findings went into the
+stage, the bench and the specifications before the whole sign-off runs of
+the ECO.
 
 The last column names the run that covers each case. Bench runs are given
-by the name the testbench calls them (``test=...``). Every run named here
-passed in the release 1.0 run at commit ``5a7c02e`` (run record "Release
+by the name the testbench calls them (``test=...``). The runs named in rows
+ECO1-1 to ECO1-9 passed in the release 1.1 run at commit ``d7498ea`` (run
+record "Release 1.1"). Every run named in the rows before them passed in the
+release 1.0 run at commit ``5a7c02e`` (run record "Release
 1.0"), on the layout first built at commit ``d7db1ee``. Results
 stand in the README's table and in runs/.
 

@@ -103,3 +103,149 @@ second, in 1.5 s of wall time on 8 threads.
 
 The picture shows the core from (1,100, 840) to (1,660, 1,140) um with the
 new cells highlighted and signal wires hidden.
+
+Timing and the new paths
+------------------------
+
+The longest new path runs from ``params[144]`` through the trunk buffer, a
+group buffer and a gain gate into the sharpening multiplier and ends at
+``u_filter.u_sharpen.scaled[19]``. In the finishing stage's own report it is
+the worst ``pix_clk`` path of the layout, at +1.053 ns (slow corner), level
+with the SRAM read path. With sign-off's 5% derate the SRAM read path stays
+the worst, at +1.065 ns, as in release 1.0. The new crossing from the bank
+bit to ``params[144]`` is the worst path of ``shift`` (+8.335 ns against its
+one-period bound, 8.346 ns in release 1.0). The two free-clock flops bring
+no hold path near the limit: the worst hold paths of both modes are the SRAM
+cascade's, unchanged.
+
+Before and after
+----------------
+
+Both columns are whole sign-off runs of ``make signoff``'s kind: release 1.0
+from its release run at ``5a7c02e``, and ECO 1 from the run of
+``signoff/nr3d_eco1.toml`` at ``a35cc41`` (its bench figures from the
+function run that followed at ``8c03f12``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - setup, ``func``, slow (ns)
+     - +1.065
+     - +1.065
+   * - setup, ``shift``, slow (ns)
+     - +8.346
+     - +8.335
+   * - hold, ``func``, fast (ns)
+     - +0.041
+     - +0.041
+   * - hold, ``shift``, fast (ns)
+     - +0.041
+     - +0.041
+   * - hold of the SRAM cascade class, SRAM 1 read register to SRAM 2
+       A_DIN, fast (ns)
+     - +0.041
+     - +0.041
+   * - hold, ``func``, slow (ns)
+     - +0.239
+     - +0.239
+   * - ``pix_clk`` skew, slow and fast (ns, ``make check-skew``)
+     - 0.276, 0.114
+     - 0.276, 0.114
+   * - static IR drop
+     - 0.069% (0.83 mV)
+     - 0.069% (0.83 mV)
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - router violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - power on the workload, typical corner (mW, estimate)
+     - 64.46
+     - 64.47
+   * - placed cells, registers
+     - 36,319, 4,613
+     - 36,363, 4,616
+   * - cell area (um2)
+     - 592,853
+     - 593,452
+   * - wire length (um)
+     - 2,008,255
+     - 2,011,270
+   * - crossings, timed endpoints
+     - 139, 21,340
+     - 140, 21,358
+
+Sign-off of the ECO
+-------------------
+
+The configuration ``signoff/nr3d_eco1.toml`` includes the same locked
+limits, points at the patched copy's design, bench and reference netlist,
+and keeps ports, pins, pin order, outline, placement and the clock trees
+frozen against release 1.0's final DEF, with the three new flops as the only
+listed clock-tree changes. Its whole run ended::
+
+  PASS  frozen       7 of 7 items passed, 309 s
+          note: clock_tree: frozen.except allows 3 changes
+  PASS  equiv        6 of 6 items passed, 186 s
+  PASS  lvs          10 of 10 items passed, 822 s
+  PASS  drc          3 of 3 items passed, 2317 s
+  PASS  goals        11 of 11 items passed, 0 s
+  N/A   record       22 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS nr3d_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table:: ECO goals
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_removed``
+     - 0
+     - 0
+   * - ``cells_added``
+     - at most 44
+     - 44
+   * - ``nets_rerouted``
+     - at most 111
+     - 111
+   * - ``bench_bypass_input_stall_cycles``, ``bench_bypass_output_gap_cycles``
+     - 0
+     - 0, 0
+   * - ``bench_bypass_latency_cycles``
+     - at most 24
+     - 19
+
+The function checks ran on the patched copy: 12 bench runs on the RTL, on the
+synthesized reference and on the final netlist (24 of 24 gate-level runs),
+coverage 100% of lines and 99.62% of branches, mutants 29 of 30 and 20 of 20.
+The draw picks the same 52 mutants as release 1.0's, at lines that the patch
+moved, and none of them falls on the new lines.
+The survivor is mutant 24 of release 1.0 (``row_select[21]``), with the
+argument in the run record "Mutant survivors". The bench's bypass run was
+shown to fail against the release RTL and against seven broken copies of the
+patched RTL, each a way the change could be wrong (the blend flag not
+forced, the bit taken live without a commit, the previous-frame stream
+stopped, the bit lost at a pixel or a configuration reset, the bit sampled at
+the TUSER beat, a copy taken during the drain).
+
+The project's own checks passed on the ECO layout (``make eco-checks``): the
+four-state reset check on the final netlist, the scan chains (8 chains, 4,616
+flops, chain 3 at 613 and chain 7 at 326, each shifted at its length with 0
+wrong bits), the clock skew of both modes at both corners and the floorplan
+targets.
+
+What was not run
+----------------
+
+- No hold or timing repair: the layout had no violation, so the stage has
+  none.
+- No mutant of sign-off's draw falls on the new logic. The broken copies
+  above stand in for them and are not part of any check.
+- Metal density and fill stay the chip's, as in release 1.0.

@@ -6,9 +6,43 @@ pixels as AXI4-Stream, filters each one with a range and space weighted
 average over a 5-row window, sharpens the luma, blends the result with the
 recursively filtered previous frame from the frame-store DMA, and streams it
 on at one pixel per cycle. The block is hardened flat on IHP SG13G2 at a
-108 MHz pixel clock, with 31,007 cells and six 1024x32 SRAMs.
+108 MHz pixel clock, with 31,007 cells and six 1024x32 SRAMs. From release
+1.1 a bypass bit passes frames through unchanged.
 
 ![Routed block](runs/routed.png)
+
+## Release 1.1
+
+Release 1.1 is commit `d7498ea`. It adds CTRL.BYPASS (bit 1 of CTRL,
+committed with the other parameters): a bypassed frame leaves the block
+exactly as it came in, with the framing, latency, throughput and
+previous-frame reads of release 1.0 (interface specification, section
+"Bypass"). It was made as an ECO on release 1.0's routed database
+([runs/eco1.rst](runs/eco1.rst)):
+
+- `rtl/` stays as released. The RTL, model and bench changes are patches in
+  `eco/` that make applies to a copy in `build/eco1/src`, and the patched RTL
+  is synthesized only as the reference of sign-off's equivalence proof.
+- `flow/eco1.tcl` edits the routed database by query: three scan flops
+  stitched after their twins, 41 gates and buffers in free sites near their
+  nets, no start cell moved, and 111 nets rerouted incrementally. The
+  release's finishing stage and GDS script then run on the result.
+- `signoff/nr3d_eco1.toml` signs it off with a frozen table against release
+  1.0 (ports, pins, pin order, outline, placement, clock trees) and goals on
+  the cells and nets that the ECO may touch.
+- Pins and abstract are unchanged: the 1.1 LEF is byte for byte 1.0's
+  ([runs/handoff_readback_1_1.rst](runs/handoff_readback_1_1.rst)).
+
+From a clean checkout of `d7498ea` with an empty `build/`, `make signoff`
+rebuilt release 1.0 and the ECO and ran both sign-off configurations and the
+project's own checks on both layouts, `signoff run signoff/nr3d_eco1.toml
+--release` passed the release bars, and `make handoff` wrote the views of the
+ECO layout (run record [runs/release_1_1.rst](runs/release_1_1.rst)). To
+rebuild release 1.1, check out the commit, point `build/` at an empty folder
+and run `make release`. Release 1.0's layout is rebuilt byte for byte on the
+way in `build/flow/`, and `make handoff-1.0` writes its views into
+`build/handoff-1.0/`. The checkout of commit `5a7c02e` rebuilds release 1.0
+alone, as its own README says.
 
 ## Release 1.0
 
@@ -22,9 +56,38 @@ views, check out the commit, point `build/` at an empty folder and run
 `build/handoff/` and are described in the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
-## Targets and results
+## Targets and results, release 1.1
 
-The block is signed off. Every figure below comes from the release run at
+Every figure below comes from the release 1.1 run at commit `d7498ea` unless
+the row names another run: `signoff/nr3d_eco1.toml` on the ECO layout, its
+bench on the patched copy, and `make eco-checks`. Power rests on the SRAM's
+typical Liberty view and is an estimate.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Setup, `func`, slow corner | slack >= 0 at 9.26 ns | +1.065 ns (SRAM read path; the new bypass path +1.053 ns in the flow's own report) | release 1.1 |
+| Hold, both modes, fast corner | slack >= 0 | +0.041 ns (SRAM cascade class, as in 1.0) | release 1.1 |
+| Setup, `shift`, slow corner | slack >= 0 | +8.335 ns | release 1.1 |
+| Skew within `pix_clk` | <= 0.6 ns | 0.276 ns slow, 0.114 ns fast | `make eco-checks` in release 1.1 |
+| No start cell moved | 0 | 0 | release 1.1 (frozen, goals) |
+| Cells added and removed, as few as the change needs | at most 44 added, 0 removed | 44 added, 0 removed, 0 resized | release 1.1 (frozen, goals) |
+| Nets rerouted | at most 111 | 111 (44 new, 49 with changed pins, 18 moved beside them) | release 1.1 (frozen, goals) |
+| Ports, pins, pin order, outline, clock trees | unchanged | unchanged; clock trees gain only the three new flops | release 1.1 (frozen) |
+| Bypass: output equals input, framing and previous-frame reads as without | every pixel | 12 of 12 runs on the RTL, the reference and the final netlist | release 1.1 (bench, gatesim) |
+| Bypass latency, stalls, gaps | <= 24 cycles, 0, 0 | 19 cycles, 0, 0 | release 1.1, bench `test=bypass` |
+| Latency and throughput without bypass | <= 24 cycles, 0 stalls, 0 gaps | 19, 0, 0 | release 1.1, bench `test=workload` |
+| Static IR drop per rail | <= 3% | 0.069% | release 1.1 |
+| DRC and LVS | no marker | 0 markers, LVS clean | release 1.1 |
+| Coverage of the patched RTL | 90% of lines and branches | 100.00% and 99.62% | release 1.1 |
+| Mutants of the patched RTL | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | release 1.1 |
+| Scan chains on the ECO layout | every register on a chain | 8 chains, 4,616 flops, each shifted at its length | `make eco-checks` in release 1.1 |
+| Abstract | unchanged | 1.1 LEF byte for byte 1.0's | read-back at `a35cc41` |
+| Port timing of the Liberty views against 1.0 | stated for the chip | largest change -369 ps of setup at `reg_req` (slow), 7.35 ns of slack left | read-back at `a35cc41` |
+| Power on the workload, typical corner | none | 64.5 mW (estimate) | release 1.1 |
+
+## Targets and results, release 1.0
+
+Release 1.0 is signed off. Every figure below comes from the release run at
 commit `5a7c02e` unless the row names another; bench figures come from the
 same run's bench check. The layout is byte for byte the one built at
 `d7db1ee` and signed off by the third whole run. Power rests on the SRAM's
@@ -55,7 +118,8 @@ typical Liberty view and is an estimate.
 
 The RTL is frozen at commit `8ba0d54`, with one later change from a failing
 test (`d3b27de`) and one simulation-only assertion (`34d34af`) that leaves the
-synthesized netlist unchanged. The outline is frozen with the RTL. The window
+synthesized netlist unchanged. `rtl/` is locked at release 1.0, and every
+later change is an ECO patch in `eco/`. The outline is frozen with the RTL. The window
 width is 3 columns, the width whose synthesis count came nearest the planned
 32,000 cells (31,377 at width 3, 41,206 at 5, 55,694 at 7).
 
@@ -75,6 +139,10 @@ Closed:
   insertion delay
 - the whole sign-off run and the release bars at the release commit;
   `signoff/pending` is empty
+- ECO 1 (CTRL.BYPASS) as a scripted stage on the routed database of release
+  1.0, with its own sign-off configuration, frozen table and goals, the
+  bypass bench run, its review rows ECO1-1 to ECO1-9, and the release 1.1
+  views read back against 1.0's
 
 Not checked, by design:
 - metal density and fill. The block is a hard macro inside the chip, and
@@ -82,14 +150,23 @@ Not checked, by design:
   after fill, at chip level, so the block's sign-off leaves them out.
 
 Open:
-- mutant 24 of the default draw survives. It changes a row select that is
-  used only in slot rows that give no output, so no sequence at the ports
-  tells it apart, and a cycle-by-cycle comparison with the RTL over 7,649
-  output beats found no difference
+- mutant 24 of the default draw survives, in release 1.0 and on the patched
+  copy. It changes a row select that is used only in slot rows that give no
+  output, so no sequence at the ports tells it apart, and a cycle-by-cycle
+  comparison with the RTL over 7,649 output beats found no difference
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
-- no ECO was needed, so the flow has no ECO stage.
 
 Known limits, each written in its record:
+- no mutant of sign-off's draw falls on the ECO's new logic. Seven broken
+  copies of the patched RTL, each failing the bypass run, stand in for them
+  but are not part of any check ([runs/eco1.rst](runs/eco1.rst)).
+- two of the three new flops run on a free-clock leaf with a select that
+  copies their clock gate's enable, since every leaf of their gated clocks
+  already drives the fanout limit of 8 ([runs/eco1.rst](runs/eco1.rst)).
+- on the netlist with its SPEF the layout tool reads up to 39 ps less hold
+  slack than sta at the register port, because it times inputs of one
+  signal as switching together; the read-back's netlist figures are sta's
+  ([tools/README.rst](tools/README.rst)).
 - the cascade write-address assertion counts columns from the slot enable,
   not from the port beats, and is absent from gate-level runs
   ([runs/cascade_assertion.rst](runs/cascade_assertion.rst)).
@@ -106,8 +183,9 @@ Known limits, each written in its record:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `nr3d` |
-| `tb/` | self-checking testbench, eleven runs |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `nr3d` |
+| `eco/` | ECO 1: RTL, model and bench patches, its design file and make fragment |
+| `tb/` | self-checking testbench, eleven runs (twelve with the ECO patch) |
 | `model/` | bit-exact reference model in Python and its self-tests |
 | `tests/cases/` | bench cases written by the model, with their generator |
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
@@ -129,12 +207,14 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, flow through placement with equivalence, floorplan check, early constraint run |
+| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the ECO copy's model self-tests and bench, flow through placement with equivalence, floorplan check, early constraint run |
 | `make bench` | the eleven bench runs on the RTL |
 | `make final` | synthesis to GDS in `build/flow/` |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run and the own checks |
-| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC in `build/handoff/` |
-| `make release` | `make signoff`, the release bars and `make handoff`, in order |
+| `make eco-final` | the ECO's patched copy, reference synthesis, ECO stage, finishing and GDS in `build/eco1/` |
+| `make eco-bench` | the twelve bench runs on the patched copy |
+| `make signoff` | release 1.0 from a clean checkout and the ECO on it, both whole sign-off runs and the own checks on both layouts |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of the ECO layout in `build/handoff/` (`make handoff-1.0` for release 1.0's) |
+| `make release` | `make signoff`, the ECO's release bars and `make handoff`, in order |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.

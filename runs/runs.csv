@@ -32,3 +32,4 @@ eco1_checks,a35cc41,project checks on the ECO layout,,,,,,
 ci_clean_clone_4,86d655b,CI through early constraints with the ECO's function checks,,,,,,
 eco1_whole_2,a35cc41,whole sign-off of the ECO configuration,1.065,0,0.041,,0,593452
 release_1_1,d7498ea,clean checkout: make signoff (1.0 and ECO) and ECO release bars and hand-off,1.065,0,0.041,,0,593452
+ci_clean_clone_5,48e2f23,CI through early constraints with the ECO's function checks,,,,,,

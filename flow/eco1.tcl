@@ -153,15 +153,7 @@ proc new_flop {name twin_name d_net clock_net reset_nets} {
   connect $flop D $d_net
   connect $flop CLK $clock_net
   connect $flop RESET_B [nearest_with_room $reset_nets $point]
-
-  set enable_nets {}
-  foreach inst [$::block getInsts] {
-    set iterm [$inst findITerm SCE]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend enable_nets [$iterm getNet]
-    }
-  }
-  connect $flop SCE [nearest_with_room $enable_nets $point]
+  connect $flop SCE [nearest_with_room $::scan_enable_nets $point]
 
   set twin_q [pin_net $twin Q]
   set next {}
@@ -319,20 +311,17 @@ proc tie_high_nets {} {
   return $nets
 }
 
-proc pin_nets {pattern pin} {
-  set nets {}
-  foreach inst [$::block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
+# Scan enable nets are taken from the scan flops alone, since the SCE pin of
+# a clock gate carries the test enable.
+set scan_enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SCE] getNet]
+  if {$net ne "NULL"} {
+    lappend scan_enable_nets $net
   }
-  if {![llength $nets]} {
-    error "no instance like $pattern has $pin connected"
-  }
-  return $nets
 }
+set scan_enable_nets [lsort -unique $scan_enable_nets]
 
 set scan_links {}
 
@@ -738,7 +727,6 @@ foreach entry $order {
 }
 close $scan_out
 
-# REPORTS
-estimate_parasitics -global_routing
-report_stage_timing
+# The stage read the constraints before the new cells existed, so the
+# finishing stage, which reads them again, gives the timing.
 save_stage

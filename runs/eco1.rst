@@ -241,6 +241,28 @@ flops, chain 3 at 613 and chain 7 at 326, each shifted at its length with 0
 wrong bits), the clock skew of both modes at both corners and the floorplan
 targets.
 
+Runs before the final layout
+----------------------------
+
+- The first ECO layout named a cell and a net alike
+  (``eco1_registers_bypass_write``). Sign-off could not read its netlist, so
+  equiv, rtl, structure, crossings and frozen failed with ``Cannot add cell
+  ... because a signal with the same name was already created``, while
+  slack, electrical, clocks, placement and routing passed. The net was
+  renamed.
+- The second layout took the nearest free clock leaf and drove the enable
+  from the flop alone. Its sign-off run was stopped during DRC once the
+  skew check had shown ``pix_clk`` at 0.453 ns against 0.276 ns (slow), the
+  cause being ``params[144]`` clocked 0.18 ns early. An intermediate layout
+  with the leaf chosen by arrival brought the skew back to 0.276 ns but
+  lost 0.2 ns of setup on the gain path (+0.847 ns in the flow's report),
+  since the weak flop then drove the long wire itself. The trunk buffer of
+  the final layout mends that (+1.053 ns).
+- After the release, the stage took its scan enable candidates from the
+  scan flops alone and dropped its own timing report (commit ``01303b8``).
+  It rebuilt the same DEF byte for byte, and ``make eco-checks`` passed on
+  it.
+
 What was not run
 ----------------
 

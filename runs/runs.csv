@@ -27,9 +27,14 @@ ci_clean_clone_2,0f92b88,CI through early constraints,,,,,,
 review_checks,2242a56,RTL bench in both simulators and hand-off views,,,,,,
 ci_clean_clone_3,c360e5d,CI through early constraints,,,,,,
 handoff_readback_1_1,a35cc41,hand-off views,1.053,,0.057,,,
+eco1_early,before 25f13c1,partial sign-off of the first ECO layout: netlist unreadable (cell and net of one name),,,,,,
+eco1_whole_1,25f13c1,whole sign-off of the second ECO layout stopped in DRC: pix_clk skew 0.453 ns,,,,,,
+eco1_leaf_by_arrival,before a35cc41,ECO layout with the leaf chosen by arrival and no trunk buffer: setup 0.847 ns in the flow report,0.847,0,0.050,,,
+eco1_function_3,86d655b,sign-off function checks of the extended bypass run with record,,,,,,
 eco1_stage,a35cc41,ECO stage and finishing stage,1.053,0,0.050,,0,
 eco1_checks,a35cc41,project checks on the ECO layout,,,,,,
 ci_clean_clone_4,86d655b,CI through early constraints with the ECO's function checks,,,,,,
 eco1_whole_2,a35cc41,whole sign-off of the ECO configuration,1.065,0,0.041,,0,593452
 release_1_1,d7498ea,clean checkout: make signoff (1.0 and ECO) and ECO release bars and hand-off,1.065,0,0.041,,0,593452
 ci_clean_clone_5,48e2f23,CI through early constraints with the ECO's function checks,,,,,,
+split_config_check,935b14f,partial sign-off of both configurations after the shared include,1.065,,0.041,,,

@@ -42,7 +42,10 @@ rebuild release 1.1, check out the commit, point `build/` at an empty folder
 and run `make release`. Release 1.0's layout is rebuilt byte for byte on the
 way in `build/flow/`, and `make handoff-1.0` writes its views into
 `build/handoff-1.0/`. The checkout of commit `5a7c02e` rebuilds release 1.0
-alone, as its own README says.
+alone, as its own README says. Later commits changed no built output: the ECO
+stage rebuilt the same DEF byte for byte after its mend (`01303b8`), and the
+sign-off configurations, split into a shared include (`935b14f`), gave the
+same check items in partial runs of both.
 
 ## Release 1.0
 

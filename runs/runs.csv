@@ -38,3 +38,4 @@ eco1_whole_2,a35cc41,whole sign-off of the ECO configuration,1.065,0,0.041,,0,59
 release_1_1,d7498ea,clean checkout: make signoff (1.0 and ECO) and ECO release bars and hand-off,1.065,0,0.041,,0,593452
 ci_clean_clone_5,48e2f23,CI through early constraints with the ECO's function checks,,,,,,
 split_config_check,935b14f,partial sign-off of both configurations after the shared include,1.065,,0.041,,,
+ci_clean_clone_6,3024835,CI through early constraints with the ECO's function checks,,,,,,

@@ -13,6 +13,7 @@ export PDK_ROOT FLOW_HOME
 -include checks/checks.mk
 -include checks/own.mk
 -include eco/eco.mk
+-include flow/compact.mk
 
 SIGNOFF_CONFIG := signoff/nr3d.toml
 ECO_SIGNOFF_CONFIG := signoff/nr3d_eco1.toml

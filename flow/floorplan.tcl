@@ -1,5 +1,12 @@
 source flow/settings.tcl
 
+# DERIVATIVE
+# A derivative's outline, SRAM places and pin spread come from its own
+# settings, read over the block's.
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
+  source $::env(FLOW_VARIANT_SETTINGS)
+}
+
 # NETLIST
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
@@ -42,11 +49,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# A derivative gives its die instead, and its utilization follows from it.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {round(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
+  set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+  if {abs($core_width + 2 * $core_margin_x - $die_width) > 0.0005
+      || abs($core_height + 2 * $core_margin_y - $die_height) > 0.0005} {
+    error "die $die_size is not a whole number of sites and rows inside the core margins"
+  }
+  set core_area [expr {$core_width * $core_height}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $core_margin_x}]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -56,7 +75,11 @@ set outline [open $reports/outline.rpt w]
 puts $outline [format "cells            %d (flops %d, counted as scan flops)" $cell_count $flop_count]
 puts $outline [format "cell area        %.0f um2" $cell_area]
 puts $outline [format "macro area       %.0f um2" $macro_area]
-puts $outline [format "core area        %.0f um2 = (%.0f + %.0f) / %.2f" $core_area $cell_area $macro_area $utilization]
+if {[info exists die_size]} {
+  puts $outline [format "core area        %.0f um2 from the die of %.2f x %.2f um" $core_area $die_width $die_height]
+} else {
+  puts $outline [format "core area        %.0f um2 = (%.0f + %.0f) / %.2f" $core_area $cell_area $macro_area $utilization]
+}
 puts $outline [format "core             %.2f x %.2f um" $core_width $core_height]
 puts $outline [format "die              %.2f x %.2f um" $die_width $die_height]
 puts $outline [format "utilization      %.2f %% after rounding to rows and sites" \
@@ -104,7 +127,13 @@ set sram_rows_y [expr {ceil($sram_height / $row_height) * $row_height}]
 
 # The SRAM pins are all on its bottom edge: R0 faces them south, MX north.
 set north_y [expr {$core_y1 - $sram_rows_y}]
-set middle_x [expr {$core_x0 + floor(($core_x1 - $core_x0) / 2 / $site_width) * $site_width}]
+# The previous-frame SRAMs start at the middle of the core, or end at its
+# east edge where a derivative asks for that.
+if {[info exists sram_previous_at] && $sram_previous_at eq "east"} {
+  set middle_x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $sram_step_x - $sram_width) / $site_width) * $site_width}]
+} else {
+  set middle_x [expr {$core_x0 + floor(($core_x1 - $core_x0) / 2 / $site_width) * $site_width}]
+}
 set sram_places [list \
   [lindex $current 0]  $core_x0                        $north_y R0 \
   [lindex $current 1]  [expr {$core_x0 + $sram_step_x}] $north_y R0 \

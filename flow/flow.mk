@@ -12,6 +12,8 @@ FLOW_SDC ?= constraints/nr3d_func.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
 FLOW_DIR ?= build/flow
+# A derivative's own floorplan settings, empty for the block itself.
+FLOW_VARIANT_SETTINGS ?=
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 FLOW_THREADS ?= 8
 
@@ -26,7 +28,7 @@ STDCELL_FAST_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C
 SRAM_SLOW_LIB := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_FAST_LIB := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-export DESIGN WINDOW_WIDTH FLOW_SDC SDC_HELPER_DIR FLOW_DIR FLOW_THREADS PLATFORM_DIR
+export DESIGN WINDOW_WIDTH FLOW_SDC SDC_HELPER_DIR FLOW_DIR FLOW_THREADS PLATFORM_DIR FLOW_VARIANT_SETTINGS
 export TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB STDCELL_FAST_LIB SRAM_SLOW_LIB SRAM_FAST_LIB
 
 # CONTENT STAMPS
@@ -65,9 +67,9 @@ synth-widths:
 	done
 
 # LAYOUT STAGES
-# stage name, script, input
+# stage name, script, input, other files that the script reads
 define flow_stage
-$(FLOW_DIR)/$(1).sum: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+$(FLOW_DIR)/$(1).sum: flow/$(2).tcl $(FLOW_COMMON) $(3) $(4) FORCE
 	$$(call content_stamp,$(FLOW_THREADS))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
@@ -76,7 +78,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_REPORTS=$(FLOW_DIR)/reports/$(1) $$(call STAGE_RUN,$(1),flow/$(2).tcl)
 endef
 
-$(eval $(call flow_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call flow_stage,floorplan,floorplan,$(SYNTH_NETLIST),flow/pins.tcl $(FLOW_VARIANT_SETTINGS)))
 $(eval $(call flow_stage,scan_swap,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call flow_stage,pdn,pdn,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call flow_stage,place,place,$(FLOW_DIR)/pdn.odb))

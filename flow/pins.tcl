@@ -51,15 +51,20 @@ set_io_pin_constraint -pin_names [dict get $pin_names previous] \
   -region bottom:$west_block_x1-$previous_x0 -group -order
 
 # North edge from west to east: BIST beside the line-buffer SRAMs, clocks and
-# resets in the middle, then the register port and scan.
-set_io_pin_constraint -pin_names [dict get $pin_names bist] \
-  -region top:$west_block_x1-[expr {$die_middle_x - 80}]
-set_io_pin_constraint -pin_names [dict get $pin_names clocks] \
-  -region top:[expr {$die_middle_x - 20}]-[expr {$die_middle_x + 20}]
-set_io_pin_constraint -pin_names [dict get $pin_names registers] \
-  -region top:[expr {$die_middle_x + 80}]-[expr {$die_middle_x + 480}]
-set_io_pin_constraint -pin_names [dict get $pin_names scan] \
-  -region top:[expr {$die_middle_x + 520}]-[expr {$die_middle_x + 700}]
+# resets in the middle, then the register port and scan. A derivative may
+# give its own spans, in micrometres from the die's west edge.
+set north_spans [dict create \
+  bist      [list $west_block_x1 [expr {$die_middle_x - 80}]] \
+  clocks    [list [expr {$die_middle_x - 20}] [expr {$die_middle_x + 20}]] \
+  registers [list [expr {$die_middle_x + 80}] [expr {$die_middle_x + 480}]] \
+  scan      [list [expr {$die_middle_x + 520}] [expr {$die_middle_x + 700}]]]
+if {[info exists north_pin_spans]} {
+  set north_spans [dict merge $north_spans $north_pin_spans]
+}
+foreach group {bist clocks registers scan} {
+  lassign [dict get $north_spans $group] span_x0 span_x1
+  set_io_pin_constraint -pin_names [dict get $pin_names $group] -region top:$span_x0-$span_x1
+}
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,36 @@
+# COMPACT DERIVATIVE: RELEASE 2.0
+# Release 1.1's function (the patched copy that ECO 1 builds) synthesized
+# from scratch and laid out by the block's own stage scripts in a smaller
+# outline, whose floorplan, pins and spans come from flow/compact.tcl. Each
+# target runs the block's target of the same name on the derivative's folder.
+COMPACT_DIR ?= build/compact
+COMPACT_SETTINGS := flow/compact.tcl
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) SYNTH_DIR=$(COMPACT_DIR)/synth \
+	RTL_SOURCES="$(ECO_RTL_SOURCES)" FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS)
+
+COMPACT_TARGETS := synth floorplan global-place place cts global-route route final equiv flow-ci
+.PHONY: $(addprefix compact-,$(COMPACT_TARGETS))
+$(addprefix compact-,$(COMPACT_TARGETS)): compact-%: eco-src
+	$(COMPACT_MAKE) $*
+
+# PROJECT CHECKS ON THE DERIVATIVE
+# Four-state reset, scan shift, clock skew and the floorplan targets with the
+# derivative's own utilization, each in a folder of its own.
+COMPACT_CHECK_DIR := build/checks/compact
+COMPACT_UTILIZATION_PCT ?= 67.9
+COMPACT_DIE_AREA_UM2 := 2178946
+
+.PHONY: compact-checks
+compact-checks: eco-src
+	$(MAKE) -k check-xprop check-scan check-skew check-floorplan CHECK_DIR=$(COMPACT_CHECK_DIR) \
+	  RTL_SOURCES="$(ECO_RTL_SOURCES)" XPROP_NETLIST=$(COMPACT_DIR)/final.v \
+	  SCAN_NETLIST=$(COMPACT_DIR)/final.v SCAN_REPORT=$(COMPACT_DIR)/reports/scan_stitch/scan_chains.rpt \
+	  SKEW_DEF=$(COMPACT_DIR)/final.def FLOORPLAN_DEF=$(COMPACT_DIR)/final.def \
+	  FLOORPLAN_FLAGS="--variant-settings $(COMPACT_SETTINGS) --utilization $(COMPACT_UTILIZATION_PCT) --max-die-area $(COMPACT_DIE_AREA_UM2)"
+
+# PICTURES
+runs/compact_routed.png: $(COMPACT_DIR)/final.gds flow/routed_picture.tcl
+	@mkdir -p $(COMPACT_DIR)/reports/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPACT_DIR)/final.def PICTURE=$@ \
+	  CONGESTION_PICTURE=runs/compact_congestion.png CONGESTION_REPORT=$(COMPACT_DIR)/reports/picture/congestion.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl

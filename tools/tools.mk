@@ -26,8 +26,9 @@ EQCHECK ?= eqcheck
 EQUIV_WALL_SECONDS ?= 3000
 
 # The checker refuses paths through the build link and inputs in its working
-# folder, so it runs in the real folder with its inputs one level down.
-EQUIV_DIR = $(shell readlink -f build)/flow/equiv
+# folder, so it runs in the real folder with its inputs one level down, under
+# the layout's own folder.
+EQUIV_DIR = $(shell mkdir -p $(FLOW_DIR) && readlink -f $(FLOW_DIR))/equiv
 EQUIV_NETLIST ?= $(FLOW_DIR)/scan_stitch.v
 
 define EQUIV_RECIPE

@@ -250,20 +250,38 @@ class Report:
         self.failed += not passed
 
 
-def check_settings(report, settings):
+def check_settings(report, settings, targets):
     def number(name):
         try:
             return float(settings[name])
         except (KeyError, ValueError):
             return None
 
+    # A derivative gives its die, and its utilization follows from it; the
+    # block gives its utilization and aspect ratio, and the die follows.
+    if "die_size" in settings:
+        try:
+            width, height = (float(value) for value in settings["die_size"].split())
+        except ValueError:
+            width = height = None
+        limit = targets.max_die_area
+        report.rule("outline setting",
+                    width is not None and limit is not None and width * height <= limit
+                    and width > height and abs(width / height - ASPECT_RATIO) <= ASPECT_TOLERANCE,
+                    f"die_size = {settings['die_size']}, at most {limit} um2 at {ASPECT_RATIO:.0f}:1 +- {ASPECT_TOLERANCE}"
+                    if limit is not None else f"die_size = {settings['die_size']}, but no die area target was given")
+        return check_common_settings(report, settings, number)
     utilization = number("utilization")
     report.rule("utilization setting",
-                utilization is not None and abs(100 * utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                f"utilization = {settings.get('utilization')}, target {UTILIZATION_PCT / 100:.2f}")
+                utilization is not None and abs(100 * utilization - targets.utilization) <= UTILIZATION_TOLERANCE_PCT,
+                f"utilization = {settings.get('utilization')}, target {targets.utilization / 100:.2f}")
     aspect = number("aspect_ratio")
     report.rule("aspect ratio setting", aspect is not None and abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
                 f"aspect_ratio = {settings.get('aspect_ratio')}, target {ASPECT_RATIO:.0f} +- {ASPECT_TOLERANCE}")
+    check_common_settings(report, settings, number)
+
+
+def check_common_settings(report, settings, number):
     spacing = number("sram_spacing")
     report.rule("keep-out setting", spacing is not None and spacing >= KEEP_OUT_UM,
                 f"sram_spacing = {settings.get('sram_spacing')}, at least {KEEP_OUT_UM:.0f} um")
@@ -276,12 +294,16 @@ def check_settings(report, settings):
                 " planned 7 chains on pix_clk and chain 7 on cfg_clk")
 
 
-def check_outline(report, design, masters):
+def check_outline(report, design, masters, targets):
     x0, y0, x1, y1 = design["die"]
     ratio = (x1 - x0) / (y1 - y0)
     report.rule("aspect ratio", x1 - x0 > y1 - y0 and abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
                 f"die {x1 - x0:.1f} x {y1 - y0:.1f} um, {ratio:.2f}:1, target {ASPECT_RATIO:.0f}:1 +- {ASPECT_TOLERANCE}"
                 " with the long side east-west")
+    if targets.max_die_area is not None:
+        area = (x1 - x0) * (y1 - y0)
+        report.rule("die area", area <= targets.max_die_area,
+                    f"die {area:.0f} um2, at most {targets.max_die_area:.0f} um2")
     core = core_box(design, masters)
     if core is None:
         report.rule("utilization", False, "the DEF has no rows, so the core is unknown")
@@ -298,9 +320,9 @@ def check_outline(report, design, masters):
         else:
             sized += area
     at_floorplan = 100 * sized / core_area
-    report.rule("utilization", abs(at_floorplan - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+    report.rule("utilization", abs(at_floorplan - targets.utilization) <= UTILIZATION_TOLERANCE_PCT,
                 f"{at_floorplan:.1f}% at floorplan (cells, clock gates and SRAMs over a core of {core[2] - core[0]:.1f}"
-                f" x {core[3] - core[1]:.1f} um), target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}, and"
+                f" x {core[3] - core[1]:.1f} um), target {targets.utilization:g} +- {UTILIZATION_TOLERANCE_PCT:.0f}, and"
                 f" {100 * (sized + added) / core_area:.1f}% with the {added:.0f} um2 that the layout added")
     return core
 
@@ -541,6 +563,10 @@ def main():
     parser.add_argument("settings", help="the flow's settings file")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and SRAM LEF files")
     parser.add_argument("--before-stitch", action="store_true", help="a layout from before scan stitching")
+    parser.add_argument("--variant-settings", help="a derivative's settings, read over the flow's")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT,
+                        help=f"planned utilization at floorplan in percent (default {UTILIZATION_PCT:g})")
+    parser.add_argument("--max-die-area", type=float, help="largest die area in um2, needed where the settings give the die")
     arguments = parser.parse_args()
 
     masters, vias = {}, {}
@@ -553,10 +579,13 @@ def main():
     report = Report()
 
     # SETTINGS
-    check_settings(report, read_settings(arguments.settings))
+    settings = read_settings(arguments.settings)
+    if arguments.variant_settings:
+        settings.update(read_settings(arguments.variant_settings))
+    check_settings(report, settings, arguments)
 
     # FLOORPLAN
-    core = check_outline(report, design, masters)
+    core = check_outline(report, design, masters, arguments)
     if core is not None:
         boxes = check_macros(report, design, masters, core)
         check_pins(report, design, boxes)

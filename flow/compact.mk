@@ -17,7 +17,7 @@ $(addprefix compact-,$(COMPACT_TARGETS)): compact-%: eco-src
 # Four-state reset, scan shift, clock skew and the floorplan targets with the
 # derivative's own utilization, each in a folder of its own.
 COMPACT_CHECK_DIR := build/checks/compact
-COMPACT_UTILIZATION_PCT ?= 67.9
+COMPACT_UTILIZATION_PCT ?= 68.4
 COMPACT_DIE_AREA_UM2 := 2178946
 
 .PHONY: compact-checks
@@ -34,3 +34,15 @@ runs/compact_routed.png: $(COMPACT_DIR)/final.gds flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPACT_DIR)/final.def PICTURE=$@ \
 	  CONGESTION_PICTURE=runs/compact_congestion.png CONGESTION_REPORT=$(COMPACT_DIR)/reports/picture/congestion.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl
+
+# STALL AND BROADCAST PATHS
+# The worst setup paths from the stall enables' registers, the row copies
+# and the parameter set, read on a stage's database (global_route by default).
+PATHS_STAGE ?= global_route
+
+.PHONY: compact-paths
+compact-paths:
+	@mkdir -p $(COMPACT_DIR)/reports/paths_$(PATHS_STAGE)
+	FLOW_INPUT=$(COMPACT_DIR)/$(PATHS_STAGE).odb FLOW_REPORTS=$(COMPACT_DIR)/reports/paths_$(PATHS_STAGE) \
+	  $(call STAGE_RUN,paths_$(PATHS_STAGE),flow/stage_paths.tcl,$(COMPACT_DIR)/logs)
+	@cat $(COMPACT_DIR)/reports/paths_$(PATHS_STAGE)/paths.rpt

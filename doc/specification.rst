@@ -905,6 +905,238 @@ Only the nets whose pins changed are routed again, incrementally, before
 extraction and GDS. The patched RTL is synthesized only to give sign-off the
 reference netlist for its equivalence proof.
 
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is release 1.1's function in an outline at most 80% of release
+1.0's die, a limit of 2,178,946 um2. Its RTL is the patched copy of ECO 1
+(``rtl/`` with ``eco/rtl.patch``), synthesized from scratch with release
+1.1's synthesis settings and constraints, and laid out by the block's own
+stage scripts. Only the floorplan differs, and ``flow/compact.tcl`` gives
+it: the die, where the previous-frame SRAMs go and the spans of the north
+pins. Window width, clock tree settings, repair margins, routing layers and
+the power grid are those of release 1.1. Because the BYPASS flops are
+synthesized with the rest, they sit on their own gated clocks like their
+neighbours, and the free-clock leaves of ECO 1 are gone.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Figure
+   * - Synthesis of the patched copy
+     - 32,450 cells, 4,616 of them registers, counted as scan flops
+     - 557,346 um2
+   * - SRAMs
+     - 6 x 416.64 x 336.46 um
+     - 841,096 um2
+   * - Die
+     - 80% of 2,723,683 um2 at 2:1 gives at most 2,087.6 x 1,043.8 um; the
+       core margins of release 1.0 (20.16 and 22.68 um) and whole rows and
+       sites bring it to 264 rows of 3.78 um and 4,267 sites of 0.48 um
+     - 2,088.48 x 1,043.28 um = 2,178,869 um2
+   * - Core
+     - 4,267 x 0.48 by 264 x 3.78 um
+     - 2,048.16 x 997.92 um = 2,043,900 um2
+   * - Utilization at floorplan
+     - (557,346 + 841,096) / 2,043,900
+     - 68.4%
+   * - Utilization after repair
+     - cells grow by about 8% with the clock tree, hold buffers and port
+       buffers, to about 602,000 um2
+     - about 70.6%
+
+The die is 77 um2 under the limit. Release 1.0's core held its cells at 54%
+because its outline was sized before the layout was known. The same cells
+now fill 68.4% of a core that is 20.6% smaller.
+
+Placement
+~~~~~~~~~
+
+.. list-table:: SRAM placement (core coordinates)
+   :header-rows: 1
+
+   * - SRAM
+     - Rows
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - 0
+     - current frame
+     - 0, 657.72
+     - R0
+     - south
+   * - 1
+     - current frame
+     - 456.96, 657.72
+     - R0
+     - south
+   * - 2
+     - current frame
+     - 456.96, 0
+     - MX
+     - north
+   * - 3
+     - current frame
+     - 0, 0
+     - MX
+     - north
+   * - 4
+     - previous frame
+     - 1,174.56, 0
+     - MX
+     - north
+   * - 5
+     - previous frame
+     - 1,631.52, 0
+     - MX
+     - north
+
+The data flow sets the plan as in release 1.0. The pixel input enters on the
+west edge into the channel between the current-frame SRAMs, which holds the
+input skid, the line-buffer control and the window. The taps, adder trees,
+dividers, sharpening and blend follow toward the output pins at mid-height of
+the east edge. The previous frame comes from the south edge into SRAMs 4 and
+5, whose pins face north into the logic.
+
+What changes is where the previous-frame SRAMs stand. In release 1.0 they
+started at the middle of the core, which left a strip of fill east of them
+and fill above them. Here they end at the core's east edge. The south edge
+between the two SRAM groups keeps the ``prev_`` pins and the previous-frame
+input, and everything north of SRAMs 4 and 5 is one logic region.
+
+.. list-table:: Channels and regions (core coordinates)
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Area (mm2)
+     - Holds
+   * - West channel, between the current-frame SRAM rows
+     - 873.60 x 321.26, of which two pin bands of 41.58
+     - 0.281
+     - input skid, line-buffer control, window and the four SRAMs' 128 pin
+       registers
+   * - South gap, between SRAMs 2 and 4 less their keep-outs
+     - 220.96 x 336.46
+     - 0.074
+     - ``prev_`` pins, previous-frame skid and write side
+   * - Logic region east of the current-frame SRAMs
+     - 1,134.56 x 661.46, including the pin bands of SRAMs 4 and 5
+     - 0.750
+     - stream control, taps, adder trees, dividers, motion, sharpening,
+       blend, configuration and BIST port
+   * - Total
+     -
+     - 1.105
+
+The standard cells after repair (about 0.602 mm2) fill about 54% of the
+1.105 mm2, against 39% in release 1.0. The west channel is the narrow part.
+It is 321 um tall instead of 461 um, and it carries the four SRAMs' read
+data (128 bits) and the window's rows east. Its 238 um between the pin
+bands give about 570 horizontal tracks a layer at the 0.42 um pitch. The
+window (about 46,000 um2), the stream control (16,000 um2), the line-buffer
+control (9,000 um2) and the input skid (2,600 um2) fill about 35% of the
+channel's 0.208 mm2 outside the bands.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um from the die's west or south edge)
+     - Free edge (um)
+   * - West
+     - ``in_``
+     - 20
+     - middle of the west channel, within 60 um of it
+     - 238 (channel less bands)
+   * - East
+     - ``out_``
+     - 20
+     - middle of the die, within 60 um of it
+     - 621 (above the keep-out of SRAM 5)
+   * - South
+     - ``prev_``
+     - 20
+     - 933.76 to 1,154.72
+     - 221
+   * - North
+     - ``bist_``
+     - 119
+     - 940 to 1,080
+     - 1,135 for all north pins, east of the north SRAMs' keep-out
+   * - North
+     - clocks and resets
+     - 4
+     - 1,110 to 1,150
+     -
+   * - North
+     - ``reg_``
+     - 75
+     - 1,180 to 1,580
+     -
+   * - North
+     - scan and ``test_mode``
+     - 18
+     - 1,620 to 1,800
+     -
+
+Pins stand at least two tracks apart, so 119 ``bist_`` pins need 114 um.
+Signals use Metal1 to Metal5, as in release 1.0.
+
+Clock tree and enables
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pins are at the north edge above the middle of the logic region,
+and the trees start there with the settings of release 1.0 (clusters of at
+most 8, a skew target of 0.25 ns). The farthest ``pix_clk`` sinks are the
+pin registers of SRAM 0, about 1,500 um away (Manhattan).
+
+The stall enables leave ``stream_ctrl``. The placer puts it where most of
+its loads are, and nothing fences it. If it stands in the middle of the
+core, its farthest load lies 1,024 + 499 = 1,523 um away (Manhattan),
+against 1,770 um in release 1.0. If it stands in the west channel beside the
+window, the farthest load, at the east end, lies about 1,850 + 500 =
+2,350 um away. At about 0.5 ns for each 350 um of buffered wire that adds
+about 1.7 ns to the 4.87 ns of section "Stall and the global enable", which
+still leaves about 2.7 ns of the 9.26 ns period. The worst setup paths from
+the stream control's registers, the row copies and the active parameter set
+are read at global route (``make compact-paths``).
+
+Power grid and supply feed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's: Metal1 rails, TopMetal1 straps of 2.4 um every
+60 um as the block's supply pins, a Metal5 and TopMetal1 ring, and Metal5
+straps of 2 um every 20 um over each SRAM. The chip's TopMetal2 pairs stay
+300 um apart with VDD at y = 150 um. Over a die 1,043 um tall that gives
+three pairs instead of four, 102 feed points a rail, and the northmost row
+of cells lies 273 um past the last pair. At about 1.5 mA a strap, the end of
+a TopMetal1 strap adds well under 1 mV, so the drop stays set by the via
+stacks (section "Power grid and IR drop"). The sign-off configuration
+reads the feed points from ``signoff/nr3d_compact_feed.toml``, which
+``signoff/supply_feed.py`` writes from the layout's straps.
+
+SRAM cascade hold
+~~~~~~~~~~~~~~~~~
+
+Each line-buffer SRAM writes the pair that the SRAM before it read, from that
+SRAM's pin register to its own ``A_DIN``. The facing pin edges of SRAMs 1
+and 2 are 321 um apart here, against 461 um in release 1.0, so those wires
+are shorter and the hold slack of the cascade write data can only shrink. In
+releases 1.0 and 1.1 this class had the least hold slack of the block,
++0.041 ns at the fast corner. Hold repair at the global route keeps its
+0.1 ns margin, and sign-off reports the class for the derivative.
+
 Risks
 -----
 

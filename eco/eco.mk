@@ -117,15 +117,18 @@ eco-checks:
 	  SKEW_DEF=$(ECO_DIR)/final.def FLOORPLAN_DEF=$(ECO_DIR)/final.def
 
 # HAND-OFF VIEWS
-# From release 1.1 the views are the ECO layout's. HANDOFF_RELEASE=1.0 writes
-# release 1.0's from its own layout.
-ifneq ($(HANDOFF_RELEASE),1.0)
+# HANDOFF_RELEASE=1.1 writes the views of the ECO layout, and 1.0 those of
+# release 1.0's own layout.
+ifeq ($(HANDOFF_RELEASE),1.1)
 handoff: FLOW_DIR := $(ECO_DIR)
 endif
 
-.PHONY: handoff-1.0
+.PHONY: handoff-1.0 handoff-1.1
 handoff-1.0:
 	$(MAKE) handoff HANDOFF_RELEASE=1.0 HANDOFF_DIR=build/handoff-1.0
+
+handoff-1.1:
+	$(MAKE) handoff HANDOFF_RELEASE=1.1 HANDOFF_DIR=build/handoff-1.1
 
 # PICTURE
 # The part of the core that holds every new cell, in micrometres.

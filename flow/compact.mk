@@ -46,3 +46,9 @@ compact-paths:
 	FLOW_INPUT=$(COMPACT_DIR)/$(PATHS_STAGE).odb FLOW_REPORTS=$(COMPACT_DIR)/reports/paths_$(PATHS_STAGE) \
 	  $(call STAGE_RUN,paths_$(PATHS_STAGE),flow/stage_paths.tcl,$(COMPACT_DIR)/logs)
 	@cat $(COMPACT_DIR)/reports/paths_$(PATHS_STAGE)/paths.rpt
+
+# HAND-OFF VIEWS
+# From release 2.0 the views are the derivative's.
+ifeq ($(HANDOFF_RELEASE),)
+handoff: FLOW_DIR := $(COMPACT_DIR)
+endif

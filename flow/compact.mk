@@ -44,6 +44,7 @@ PATHS_STAGE ?= global_route
 compact-paths:
 	@mkdir -p $(COMPACT_DIR)/reports/paths_$(PATHS_STAGE)
 	FLOW_INPUT=$(COMPACT_DIR)/$(PATHS_STAGE).odb FLOW_REPORTS=$(COMPACT_DIR)/reports/paths_$(PATHS_STAGE) \
+	  PATHS_CLOCK_TREE=$(if $(filter cts global_route route finish,$(PATHS_STAGE)),1,0) \
 	  $(call STAGE_RUN,paths_$(PATHS_STAGE),flow/stage_paths.tcl,$(COMPACT_DIR)/logs)
 	@cat $(COMPACT_DIR)/reports/paths_$(PATHS_STAGE)/paths.rpt
 

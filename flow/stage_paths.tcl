@@ -1,7 +1,11 @@
 source flow/settings.tcl
-set clock_tree_built 1
+set clock_tree_built $::env(PATHS_CLOCK_TREE)
 open_stage
-estimate_parasitics -global_routing
+
+# Global routes where the stage has them, placement estimates before.
+if {[catch {estimate_parasitics -global_routing}]} {
+  estimate_parasitics -placement
+}
 
 # STALL AND BROADCAST PATHS
 # The stall enables leave the stream control's registers, and the center

@@ -53,3 +53,15 @@ compact-paths:
 ifeq ($(HANDOFF_RELEASE),)
 handoff: FLOW_DIR := $(COMPACT_DIR)
 endif
+
+# CONGESTION
+# Global route of the clock tree's database, layer by layer, with the
+# overflow and the tightest area.
+.PHONY: compact-congestion
+compact-congestion:
+	@mkdir -p $(COMPACT_DIR)/reports/congestion
+	FLOW_INPUT=$(COMPACT_DIR)/cts.odb FLOW_REPORTS=$(COMPACT_DIR)/reports/congestion PATHS_CLOCK_TREE=1 \
+	  $(call STAGE_RUN,congestion,flow/congestion.tcl,$(COMPACT_DIR)/logs)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(COMPACT_DIR)/logs/congestion.log \
+	  | tee $(COMPACT_DIR)/reports/congestion/congestion.rpt
+	@grep -q 'Total wirelength' $(COMPACT_DIR)/reports/congestion/congestion.rpt

@@ -65,7 +65,7 @@ endef
 # SPEF under every hand-off SDC of its corner, one session each. The dummy top
 # comes from runs/handoff_readback/dummy_top.py.
 READBACK_THREADS ?= 4
-READBACK_SCRIPTS := runs/handoff_readback_1_1
+READBACK_SCRIPTS ?= runs/handoff_readback_1_1
 READBACK_HANDOFF ?= build/handoff
 READBACK_OUT ?= build/readback/1.1
 READBACK_TOP ?= build/readback/chip.v

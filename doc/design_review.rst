@@ -13,6 +13,18 @@ written, so it saw that stage's first form too. Its findings went into the
 stage, the bench and the specifications before the whole sign-off runs of
 the ECO.
 
+The plan of the compact derivative (release 2.0, design specification
+section "Compact derivative (release 2.0)") was reviewed once against the
+requirements and both specifications, which added CD-1 to CD-7. The first
+layout of the derivative had already been built and judged when the review
+ran, and the plan was written with its figures, so the review saw both. Its
+findings corrected the plan's text. None of them changed the floorplan.
+The review also worked the SRAM cascade's hold at the shorter distance
+(321 um between facing pin edges), the pin counts against the free edges
+and the supply feed's three pairs, and found no fault there. Sign-off's hold
+slack at the fast corner, the floorplan check and sign-off's ir cover them
+on the derivative.
+
 The last column names the run that covers each case. Bench runs are given
 by the name the testbench calls them (``test=...``). The runs named in rows
 ECO1-1 to ECO1-9 passed in the release 1.1 run at commit ``d7498ea`` (run
@@ -297,3 +309,67 @@ stand in the README's table and in runs/.
        rewritten by the ECO stage.
      - The scan shift check (``make eco-checks``) on the ECO netlist with
        the ECO's chain report
+   * - CD-1. The logic region cannot hold the back end at the placement
+       density
+     - Less its pin bands the regions offer about 1.0 mm2. With only the
+       window, line-buffer control, skid and stream control in the west
+       channel, the logic region would be filled to 71 to 73%, above the
+       placement density of 0.62, so 0.07 to 0.08 mm2 of back end spills
+       into the channel and the south gap, and the plan's 54% counted the
+       bands.
+     - Risk
+     - The plan gives the densities with and without the bands and the
+       expected spill. The density stays 0.62: the first layout spread the
+       cells to 46% of the west channel, 42% of the south gap and 55% of
+       the logic region, routed without overflow and met timing.
+     - ``make compact-congestion``; sign-off routing, drc, slack on the
+       derivative
+   * - CD-2. The channel mouth's track count ignored the layer adjustments
+     - Between the pin bands the mouth has 567 tracks a layer, of which
+       Metal3 and Metal5 leave about 765 usable for the roughly 640 nets
+       that must cross it (84%), against about 1,215 tracks in release 1.0.
+     - Risk
+     - The plan counts the crossing nets and the usable tracks and rests on
+       the global route as evidence: no overflow, tightest area 90%, inside
+       the channel.
+     - ``make compact-congestion``; sign-off routing and drc on the
+       derivative
+   * - CD-3. The clock tree's farthest sinks were misnamed
+     - The pins sit at x = 1,110 to 1,150 um, near the die's middle and 350
+       to 390 um west of the logic region's middle. The farthest sinks are
+       SRAM 3's pin registers at about 1,800 um, not SRAM 0's at 1,500 um.
+     - Minor
+     - Corrected in the plan. Release 1.0 met skew with about 1,930 um.
+     - ``make compact-checks`` (clock skew of both modes at both corners);
+       sign-off clocks
+   * - CD-4. The enable penalty was overstated
+     - With ``stream_ctrl`` in the west channel the extra wire over the
+       1,770 um basis is 580 um, about 0.9 ns at the plan's own rate, not
+       1.7 ns, so about 3.5 ns are left.
+     - Minor
+     - Corrected in the plan.
+     - ``make compact-paths`` at placement and global route (stall paths
+       +2.888 and +2.711 ns); sign-off slack
+   * - CD-5. Stream control was placed in two regions
+     - The regions table put it in the logic region, the text counted it in
+       the channel.
+     - Minor
+     - The plan says nothing fences it and gives both cases. The first
+       layout put it in the west channel.
+     - ``make compact-paths``
+   * - CD-6. The cell count had no source
+     - ECO 1 added 44 cells, yet the plan used 32,450 cells, 1,380 more
+       than release 1.0 plus the ECO.
+     - Minor
+     - The plan cites the synthesis of the patched copy (32,456 cells with
+       the SRAMs) and says that the difference comes from synthesis, not
+       from the bypass logic.
+     - Sign-off size and equiv on the derivative
+   * - CD-7. The die bound was stated as a size
+     - The plan gave "at most 2,087.6 x 1,043.8 um" and then chose 2,088.48
+       um.
+     - Minor
+     - Only the area is a bound (2,178,869 against 2,178,946 um2), with the
+       shape 2:1 to within 0.1%.
+     - Sign-off goal ``die_area_um2``; ``make compact-checks`` (floorplan
+       die area and outline setting)

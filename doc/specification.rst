@@ -930,14 +930,15 @@ Sizes
      - Figure
    * - Synthesis of the patched copy
      - 32,450 cells, 4,616 of them registers, counted as scan flops
+       (the floorplan stage's outline report)
      - 557,346 um2
    * - SRAMs
      - 6 x 416.64 x 336.46 um
      - 841,096 um2
    * - Die
-     - 80% of 2,723,683 um2 at 2:1 gives at most 2,087.6 x 1,043.8 um; the
-       core margins of release 1.0 (20.16 and 22.68 um) and whole rows and
-       sites bring it to 264 rows of 3.78 um and 4,267 sites of 0.48 um
+     - 80% of 2,723,683 um2 is 2,178,946 um2, about 2,087.6 x 1,043.8 um at
+       2:1; the core margins of release 1.0 (20.16 and 22.68 um) and whole
+       rows and sites give 264 rows of 3.78 um and 4,267 sites of 0.48 um
      - 2,088.48 x 1,043.28 um = 2,178,869 um2
    * - Core
      - 4,267 x 0.48 by 264 x 3.78 um
@@ -950,9 +951,16 @@ Sizes
        buffers, to about 602,000 um2
      - about 70.6%
 
-The die is 77 um2 under the limit. Release 1.0's core held its cells at 54%
-because its outline was sized before the layout was known. The same cells
-now fill 68.4% of a core that is 20.6% smaller.
+Only the area is a bound. The die is 77 um2 under it, and its shape is 2:1
+to within 0.1%. Release 1.0's core held its cells at 54% because its
+outline was sized before the layout was known. The derivative's cells fill
+68.4% of a core that is 20.6% smaller.
+
+Synthesis of the patched copy gives 32,456 cells with the six SRAMs, 1,443
+more than release 1.0's netlist of 31,013. ECO 1 added only 44 cells to the
+routed database, so most of the difference comes from synthesis mapping the
+changed filter afresh, not from the bypass logic itself. We have not broken
+it down further. The sizes above use the synthesized figure.
 
 Placement
 ~~~~~~~~~
@@ -1034,14 +1042,31 @@ input, and everything north of SRAMs 4 and 5 is one logic region.
      -
      - 1.105
 
-The standard cells after repair (about 0.602 mm2) fill about 54% of the
-1.105 mm2, against 39% in release 1.0. The west channel is the narrow part.
-It is 321 um tall instead of 461 um, and it carries the four SRAMs' read
-data (128 bits) and the window's rows east. Its 238 um between the pin
-bands give about 570 horizontal tracks a layer at the 0.42 um pitch. The
-window (about 46,000 um2), the stream control (16,000 um2), the line-buffer
-control (9,000 um2) and the input skid (2,600 um2) fill about 35% of the
-channel's 0.208 mm2 outside the bands.
+The six pin bands (0.104 mm2) are reserved for about 200 pin registers, so
+the cells after repair (about 0.602 mm2) have about 1.0 mm2, of which they
+fill 60%, against 39% of release 1.0's logic region. If the west channel
+held only the window (about 46,000 um2), the line-buffer control (9,000
+um2), the input skid (2,600 um2) and perhaps the stream control (16,000
+um2), and the south gap only the previous-frame input, the logic region
+would be filled to 71 to 73%. That is above the placement density of 0.62,
+which stays as in release 1.0, so the placer moves some 0.07 to 0.09 mm2 of
+the back end into the channel and the gap. The first layout shows exactly
+that: the cells after repair fill 46% of the west channel, 42% of the south
+gap and 55% of the logic region (pin bands and keep-outs counted in).
+
+The west channel is also the narrow part for routing. It is 321 um tall
+instead of 461 um, and its mouth between the pin bands is 238 um, 567
+tracks a layer at the 0.42 um pitch. Only Metal3 and Metal5 run east-west
+for signals, and with the flow's global-route adjustments (0.5 and 0.15)
+about 765 tracks are usable, against about 1,215 in release 1.0. The nets
+that must cross the mouth are about 640: the window's pixels to the taps
+(240), the previous frame's read data and window (160), the BIST inputs to
+and read-back from SRAMs 0 to 3 (about 210) and control (about 30). That is
+84% of the usable tracks, before the channel's own traffic. We accept it
+only with the global route of the first layout as evidence: no overflow on
+any layer, and the tightest area at (403, 504) um, inside the channel, at
+90% of what detailed routing can fill (``make compact-congestion``; release
+1.0's tightest area reads 94%).
 
 Pins
 ~~~~
@@ -1096,21 +1121,22 @@ Signals use Metal1 to Metal5, as in release 1.0.
 Clock tree and enables
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The clock pins are at the north edge above the middle of the logic region,
-and the trees start there with the settings of release 1.0 (clusters of at
-most 8, a skew target of 0.25 ns). The farthest ``pix_clk`` sinks are the
-pin registers of SRAM 0, about 1,500 um away (Manhattan).
+The clock pins are at the north edge near the die's middle, 350 to 390 um
+west of the middle of the logic region, and the trees start there with the
+settings of release 1.0 (clusters of at most 8, a skew target of 0.25 ns).
+The farthest ``pix_clk`` sinks are the pin registers of SRAM 3, about
+1,800 um away (Manhattan), against about 1,930 um in release 1.0.
 
-The stall enables leave ``stream_ctrl``. The placer puts it where most of
-its loads are, and nothing fences it. If it stands in the middle of the
-core, its farthest load lies 1,024 + 499 = 1,523 um away (Manhattan),
-against 1,770 um in release 1.0. If it stands in the west channel beside the
-window, the farthest load, at the east end, lies about 1,850 + 500 =
-2,350 um away. At about 0.5 ns for each 350 um of buffered wire that adds
-about 1.7 ns to the 4.87 ns of section "Stall and the global enable", which
-still leaves about 2.7 ns of the 9.26 ns period. The worst setup paths from
-the stream control's registers, the row copies and the active parameter set
-are read at global route (``make compact-paths``).
+The stall enables leave ``stream_ctrl``, which nothing fences. If the placer
+puts it in the middle of the core, its farthest load lies 1,024 + 499 =
+1,523 um away (Manhattan), against the 1,770 um of section "Stall and the
+global enable". If it puts it in the west channel beside the window, as it
+did in the first layout, the farthest load, at the east end, lies about
+1,850 + 500 = 2,350 um away. At about 0.5 ns for each 350 um of buffered
+wire, that adds about 0.9 ns to the 4.87 ns of that section, which leaves
+about 3.5 ns of the 9.26 ns period. The worst setup paths from the stream
+control's registers, the row copies and the active parameter set are read at
+placement and at global route (``make compact-paths``).
 
 Power grid and supply feed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1146,7 +1172,9 @@ Risks
 - The broadcast. The center pixel and the parameters fan out to all 24 tap
   units. They are copied into a register per tap row, placed beside that row.
 - Routing beside the SRAMs. The adder trees and the dividers crowd the
-  channels next to the SRAMs. The logic region is filled to about 39%.
+  channels next to the SRAMs. Release 1.0's logic region is filled to
+  about 39%, the derivative's to about 60% (section "Compact derivative
+  (release 2.0)").
 - The SRAM read path has 0.7 ns of slack on paper, with the register at the
   pins and no logic in between.
 - The previous-frame port keeps 35% of the period inside. Its first

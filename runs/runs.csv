@@ -39,3 +39,5 @@ release_1_1,d7498ea,clean checkout: make signoff (1.0 and ECO) and ECO release b
 ci_clean_clone_5,48e2f23,CI through early constraints with the ECO's function checks,,,,,,
 split_config_check,935b14f,partial sign-off of both configurations after the shared include,1.065,,0.041,,,
 ci_clean_clone_6,3024835,CI through early constraints with the ECO's function checks,,,,,,
+handoff_readback_2_0,fe5a0ea,hand-off views of release 2.0 read back and compared with 1.1's,1.059,,0.058,,,
+handoff_readback_2_0_ref_1_1,fe5a0ea,hand-off views of release 1.1 read again as the reference of the 2.0 read-back,1.053,,0.057,,,

@@ -60,3 +60,41 @@ max = 0
 [[goal]]
 figure = "bench_bypass_latency_cycles"
 max = 24
+
+# BYPASS FAULTS
+# Each is a way the change could be wrong, and the bench's bypass run must catch it. The patches
+# edit the patched copy in build/eco1/src, which every fault's copy of the project carries.
+[[fault]]
+name = "bypass_blend_flag"
+patch = "tests/faults/bypass_blend_flag.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "bypass_live_bit"
+patch = "tests/faults/bypass_live_bit.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "bypass_prev_stopped"
+patch = "tests/faults/bypass_prev_stopped.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "bypass_pixel_reset"
+patch = "tests/faults/bypass_pixel_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "bypass_config_reset"
+patch = "tests/faults/bypass_config_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "bypass_tuser_sample"
+patch = "tests/faults/bypass_tuser_sample.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "bypass_drain_copy"
+patch = "tests/faults/bypass_drain_copy.patch"
+fails = "bench:run/test=bypass,seed=7"

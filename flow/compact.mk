@@ -65,3 +65,7 @@ compact-congestion:
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(COMPACT_DIR)/logs/congestion.log \
 	  | tee $(COMPACT_DIR)/reports/congestion/congestion.rpt
 	@grep -q 'Total wirelength' $(COMPACT_DIR)/reports/congestion/congestion.rpt
+
+runs/compact_placed.png: $(COMPACT_DIR)/detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPACT_DIR)/placed.def PICTURE=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl

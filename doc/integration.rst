@@ -2,7 +2,8 @@ Cordillera-3DNR integration notes
 =================================
 
 The ``nr3d`` block reaches the chip as one flat hard block on IHP SG13G2,
-2,302.08 x 1,183.14 um, with its six SRAMs inside. It runs on the 108 MHz pixel
+2,302.08 x 1,183.14 um in releases 1.0 and 1.1 and 2,088.48 x 1,043.28 um in
+release 2.0, with its six SRAMs inside. It runs on the 108 MHz pixel
 clock between color conversion and the scaler, and talks to the frame-store
 DMA for the previous frame. Ports and behaviour are in the interface
 specification, and the structure and budgets in the design specification.
@@ -12,7 +13,7 @@ clean checkout (run record "Release 1.0"). Its layout is byte for byte the
 one built at commit ``d7db1ee`` and signed off in whole sign-off run 3 (run
 record "Third whole sign-off run"). Every figure below comes from that
 layout, and each names the run that measured it, unless the section
-"Release 1.1" gives a new one.
+"Release 1.1" or "Release 2.0" gives a new one.
 
 Release 1.1
 -----------
@@ -42,8 +43,153 @@ For the chip the block is otherwise unchanged:
   registers on its chains. The longest chain is still 613 bits. The order is
   in the ECO's scan report (``build/eco1/reports/eco/scan_chains.rpt``).
 
-``make handoff`` writes release 1.1's views from the ECO layout, and
-``make handoff-1.0`` writes release 1.0's into ``build/handoff-1.0/``.
+``make handoff-1.1`` writes release 1.1's views from the ECO layout into
+``build/handoff-1.1/``, and ``make handoff-1.0`` writes release 1.0's into
+``build/handoff-1.0/``.
+
+Release 2.0
+-----------
+
+Release 2.0 is the compact derivative: release 1.1's function, CTRL.BYPASS
+included, laid out from scratch in a smaller outline (design specification,
+section "Compact derivative (release 2.0)"). The interface, the register
+map, the port budgets and the behaviour at the ports are release 1.1's. For
+the chip, the outline, the pins, the supply feed and the scan chains change,
+and every other section of these notes holds with the figures below in
+place of release 1.0's. The figures come from the derivative's layout, read
+once with ``make compact-checks`` and in the hand-off read-back (run record
+"Hand-off views of release 2.0, read back"). ``make handoff`` writes its
+views into ``build/handoff/``.
+
+The outline is 2,088.48 x 1,043.28 um (2,178,869 um2, 80.0% of release 1.1's),
+and the core is 2,048.16 x 997.92 um with its lower left corner at
+(20.16, 22.68). Every pin stays on its edge and layer, 0.2 um wide and
+0.72 um deep.
+
+.. list-table:: Pins of release 2.0 (pin centres in um from the lower left corner)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+   * - West
+     - Metal3
+     - ``in_``
+     - 20
+     - y = 514.50 to 530.46
+   * - East
+     - Metal3
+     - ``out_``
+     - 20
+     - y = 548.10 to 564.06
+   * - South
+     - Metal2
+     - ``prev_``
+     - 20
+     - x = 948.96 to 967.20
+   * - North
+     - Metal2
+     - ``bist_``
+     - 119
+     - x = 940.32 to 1,067.04
+   * - North
+     - Metal2
+     - ``cfg_rst_n``, ``pix_clk``, ``cfg_clk``, ``pix_rst_n``
+     - 4
+     - x = 1,110.24, 1,111.20, 1,112.16 and 1,117.92
+   * - North
+     - Metal2
+     - ``reg_``
+     - 75
+     - x = 1,180.32 to 1,389.60
+   * - North
+     - Metal2
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18
+     - x = 1,620.96 to 1,729.44
+
+.. list-table:: SRAMs of release 2.0
+   :header-rows: 1
+
+   * - SRAM
+     - Origin (um)
+     - Orientation
+     - Pins face
+   * - 0
+     - 20.16, 680.40
+     - N
+     - south
+   * - 1
+     - 477.12, 680.40
+     - N
+     - south
+   * - 2
+     - 477.12, 22.68
+     - FS
+     - north
+   * - 3
+     - 20.16, 22.68
+     - FS
+     - north
+   * - 4
+     - 1,194.72, 22.68
+     - FS
+     - north
+   * - 5
+     - 1,651.68, 22.68
+     - FS
+     - north
+
+The supply pins are again the TopMetal1 straps, 2.4 um wide at 60 um for each
+net, 34 for VDD and 34 for VSS across the smaller outline, from y = 8.68 to
+1,034.60 um. The chip's TopMetal2 pairs keep their pitch of 300 um, which
+over this height gives three pairs, VDD at y = 150, 450 and 750 um and VSS
+20 um above each, with 102 TopVia2 feed points a rail. Sign-off's static drop
+assumed exactly that feed (``signoff/nr3d_compact_feed.toml``). The
+northmost rows lie 273 um past the last pair, and the largest drop is found
+there.
+
+.. list-table:: Clock insertion delay of release 2.0, without derate (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Clock pins
+     - Min
+     - Mean
+     - Max
+   * - ``pix_clk``
+     - slow
+     - 4,302 (12 on SRAMs)
+     - 1.089
+     - 1.296
+     - 1.420
+   * - ``pix_clk``
+     - fast
+     - 4,302 (12 on SRAMs)
+     - 0.474
+     - 0.562
+     - 0.608
+   * - ``cfg_clk``
+     - slow
+     - 326
+     - 0.655
+     - 0.671
+     - 0.689
+   * - ``cfg_clk``
+     - fast
+     - 326
+     - 0.276
+     - 0.291
+     - 0.298
+
+The skew within ``pix_clk`` with the 5% late derate is 0.348 ns at the slow
+corner and 0.141 ns at the fast one, against 0.6 ns. The scan chains hold
+4,616 registers: chain 0 has 612, chains 1 to 6 have 613 each and chain 7
+has 326, so the longest load is still 613 bits. The order is in the
+derivative's scan report (``build/compact/reports/scan_stitch/scan_chains.rpt``).
 
 Hand-off views
 --------------

@@ -18,6 +18,28 @@ nr3d,setup_slack_ns,1.06473
 nr3d,synth_cells,31007
 nr3d,timed_endpoints,21340
 nr3d,wire_length_um,2.00825e+06
+nr3d_compact,bench_backtoback_pixels_per_kilocycle,967
+nr3d_compact,bench_bypass_input_stall_cycles,0
+nr3d_compact,bench_bypass_latency_cycles,19
+nr3d_compact,bench_bypass_output_gap_cycles,0
+nr3d_compact,bench_cascade_writes_checked,67584
+nr3d_compact,bench_cycles,26007
+nr3d_compact,bench_input_stall_cycles,0
+nr3d_compact,bench_latency_cycles,19
+nr3d_compact,bench_output_gap_cycles,0
+nr3d_compact,cell_area_um2,601791
+nr3d_compact,core_area_um2,2.0439e+06
+nr3d_compact,die_area_um2,2.17887e+06
+nr3d_compact,excepted_endpoints,1794
+nr3d_compact,exceptions,20
+nr3d_compact,hold_slack_ns,0.064581
+nr3d_compact,max_delays_ns,34.26
+nr3d_compact,period_ns,9.26
+nr3d_compact,power_mw,65.0327
+nr3d_compact,setup_slack_ns,1.075
+nr3d_compact,synth_cells,32450
+nr3d_compact,timed_endpoints,21356
+nr3d_compact,wire_length_um,2.03001e+06
 nr3d_eco1,bench_backtoback_pixels_per_kilocycle,967
 nr3d_eco1,bench_bypass_input_stall_cycles,0
 nr3d_eco1,bench_bypass_latency_cycles,19

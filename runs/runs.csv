@@ -44,7 +44,7 @@ handoff_readback_2_0_ref_1_1,fe5a0ea,hand-off views of release 1.1 read again as
 compact_place_1,6005899,global and detailed placement of the compact derivative,1.019,0.000,-0.552,,,1421762
 compact_global_route_1,6005899,global route of the compact derivative,1.043,0.000,0.100,0,,1442887
 compact_route_1,6005899,routed and extracted compact derivative,1.059,0.000,0.058,0,0,1442887
-compact_partial_1,7c393d5,partial sign-off of the compact derivative (slack electrical clocks ir routing placement macros grid),1.075,0.000,0.065,,,1442887
+compact_partial_1,a5370c3,partial sign-off of the compact derivative (slack electrical clocks ir routing placement macros grid),1.075,0.000,0.065,,,1442887
 verify_rebuild_1_0_eco1,31835c4,release 1.0 and ECO 1 rebuilt in new folders after the shared floorplan change; DEF netlist and SPEF byte for byte,,,,,,
 ci_compact_1,98015d1,compact derivative flow through placement with equivalence floorplan targets and early run,,,,,,
 compact_whole_1,c1a060d,whole sign-off of the compact derivative,1.075,0.000,0.065,,0,1442887

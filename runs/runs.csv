@@ -48,3 +48,5 @@ compact_partial_1,a5370c3,partial sign-off of the compact derivative (slack elec
 verify_rebuild_1_0_eco1,31835c4,release 1.0 and ECO 1 rebuilt in new folders after the shared floorplan change; DEF netlist and SPEF byte for byte,,,,,,
 ci_compact_1,98015d1,compact derivative flow through placement with equivalence floorplan targets and early run,,,,,,
 compact_whole_1,c1a060d,whole sign-off of the compact derivative,1.075,0.000,0.065,,0,1442887
+ci_clean_clone_7,590edd5,CI with the compact derivative's flow through placement equivalence floorplan targets and early run (11 of 11 steps 420 s empty HOME),,,,,,
+release_2_0,590edd5,clean checkout: make signoff (1.0 ECO and derivative) and the derivative's release bars and hand-off,1.075,0,0.065,,0,601791

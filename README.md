@@ -6,14 +6,53 @@ pixels as AXI4-Stream, filters each one with a range and space weighted
 average over a 5-row window, sharpens the luma, blends the result with the
 recursively filtered previous frame from the frame-store DMA, and streams it
 on at one pixel per cycle. The block is hardened flat on IHP SG13G2 at a
-108 MHz pixel clock, with 31,007 cells and six 1024x32 SRAMs. From release
-1.1 a bypass bit passes frames through unchanged.
+108 MHz pixel clock, with about 32,000 cells and six 1024x32 SRAMs. From release
+1.1 a bypass bit passes frames through unchanged, and release 2.0 is the same
+function in an outline 20% smaller.
 
-![Routed block](runs/routed.png)
+![Routed block, release 2.0](runs/compact_routed.png)
+
+## Release 2.0
+
+Release 2.0 is commit `590edd5` (local tag `release-2.0`): release 1.1's
+function, CTRL.BYPASS included, synthesized from scratch and laid out in an
+outline of 2,088.48 x 1,043.28 um (2,178,869 um2), 80.0% of release 1.1's
+die ([runs/compact.rst](runs/compact.rst)). What differs from 1.1:
+
+- The RTL is the patched copy of ECO 1 (`rtl/` with `eco/rtl.patch`),
+  synthesized with release 1.1's settings and constraints. The BYPASS flops
+  sit on their own gated clocks like their neighbours.
+- The block's own stage scripts build it in `build/compact/`. Only the
+  floorplan differs, set in `flow/compact.tcl`: the die, the previous-frame
+  SRAMs at the east end of the south edge and the north pin spans (design
+  specification, section "Compact derivative (release 2.0)", reviewed in
+  rows CD-1 to CD-7 of the design review).
+- `signoff/nr3d_compact.toml` signs it off with the same locked limits, its
+  own supply feed (three TopMetal2 pairs over the lower outline) and a goal
+  on the die area.
+- Pins keep their edges and layers, the interface and register map are
+  release 1.1's, and the hand-off views were read back against 1.1's
+  ([runs/handoff_readback_2_0.rst](runs/handoff_readback_2_0.rst)).
+
+From a clean checkout of `590edd5` with an empty `build/`, `make signoff`
+(109 min) rebuilt release 1.0 and the ECO 1 layout byte for byte and built
+the derivative, and all three sign-off configurations ended in SIGNOFF PASS
+with the project's own checks passing on all three layouts. `signoff run
+signoff/nr3d_compact.toml --release` passed the release bars, and `make
+handoff` wrote the views, equal to those read back (run record
+[runs/release_2_0.rst](runs/release_2_0.rst)).
+
+To rebuild release 2.0, check out its commit, point `build/` at an empty
+folder and run `make release`. On the way, `make signoff` rebuilds release
+1.0 in `build/flow/` and the ECO 1 layout in `build/eco1/`, byte for byte
+those of releases 1.0 and 1.1, and signs off all three. `make handoff` writes
+the views of 2.0 into `build/handoff/`, `make handoff-1.1` and `make
+handoff-1.0` those of the earlier releases. The commits after `590edd5`
+change only documents and run records.
 
 ## Release 1.1
 
-Release 1.1 is commit `d7498ea`. It adds CTRL.BYPASS (bit 1 of CTRL,
+Release 1.1 is commit `d7498ea` (local tag `release-1.1`). It adds CTRL.BYPASS (bit 1 of CTRL,
 committed with the other parameters): a bypassed frame leaves the block
 exactly as it came in, with the framing, latency, throughput and
 previous-frame reads of release 1.0 (interface specification, section
@@ -38,8 +77,9 @@ rebuilt release 1.0 and the ECO and ran both sign-off configurations and the
 project's own checks on both layouts, `signoff run signoff/nr3d_eco1.toml
 --release` passed the release bars, and `make handoff` wrote the views of the
 ECO layout (run record [runs/release_1_1.rst](runs/release_1_1.rst)). To
-rebuild release 1.1, check out the commit, point `build/` at an empty folder
-and run `make release`. Release 1.0's layout is rebuilt byte for byte on the
+rebuild release 1.1 from its own commit, check out the commit, point `build/`
+at an empty folder and run `make release`. From head, `make eco-final` and
+`make handoff-1.1` rebuild it. Release 1.0's layout is rebuilt byte for byte on the
 way in `build/flow/`, and `make handoff-1.0` writes its views into
 `build/handoff-1.0/`. The checkout of commit `5a7c02e` rebuilds release 1.0
 alone, as its own README says. Later commits changed no built output: the ECO
@@ -58,6 +98,32 @@ views, check out the commit, point `build/` at an empty folder and run
 `make release`, which runs the same three steps in order. The views land in
 `build/handoff/` and are described in the integration notes
 ([doc/integration.rst](doc/integration.rst)).
+
+## Targets and results, release 2.0
+
+Every figure below comes from the release 2.0 run at commit `590edd5`
+unless the row names another run: `signoff/nr3d_compact.toml` on the
+derivative's layout, its bench on the patched copy, and `make
+compact-checks`. Power rests on the SRAM's typical Liberty view and is an
+estimate.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Die area, 2:1 with the long side east-west | at most 2,178,946 um2 (release 1.0 less 20%) | 2,088.48 x 1,043.28 um = 2,178,869 um2, 2.00:1 | release 2.0 (goals) |
+| Utilization at floorplan and after repair | what the outline gives | 68.4% and 70.6% | `make compact-checks` and sign-off placement, release 2.0 |
+| Setup, `func`, slow corner | slack >= 0 at 9.26 ns | +1.075 ns (SRAM read path) | release 2.0 |
+| Hold, both modes, fast corner | slack >= 0 | +0.065 ns (BIST address into SRAM 1); SRAM cascade class +0.072 ns | release 2.0 |
+| Setup, `shift`, slow corner | slack >= 0 | +7.077 ns | release 2.0 |
+| Port budgets: in 45%, out 40%, prev 65%, reg and the rest 50% | as the specification's limits | sdc 21 of 21, port registers within 0.129 ns of the mean arrival | release 2.0 |
+| Skew within `pix_clk` | <= 0.6 ns | 0.348 ns slow, 0.141 ns fast | `make compact-checks` in release 2.0 |
+| Latency, stalls, gaps, with and without bypass | <= 24 cycles, 0, 0 | 19, 0, 0 each | release 2.0, bench `test=workload` and `test=bypass` |
+| Bit-exact on the RTL and the final netlist | every pixel | 12 of 12 runs on the RTL, the synthesized and the routed netlist | release 2.0 (bench, gatesim) |
+| Static IR drop per rail | <= 3% | 0.081% (0.97 mV) | release 2.0 |
+| DRC and LVS | no marker | 0 markers, LVS clean | release 2.0 |
+| Pins | `in_` west, `out_` east, `prev_` south, the rest north, Metal1 to Metal5 | as required, no pin over an SRAM | `make compact-checks` in release 2.0 |
+| Scan chains | eight, balanced, every flop on one | 612, 613 x 6 and 326, all 4,616 flops, each shifted at its length | `make compact-checks` in release 2.0 |
+| Coverage and mutants of the patched RTL | 90%; 26 of 30 and 14 of 20 | 100.00% and 99.62%; 29 of 30 and 20 of 20 | release 2.0 |
+| Power on the workload, typical corner | none | 65.0 mW (estimate) | release 2.0 |
 
 ## Targets and results, release 1.1
 
@@ -146,6 +212,12 @@ Closed:
   1.0, with its own sign-off configuration, frozen table and goals, the
   bypass bench run, its review rows ECO1-1 to ECO1-9, and the release 1.1
   views read back against 1.0's
+- seven faults of the bypass logic, each turning the bench's bypass run from
+  pass to fail, planted by every whole sign-off run of ECO 1
+- the compact derivative (release 2.0): release 1.1's function from its own
+  synthesis in an outline 20% smaller, its plan reviewed in rows CD-1 to
+  CD-7, its whole sign-off and release bars, the own checks on its layout,
+  and its views read back against 1.1's
 
 Not checked, by design:
 - metal density and fill. The block is a hard macro inside the chip, and
@@ -160,12 +232,16 @@ Open:
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 
 Known limits, each written in its record:
-- no mutant of sign-off's draw falls on the ECO's new logic. Seven broken
-  copies of the patched RTL, each failing the bypass run, stand in for them
-  but are not part of any check ([runs/eco1.rst](runs/eco1.rst)).
-- two of the three new flops run on a free-clock leaf with a select that
-  copies their clock gate's enable, since every leaf of their gated clocks
-  already drives the fanout limit of 8 ([runs/eco1.rst](runs/eco1.rst)).
+- no mutant of sign-off's draw falls on the ECO's new logic. Seven planted
+  faults of the bypass logic stand in for them in ECO 1's configuration
+  (`tests/faults/bypass_*.patch`). The derivative's configuration, which
+  shares that design and bench, does not plant them.
+- in release 1.1, two of the three new flops run on a free-clock leaf with a
+  select that copies their clock gate's enable, since every leaf of their
+  gated clocks already drives the fanout limit of 8
+  ([runs/eco1.rst](runs/eco1.rst)). Release 2.0 has no such leaf.
+- release 2.0's abstract was read back, but no chip top was placed and
+  routed against it ([runs/handoff_readback_2_0.rst](runs/handoff_readback_2_0.rst)).
 - on the netlist with its SPEF the layout tool reads up to 39 ps less hold
   slack than sta at the register port, because it times inputs of one
   signal as switching together; the read-back's netlist figures are sta's
@@ -187,14 +263,15 @@ Known limits, each written in its record:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `nr3d` |
-| `eco/` | ECO 1: RTL, model and bench patches, its design file and make fragment |
-| `tb/` | self-checking testbench, eleven runs (twelve with the ECO patch) |
+| `eco/` | ECO 1: RTL, model and bench patches, its design file and make fragment; the compact derivative builds from the same patched copy |
+| `tb/` | self-checking testbench, eleven runs (twelve with the ECO patch), locked from release 2.0 on |
 | `model/` | bit-exact reference model in Python and its self-tests |
-| `tests/cases/` | bench cases written by the model, with their generator |
+| `tests/cases/` | bench cases written by the model, with their generator; broken inputs of the own checks |
+| `tests/faults/` | faults that sign-off plants |
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
-| `flow/` | one Tcl script per layout stage, settings, make fragment |
+| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for the derivative |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 2.0, their shared include, supply feeds and their generator, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout and congestion pictures |
 | `tools/` | every command line of synthesis, layout, simulation and equivalence, with versions |
@@ -210,14 +287,16 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the ECO copy's model self-tests and bench, flow through placement with equivalence, floorplan check, early constraint run |
+| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the ECO copy's model self-tests and bench, and for release 1.0 and the compact derivative the flow through placement with equivalence, floorplan check and early constraint run |
 | `make bench` | the eleven bench runs on the RTL |
 | `make final` | synthesis to GDS in `build/flow/` |
 | `make eco-final` | the ECO's patched copy, reference synthesis, ECO stage, finishing and GDS in `build/eco1/` |
 | `make eco-bench` | the twelve bench runs on the patched copy |
-| `make signoff` | release 1.0 from a clean checkout and the ECO on it, both whole sign-off runs and the own checks on both layouts |
-| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of the ECO layout in `build/handoff/` (`make handoff-1.0` for release 1.0's) |
-| `make release` | `make signoff`, the ECO's release bars and `make handoff`, in order |
+| `make compact-final` | the derivative from synthesis to GDS in `build/compact/` (`compact-place`, `compact-route` and the other stages too) |
+| `make compact-congestion`, `make compact-paths` | the derivative's global route by layer, and the worst stall and broadcast paths at a stage |
+| `make signoff` | release 1.0 from a clean checkout, the ECO on it and the compact derivative, the three whole sign-off runs and the own checks on the three layouts |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 2.0 in `build/handoff/` (`make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
+| `make release` | `make signoff`, the derivative's release bars and `make handoff`, in order |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.

@@ -28,7 +28,9 @@ on the derivative.
 The last column names the run that covers each case. Bench runs are given
 by the name the testbench calls them (``test=...``). The runs named in rows
 CD-1 to CD-7 passed in the release 2.0 run at commit ``590edd5`` (run record
-"Release 2.0"), and those in rows ECO1-1 to ECO1-9 in the release 1.1 run at
+"Release 2.0"), except ``make compact-congestion`` and ``make
+compact-paths``, which ran on the same layout before it (run record "Compact
+derivative: release 1.1 in a smaller outline"). Those in rows ECO1-1 to ECO1-9 in the release 1.1 run at
 commit ``d7498ea`` (run record "Release 1.1"). Every run named in the rows before them passed in the
 release 1.0 run at commit ``5a7c02e`` (run record "Release
 1.0"), on the layout first built at commit ``d7db1ee``. Results

@@ -952,9 +952,8 @@ Sizes
      - about 70.6%
 
 Only the area is a bound. The die is 77 um2 under it, and its shape is 2:1
-to within 0.1%. Release 1.0's core held its cells at 54% because its
-outline was sized before the layout was known. The derivative's cells fill
-68.4% of a core that is 20.6% smaller.
+to within 0.1%. Release 1.0's core was sized for 54% before any layout
+existed. The derivative's cells fill 68.4% of a core that is 20.6% smaller.
 
 Synthesis of the patched copy gives 32,456 cells with the six SRAMs, 1,443
 more than release 1.0's netlist of 31,013. ECO 1 added only 44 cells to the

@@ -66,6 +66,7 @@ endef
 # comes from runs/handoff_readback/dummy_top.py.
 READBACK_THREADS ?= 4
 READBACK_SCRIPTS ?= runs/handoff_readback_1_1
+READBACK_PORT_SLACK ?= runs/handoff_readback_1_1/port_slack.tcl
 READBACK_HANDOFF ?= build/handoff
 READBACK_OUT ?= build/readback/1.1
 READBACK_TOP ?= build/readback/chip.v
@@ -82,12 +83,12 @@ handoff-readback:
 	    HANDOFF_DIR=$(READBACK_HANDOFF) READBACK_VIEW=liberty READBACK_CORNER=$$corner READBACK_DERATES=$$derates \
 	      READBACK_SDC=$(READBACK_HANDOFF)/$(DESIGN)_func_$$corner.sdc READBACK_TOP=$(READBACK_TOP) \
 	      READBACK_TABLE=$(READBACK_OUT)/view_derates$${derates}_$$corner.txt \
-	      $(call READBACK_RUN,$(READBACK_OUT)/logs/view_derates$${derates}_$$corner.log,$(READBACK_SCRIPTS)/port_slack.tcl); \
+	      $(call READBACK_RUN,$(READBACK_OUT)/logs/view_derates$${derates}_$$corner.log,$(READBACK_PORT_SLACK)); \
 	  done; \
 	  for mode in func shift; do \
 	    HANDOFF_DIR=$(READBACK_HANDOFF) READBACK_VIEW=netlist READBACK_CORNER=$$corner \
 	      READBACK_SDC=$(READBACK_HANDOFF)/$(DESIGN)_$${mode}_$$corner.sdc \
 	      READBACK_TABLE=$(READBACK_OUT)/netlist_$${mode}_$$corner.txt \
-	      $(call READBACK_RUN,$(READBACK_OUT)/logs/netlist_$${mode}_$$corner.log,$(READBACK_SCRIPTS)/port_slack.tcl); \
+	      $(call READBACK_RUN,$(READBACK_OUT)/logs/netlist_$${mode}_$$corner.log,$(READBACK_PORT_SLACK)); \
 	  done; \
 	done

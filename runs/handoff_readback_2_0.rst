@@ -433,7 +433,8 @@ Running the scripts
 ``lef_read.tcl`` of the 1.1 read-back now also prints each pin's edge,
 offset and layer and the number of supply rectangles. ``lib_arcs.py``
 interpolates where index points differ. ``port_slack.tcl`` is the 1.1 script
-unchanged. ``pin_moves.py`` and ``port_groups.py`` are new. The dummy top,
+(``runs/handoff_readback_1_1/``), which ``make handoff-readback`` runs by
+default. ``pin_moves.py`` and ``port_groups.py`` are new. The dummy top,
 ``compare.py`` and ``gds_lef.py`` are those of the 1.0 read-back::
 
   $PYTHON_EXE runs/handoff_readback/dummy_top.py build/handoff/nr3d.v build/readback/2.0/chip.v
@@ -448,7 +449,7 @@ unchanged. ``pin_moves.py`` and ``port_groups.py`` are new. The dummy top,
   python3 runs/handoff_readback_2_0/lib_arcs.py build/handoff/nr3d_slow.lib build/handoff-1.1/nr3d_slow.lib
   HANDOFF_DIR=build/handoff READBACK_VIEW=netlist READBACK_CORNER=slow \
     READBACK_SDC=build/handoff/nr3d_func_slow.sdc READBACK_TABLE=build/h10-readback/sta/2.0/netlist_func_slow.txt \
-    sta -no_init -no_splash -exit runs/handoff_readback_2_0/port_slack.tcl
+    sta -no_init -no_splash -exit runs/handoff_readback_1_1/port_slack.tcl
   python3 runs/handoff_readback_2_0/port_groups.py build/h10-readback/sta/2.0/netlist_func_slow.txt \
     build/h10-readback/sta/1.1/netlist_func_slow.txt scan_en test_mode
   $PYTHON_EXE runs/handoff_readback/gds_lef.py build/handoff/nr3d.gds build/handoff/nr3d.lef \

@@ -25,16 +25,16 @@ and the supply feed's three pairs, and found no fault there. Sign-off's hold
 slack at the fast corner, the floorplan check and sign-off's ir cover them
 on the derivative.
 
-The last column names the run that covers each case. Bench runs are given
-by the name the testbench calls them (``test=...``). The runs named in rows
-CD-1 to CD-7 passed in the release 2.0 run at commit ``590edd5`` (run record
+The last column names the run that covers each case. Bench runs are given by
+the name the testbench calls them (``test=...``). The runs named in rows CD-1
+to CD-7 passed in the release 2.0 run at commit ``590edd5`` (run record
 "Release 2.0"), except ``make compact-congestion`` and ``make
-compact-paths``, which ran on the same layout before it (run record "Compact
-derivative: release 1.1 in a smaller outline"). Those in rows ECO1-1 to ECO1-9 in the release 1.1 run at
-commit ``d7498ea`` (run record "Release 1.1"). Every run named in the rows before them passed in the
-release 1.0 run at commit ``5a7c02e`` (run record "Release
-1.0"), on the layout first built at commit ``d7db1ee``. Results
-stand in the README's table and in runs/.
+compact-stage-paths``, which ran on the same layout before it (run record
+"Compact derivative: release 1.1 in a smaller outline"). Those in rows ECO1-1
+to ECO1-9 in the release 1.1 run at commit ``d7498ea`` (run record "Release
+1.1"). Every run named in the rows before them passed in the release 1.0 run
+at commit ``5a7c02e`` (run record "Release 1.0"), on the layout first built at
+commit ``d7db1ee``. Results stand in the README's table and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ stand in the README's table and in runs/.
        1.7 ns, so about 3.5 ns are left.
      - Minor
      - Corrected in the plan.
-     - ``make compact-paths`` at placement and global route (stall paths
+     - ``make compact-stage-paths`` at placement and global route (stall paths
        +2.888 and +2.711 ns); sign-off slack
    * - CD-5. Stream control was placed in two regions
      - The regions table put it in the logic region, the text counted it in
@@ -359,7 +359,7 @@ stand in the README's table and in runs/.
      - Minor
      - The plan says nothing fences it and gives both cases. The first
        layout put it in the west channel.
-     - ``make compact-paths``
+     - ``make compact-stage-paths``
    * - CD-6. The cell count had no source
      - ECO 1 added 44 cells, yet the plan used 32,450 cells, 1,380 more
        than release 1.0 plus the ECO.

@@ -1135,7 +1135,7 @@ did in the first layout, the farthest load, at the east end, lies about
 wire, that adds about 0.9 ns to the 4.87 ns of that section, which leaves
 about 3.5 ns of the 9.26 ns period. The worst setup paths from the stream
 control's registers, the row copies and the active parameter set are read at
-placement and at global route (``make compact-paths``).
+placement and at global route (``make compact-stage-paths``).
 
 Power grid and supply feed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

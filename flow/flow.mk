@@ -110,17 +110,49 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/finish.odb flow/gds.py
 # PICTURE
 OPENROAD ?= openroad
 
+# picture, layout folder, script, further settings
+define picture_run
+	@mkdir -p $(2)/reports/picture
+	QT_QPA_PLATFORM=offscreen PICTURE=$(1) $(4) $(OPENROAD) -no_init -no_splash -exit flow/$(3).tcl
+endef
+
 runs/placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$@ \
-	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+	$(call picture_run,$@,$(FLOW_DIR),picture,PICTURE_DEF=$(FLOW_DIR)/placed.def)
 
 runs/routed.png runs/congestion.png &: $(FLOW_DIR)/final.gds flow/routed_picture.tcl
-	@mkdir -p $(FLOW_DIR)/reports/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=runs/routed.png \
-	  CONGESTION_PICTURE=runs/congestion.png CONGESTION_REPORT=$(FLOW_DIR)/reports/picture/congestion.rpt \
-	  $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl
+	$(call picture_run,runs/routed.png,$(FLOW_DIR),routed_picture,PICTURE_DEF=$(FLOW_DIR)/final.def \
+	  CONGESTION_PICTURE=runs/congestion.png CONGESTION_REPORT=$(FLOW_DIR)/reports/picture/congestion.rpt)
 
 picture: runs/placed.png runs/routed.png runs/congestion.png
+
+# STALL AND BROADCAST PATHS
+# The worst setup paths from the stall enables' registers, the row copies
+# and the parameter set on a placed or globally routed database. Timing
+# before the clock tree is ideal, and parasitics come from placement before
+# global route.
+PATHS_STAGE ?= global_route
+PATHS_STAGES := place scan_stitch detail_place cts global_route
+
+.PHONY: stage-paths
+stage-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
+	@test -n "$(filter $(PATHS_STAGE),$(PATHS_STAGES))" || { echo "stage-paths: PATHS_STAGE is one of $(PATHS_STAGES)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/reports/paths_$(PATHS_STAGE)
+	FLOW_INPUT=$< FLOW_REPORTS=$(FLOW_DIR)/reports/paths_$(PATHS_STAGE) \
+	  PATHS_CLOCK_TREE=$(if $(filter cts global_route,$(PATHS_STAGE)),1,0) \
+	  PATHS_PARASITICS=$(if $(filter global_route,$(PATHS_STAGE)),global_routing,placement) \
+	  $(call STAGE_RUN,paths_$(PATHS_STAGE),flow/stage_paths.tcl)
+	@cat $(FLOW_DIR)/reports/paths_$(PATHS_STAGE)/paths.rpt
+
+# CONGESTION
+# The global route of the clock tree's database, layer by layer, with the
+# overflow and the tightest area.
+.PHONY: congestion
+congestion: $(FLOW_DIR)/cts.odb
+	@mkdir -p $(FLOW_DIR)/reports/congestion
+	FLOW_INPUT=$< FLOW_REPORTS=$(FLOW_DIR)/reports/congestion $(call STAGE_RUN,congestion,flow/congestion.tcl)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_DIR)/logs/congestion.log \
+	  | tee $(FLOW_DIR)/reports/congestion/congestion.rpt
+	@grep -q 'Total wirelength' $(FLOW_DIR)/reports/congestion/congestion.rpt
 
 # EQUIVALENCE
 # The last netlist of the checked flow, with scan stitched, against the RTL.

@@ -1,11 +1,7 @@
 source flow/settings.tcl
 set clock_tree_built $::env(PATHS_CLOCK_TREE)
 open_stage
-
-# Global routes where the stage has them, placement estimates before.
-if {[catch {estimate_parasitics -global_routing}]} {
-  estimate_parasitics -placement
-}
+estimate_parasitics -$::env(PATHS_PARASITICS)
 
 # STALL AND BROADCAST PATHS
 # The stall enables leave the stream control's registers, and the center

@@ -94,15 +94,16 @@ where the window and the SRAM read data run east:
   Total          1094113        282257           25.80%             0 /  0 /  0
   [INFO GRT-9011] Tightest area (403.2, 504.0) (432.0, 532.8) um: 90% of what detailed routing can fill; 0.0% of the die is above 100%.
 
-Release 1.0's same route uses 18.89% in total, with its tightest area at
-94%. The congestion picture (``runs/compact_congestion.png``) shows the west
+Release 1.0's same route (``make congestion``) uses 18.89% in total, with
+its tightest area at 94%. The congestion picture (``runs/compact_congestion.png``) shows the west
 channel and a line along the previous-frame SRAMs' pin bands as the busiest
 parts, none of them over capacity. Detailed routing then ended with 0
 violations.
 
 The stall enables and the broadcast nets were the paths most likely to
-suffer from the new floor, so ``make compact-paths`` reads their worst setup
-paths at placement and at global route:
+suffer from the new floor, so ``make compact-stage-paths`` reads their worst
+setup paths at placement and at global route, and ``make stage-paths`` does
+the same on release 1.0:
 
 .. list-table:: Worst setup slack from each group's registers (ns)
    :header-rows: 1

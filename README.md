@@ -293,7 +293,7 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make eco-final` | the ECO's patched copy, reference synthesis, ECO stage, finishing and GDS in `build/eco1/` |
 | `make eco-bench` | the twelve bench runs on the patched copy |
 | `make compact-final` | the derivative from synthesis to GDS in `build/compact/` (`compact-place`, `compact-route` and the other stages too) |
-| `make compact-congestion`, `make compact-paths` | the derivative's global route by layer, and the worst stall and broadcast paths at a stage |
+| `make congestion`, `make stage-paths` | the global route of the clock tree's database by layer, and the worst stall and broadcast paths at a stage, for release 1.0 (`compact-congestion` and `compact-stage-paths` for the derivative) |
 | `make signoff` | release 1.0 from a clean checkout, the ECO on it and the compact derivative, the three whole sign-off runs and the own checks on the three layouts |
 | `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 2.0 in `build/handoff/` (`make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
 | `make release` | `make signoff`, the derivative's release bars and `make handoff`, in order |

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a sign-off [power] table that feeds the block where the chip's
-TopMetal2 straps cross the block's TopMetal1 straps of the same net."""
 import argparse
 import re
 import sys
@@ -31,7 +29,8 @@ def block_straps(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Writes a sign-off [power] table that feeds the block where the chip's"
+                                     " TopMetal2 straps cross the block's TopMetal1 straps of the same net.")
     parser.add_argument("layout", help="DEF of the finished block")
     arguments = parser.parse_args()
     straps = block_straps(arguments.layout)

@@ -51,3 +51,4 @@ compact_whole_1,c1a060d,whole sign-off of the compact derivative,1.075,0.000,0.0
 ci_clean_clone_7,590edd5,CI with the compact derivative's flow through placement equivalence floorplan targets and early run (11 of 11 steps 420 s empty HOME),,,,,,
 release_2_0,590edd5,clean checkout: make signoff (1.0 ECO and derivative) and the derivative's release bars and hand-off,1.075,0,0.065,,0,601791
 ci_clean_clone_8,befa80c,CI on a clean clone with an empty HOME after the release records (11 of 11 steps 312 s),,,,,,
+report_targets_mend,2027b42,path and congestion reports of both layouts and the 2.0 read-back rerun after their targets moved; figures pictures and port tables unchanged,2.711,,,0,,

@@ -48,7 +48,9 @@ folder and run `make release`. On the way, `make signoff` rebuilds release
 those of releases 1.0 and 1.1, and signs off all three. `make handoff` writes
 the views of 2.0 into `build/handoff/`, `make handoff-1.1` and `make
 handoff-1.0` those of the earlier releases. The commits after `590edd5`
-change only documents and run records.
+change documents, run records and the report, picture and read-back targets.
+None touches a layout stage or a view: the path and congestion reports, the
+pictures and the 2.0 read-back's port tables came out the same after them.
 
 ## Release 1.1
 

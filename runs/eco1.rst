@@ -263,11 +263,59 @@ Runs before the final layout
   It rebuilt the same DEF byte for byte, and ``make eco-checks`` passed on
   it.
 
+Bypass faults in sign-off
+-------------------------
+
+After release 2.0's review the seven broken copies became ``[[fault]]``
+entries of ``signoff/nr3d_eco1.toml`` (commit ``2f06cd4``). Each is a patch
+of the patched copy in ``tests/faults/bypass_*.patch`` and must turn the
+bench item ``run/test=bypass,seed=7`` from pass to fail. Built by hand in
+folders of their own, the clean copy passed the bypass run and each fault
+failed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Edit
+     - First error of the bypass run
+   * - ``bypass_blend_flag``
+     - the blend flag is loaded without the bypass mask
+     - case 1 pixel (0, 0): output 6628, expected 652d
+   * - ``bypass_live_bit``
+     - the pixel side takes CTRL.BYPASS from the register, uncommitted
+     - case 8 pixel (0, 0): output 6627, expected 682c
+   * - ``bypass_prev_stopped``
+     - the previous-frame stream stops in a bypassed frame (TEMPORAL_EN
+       masked by BYPASS where the top module passes it on)
+     - 0 previous-frame beats were taken in the bypassed workload
+   * - ``bypass_pixel_reset``
+     - the first copy after a pixel reset drops the bit
+     - the frame after a pixel reset alone with BYPASS committed came out
+       filtered
+   * - ``bypass_config_reset``
+     - a configuration reset clears the active bit
+     - the frame after a configuration reset alone with BYPASS committed
+       came out filtered
+   * - ``bypass_tuser_sample``
+     - the bit is sampled at the TUSER beat
+     - a frame held back by BIST came out filtered
+   * - ``bypass_drain_copy``
+     - the pixel side reads as idle during the drain, so a set is copied
+       under the last pixels of a frame
+     - case 7 pixel (27, 15): output 71d0, expected 6fd8
+
+``signoff run signoff/nr3d_eco1.toml --only faults`` then caught all seven
+in 300 s (its report: faults pass, 7 items, each "caught by
+bench:run/test=bypass,seed=7"), and the whole ECO run of the release 2.0 run planted them again
+(``faults 7 of 7 items passed, 79 s``). The faults were run only against the
+bypass item, not through the other eleven bench runs.
+
 What was not run
 ----------------
 
 - No hold or timing repair: the layout had no violation, so the stage has
   none.
-- No mutant of sign-off's draw falls on the new logic. The broken copies
-  above stand in for them and are not part of any check.
+- No mutant of sign-off's draw falls on the new logic. The seven faults
+  above stand in for them.
 - Metal density and fill stay the chip's, as in release 1.0.

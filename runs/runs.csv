@@ -52,3 +52,6 @@ ci_clean_clone_7,590edd5,CI with the compact derivative's flow through placement
 release_2_0,590edd5,clean checkout: make signoff (1.0 ECO and derivative) and the derivative's release bars and hand-off,1.075,0,0.065,,0,601791
 ci_clean_clone_8,befa80c,CI on a clean clone with an empty HOME after the release records (11 of 11 steps 312 s),,,,,,
 report_targets_mend,2027b42,path and congestion reports of both layouts and the 2.0 read-back rerun after their targets moved; figures pictures and port tables unchanged,2.711,,,0,,
+eco1_faults_1,2f06cd4,sign-off faults of ECO 1 alone: seven bypass faults each caught by the bypass run (300 s),,,,,,
+compact_equiv_1,bc46a6a,equivalence of the derivative's stitched netlist against the patched RTL (equivalent 20 s),,,,,,
+compact_checks_1,98015d1,own checks on the derivative: four-state reset scan shift skew 0.348 ns floorplan targets,,,,,,

@@ -55,3 +55,4 @@ report_targets_mend,2027b42,path and congestion reports of both layouts and the 
 eco1_faults_1,2f06cd4,sign-off faults of ECO 1 alone: seven bypass faults each caught by the bypass run (300 s),,,,,,
 compact_equiv_1,bc46a6a,equivalence of the derivative's stitched netlist against the patched RTL (equivalent 20 s),,,,,,
 compact_checks_1,98015d1,own checks on the derivative: four-state reset scan shift skew 0.348 ns floorplan targets,,,,,,
+ci_clean_clone_9,1a1568b,CI on a clean clone with an empty HOME after the report-target mends (11 of 11 steps 298 s),,,,,,

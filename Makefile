@@ -12,6 +12,7 @@ export PDK_ROOT FLOW_HOME
 -include tb/tb.mk
 -include checks/checks.mk
 -include checks/own.mk
+-include checks/power.mk
 -include eco/eco.mk
 -include flow/compact.mk
 

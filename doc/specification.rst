@@ -1162,6 +1162,187 @@ releases 1.0 and 1.1 this class had the least hold slack of the block,
 +0.041 ns at the fast corner. Hold repair at the global route keeps its
 0.1 ns margin, and sign-off reports the class for the derivative.
 
+Low-power derivative (release 2.1)
+----------------------------------
+
+Release 2.1 is release 2.0 with less power on the bench workload, at most
+55.3 mW against the 65.03 mW of release 2.0's sign-off run. Function,
+register map, ports, pins, die and core are release 2.0's, and it replaces
+release 2.0 in place. The RTL is the patched copy of release 2.0 with
+``lowpower/rtl.patch`` applied after ``eco/rtl.patch``, synthesized from
+scratch with release 2.0's synthesis settings and constraints. The layout
+uses release 2.0's floorplan settings (``flow/lowpower.tcl`` reads
+``flow/compact.tcl``) and adds a spare-cell set. The SRAMs stay where they
+are, since the new data flow moves no SRAM traffic between the two groups.
+
+Measured breakdown
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0's run gives 24.09 mW in the six SRAMs, 24.28 mW in 4,616 flops,
+6.95 mW in 1,065 clock tree buffers and 9.2 mW in the rest (run record
+"Power recovery (release 2.1)", section "Release 2.0 breakdown"). The
+line-buffer SRAMs take 18.02 mW and the previous-frame SRAMs 6.08 mW. The
+workload is three frames of 128 x 64 pixels, the first without blending,
+with 512 cycles between frames.
+
+In release 2.0 every SRAM reads one pair and writes one pair in each slot
+pair, since each row moves one SRAM down the cascade. The kit's Liberty view
+prices a read at 48.27 pJ and a write at 58.92 pJ on the rising A_CLK edge,
+and an idle cycle with A_MEN low and A_WEN and A_REN low at nothing.
+
+Rotating row store
+~~~~~~~~~~~~~~~~~~
+
+Rows no longer move. Row y of a frame is written into line-buffer SRAM
+y mod 4, over row y - 4, and stays there until row y + 4 replaces it. The
+previous frame's row y - 1, which arrives in slot row y, goes into
+previous-frame SRAM (y - 1) mod 2. The slot schedule is unchanged:
+
+- In slot 2p every SRAM that holds a row of the current or the next row's
+  window reads pair p + 1, or pair 0 of the next row in slot W - 2.
+- In slot 2p + 1 only the SRAM at its turn writes, the live pair p at
+  address p. Pair p of the row it replaces was read in slot 2p - 2, so the
+  old row is out before it is overwritten.
+- The write data is the live pair ``{in_head, column_live}`` for all four
+  line SRAMs, and its previous-frame equivalent for both previous-frame
+  SRAMs. A_DIN of an SRAM that is not written is ignored.
+- Each SRAM has its own A_MEN and A_WEN. A_REN, the address and the pin
+  register capture stay shared.
+
+The turn is a one-hot register in ``stream_ctrl`` that rotates at each row
+step and is set to SRAM 0 (line) and SRAM 1 (previous frame) between frames.
+
+The read data goes back into row order in the window's existing source
+select. ``row_select`` already picks, for each window row j, the live beat or
+one of the four pin registers, because of border clamping. Its one-hot code
+now names the SRAM that holds row y - k, 1 + ((y - k) mod 4), in place of
+SRAM k - 1. The select is a register computed a row ahead, so the read path
+from the pin register to the stage-2 column register has no new gate. The
+previous-frame select works the same way with (y - 1 - k) mod 2.
+
+Cases at the edges of a frame:
+
+- First rows. Rows 0 to 3 write SRAMs 0 to 3 in turn. Row y reads only the
+  SRAMs that hold rows 0 to y - 1 of this frame, plus the next row's, so row
+  0 reads SRAM 0 alone and no stored row of an earlier frame is selected,
+  as before.
+- Border slots. The right-border slots at the end of a line take no beat and
+  make no SRAM access. When lines follow back to back they share the next
+  line's first slots, whose accesses are that line's.
+- Flush. The two flush rows take no beat, so they write nothing. Rows
+  rows_in - 1 to rows_in - 4 stay in their SRAMs and the clamped selects of
+  the flush rows find them by the same rule.
+- Heights that are not a multiple of four. The turn restarts at SRAM 0 with
+  every frame, so a frame of any height starts the same way, and the last
+  rows are found by y mod 4 wherever the rotation stood.
+- A stream error in mid-frame. The damaged row and the next one run as flush
+  rows, as in release 2.0. The write in the slot that sees the mismatch
+  still happens, and goes over a pair that the flush rows never select.
+- A pixel reset in mid-frame resets the turn with the rest of
+  ``stream_ctrl``, and the next frame starts at SRAM 0.
+- BIST runs only between frames and drives the SRAMs through their own BIST
+  pins, so the rotation does not affect it. The frame after a test starts at
+  SRAM 0 and reads no stored row of an earlier frame.
+- Bypass changes only the arithmetic. The rows rotate and the previous frame
+  is read as in any other frame.
+
+Release 2.0's cascade write-address assertion no longer describes the design.
+An assertion in the top module now checks every functional write, stalls
+included, with rows and columns counted from the slot enable and the frame
+width: row y goes only into line SRAM y mod 4 and previous-frame row y - 1
+only into SRAM (y - 1) mod 2, at most one SRAM of each group is written in a
+slot, the write falls in column 2p + 1 at address p, and from row 4 (previous
+frame, row 2) the address written is the one that SRAM read two read slots
+before.
+
+Other savings
+~~~~~~~~~~~~~
+
+- Previous-frame path. The previous-frame values and the motion factor
+  travel beside the filter from the copy stage to the blend, and are read
+  only for a blended pixel. Their registers now load under clock gates
+  enabled by the pixel's own blend flag. The previous-frame window loads only
+  in frames that read the previous frame or have started blending.
+- Parameter copies. The per-row copies of LO and SHIFT and the spatial
+  weights loaded in every cycle, though parameters change only between
+  frames with the pipeline empty. They now load with the frame's first
+  output pixel alone.
+
+Timing
+~~~~~~
+
+- The write data now runs from the live pair's registers to all four
+  line-buffer SRAMs, up to about 450 um in the west channel, where release
+  2.0 wired SRAM to SRAM. The longer wires help hold. The cascade hold class,
+  +0.072 ns in release 2.0, is gone.
+- A_MEN of each SRAM now has the read mask (an OR of ten select bits, all
+  registers) and the turn beside the slot enable. A_MEN needs 0.31 to
+  0.97 ns of setup at the slow corner, and the slot enable's paths had
+  +2.7 ns at global route in release 2.0.
+- The read path is unchanged (section "SRAM read path").
+- Latency is unchanged. The bench measures 19 cycles, as in release 2.0.
+
+Power budget
+~~~~~~~~~~~~
+
+Each item is derived from release 2.0's measured figure. Access counts are
+per pair column of one 128 x 64 frame, over its 64 input and 2 flush rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Arithmetic
+     - Release 2.1 (mW)
+   * - Line-buffer SRAMs
+     - 18.02
+     - 264 reads and 264 writes become 258 reads and 64 writes,
+       (258 x 48.27 + 64 x 58.92) / (264 x 107.19) = 0.573
+     - 10.33
+   * - Previous-frame SRAMs
+     - 6.08
+     - 132 and 132 become 129 reads and 64 writes, 0.707
+     - 4.29
+   * - Previous-frame path, blend flag gating
+     - 3.02
+     - previous_line data, factor_line, motion and previous-frame window,
+       idle in the first of three frames
+     - 2.02
+   * - Parameter copies
+     - 0.51
+     - LO and SHIFT copies (60 of the 140 row-copy flops of 0.97 mW) and
+       the spatial weights, loaded once a frame
+     - 0.05
+   * - Rest
+     - 37.40
+     - unchanged
+     - 37.40
+   * - Total
+     - 65.03
+     -
+     - 54.1
+
+The budget leaves 1.2 mW against the target. It does not count the clock
+tree buffers behind the new gates, which stop with their flops, nor the new
+gates and the read mask, which add a little. All figures rest on the SRAM's
+typical-only view and are estimates.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries a spare-cell set for later metal-only changes, created
+after global placement by ``flow/spares.tcl`` from the settings in
+``flow/lowpower.tcl``. There are 24 clusters of 10 gates (two NAND2, two
+NOR2, an inverter, a buffer, a MUX2, an A21OI, an XOR2 and an AND2) with a
+tie cell each, 240 gates in all, about 0.75% of the logic cells. The
+clusters stand on a grid over the logic area, away from the SRAMs, their
+halos and the pin bands, so that a fix anywhere finds one within a few
+hundred micrometres. Their inputs are tied low, their outputs are open, and
+they are marked so that no repair step removes or resizes them. They hold no
+flop, because a marked spare flop stops the clock tree builder and would sit
+on no scan chain. The run record counts them apart from the function's cells.
+
 Risks
 -----
 

@@ -15,6 +15,7 @@ export PDK_ROOT FLOW_HOME
 -include checks/power.mk
 -include eco/eco.mk
 -include flow/compact.mk
+-include lowpower/lowpower.mk
 
 SIGNOFF_CONFIG := signoff/nr3d.toml
 ECO_SIGNOFF_CONFIG := signoff/nr3d_eco1.toml

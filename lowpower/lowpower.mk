@@ -1,0 +1,65 @@
+# LOW-POWER DERIVATIVE: RELEASE 2.1
+# Release 2.0's function with the rotating row store and the other power
+# changes. Release 1.1's patches and then lowpower/rtl.patch are applied to a
+# copy, which is synthesized from scratch and laid out by the block's stage
+# scripts with release 2.0's floorplan settings and a spare-cell set.
+LOWPOWER_DIR ?= build/lowpower
+LOWPOWER_SRC := $(LOWPOWER_DIR)/src
+LOWPOWER_DESIGN := lowpower/design.json
+LOWPOWER_PATCHES := $(ECO_PATCHES) lowpower/rtl.patch
+LOWPOWER_RTL_SOURCES := $(addprefix $(LOWPOWER_SRC)/,$(RTL_SOURCES))
+LOWPOWER_SETTINGS := flow/lowpower.tcl
+
+# PATCHED COPY
+$(LOWPOWER_SRC)/patched.sum: $(ECO_COPIED) $(LOWPOWER_PATCHES) FORCE
+	$(call content_stamp,$(LOWPOWER_PATCHES))
+
+$(LOWPOWER_SRC)/stamp: $(LOWPOWER_SRC)/patched.sum
+	rm -rf $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/model $(LOWPOWER_SRC)/tb $(LOWPOWER_SRC)/tests
+	mkdir -p $(LOWPOWER_SRC)/tests
+	cp -r rtl model tb $(LOWPOWER_SRC)/
+	cp -r tests/cases $(LOWPOWER_SRC)/tests/
+	for patch in $(LOWPOWER_PATCHES); do \
+	  patch -d $(LOWPOWER_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+	done
+	touch $@
+
+$(LOWPOWER_RTL_SOURCES): $(LOWPOWER_SRC)/stamp
+
+.PHONY: lowpower-src
+lowpower-src: $(LOWPOWER_SRC)/stamp
+
+# BENCH ON THE PATCHED COPY
+LOWPOWER_BENCH_DIR := $(LOWPOWER_DIR)/tb
+
+$(LOWPOWER_BENCH_DIR)/bench.f: $(LOWPOWER_SRC)/stamp lowpower/lowpower.mk
+	@mkdir -p $(LOWPOWER_BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL +incdir+$(LOWPOWER_SRC)/tests/cases $(LOWPOWER_RTL_SOURCES) $(BENCH_KIT_MODELS) \
+	  $(LOWPOWER_SRC)/tb/nr3d_tb.sv > $@
+
+$(LOWPOWER_BENCH_DIR)/obj/bench: $(LOWPOWER_BENCH_DIR)/bench.f
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(LOWPOWER_BENCH_DIR)/obj -o bench -f $< \
+	  > $(LOWPOWER_BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(LOWPOWER_BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: lowpower-bench lowpower-bench-sim
+lowpower-bench: $(LOWPOWER_BENCH_DIR)/obj/bench
+	@mkdir -p $(LOWPOWER_BENCH_DIR)/verilator
+	BENCH_DESIGN=$(LOWPOWER_DESIGN) tb/run_bench.sh $(LOWPOWER_BENCH_DIR)/verilator $(BENCH_JOBS) \
+	  $(LOWPOWER_BENCH_DIR)/obj/bench
+
+lowpower-bench-sim: $(LOWPOWER_BENCH_DIR)/bench.f
+	@mkdir -p $(LOWPOWER_BENCH_DIR)/sim
+	BENCH_DESIGN=$(LOWPOWER_DESIGN) tb/run_bench.sh $(LOWPOWER_BENCH_DIR)/sim $(BENCH_JOBS) \
+	  $(call BENCH_SIM,$(LOWPOWER_BENCH_DIR)/bench.f,$(BENCH_TOP),1)
+
+# LAYOUT
+# Each target runs the block's target of the same name on the derivative's
+# folder, as the compact derivative's do.
+LOWPOWER_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LOWPOWER_DIR) SYNTH_DIR=$(LOWPOWER_DIR)/synth \
+	RTL_SOURCES="$(LOWPOWER_RTL_SOURCES)" FLOW_VARIANT_SETTINGS=$(LOWPOWER_SETTINGS)
+
+LOWPOWER_TARGETS := synth floorplan global-place place cts global-route route final equiv flow-ci \
+	stage-paths congestion
+.PHONY: $(addprefix lowpower-,$(LOWPOWER_TARGETS))
+$(addprefix lowpower-,$(LOWPOWER_TARGETS)): lowpower-%: lowpower-src
+	$(LOWPOWER_MAKE) $*

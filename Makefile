@@ -16,10 +16,12 @@ export PDK_ROOT FLOW_HOME
 -include eco/eco.mk
 -include flow/compact.mk
 -include lowpower/lowpower.mk
+-include tests/unit/unit.mk
 
 SIGNOFF_CONFIG := signoff/nr3d.toml
 ECO_SIGNOFF_CONFIG := signoff/nr3d_eco1.toml
 COMPACT_SIGNOFF_CONFIG := signoff/nr3d_compact.toml
+LOWPOWER_SIGNOFF_CONFIG := signoff/nr3d_lowpower.toml
 SIGNOFF_FLAGS ?=
 
 .PHONY: model-test
@@ -27,9 +29,10 @@ model-test:
 	python3 -m pytest model -q
 
 # CONTINUOUS INTEGRATION
-# Function of release 1.0 and of the ECO's patched copy, then for release 1.0
-# and the compact derivative the flow through placement, equivalence, the
-# floorplan targets and the early constraint run.
+# Function of release 1.0 and of the patched copies of ECO 1 and the
+# low-power derivative with its unit benches, then for release 1.0 and the
+# two derivatives the flow through placement, equivalence, the floorplan
+# targets and the early constraint run.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-eco-function ci-early
@@ -50,6 +53,17 @@ ci-compact-floorplan: compact-place
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(COMPACT_DIR)/placed.def \
 	  FLOORPLAN_FLAGS="--variant-settings $(COMPACT_SETTINGS) --utilization $(COMPACT_UTILIZATION_PCT) --max-die-area $(COMPACT_DIE_AREA_UM2)"
 
+.PHONY: ci-lowpower-function ci-lowpower-early ci-lowpower-floorplan
+ci-lowpower-function: lowpower-src
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-lowpower-function
+
+ci-lowpower-early: lowpower-place
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --early $(LOWPOWER_DIR)/placed.def --out $(SIGNOFF_OUT)/ci-lowpower-early
+
+ci-lowpower-floorplan: lowpower-place
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(LOWPOWER_DIR)/placed.def \
+	  FLOORPLAN_FLAGS="--variant-settings $(COMPACT_SETTINGS) --utilization $(LOWPOWER_UTILIZATION_PCT) --max-die-area $(COMPACT_DIE_AREA_UM2)"
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-xprop-rtl check-xprop-selftest
@@ -62,14 +76,28 @@ ci:
 	$(MAKE) compact-flow-ci
 	$(MAKE) ci-compact-floorplan
 	$(MAKE) ci-compact-early
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) ci-lowpower-function
+	$(MAKE) lowpower-unit power-units-selftest
+	$(MAKE) lowpower-flow-ci
+	$(MAKE) ci-lowpower-floorplan
+	$(MAKE) ci-lowpower-early
+	@echo "ci: 16 passed, 0 failed"
 
 # SIGN-OFF
-# Release 1.0 from a clean checkout to GDS, its whole sign-off run and the
-# project's own checks, then ECO 1 on its routed database and the compact
-# derivative from its own synthesis, each with the same.
-.PHONY: signoff
+# make signoff builds the newest release, the low-power derivative (2.1),
+# from a clean checkout to GDS with release 2.0's layout as its frozen start,
+# and runs its whole sign-off and the project's own checks on it.
+# make signoff-earlier does the same for release 1.0, ECO 1 (release 1.1) on
+# its routed database and the compact derivative (release 2.0).
+.PHONY: signoff signoff-earlier
 signoff:
+	$(MAKE) compact-final lowpower-final
+	status=0; \
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_lowpower || status=1; \
+	$(MAKE) -k lowpower-checks || status=1; \
+	exit $$status
+
+signoff-earlier:
 	$(MAKE) final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d || status=1; \
@@ -84,16 +112,18 @@ signoff:
 	exit $$status
 
 # RELEASE
-# Sign-off from the checkout, the release bars of the compact derivative,
-# then its hand-off views.
+# Sign-off of all four layouts from the checkout, the release bars of the
+# low-power derivative, then its hand-off views.
 .PHONY: release
 release:
+	$(MAKE) signoff-earlier
 	$(MAKE) signoff
-	signoff run $(COMPACT_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 	$(MAKE) handoff
 
 .PHONY: help
 help:
 	@echo "targets: bench cases model-test synth floorplan place route final check-floorplan equiv ci signoff handoff release"
 	@echo "ECO 1: eco-src eco-bench eco-synth eco eco-final eco-checks handoff-1.1 handoff-1.0"
-	@echo "compact derivative: compact-synth compact-floorplan compact-place compact-route compact-final compact-equiv compact-paths compact-checks"
+	@echo "compact derivative: compact-synth compact-floorplan compact-place compact-route compact-final compact-equiv compact-stage-paths compact-checks handoff-2.0"
+	@echo "low-power derivative: lowpower-src lowpower-bench lowpower-unit lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-equiv lowpower-checks signoff-earlier"

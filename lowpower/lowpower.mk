@@ -63,3 +63,32 @@ LOWPOWER_TARGETS := synth floorplan global-place place cts global-route route fi
 .PHONY: $(addprefix lowpower-,$(LOWPOWER_TARGETS))
 $(addprefix lowpower-,$(LOWPOWER_TARGETS)): lowpower-%: lowpower-src
 	$(LOWPOWER_MAKE) $*
+
+# PROJECT CHECKS ON THE DERIVATIVE
+# Four-state reset, scan shift, clock skew and the floorplan targets with
+# release 2.0's outline and the derivative's own utilization.
+LOWPOWER_CHECK_DIR := build/checks/lowpower
+LOWPOWER_UTILIZATION_PCT ?= 68.4
+
+.PHONY: lowpower-checks
+lowpower-checks: lowpower-src
+	$(MAKE) -k check-xprop check-scan check-skew check-floorplan CHECK_DIR=$(LOWPOWER_CHECK_DIR) \
+	  RTL_SOURCES="$(LOWPOWER_RTL_SOURCES)" XPROP_NETLIST=$(LOWPOWER_DIR)/final.v \
+	  SCAN_NETLIST=$(LOWPOWER_DIR)/final.v SCAN_REPORT=$(LOWPOWER_DIR)/reports/scan_stitch/scan_chains.rpt \
+	  SKEW_DEF=$(LOWPOWER_DIR)/final.def FLOORPLAN_DEF=$(LOWPOWER_DIR)/final.def \
+	  FLOORPLAN_FLAGS="--variant-settings $(COMPACT_SETTINGS) --utilization $(LOWPOWER_UTILIZATION_PCT) --max-die-area $(COMPACT_DIE_AREA_UM2)"
+
+# PICTURES
+runs/lowpower_placed.png: $(LOWPOWER_DIR)/detail_place.odb flow/picture.tcl
+	$(call picture_run,$@,$(LOWPOWER_DIR),picture,PICTURE_DEF=$(LOWPOWER_DIR)/placed.def)
+
+runs/lowpower_routed.png runs/lowpower_congestion.png &: $(LOWPOWER_DIR)/final.gds flow/routed_picture.tcl
+	$(call picture_run,runs/lowpower_routed.png,$(LOWPOWER_DIR),routed_picture,PICTURE_DEF=$(LOWPOWER_DIR)/final.def \
+	  CONGESTION_PICTURE=runs/lowpower_congestion.png CONGESTION_REPORT=$(LOWPOWER_DIR)/reports/picture/congestion.rpt)
+
+# HAND-OFF VIEWS
+# From release 2.1 the views are the derivative's. HANDOFF_RELEASE=2.0 and
+# the targets of the earlier releases write theirs.
+ifeq ($(HANDOFF_RELEASE),)
+handoff: FLOW_DIR := $(LOWPOWER_DIR)
+endif

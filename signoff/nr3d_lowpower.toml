@@ -41,3 +41,49 @@ max = 0
 [[goal]]
 figure = "bench_bypass_latency_cycles"
 max = 24
+
+# ROW STORE AND BYPASS FAULTS
+# The turn fault puts rows into the wrong SRAMs, which the row store write
+# assertion reports in the first rows. The bypass faults are release 1.1's,
+# made against the derivative's patched copy in build/lowpower/src. The blend
+# flag fault edits the stage that now also enables the temporal clock gates.
+[[fault]]
+name = "row_store_turn"
+patch = "tests/faults/row_store_turn.patch"
+fails = "bench:run/test=workload"
+says = "row store write"
+
+[[fault]]
+name = "lowpower_bypass_blend_flag"
+patch = "tests/faults/lowpower_bypass_blend_flag.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "lowpower_bypass_live_bit"
+patch = "tests/faults/lowpower_bypass_live_bit.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "lowpower_bypass_prev_stopped"
+patch = "tests/faults/lowpower_bypass_prev_stopped.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "lowpower_bypass_pixel_reset"
+patch = "tests/faults/lowpower_bypass_pixel_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "lowpower_bypass_config_reset"
+patch = "tests/faults/lowpower_bypass_config_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "lowpower_bypass_tuser_sample"
+patch = "tests/faults/lowpower_bypass_tuser_sample.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "lowpower_bypass_drain_copy"
+patch = "tests/faults/lowpower_bypass_drain_copy.patch"
+fails = "bench:run/test=bypass,seed=7"

@@ -1,0 +1,40 @@
+# UNIT BENCHES OF THE LOW-POWER DERIVATIVE
+# Each bench drives the patched copy's RTL and reads its internal signals, which the top-level
+# bench may not do. UNIT_SRC can point at another copy, for example one with a mutant applied.
+UNIT_DIR ?= build/unit-lp
+UNIT_SRC ?= $(LOWPOWER_SRC)
+UNIT_BENCHES := row_store
+UNIT_SOURCES = $(addprefix $(UNIT_SRC)/,$(RTL_SOURCES))
+
+UNIT_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	-j $(BENCH_JOBS)
+
+$(UNIT_DIR)/%/obj/bench: tests/unit/%_tb.sv tests/unit/unit.mk $(UNIT_SRC)/stamp $(UNIT_SOURCES)
+	@mkdir -p $(UNIT_DIR)/$*
+	$(VERILATOR) $(UNIT_VERILATOR_FLAGS) --top-module $*_tb --Mdir $(UNIT_DIR)/$*/obj -o bench \
+	  +define+FUNCTIONAL $(UNIT_SOURCES) $(BENCH_KIT_MODELS) $< \
+	  > $(UNIT_DIR)/$*/build.log 2>&1 || { grep -m 20 '%Error' $(UNIT_DIR)/$*/build.log; exit 1; }
+
+# RUNS
+# A bench passes when it exits 0 within two minutes with PASS as its verdict and no error. Each
+# runs with two seeds.
+UNIT_SEEDS := 1 2
+
+.PHONY: lowpower-unit
+lowpower-unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/obj/bench)
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    log=$(UNIT_DIR)/$$bench/run.seed$$seed.log; \
+	    timeout 120 $(UNIT_DIR)/$$bench/obj/bench +seed=$$seed > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^PASS $$bench" $$log && ! grep -q -e '^FAIL' -e '%Error' $$log; then \
+	      echo "PASS $$bench seed $$seed"; \
+	    else \
+	      echo "FAIL $$bench seed $$seed: exit $$status, $$(grep -m 1 -e '^ERROR' -e '^FAIL' -e '%Error' $$log)"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed

@@ -38,7 +38,11 @@ runs/compact_routed.png runs/compact_congestion.png &: $(COMPACT_DIR)/final.gds 
 	  CONGESTION_PICTURE=runs/compact_congestion.png CONGESTION_REPORT=$(COMPACT_DIR)/reports/picture/congestion.rpt)
 
 # HAND-OFF VIEWS
-# From release 2.0 the views are the derivative's.
-ifeq ($(HANDOFF_RELEASE),)
+# HANDOFF_RELEASE=2.0 writes the derivative's views.
+ifeq ($(HANDOFF_RELEASE),2.0)
 handoff: FLOW_DIR := $(COMPACT_DIR)
 endif
+
+.PHONY: handoff-2.0
+handoff-2.0:
+	$(MAKE) handoff HANDOFF_RELEASE=2.0 HANDOFF_DIR=build/handoff-2.0

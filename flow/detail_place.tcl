@@ -1,6 +1,12 @@
 source flow/settings.tcl
 open_stage
 
+# DERIVATIVE
+# A derivative may ask for spare gates in its own settings.
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
+  source $::env(FLOW_VARIANT_SETTINGS)
+}
+
 # PORT BUFFERS
 buffer_ports
 
@@ -20,6 +26,13 @@ estimate_parasitics -placement
 repair_timing -setup
 clear_pin_bands
 detailed_placement
+
+# SPARE CELLS
+# Spares go on free sites of the legal placement, after the repairs, so that
+# the block's own cells stay where release 2.0 has them.
+if {[info exists spare_cells]} {
+  source flow/spares.tcl
+}
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/placement.rpt
 

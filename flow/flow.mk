@@ -12,8 +12,10 @@ FLOW_SDC ?= constraints/nr3d_func.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
 FLOW_DIR ?= build/flow
-# A derivative's own floorplan settings, empty for the block itself.
+# A derivative's own floorplan settings, empty for the block itself, and any
+# file that they source.
 FLOW_VARIANT_SETTINGS ?=
+FLOW_VARIANT_INPUTS ?=
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 FLOW_THREADS ?= 8
 
@@ -78,12 +80,12 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_REPORTS=$(FLOW_DIR)/reports/$(1) $$(call STAGE_RUN,$(1),flow/$(2).tcl)
 endef
 
-$(eval $(call flow_stage,floorplan,floorplan,$(SYNTH_NETLIST),flow/pins.tcl $(FLOW_VARIANT_SETTINGS)))
+$(eval $(call flow_stage,floorplan,floorplan,$(SYNTH_NETLIST),flow/pins.tcl $(FLOW_VARIANT_SETTINGS) $(FLOW_VARIANT_INPUTS)))
 $(eval $(call flow_stage,scan_swap,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call flow_stage,pdn,pdn,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call flow_stage,place,place,$(FLOW_DIR)/pdn.odb))
 $(eval $(call flow_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/place.odb))
-$(eval $(call flow_stage,detail_place,detail_place,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call flow_stage,detail_place,detail_place,$(FLOW_DIR)/scan_stitch.odb,flow/spares.tcl $(FLOW_VARIANT_SETTINGS) $(FLOW_VARIANT_INPUTS)))
 $(eval $(call flow_stage,cts,cts,$(FLOW_DIR)/detail_place.odb))
 $(eval $(call flow_stage,global_route,global_route,$(FLOW_DIR)/cts.odb))
 $(eval $(call flow_stage,route,route,$(FLOW_DIR)/global_route.odb))

@@ -56,7 +56,8 @@ lowpower-bench-sim: $(LOWPOWER_BENCH_DIR)/bench.f
 # Each target runs the block's target of the same name on the derivative's
 # folder, as the compact derivative's do.
 LOWPOWER_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LOWPOWER_DIR) SYNTH_DIR=$(LOWPOWER_DIR)/synth \
-	RTL_SOURCES="$(LOWPOWER_RTL_SOURCES)" FLOW_VARIANT_SETTINGS=$(LOWPOWER_SETTINGS)
+	RTL_SOURCES="$(LOWPOWER_RTL_SOURCES)" FLOW_VARIANT_SETTINGS=$(LOWPOWER_SETTINGS) \
+	FLOW_VARIANT_INPUTS=$(COMPACT_SETTINGS)
 
 LOWPOWER_TARGETS := synth floorplan global-place place cts global-route route final equiv flow-ci \
 	stage-paths congestion

@@ -87,3 +87,9 @@ fails = "bench:run/test=bypass,seed=7"
 name = "lowpower_bypass_drain_copy"
 patch = "tests/faults/lowpower_bypass_drain_copy.patch"
 fails = "bench:run/test=bypass,seed=7"
+
+[[fault]]
+name = "row_store_missing_write"
+patch = "tests/faults/row_store_missing_write.patch"
+fails = "bench:run/test=workload"
+says = "row store write missing"

@@ -106,57 +106,73 @@ proc free_stretches {point_x point_y} {
 
 # CLUSTERS
 # Each cell takes the free place nearest the point, on the site grid.
+proc place_spare {name master point_x point_y} {
+  set width [$master getWidth]
+  set best {}
+  foreach stretch [free_stretches $point_x $point_y] {
+    lassign $stretch index start end row_x0 orient site_width
+    set first [expr {$row_x0 + (($start - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+    set last [expr {$row_x0 + (($end - $width - $row_x0) / $site_width) * $site_width}]
+    if {$last < $first} continue
+    set wanted [expr {$row_x0 + round(($point_x - $width / 2.0 - $row_x0) / $site_width) * $site_width}]
+    set place_x [expr {min(max($wanted, $first), $last)}]
+    set place_y [expr {$::core_y0 + $index * $::row_height}]
+    set cost [expr {abs($place_x + $width / 2 - $point_x) + abs($place_y + $::row_height / 2 - $point_y)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $index $place_x $place_y $orient]
+    }
+  }
+  if {$best eq ""} {
+    error "spare $name finds no free site near ([expr {$point_x / $::dbu}], [expr {$point_y / $::dbu}])"
+  }
+  lassign $best cost index place_x place_y orient
+
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $place_x $place_y
+  $inst setPlacementStatus PLACED
+  dict lappend ::taken $index [list $place_x [expr {$place_x + $width}]]
+  lappend ::spare_names $name
+  return $inst
+}
+
+# A tie cell drives at most the fanout limit of 8 spare inputs, so a cluster
+# of 20 inputs has three.
+set tie_loads 8
 set spare_names {}
 set spare_nets {}
 set spare_kinds {}
+set ties 0
 set cluster 0
 foreach {x y} $spare_clusters {
-  set cells [list tie $tie_master]
+  set point_x [expr {round($x * $dbu)}]
+  set point_y [expr {round($y * $dbu)}]
+  set tie_net NULL
+  set loads $tie_loads
+  set tie 0
   foreach {master count} $spare_masters {
     regsub {^sg13g2_(.*)_[0-9]+$} [$master getName] {\1} kind
     for {set n 0} {$n < $count} {incr n} {
-      lappend cells "${kind}_$n" $master
-    }
-  }
-
-  set point_x [expr {round($x * $dbu)}]
-  set point_y [expr {round($y * $dbu)}]
-  set net [odb::dbNet_create $block "spare_${cluster}_low"]
-  lappend spare_nets "spare_${cluster}_low"
-  foreach {name master} $cells {
-    set width [$master getWidth]
-    set best {}
-    foreach stretch [free_stretches $point_x $point_y] {
-      lassign $stretch index start end row_x0 orient site_width
-      set first [expr {$row_x0 + (($start - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
-      set last [expr {$row_x0 + (($end - $width - $row_x0) / $site_width) * $site_width}]
-      if {$last < $first} continue
-      set wanted [expr {$row_x0 + round(($point_x - $width / 2.0 - $row_x0) / $site_width) * $site_width}]
-      set place_x [expr {min(max($wanted, $first), $last)}]
-      set place_y [expr {$core_y0 + $index * $row_height}]
-      set cost [expr {abs($place_x + $width / 2 - $point_x) + abs($place_y + $row_height / 2 - $point_y)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $index $place_x $place_y $orient]
+      set inst [place_spare "spare_${cluster}_${kind}_$n" $master $point_x $point_y]
+      dict incr spare_kinds $kind
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {$loads == $tie_loads} {
+          set tie_net [odb::dbNet_create $block "spare_${cluster}_low_$tie"]
+          lappend spare_nets "spare_${cluster}_low_$tie"
+          set tie_inst [place_spare "spare_${cluster}_tie_$tie" $tie_master $point_x $point_y]
+          foreach tie_iterm [$tie_inst getITerms] {
+            if {[$tie_iterm isOutputSignal]} {
+              $tie_iterm connect $tie_net
+            }
+          }
+          incr tie
+          incr ties
+          set loads 0
+        }
+        $iterm connect $tie_net
+        incr loads
       }
-    }
-    if {$best eq ""} {
-      error "spare cluster $cluster at ($x, $y) finds no free site for $name"
-    }
-    lassign $best cost index place_x place_y orient
-
-    set inst [odb::dbInst_create $block $master "spare_${cluster}_$name"]
-    foreach iterm [$inst getITerms] {
-      if {$name eq "tie" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-        $iterm connect $net
-      }
-    }
-    $inst setOrient $orient
-    $inst setLocation $place_x $place_y
-    $inst setPlacementStatus PLACED
-    dict lappend taken $index [list $place_x [expr {$place_x + $width}]]
-    lappend spare_names "spare_${cluster}_$name"
-    if {$name ne "tie"} {
-      dict incr spare_kinds [regsub {_[0-9]+$} $name {}]
     }
   }
   incr cluster
@@ -170,4 +186,4 @@ set_dont_touch [get_cells $spare_names]
 set_dont_touch [get_nets $spare_nets]
 
 set counts [join [lmap {kind count} $spare_kinds { list $kind $count }] ", "]
-puts "spares: $cluster clusters, [tcl::mathop::+ {*}[dict values $spare_kinds]] gates ($counts), $cluster ties"
+puts "spares: $cluster clusters, [tcl::mathop::+ {*}[dict values $spare_kinds]] gates ($counts), $ties ties"

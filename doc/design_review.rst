@@ -25,6 +25,20 @@ and the supply feed's three pairs, and found no fault there. Sign-off's hold
 slack at the fast corner, the floorplan check and sign-off's ir cover them
 on the derivative.
 
+The plan of the low-power derivative (release 2.1, design specification
+section "Low-power derivative (release 2.1)") was reviewed once against the
+requirements, both specifications and the patched RTL, which added LP-1 to
+LP-9. The RTL and a first trial layout existed when the review ran, and the
+review compared the copy's ports cycle by cycle with release 2.0's over
+about 3,300 scenarios (frame starts, pixel resets at every offset of two
+short frames, heights 4 to 11, errors in every row and column, BIST at 90
+offsets, bypass, random stalls on all three streams) and found no
+difference. Its findings corrected the power budget and the plan's text,
+strengthened the write check and changed the spare cells' ties. The rotation
+at frame start and after a reset, odd heights, the flush, BIST, bypass, the
+read mask against the window's selects, the new enables against the read
+path, the write data's hold and the latency showed no fault.
+
 The last column names the run that covers each case. Bench runs are given by
 the name the testbench calls them (``test=...``). The runs named in rows CD-1
 to CD-7 passed in the release 2.0 run at commit ``590edd5`` (run record
@@ -376,3 +390,77 @@ commit ``d7db1ee``. Results stand in the README's table and in runs/.
        shape 2:1 to within 0.1%.
      - Sign-off goal ``die_area_um2``; ``make compact-checks`` (floorplan
        die area and outline setting)
+   * - LP-1. The SRAM rows of the budget mix two ways of pricing
+     - The plan scaled sign-off's measured SRAM power by exact access counts,
+       but sign-off weighs each A_CLK condition by the separate duties of
+       A_MEN, A_WEN and A_REN. A one-SRAM power run priced alternating reads
+       and writes at 42.27 pJ a cycle, not 53.60. The plan's 14.6 mW for the
+       six SRAMs was neither sign-off's figure (11.7 mW in the trial) nor the
+       per-access one (18.3 mW).
+     - Minor
+     - The budget is derived on sign-off's basis and states the per-access
+       figure apart.
+     - Sign-off power on the layout (``power_mw`` and the SRAMs' instance
+       power in the run record)
+   * - LP-2. The previous-frame path saves less
+     - In release 2.0 the first frame's previous-frame registers were
+       clocked but their data never changed (0 bit toggles in
+       ``previous_line``), so gating them saves only their clock, about
+       0.4 mW, not 1.0 mW.
+     - Minor
+     - Corrected in the budget.
+     - Sign-off power, by unit (``checks/power_units.py``)
+   * - LP-3. The parameter copies save less
+     - Sharing the row copies' 0.97 mW by flop count overstates the LO and
+       SHIFT copies, whose data was constant while the centre's switches.
+     - Minor
+     - Corrected in the budget.
+     - Sign-off power, by unit
+   * - LP-4. Budget sums and a wrong statement
+     - The breakdown left out the clock gates' 0.51 mW, two products were
+       rounded wrongly, and the plan said the SRAMs have only a typical
+       view, where the kit has slow and fast views too.
+     - Minor
+     - Corrected. The figures are said to come from the typical corner,
+       which the power check uses.
+     - None needed
+   * - LP-5. Spare cells against "every cell serves the function"
+     - 240 gates and their ties have open outputs and serve no present
+       function.
+     - Risk
+     - None. The requirement is read as one on the RTL and on logic added
+       to reach a size. Spare gates are the usual provision for metal-only
+       changes, asked for with this release, counted apart from the
+       function's cells and named ``spare_*``.
+     - Sign-off structure, equiv and lvs on the layout; the run record's
+       cell count
+   * - LP-6. A tie net drove 20 inputs
+     - Each cluster's single tie cell drove all 20 spare inputs against the
+       fanout limit of 8. Sign-off's electrical check and the flow's limit
+       report did not count the tie nets.
+     - Minor
+     - Three tie cells a cluster, at most 8 inputs each.
+     - Own count of the tie nets' loads in the run record
+   * - LP-7. Where the spares go in
+     - The plan said after global placement, the stage puts them in after
+       its last legalization.
+     - Minor
+     - Corrected in the plan.
+     - None needed
+   * - LP-8. The flush rows write the previous-frame SRAMs
+     - At H = 4 the first flush row takes previous-frame row 3 and writes
+       it into previous-frame SRAM 1, and the last flush row reads it. The
+       plan said flush rows write nothing.
+     - Minor
+     - Corrected in the plan. The RTL and the access counts were right.
+     - ``make lowpower-unit`` (no line write in flush rows)
+   * - LP-9. The write check misses a lost write
+     - With the line writes of row 5 suppressed the bench's scoreboard fails
+       but the assertion stays silent, and it cannot see wrong write data or
+       a missing read.
+     - Minor
+     - An odd slot that takes an input or previous-frame beat must now write
+       exactly one SRAM of its group. Data and reads are left to the
+       scoreboard and the unit bench, as the plan now says.
+     - Sign-off fault ``row_store_missing_write`` (test=workload fails with
+       the assertion); bench scoreboard; ``make lowpower-unit``

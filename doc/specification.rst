@@ -1040,6 +1040,7 @@ input, and everything north of SRAMs 4 and 5 is one logic region.
    * - Total
      -
      - 1.105
+     -
 
 The six pin bands (0.104 mm2) are reserved for about 200 pin registers, so
 the cells after repair (about 0.602 mm2) have about 1.0 mm2, of which they
@@ -1179,8 +1180,9 @@ Measured breakdown
 ~~~~~~~~~~~~~~~~~~
 
 Release 2.0's run gives 24.09 mW in the six SRAMs, 24.28 mW in 4,616 flops,
-6.95 mW in 1,065 clock tree buffers and 9.2 mW in the rest (run record
-"Power recovery (release 2.1)", section "Release 2.0 breakdown"). The
+6.95 mW in 1,065 clock tree buffers, 0.51 mW in 115 clock gates and 9.20 mW
+in the rest (run record "Power recovery (release 2.1)", section "Release 2.0
+breakdown"). The
 line-buffer SRAMs take 18.02 mW and the previous-frame SRAMs 6.08 mW. The
 workload is three frames of 128 x 64 pixels, the first without blending,
 with 512 cycles between frames.
@@ -1229,9 +1231,11 @@ Cases at the edges of a frame:
 - Border slots. The right-border slots at the end of a line take no beat and
   make no SRAM access. When lines follow back to back they share the next
   line's first slots, whose accesses are that line's.
-- Flush. The two flush rows take no beat, so they write nothing. Rows
-  rows_in - 1 to rows_in - 4 stay in their SRAMs and the clamped selects of
-  the flush rows find them by the same rule.
+- Flush. The two flush rows take no input beat, so they write no line SRAM.
+  Rows rows_in - 1 to rows_in - 4 stay in their SRAMs and the clamped
+  selects of the flush rows find them by the same rule. The previous frame's
+  last row arrives in the first flush row and is written there as usual,
+  since that stream runs one row behind.
 - Heights that are not a multiple of four. The turn restarts at SRAM 0 with
   every frame, so a frame of any height starts the same way, and the last
   rows are found by y mod 4 wherever the rotation stood.
@@ -1251,9 +1255,11 @@ An assertion in the top module now checks every functional write, stalls
 included, with rows and columns counted from the slot enable and the frame
 width: row y goes only into line SRAM y mod 4 and previous-frame row y - 1
 only into SRAM (y - 1) mod 2, at most one SRAM of each group is written in a
-slot, the write falls in column 2p + 1 at address p, and from row 4 (previous
-frame, row 2) the address written is the one that SRAM read two read slots
-before.
+slot, the write falls in column 2p + 1 at address p, an odd slot that takes
+an input or previous-frame beat writes exactly one SRAM of its group, and
+from row 4 (previous frame, row 2) the address written is the one that SRAM
+read two read slots before. The data written and the rows read are left to
+the bench's scoreboard and the unit bench of the row store.
 
 Other savings
 ~~~~~~~~~~~~~
@@ -1286,62 +1292,85 @@ Power budget
 ~~~~~~~~~~~~
 
 Each item is derived from release 2.0's measured figure. Access counts are
-per pair column of one 128 x 64 frame, over its 64 input and 2 flush rows.
+per pair column of one 128 x 64 frame, over its 64 input and 2 flush rows:
+the line-buffer SRAMs go from 264 reads and 264 writes to 258 reads and 64
+writes, the previous-frame SRAMs from 132 and 132 to 129 and 64.
+
+Sign-off's power analysis does not price those accesses one by one. It
+takes the duty of A_MEN, A_WEN and A_REN separately and weighs each A_CLK
+condition of the Liberty view by their product, as if the pins were
+independent, so an SRAM that alternates reads and writes is priced at
+42.27 pJ a cycle instead of 53.60 (design review row LP-1, with a one-SRAM
+run). The budget is therefore derived on that basis, from the duties of the
+three pins over the workload, with release 2.0's pin power (the rest of each
+SRAM's measured figure) carried over.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.0
+     - Release 2.0 (mW)
      - Arithmetic
      - Release 2.1 (mW)
    * - Line-buffer SRAMs
      - 18.02
-     - 264 reads and 264 writes become 258 reads and 64 writes,
-       (258 x 48.27 + 64 x 58.92) / (264 x 107.19) = 0.573
-     - 10.33
+     - duty-based 17.74 becomes 7.52, plus 0.28 of pin power
+     - 7.80
    * - Previous-frame SRAMs
      - 6.08
-     - 132 and 132 become 129 reads and 64 writes, 0.707
-     - 4.29
+     - duty-based 5.95 becomes 3.47, plus 0.13
+     - 3.60
    * - Previous-frame path, blend flag gating
-     - 3.02
-     - previous_line data, factor_line, motion and previous-frame window,
-       idle in the first of three frames
-     - 2.02
+     - 3.08
+     - previous_line data, factor_line, motion and previous-frame window.
+       In the first frame their data held still already, so only the clock
+       of their registers is saved, about 0.4
+     - 2.68
    * - Parameter copies
-     - 0.51
-     - LO and SHIFT copies (60 of the 140 row-copy flops of 0.97 mW) and
-       the spatial weights, loaded once a frame
-     - 0.05
+     - 1.06
+     - the row copies (0.97) and the spatial weights (0.09). The LO and
+       SHIFT copies and the weights lose their clock but held still data
+       already, about 0.35
+     - 0.71
    * - Rest
-     - 37.40
+     - 36.79
      - unchanged
-     - 37.40
+     - 36.79
    * - Total
      - 65.03
      -
-     - 54.1
+     - 51.6
 
-The budget leaves 1.2 mW against the target. It does not count the clock
-tree buffers behind the new gates, which stop with their flops, nor the new
-gates and the read mask, which add a little. All figures rest on the SRAM's
-typical-only view and are estimates.
+Counted per access instead, the six SRAMs would fall from 30.1 to 18.3 mW.
+That is the better guide to the silicon, while sign-off's figure is the one
+held to the target. The budget leaves about 3.7 mW against 55.3 mW. It does
+not count the new clock gates, the read mask or the spare cells, which add a
+little. All figures come from the typical corner, which sign-off's power
+check uses, and are estimates.
+
+The first version of this budget scaled release 2.0's figures by the access
+counts (line 10.33 mW, previous frame 4.29 mW), took a third of the
+previous-frame path's 3.02 mW and a share of the row copies by flop count,
+for a total of 54.1 mW. The review corrected it (rows LP-1 to LP-4).
 
 Spare cells
 ~~~~~~~~~~~
 
-The layout carries a spare-cell set for later metal-only changes, created
-after global placement by ``flow/spares.tcl`` from the settings in
-``flow/lowpower.tcl``. There are 24 clusters of 10 gates (two NAND2, two
-NOR2, an inverter, a buffer, a MUX2, an A21OI, an XOR2 and an AND2) with a
-tie cell each, 240 gates in all, about 0.75% of the logic cells. The
-clusters stand on a grid over the logic area, away from the SRAMs, their
-halos and the pin bands, so that a fix anywhere finds one within a few
-hundred micrometres. Their inputs are tied low, their outputs are open, and
-they are marked so that no repair step removes or resizes them. They hold no
-flop, because a marked spare flop stops the clock tree builder and would sit
-on no scan chain. The run record counts them apart from the function's cells.
+The layout carries a spare-cell set for later metal-only changes, created by
+``flow/spares.tcl`` from the settings in ``flow/lowpower.tcl`` after the
+detail placement stage's last legalization, on free sites, so that no cell
+of the block moves. There are 24 clusters of 10 gates (two NAND2, two NOR2,
+an inverter, a buffer, a MUX2, an A21OI, an XOR2 and an AND2), 240 gates in
+all, about 0.75% of the logic cells. Each cluster's 20 inputs are tied low
+by three tie cells, at most 8 inputs each, the fanout limit. The clusters
+stand on a grid over the logic area, away from the SRAMs, their halos and
+the pin bands: 11 along the band between the south and north SRAMs at
+y = 520 um, two rows of 6 over the east logic at y = 735 and 925 um, and
+one in the gap between the SRAM groups, so that a fix anywhere finds one
+within about 220 um. Their outputs are open, and they are marked so that no
+repair step removes or resizes them. They hold no flop, because a marked
+spare flop stops the clock tree builder and would sit on no scan chain. The
+run record counts them apart from the function's cells.
 
 Risks
 -----

@@ -1,5 +1,11 @@
 source flow/compact.tcl
 
+# PINS
+# Release 2.1 replaces release 2.0 in place, so every signal pin comes from
+# release 2.0's placed layout, built from this checkout, rather than from the
+# pin placer, whose order follows the netlist.
+set pin_source_def build/compact/placed.def
+
 # SPARE CELLS
 # Gates only. A dont_touch flop stops the clock tree builder, and a spare flop
 # would sit on no clock and no scan chain.

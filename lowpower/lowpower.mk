@@ -57,12 +57,18 @@ lowpower-bench-sim: $(LOWPOWER_BENCH_DIR)/bench.f
 # folder, as the compact derivative's do.
 LOWPOWER_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LOWPOWER_DIR) SYNTH_DIR=$(LOWPOWER_DIR)/synth \
 	RTL_SOURCES="$(LOWPOWER_RTL_SOURCES)" FLOW_VARIANT_SETTINGS=$(LOWPOWER_SETTINGS) \
-	FLOW_VARIANT_INPUTS=$(COMPACT_SETTINGS)
+	FLOW_VARIANT_INPUTS="$(COMPACT_SETTINGS) $(LOWPOWER_PIN_SOURCE)"
 
-LOWPOWER_TARGETS := synth floorplan global-place place cts global-route route final equiv flow-ci \
+# The pins come from release 2.0's placed layout, so every stage from the
+# floorplan on needs it built first.
+LOWPOWER_PIN_SOURCE := $(COMPACT_DIR)/placed.def
+LOWPOWER_TARGETS := floorplan global-place place cts global-route route final equiv flow-ci \
 	stage-paths congestion
-.PHONY: $(addprefix lowpower-,$(LOWPOWER_TARGETS))
-$(addprefix lowpower-,$(LOWPOWER_TARGETS)): lowpower-%: lowpower-src
+.PHONY: lowpower-synth $(addprefix lowpower-,$(LOWPOWER_TARGETS))
+lowpower-synth: lowpower-src
+	$(LOWPOWER_MAKE) synth
+
+$(addprefix lowpower-,$(LOWPOWER_TARGETS)): lowpower-%: lowpower-src compact-place
 	$(LOWPOWER_MAKE) $*
 
 # PROJECT CHECKS ON THE DERIVATIVE

@@ -3,7 +3,7 @@ Cordillera-3DNR integration notes
 
 The ``nr3d`` block reaches the chip as one flat hard block on IHP SG13G2,
 2,302.08 x 1,183.14 um in releases 1.0 and 1.1 and 2,088.48 x 1,043.28 um in
-release 2.0, with its six SRAMs inside. It runs on the 108 MHz pixel
+releases 2.0 and 2.1, with its six SRAMs inside. It runs on the 108 MHz pixel
 clock between color conversion and the scaler, and talks to the frame-store
 DMA for the previous frame. Ports and behaviour are in the interface
 specification, and the structure and budgets in the design specification.
@@ -13,7 +13,7 @@ clean checkout (run record "Release 1.0"). Its layout is byte for byte the
 one built at commit ``d7db1ee`` and signed off in whole sign-off run 3 (run
 record "Third whole sign-off run"). Every figure below comes from that
 layout, and each names the run that measured it, unless the section
-"Release 1.1" or "Release 2.0" gives a new one.
+"Release 1.1", "Release 2.0" or "Release 2.1" gives a new one.
 
 Release 1.1
 -----------
@@ -190,6 +190,98 @@ corner and 0.141 ns at the fast one, against 0.6 ns. The scan chains hold
 4,616 registers: chain 0 has 612, chains 1 to 6 have 613 each and chain 7
 has 326, so the longest load is still 613 bits. The order is in the
 derivative's scan report (``build/compact/reports/scan_stitch/scan_chains.rpt``).
+
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 in place. It has release 2.0's function,
+register map, port budgets and behaviour at the ports, the same die and core,
+and every pin with the same layer, shape, edge and place, taken from release
+2.0's layout (design specification, section "Low-power derivative (release
+2.1)"). Sign-off holds the ports, pins, pin order and outline against release
+2.0's final DEF, and the read-back compares the two abstracts and timing
+views (run record "Hand-off views of release 2.1, read back"). The SRAMs keep
+release 2.0's origins, and the supply pins, the TopMetal2 feed and the scan
+ports are as in release 2.0. Every section of these notes holds for 2.1 with
+the figures below. ``make handoff`` writes its views into ``build/handoff/``
+and ``make handoff-2.0`` writes release 2.0's into ``build/handoff-2.0/``.
+
+The block draws about 43 mA from VDD on the bench workload at the typical
+corner (52.0 mW at 1.2 V, an estimate from sign-off's power run), against
+about 54 mA for release 2.0. The chip's supply plan for release 2.0 covers
+it. The static drop stays at the 0.1% level of release 2.0.
+
+.. list-table:: Clock insertion delay of release 2.1, without derate (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Clock pins
+     - Min
+     - Mean
+     - Max
+   * - ``pix_clk``
+     - slow
+     - 4,308 (12 on SRAMs)
+     - 1.122
+     - 1.329
+     - 1.420
+   * - ``pix_clk``
+     - fast
+     - 4,308 (12 on SRAMs)
+     - 0.482
+     - 0.568
+     - 0.596
+   * - ``cfg_clk``
+     - slow
+     - 326
+     - 0.651
+     - 0.714
+     - 0.724
+   * - ``cfg_clk``
+     - fast
+     - 326
+     - 0.292
+     - 0.305
+     - 0.311
+
+The scan chains hold 4,622 registers (the six new ones are the row store's
+turn registers): chains 0 and 3 have 613, chains 1, 2, 4, 5 and 6 have 614
+and chain 7 has 326, so the longest load is 614 bits, one more than in
+release 2.0. The order is in the derivative's scan report
+(``build/lowpower/reports/scan_stitch/scan_chains.rpt``).
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 240 spare gates for metal-only changes, in 24 clusters.
+Each cluster ``c`` has ``spare_c_nand2_0`` and ``_1``, ``spare_c_nor2_0``
+and ``_1``, ``spare_c_inv_0``, ``spare_c_buf_0``, ``spare_c_mux2_0``,
+``spare_c_a21oi_0``, ``spare_c_xor2_0`` and ``spare_c_and2_0``, with their
+inputs on the tie nets ``spare_c_low_0`` to ``_2`` driven by the tie cells
+``spare_c_tie_0`` to ``_2`` and their outputs open. Every cell of a cluster
+lies within about 25 um of its point. A metal-only change reconnects a spare
+by cutting its input from the tie net. The names and places below are those
+of the final layout, also in the hand-off DEF and netlist.
+
+.. list-table:: Spare clusters of release 2.1 (points in um from the lower left corner)
+   :header-rows: 1
+
+   * - Clusters
+     - x
+     - y
+   * - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10
+     - 115; 300; 485; 670; 860; 1,045; 1,230; 1,415; 1,605; 1,790; 1,975
+     - 520
+   * - 11, 12, 13, 14, 15, 16
+     - 1,045; 1,230; 1,415; 1,605; 1,790; 1,975
+     - 735
+   * - 17, 18, 19, 20, 21, 22
+     - 1,045; 1,230; 1,415; 1,605; 1,790; 1,975
+     - 925
+   * - 23
+     - 1,045
+     - 210
 
 Hand-off views
 --------------

@@ -62,3 +62,25 @@ nr3d_eco1,setup_slack_ns,1.06473
 nr3d_eco1,synth_cells,32450
 nr3d_eco1,timed_endpoints,21358
 nr3d_eco1,wire_length_um,2.01127e+06
+nr3d_lowpower,bench_backtoback_pixels_per_kilocycle,967
+nr3d_lowpower,bench_bypass_input_stall_cycles,0
+nr3d_lowpower,bench_bypass_latency_cycles,19
+nr3d_lowpower,bench_bypass_output_gap_cycles,0
+nr3d_lowpower,bench_cycles,26007
+nr3d_lowpower,bench_input_stall_cycles,0
+nr3d_lowpower,bench_latency_cycles,19
+nr3d_lowpower,bench_output_gap_cycles,0
+nr3d_lowpower,bench_row_store_writes_checked,20480
+nr3d_lowpower,cell_area_um2,600162
+nr3d_lowpower,core_area_um2,2.0439e+06
+nr3d_lowpower,die_area_um2,2.17887e+06
+nr3d_lowpower,excepted_endpoints,1806
+nr3d_lowpower,exceptions,20
+nr3d_lowpower,hold_slack_ns,0.046951
+nr3d_lowpower,max_delays_ns,34.26
+nr3d_lowpower,period_ns,9.26
+nr3d_lowpower,power_mw,52.5977
+nr3d_lowpower,setup_slack_ns,1.07588
+nr3d_lowpower,synth_cells,31311
+nr3d_lowpower,timed_endpoints,21436
+nr3d_lowpower,wire_length_um,2.08065e+06

@@ -20,6 +20,7 @@ GENERATED = re.compile(
 REPAIR = re.compile(r"^(input|output|wire|rebuffer|split|max_length|max_cap|hold|load_slew|fanout)\d+$")
 CLOCK_TREE = re.compile(r"^(clkbuf_.*|clkload\d+)$")
 PHYSICAL_NAME = re.compile(r"^(FILLER|TAP|ANTENNA|PHY|decap)_")
+SPARE = re.compile(r"^spare_\d+_")
 PHYSICAL_CELL = re.compile(r"^sg13g2_(fill|decap|antenna)")
 FLOP_CELL = re.compile(r"^sg13g2_s?df")
 CLOCK_PINS = {"CLK", "A_CLK", "A_BIST_CLK"}
@@ -319,6 +320,8 @@ def classify(name, cell, masters, tree):
         return "clock gate"
     if name in tree:
         return "clock tree buffer"
+    if SPARE.match(name):
+        return "spare"
     if REPAIR.match(name):
         return "repair buffer"
     return "combinational"
@@ -369,6 +372,8 @@ def main():
             item["kind"], item["unit"] = "physical", "fill and taps"
         elif CLOCK_TREE.match(name):
             item["kind"], item["unit"] = "clock", "clock tree"
+        elif SPARE.match(name):
+            item["kind"], item["unit"] = "spare", "spare cells"
         elif GENERATED.match(name):
             item["kind"] = "generated"
         else:

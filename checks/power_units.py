@@ -36,7 +36,7 @@ FIGURES = [
     ("combinational_power_mw", "combinational"),
     ("macro_power_mw", "macro"),
 ]
-CLASSES = ["SRAM macro", "flip-flop", "clock gate", "clock tree buffer", "combinational", "repair buffer", "fill"]
+CLASSES = ["SRAM macro", "flip-flop", "clock gate", "clock tree buffer", "combinational", "repair buffer", "spare", "fill"]
 INSTANCE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 
@@ -402,6 +402,10 @@ def main():
     if abs(total_mw - figures["power_mw"]) > REPORT_TOLERANCE_MW:
         fail("total", f"{arguments.instances} sums to {total_mw:.3f} mW, which does not match "
                       f"power_mw {figures['power_mw']:.3f} mW of {arguments.report}")
+
+    unlisted = sorted(set(classes) - set(CLASSES))
+    if unlisted:
+        fail("classes", f"classes {', '.join(unlisted)} have no row in the class table")
 
     # OUTPUT
     group_rows = [[label, f"{figures[key]:.2f}"] for key, label in FIGURES]

@@ -7,10 +7,46 @@ average over a 5-row window, sharpens the luma, blends the result with the
 recursively filtered previous frame from the frame-store DMA, and streams it
 on at one pixel per cycle. The block is hardened flat on IHP SG13G2 at a
 108 MHz pixel clock, with about 32,000 cells and six 1024x32 SRAMs. From release
-1.1 a bypass bit passes frames through unchanged, and release 2.0 is the same
-function in an outline 20% smaller.
+1.1 a bypass bit passes frames through unchanged, release 2.0 is the same
+function in an outline 20% smaller, and release 2.1 replaces 2.0 in place at
+about a fifth less power.
 
-![Routed block, release 2.0](runs/compact_routed.png)
+![Routed block, release 2.1](runs/lowpower_routed.png)
+
+## Release 2.1
+
+Release 2.1 is the low-power derivative: release 2.0's function, register
+map, ports, pins and outline, at 52.6 mW on the bench workload against
+release 2.0's 65.03 mW, an estimate at the typical corner
+([runs/lowpower.rst](runs/lowpower.rst)). What differs from 2.0:
+
+- The row store rotates. Row y goes into line-buffer SRAM y mod 4 and stays
+  there, so each pixel pair costs the line-buffer SRAMs 4 reads and 1 write
+  instead of 4 and 4, and the previous-frame SRAMs 2 and 1 instead of 2 and
+  2. The window's existing source select puts the rows back in order. The
+  previous-frame path loads only for blended pixels, and the parameter copies
+  once a frame (design specification, section "Low-power derivative (release
+  2.1)", reviewed in rows LP-1 to LP-9 of the design review).
+- `rtl/` and `eco/rtl.patch` stay as released. The change is
+  `lowpower/rtl.patch`, applied after release 1.1's patches in
+  `build/lowpower/src` and synthesized from scratch with release 2.0's
+  settings and constraints. A new assertion checks every row store write, a
+  unit bench (`make lowpower-unit`) checks the row store from the
+  specification, and two planted faults show the assertion firing.
+- The layout uses release 2.0's floorplan settings, takes every signal pin
+  from release 2.0's layout and adds 240 spare gates for metal-only changes
+  (`flow/lowpower.tcl`, `flow/spares.tcl`).
+- `signoff/nr3d_lowpower.toml` signs it off with the locked limits, a frozen
+  table against release 2.0's final DEF (ports, pins, pin order, outline),
+  goals on power (at most 55.3 mW) and die area, the bypass goals, and
+  nine planted faults: the seven bypass faults regenerated for the copy
+  and two of the row store.
+- The views were read back against 2.0's: the abstract's outline and pins
+  are the same ([runs/handoff_readback_2_1.rst](runs/handoff_readback_2_1.rst)).
+
+The figures in this README for release 2.1 come from partial sign-off runs
+with `--record` on the layout of commit `3a46a46`, which later commits did
+not change; the release run is still to be made.
 
 ## Release 2.0
 
@@ -51,6 +87,9 @@ handoff-1.0` those of the earlier releases. The commits after `590edd5`
 change documents, run records and the report, picture and read-back targets.
 None touches a layout stage or a view: the path and congestion reports, the
 pictures and the 2.0 read-back's port tables came out the same after them.
+From head, `make compact-final` rebuilds release 2.0's layout byte for byte,
+`make signoff-earlier` signs off releases 1.0, 1.1 and 2.0 with their own
+checks, and `make handoff-2.0` writes 2.0's views into `build/handoff-2.0/`.
 
 ## Release 1.1
 
@@ -100,6 +139,34 @@ views, check out the commit, point `build/` at an empty folder and run
 `make release`, which runs the same three steps in order. The views land in
 `build/handoff/` and are described in the integration notes
 ([doc/integration.rst](doc/integration.rst)).
+
+## Targets and results, release 2.1
+
+Every figure below comes from the partial sign-off runs of
+`signoff/nr3d_lowpower.toml` on the layout of commit `3a46a46` (function,
+timing, power, placement, routing and size with `--record`; logic, layout,
+decks, faults, goals and lock alone), its bench and unit bench on the
+patched copy, and `make lowpower-checks`, unless the row names another run.
+Power rests on the typical corner and is an estimate.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Power on the workload, typical corner | at most 55.3 mW (85% of release 2.0's 65.03 mW) | 52.60 mW (80.9%) | power, `3a46a46` |
+| Drop-in for release 2.0 | same die, core, ports, pin shapes, layers, edges and order | frozen ports, pins, pin order and outline pass; the abstracts are equal but for antenna figures | frozen; read-back of the 2.1 views |
+| Die area | at most 2,178,946 um2 | 2,088.48 x 1,043.28 um = 2,178,869 um2 | goals |
+| Setup, `func`, slow corner | slack >= 0 at 9.26 ns | +1.076 ns (SRAM read path) | slack |
+| Hold, both modes, fast corner | slack >= 0 | +0.047 ns (BIST byte mask into previous-frame SRAM 0); row store write data +0.049 ns | slack |
+| Setup, `shift`, slow corner | slack >= 0 | +7.176 ns | slack |
+| Port budgets | as the specification's limits | sdc 21 of 21 | sdc |
+| Skew within `pix_clk` | <= 0.6 ns | 0.313 ns slow, 0.119 ns fast | `make lowpower-checks` |
+| Latency, stalls, gaps, with and without bypass | <= 24 cycles, 0, 0 | 19, 0, 0 each | bench `test=workload` and `test=bypass` |
+| Bit-exact on the RTL and the final netlist | every pixel | 12 of 12 runs on the RTL and on the routed netlist | bench, gatesim |
+| Static IR drop per rail | <= 3% | see the release run | ir |
+| DRC and LVS | no marker | see the release run | drc, lvs |
+| Scan chains | eight, balanced, every flop on one | 613, 614, 614, 613, 614, 614, 614 and 326, all 4,622 flops, each shifted at its length | `make lowpower-checks` |
+| Coverage and mutants of the patched RTL | 90%; 85% and 70% | 100% lines, 99.64% branches; 30 of 30 and 20 of 20 | coverage, mutants |
+| Planted faults | each caught | 9 of 9 (7 bypass, 2 row store) | faults |
+| Spare cells | a stated set, counted apart | 240 gates and 72 tie cells in 24 clusters | `make lowpower-final`, stage log |
 
 ## Targets and results, release 2.0
 
@@ -220,6 +287,13 @@ Closed:
   synthesis in an outline 20% smaller, its plan reviewed in rows CD-1 to
   CD-7, its whole sign-off and release bars, the own checks on its layout,
   and its views read back against 1.1's
+- the low-power derivative (release 2.1): the rotating row store and the
+  gated previous-frame path and parameter copies as a patch of their own,
+  its plan and budget reviewed in rows LP-1 to LP-9, the power target met
+  (52.6 against 55.3 mW), a drop-in for 2.0 held by a frozen table, 240
+  spare gates, a unit bench and two planted faults of the row store, the
+  bypass faults planted again, the own checks on its layout, and its views
+  read back against 2.0's
 
 Not checked, by design:
 - metal density and fill. The block is a hard macro inside the chip, and
@@ -236,8 +310,12 @@ Open:
 Known limits, each written in its record:
 - no mutant of sign-off's draw falls on the ECO's new logic. Seven planted
   faults of the bypass logic stand in for them in ECO 1's configuration
-  (`tests/faults/bypass_*.patch`). The derivative's configuration, which
-  shares that design and bench, does not plant them.
+  (`tests/faults/bypass_*.patch`) and, regenerated for its copy, in release
+  2.1's. Release 2.0's configuration, which shares ECO 1's design and bench,
+  does not plant them.
+- in release 2.1 the clock tree builder keeps to one buffer family, which
+  costs about 0.7 mW against a trial without spares or fixed pins; the cause
+  was not traced ([runs/lowpower.rst](runs/lowpower.rst)).
 - in release 1.1, two of the three new flops run on a free-clock leaf with a
   select that copies their clock gate's enable, since every leaf of their
   gated clocks already drives the fanout limit of 8
@@ -266,14 +344,16 @@ Known limits, each written in its record:
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `nr3d` |
 | `eco/` | ECO 1: RTL, model and bench patches, its design file and make fragment; the compact derivative builds from the same patched copy |
+| `lowpower/` | release 2.1: its RTL patch (applied after ECO 1's), design file and make fragment |
 | `tb/` | self-checking testbench, eleven runs (twelve with the ECO patch), locked from release 2.0 on |
 | `model/` | bit-exact reference model in Python and its self-tests |
 | `tests/cases/` | bench cases written by the model, with their generator; broken inputs of the own checks |
 | `tests/faults/` | faults that sign-off plants |
+| `tests/unit/` | unit bench of release 2.1's row store |
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
-| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for the derivative |
+| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for release 2.0, `lowpower.tcl` and `spares.tcl` for release 2.1 |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 2.0, their shared include, supply feeds and their generator, locked limits, open items |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0 and 2.1, their shared include, supply feeds and their generator, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout and congestion pictures |
 | `tools/` | every command line of synthesis, layout, simulation and equivalence, with versions |
@@ -289,16 +369,20 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the ECO copy's model self-tests and bench, and for release 1.0 and the compact derivative the flow through placement with equivalence, floorplan check and early constraint run |
+| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the bench on the ECO copy and on the low-power copy with its unit bench and the power script's self-test, and for release 1.0 and both derivatives the flow through placement with equivalence, floorplan check and early constraint run |
 | `make bench` | the eleven bench runs on the RTL |
 | `make final` | synthesis to GDS in `build/flow/` |
 | `make eco-final` | the ECO's patched copy, reference synthesis, ECO stage, finishing and GDS in `build/eco1/` |
 | `make eco-bench` | the twelve bench runs on the patched copy |
+| `make power-units` | power by unit and class from a sign-off power run (`checks/power_units.py`) |
 | `make compact-final` | the derivative from synthesis to GDS in `build/compact/` (`compact-place`, `compact-route` and the other stages too) |
 | `make congestion`, `make stage-paths` | the global route of the clock tree's database by layer, and the worst stall and broadcast paths at a stage, for release 1.0 (`compact-congestion` and `compact-stage-paths` for the derivative) |
-| `make signoff` | release 1.0 from a clean checkout, the ECO on it and the compact derivative, the three whole sign-off runs and the own checks on the three layouts |
-| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 2.0 in `build/handoff/` (`make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
-| `make release` | `make signoff`, the derivative's release bars and `make handoff`, in order |
+| `make lowpower-final` | release 2.1 from synthesis of its copy to GDS in `build/lowpower/` (after release 2.0's placement, whose pins it takes; `lowpower-place`, `lowpower-route` and the other stages too) |
+| `make lowpower-bench`, `make lowpower-unit` | the twelve bench runs and the row store's unit bench on the low-power copy |
+| `make signoff` | the newest release, 2.1, from a clean checkout to GDS with release 2.0's layout as its frozen start, its whole sign-off run and the own checks on its layout |
+| `make signoff-earlier` | releases 1.0, 1.1 (ECO 1) and 2.0 from a clean checkout, their three whole sign-off runs and the own checks on the three layouts |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 2.1 in `build/handoff/` (`make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
+| `make release` | `make signoff-earlier`, `make signoff`, release 2.1's release bars and `make handoff`, in order |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.

@@ -56,3 +56,12 @@ eco1_faults_1,2f06cd4,sign-off faults of ECO 1 alone: seven bypass faults each c
 compact_equiv_1,bc46a6a,equivalence of the derivative's stitched netlist against the patched RTL (equivalent 20 s),,,,,,
 compact_checks_1,98015d1,own checks on the derivative: four-state reset scan shift skew 0.348 ns floorplan targets,,,,,,
 ci_clean_clone_9,1a1568b,CI on a clean clone with an empty HOME after the report-target mends (11 of 11 steps 298 s),,,,,,
+lp_synth_1,001d317,synthesis of the low-power copy (31317 cells with the SRAMs),,,,,,1325487
+lp_trial_1,001d317,final without spares in release 2.0's outline; sign-off power 51.99 mW,1.070,0,0.057,0,0,1437226
+spares_trial,33a510b,release 2.0's function with 240 spares to GDS; logic layout and decks pass; tree builder changed,1.012,0,0.053,0,0,
+lp_layout_2,91a07fa,final; sign-off timing and power 51.98 mW; frozen failed (237 pins moved),1.082,0,0.042,0,0,1439899
+lp_layout_3,3a46a46,final with release 2.0's pins; sign-off partial runs with --record 52.60 mW; frozen passed,1.076,0,0.047,4,0,1441258
+lp_spares_after_tree,3a46a46,spares after the clock tree instead (not kept); sign-off hold failed at the fast corner 52.76 mW,1.071,0,-0.003,,,1441526
+lp_rebuild_check_1,33a510b,releases 1.0 and 2.0 rebuilt after the spare-cell change; DEF netlist SPEF byte-identical,,,,,,
+lp_rebuild_check_2,3a46a46,releases 1.0 and 2.0 rebuilt after the pin change; DEF netlist SPEF byte-identical,,,,,,
+lp_ci_steps,67080c8,the new CI steps on main (function bench unit bench power self-test flow equivalence floorplan early) all pass,,,,,,

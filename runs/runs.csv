@@ -60,7 +60,7 @@ lp_synth_1,001d317,synthesis of the low-power copy (31317 cells with the SRAMs),
 lp_trial_1,001d317,final without spares in release 2.0's outline; sign-off power 51.99 mW,1.070,0,0.057,0,0,1437226
 spares_trial,33a510b,release 2.0's function with 240 spares to GDS; logic layout and decks pass; tree builder changed,1.012,0,0.053,0,0,
 lp_layout_2,91a07fa,final; sign-off timing and power 51.98 mW; frozen failed (237 pins moved),1.082,0,0.042,0,0,1439899
-lp_layout_3,3a46a46,final with release 2.0's pins; sign-off partial runs with --record 52.60 mW; frozen passed,1.076,0,0.047,4,0,1441258
+lp_layout_3,3a46a46,final with release 2.0 pins; sign-off partial runs with --record 52.60 mW; frozen passed; congestion route of the tree database overflow 4 (stage route none left),1.076,0,0.047,4,0,1441258
 lp_spares_after_tree,3a46a46,spares after the clock tree instead (not kept); sign-off hold failed at the fast corner 52.76 mW,1.071,0,-0.003,,,1441526
 lp_rebuild_check_1,33a510b,releases 1.0 and 2.0 rebuilt after the spare-cell change; DEF netlist SPEF byte-identical,,,,,,
 lp_rebuild_check_2,3a46a46,releases 1.0 and 2.0 rebuilt after the pin change; DEF netlist SPEF byte-identical,,,,,,

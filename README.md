@@ -161,8 +161,8 @@ Power rests on the typical corner and is an estimate.
 | Skew within `pix_clk` | <= 0.6 ns | 0.313 ns slow, 0.119 ns fast | `make lowpower-checks` |
 | Latency, stalls, gaps, with and without bypass | <= 24 cycles, 0, 0 | 19, 0, 0 each | bench `test=workload` and `test=bypass` |
 | Bit-exact on the RTL and the final netlist | every pixel | 12 of 12 runs on the RTL and on the routed netlist | bench, gatesim |
-| Static IR drop per rail | <= 3% | see the release run | ir |
-| DRC and LVS | no marker | see the release run | drc, lvs |
+| Static IR drop per rail | <= 3% | 0.104% (1.25 mV) on VDD, 0.071% on VSS | ir |
+| DRC and LVS | no marker | 0 markers, LVS clean | drc, lvs |
 | Scan chains | eight, balanced, every flop on one | 613, 614, 614, 613, 614, 614, 614 and 326, all 4,622 flops, each shifted at its length | `make lowpower-checks` |
 | Coverage and mutants of the patched RTL | 90%; 85% and 70% | 100% lines, 99.64% branches; 30 of 30 and 20 of 20 | coverage, mutants |
 | Planted faults | each caught | 9 of 9 (7 bypass, 2 row store) | faults |

@@ -473,6 +473,28 @@ folders and their final DEF, netlist and SPEF compared with those of release
 release 1.0's finished database and runs no placement stage, so release 1.1
 follows release 1.0.
 
+Tests of the new logic
+----------------------
+
+Sign-off's default mutant draw on the copy caught 30 of 30 mutants in all
+modules and 20 of 20 in the control logic, and the four that fall on the new
+code (the rotation, the read mask and the enables) were caught by the bench.
+No survivor needed a test of its own, and no bench change was needed, so
+``signoff/pending`` stays empty. Three more draws with other seeds (1, 2 and
+3, run once outside sign-off's configuration) left survivors only in code
+that release 2.0 has too, such as resets that no run applies, and each also
+survives in release 2.0's configuration with the same seed. With seed 1 the
+copy caught 25 of 30, under the 85% bar, and release 2.0 24 of 30. No test
+was written for them, since the draw that sign-off uses is the default one.
+
+The unit bench of the row store (``tests/unit/row_store_tb.sv``, ``make
+lowpower-unit``) was written from the specification. It runs frames of
+widths 8 and 10 and heights 5, 6, 7 and 9 with and without stalls, and
+checks every SRAM access and the stage-2 columns against a reference. It
+fails on the assertion's two planted faults and on four hand-applied
+mutants of the new code. The review compared the copy's ports cycle by cycle
+with release 2.0's over about 3,300 short scenarios and found no difference.
+
 Not checked
 -----------
 

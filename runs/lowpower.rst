@@ -491,8 +491,8 @@ The unit bench of the row store (``tests/unit/row_store_tb.sv``, ``make
 lowpower-unit``) was written from the specification. It runs frames of
 widths 8 and 10 and heights 5, 6, 7 and 9 with and without stalls, and
 checks every SRAM access and the stage-2 columns against a reference. It
-fails on the assertion's two planted faults and on four hand-applied
-mutants of the new code. The review compared the copy's ports cycle by cycle
+fails on the row store's turn fault and on four mutants applied by hand
+(three from the extra draws, one of the read mask). The review compared the copy's ports cycle by cycle
 with release 2.0's over about 3,300 short scenarios and found no difference.
 
 Not checked

@@ -200,16 +200,20 @@ and every pin with the same layer, shape, edge and place, taken from release
 2.0's layout (design specification, section "Low-power derivative (release
 2.1)"). Sign-off holds the ports, pins, pin order and outline against release
 2.0's final DEF, and the read-back compares the two abstracts and timing
-views (run record "Hand-off views of release 2.1, read back"). The SRAMs keep
+views (run record "Hand-off views of release 2.1, read back"). The abstracts
+differ only in their antenna figures, so the chip's antenna check must read
+the 2.1 LEF. The SRAMs keep
 release 2.0's origins, and the supply pins, the TopMetal2 feed and the scan
 ports are as in release 2.0. Every section of these notes holds for 2.1 with
 the figures below. ``make handoff`` writes its views into ``build/handoff/``
 and ``make handoff-2.0`` writes release 2.0's into ``build/handoff-2.0/``.
 
-The block draws about 43 mA from VDD on the bench workload at the typical
-corner (52.0 mW at 1.2 V, an estimate from sign-off's power run), against
-about 54 mA for release 2.0. The chip's supply plan for release 2.0 covers
-it. The static drop stays at the 0.1% level of release 2.0.
+The block draws about 44 mA from VDD on the bench workload at the typical
+corner (52.60 mW at 1.2 V, an estimate from the release run's power check),
+against about 54 mA for release 2.0 (65.03 mW). The chip's supply plan for
+release 2.0 covers it. The static drop at that power is 0.104% on VDD and
+0.071% on VSS with the same feed points, against 0.081% in release 2.0
+(run record "Release 2.1").
 
 .. list-table:: Clock insertion delay of release 2.1, without derate (ns)
    :header-rows: 1

@@ -15,7 +15,8 @@ about a fifth less power.
 
 ## Release 2.1
 
-Release 2.1 is the low-power derivative: release 2.0's function, register
+Release 2.1 is commit `456d0c3` (local tag `release-2.1`), the low-power
+derivative: release 2.0's function, register
 map, ports, pins and outline, at 52.6 mW on the bench workload against
 release 2.0's 65.03 mW, an estimate at the typical corner
 ([runs/lowpower.rst](runs/lowpower.rst)). What differs from 2.0:
@@ -44,9 +45,23 @@ release 2.0's 65.03 mW, an estimate at the typical corner
 - The views were read back against 2.0's: the abstract's outline and pins
   are the same ([runs/handoff_readback_2_1.rst](runs/handoff_readback_2_1.rst)).
 
-The figures in this README for release 2.1 come from partial sign-off runs
-with `--record` on the layout of commit `3a46a46`, which later commits did
-not change; the release run is still to be made.
+From a clean checkout of `456d0c3` with an empty `build/`, `make signoff`
+(30 min) rebuilt release 2.0 as the frozen start and built release 2.1,
+whose whole sign-off run ended in SIGNOFF PASS with its nine faults caught
+and the project's own checks passing. `signoff run
+signoff/nr3d_lowpower.toml --release` passed the release bars, and `make
+handoff` wrote the views, equal to those read back but for the GDS's dates.
+`make signoff-earlier` (106 min) signed off releases 1.0, 1.1 and 2.0 from a
+clean checkout of `33a510b`, and the `456d0c3` clone rebuilt all three byte
+for byte (run record [runs/release_2_1.rst](runs/release_2_1.rst)).
+
+To rebuild release 2.1, check out its commit, point `build/` at an empty
+folder and run `make release`: `make signoff-earlier` and `make signoff`
+rebuild and sign off all four layouts, then come the release bars and the
+views. `make handoff` writes the views of 2.1 into `build/handoff/`, and
+`make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` those of the
+earlier releases. The commits after `456d0c3` change documents and run
+records only.
 
 ## Release 2.0
 
@@ -142,16 +157,16 @@ views, check out the commit, point `build/` at an empty folder and run
 
 ## Targets and results, release 2.1
 
-Every figure below comes from the partial sign-off runs of
-`signoff/nr3d_lowpower.toml` on the layout of commit `3a46a46` (function,
-timing, power, placement, routing and size with `--record`; logic, layout,
-decks, faults, goals and lock alone), its bench and unit bench on the
-patched copy, and `make lowpower-checks`, unless the row names another run.
-Power rests on the typical corner and is an estimate.
+Every figure below comes from the release 2.1 run at commit `456d0c3`
+unless the row names another run: `signoff/nr3d_lowpower.toml` on the
+derivative's layout, its bench on the patched copy, `make lowpower-unit` and
+`make lowpower-checks`. The layout is byte for byte the one at `3a46a46`
+whose partial runs wrote the record, and every figure matched. Power rests
+on the typical corner and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Power on the workload, typical corner | at most 55.3 mW (85% of release 2.0's 65.03 mW) | 52.60 mW (80.9%) | power, `3a46a46` |
+| Power on the workload, typical corner | at most 55.3 mW (85% of release 2.0's 65.03 mW) | 52.60 mW (80.9%) | release 2.1 (power) |
 | Drop-in for release 2.0 | same die, core, ports, pin shapes, layers, edges and order | frozen ports, pins, pin order and outline pass; the abstracts are equal but for antenna figures | frozen; read-back of the 2.1 views |
 | Die area | at most 2,178,946 um2 | 2,088.48 x 1,043.28 um = 2,178,869 um2 | goals |
 | Setup, `func`, slow corner | slack >= 0 at 9.26 ns | +1.076 ns (SRAM read path) | slack |

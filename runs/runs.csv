@@ -68,3 +68,4 @@ lp_ci_steps,67080c8,the new CI steps on main (function bench unit bench power se
 signoff_earlier_21,33a510b,make signoff-earlier on a clean clone: releases 1.0 1.1 2.0 rebuilt byte for byte and SIGNOFF PASS each with own checks (106 min),1.065,0,0.041,0,0,
 ci_clean_clone_10,456d0c3,CI on a clean clone with an empty HOME (16 of 16 steps 412 s),,,,,,
 release_2_1,456d0c3,make signoff (SIGNOFF PASS nr3d_lowpower 32 passed faults 9 of 9 30 min) then --release PASS (753 s) and make handoff; 1.0 1.1 2.0 rebuilt byte for byte,1.076,0,0.047,0,0,1441258
+ci_clean_clone_11,08f0eab,CI on a clean clone with an empty HOME after the release records (16 of 16 steps 419 s),,,,,,

@@ -317,7 +317,8 @@ Not checked, by design:
 
 Open:
 - mutant 24 of the default draw survives, in release 1.0 and on the patched
-  copy. It changes a row select that is used only in slot rows that give no
+  copy of releases 1.1 and 2.0 (release 2.1's rewritten row select has no
+  such survivor). It changes a row select that is used only in slot rows that give no
   output, so no sequence at the ports tells it apart, and a cycle-by-cycle
   comparison with the RTL over 7,649 output beats found no difference
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).

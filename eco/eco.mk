@@ -14,15 +14,20 @@ ECO_COPIED := $(RTL_SOURCES) $(wildcard model/*.py) tb/nr3d_tb.sv $(wildcard tes
 $(ECO_SRC)/patched.sum: $(ECO_COPIED) $(ECO_PATCHES) FORCE
 	$(call content_stamp,$(ECO_PATCHES))
 
-$(ECO_SRC)/stamp: $(ECO_SRC)/patched.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl model tb $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+# copy folder, patches
+define patched_copy
+	rm -rf $(1)/rtl $(1)/model $(1)/tb $(1)/tests
+	mkdir -p $(1)/tests
+	cp -r rtl model tb $(1)/
+	cp -r tests/cases $(1)/tests/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
 	done
-	touch $@
+	touch $(1)/stamp
+endef
+
+$(ECO_SRC)/stamp: $(ECO_SRC)/patched.sum
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 $(ECO_RTL_SOURCES): $(ECO_SRC)/stamp
 

@@ -29,7 +29,7 @@ detailed_placement
 
 # SPARE CELLS
 # Spares go on free sites of the legal placement, after the repairs, so that
-# the block's own cells stay where release 2.0 has them.
+# no cell of the block moves for them.
 if {[info exists spare_cells]} {
   source flow/spares.tcl
 }

@@ -15,14 +15,7 @@ $(LOWPOWER_SRC)/patched.sum: $(ECO_COPIED) $(LOWPOWER_PATCHES) FORCE
 	$(call content_stamp,$(LOWPOWER_PATCHES))
 
 $(LOWPOWER_SRC)/stamp: $(LOWPOWER_SRC)/patched.sum
-	rm -rf $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/model $(LOWPOWER_SRC)/tb $(LOWPOWER_SRC)/tests
-	mkdir -p $(LOWPOWER_SRC)/tests
-	cp -r rtl model tb $(LOWPOWER_SRC)/
-	cp -r tests/cases $(LOWPOWER_SRC)/tests/
-	for patch in $(LOWPOWER_PATCHES); do \
-	  patch -d $(LOWPOWER_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
-	done
-	touch $@
+	$(call patched_copy,$(LOWPOWER_SRC),$(LOWPOWER_PATCHES))
 
 $(LOWPOWER_RTL_SOURCES): $(LOWPOWER_SRC)/stamp
 

@@ -6,9 +6,7 @@ UNIT_SRC ?= $(LOWPOWER_SRC)
 UNIT_BENCHES := row_store
 UNIT_SOURCES = $(addprefix $(UNIT_SRC)/,$(RTL_SOURCES))
 
-UNIT_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	-j $(BENCH_JOBS)
+UNIT_VERILATOR_FLAGS = $(subst --top-module $(BENCH_TOP),,$(BENCH_VERILATOR_FLAGS))
 
 $(UNIT_DIR)/%/obj/bench: tests/unit/%_tb.sv tests/unit/unit.mk $(UNIT_SRC)/stamp $(UNIT_SOURCES)
 	@mkdir -p $(UNIT_DIR)/$*

@@ -69,3 +69,8 @@ signoff_earlier_21,33a510b,make signoff-earlier on a clean clone: releases 1.0 1
 ci_clean_clone_10,456d0c3,CI on a clean clone with an empty HOME (16 of 16 steps 412 s),,,,,,
 release_2_1,456d0c3,make signoff (SIGNOFF PASS nr3d_lowpower 32 passed faults 9 of 9 30 min) then --release PASS (753 s) and make handoff; 1.0 1.1 2.0 rebuilt byte for byte,1.076,0,0.047,0,0,1441258
 ci_clean_clone_11,08f0eab,CI on a clean clone with an empty HOME after the release records (16 of 16 steps 419 s),,,,,,
+lp_mutants_1,e0d87e0,sign-off mutants on the low-power copy (default draw 30 of 30 and 20 of 20; seeds 1 2 3 run once outside the configuration),,,,,,
+lp_faults_1,e0d87e0,sign-off faults on the low-power copy (8 of 8 before the missing-write fault was added),,,,,,
+lp_readback_1,3a46a46,2.1 views read back against 2.0: abstract outline and 276 pins equal; Liberty pins and arcs equal; port slack positive,,,,,,
+lp_check_5,3a46a46,sign-off partial run of logic layout decks faults lock on the final layout (all pass; goals need the bench),1.076,0,0.047,,0,1441258
+lp_mend_rebuild,becc580,releases 1.0 1.1 2.0 2.1 rebuilt after the recipe and comment mends; DEF netlist SPEF byte-identical to the release,,,,,,

@@ -61,7 +61,9 @@ rebuild and sign off all four layouts, then come the release bars and the
 views. `make handoff` writes the views of 2.1 into `build/handoff/`, and
 `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` those of the
 earlier releases. The commits after `456d0c3` change documents and run
-records only.
+records, and one (`becc580`) shares the patched copies' make recipe and
+mends two comments. After it, releases 1.0, 1.1, 2.0 and 2.1 rebuilt in new
+folders gave the release's final DEF, netlist and SPEF byte for byte.
 
 ## Release 2.0
 

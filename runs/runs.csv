@@ -74,3 +74,4 @@ lp_faults_1,e0d87e0,sign-off faults on the low-power copy (8 of 8 before the mis
 lp_readback_1,3a46a46,2.1 views read back against 2.0: abstract outline and 276 pins equal; Liberty pins and arcs equal; port slack positive,,,,,,
 lp_check_5,3a46a46,sign-off partial run of logic layout decks faults lock on the final layout (all pass; goals need the bench),1.076,0,0.047,,0,1441258
 lp_mend_rebuild,becc580,releases 1.0 1.1 2.0 2.1 rebuilt after the recipe and comment mends; DEF netlist SPEF byte-identical to the release,,,,,,
+ci_clean_clone_12,a8051b9,CI on a clean clone with an empty HOME after the mends (16 of 16 steps 403 s),,,,,,

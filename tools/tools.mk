@@ -21,6 +21,10 @@ STAGE_LOG = $(or $(3),$(FLOW_DIR)/logs)/$(1).log
 STAGE_RUN = $(LAYPNR) -no_init -no_splash -threads $(FLOW_THREADS) -effort normal \
 	-log $(STAGE_LOG) -exit $(2) > /dev/null || { tail -25 $(STAGE_LOG); exit 1; }
 
+# Per-net layer range of a metal-only ECO's routes
+ECO_LAYER_HOOK := tools/eco_layers.tcl
+export ECO_LAYER_HOOK
+
 # EQUIVALENCE
 EQCHECK ?= eqcheck
 EQUIV_WALL_SECONDS ?= 3000

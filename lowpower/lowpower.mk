@@ -87,8 +87,7 @@ runs/lowpower_routed.png runs/lowpower_congestion.png &: $(LOWPOWER_DIR)/final.g
 	  CONGESTION_PICTURE=runs/lowpower_congestion.png CONGESTION_REPORT=$(LOWPOWER_DIR)/reports/picture/congestion.rpt)
 
 # HAND-OFF VIEWS
-# From release 2.1 the views are the derivative's. HANDOFF_RELEASE=2.0 and
-# the targets of the earlier releases write theirs.
-ifeq ($(HANDOFF_RELEASE),)
+# HANDOFF_RELEASE=2.1 writes the derivative's views.
+ifeq ($(HANDOFF_RELEASE),2.1)
 handoff: FLOW_DIR := $(LOWPOWER_DIR)
 endif

@@ -1372,6 +1372,108 @@ repair step removes or resizes them. They hold no flop, because a marked
 spare flop stops the clock tree builder and would sit on no scan chain. The
 run record counts them apart from the function's cells.
 
+Identification register (release 2.2)
+--------------------------------------
+
+Release 2.2 is release 2.1 with the read-only register ID at 0x28, which
+tells the two releases apart for the SoC's driver (interface specification,
+section "Register map"). It is made as a metal-only change on release 2.1's
+routed database, so every cell, its place and orientation, the fill, the
+clock tree and the scan chains stay as they are, and the logic is built
+from the spare gates of section "Spare cells" and new wires. The function
+change is the patch ``eco2/rtl.patch``, applied to a copy after release
+2.1's patches. That copy is synthesized only to give sign-off the reference
+netlist for its equivalence proof.
+
+Logic
+~~~~~
+
+ID reads 0x3D4E0322, whose 13 bits at 1 are 1, 5, 8, 9, 17, 18, 19, 22, 24,
+26, 27, 28 and 29. Every address without a register reads 0 today, so for
+each of those bits the read data register's D input becomes the old read
+word's bit ORed with the decode of 0x28, and the other 19 bits are left as
+they are. The read data register keeps its clock gate, which opens on a
+read or during reset, so the load, the hold until the next read and the
+read in the first cycle after a configuration reset are those of every
+other register.
+
+Synthesis decodes STATUS (0x24) as the NOR of two nets, one that is 0 only
+for an upper address nibble of 2 (an OR4) and one that is 0 only for a
+lower nibble of 4 (a NAND3). The lower nibble of 8 has a NAND3 of its own,
+so the NOR of that net and the same OR4 is exactly the decode of 0x28: one
+NOR2 gate, with no new load on the address ports. The ECO stage finds the
+two nets by query, from the truth table over the 256 addresses of every net
+whose cone holds only the address ports, and stops if no pair gives the
+decode.
+
+Each bit takes one of these forms:
+
+============================  =====================  ===============================
+Form                          Gates                  Result
+============================  =====================  ===============================
+XOR                           XOR2 (word, decode)    word OR decode, since the word
+                                                     is 0 at 0x28
+select                        MUX2 (decode selects   word OR decode
+                              decode over word)
+NAND pair                     NAND2 as inverter,     NAND (NOT word, NOT decode)
+                              NAND2
+NOR and inverter              NOR2, A21OI with its   NOT NOR (word, decode)
+                              inputs joined
+AND ahead of the driver       AND2 (input, NOT       forces the driver's input to 0
+                              decode)                at 0x28
+select ahead of the driver    MUX2 (decode selects   the same, where the AND is taken
+                              the cluster's tie-low
+                              net)
+============================  =====================  ===============================
+
+The last two go ahead of an input of the word's driver that, at 0, holds the
+driver's output at 1 (a NAND input, or the B1 input of an O21AI), so the D
+net itself keeps its wire. Each cluster in use spends a NOR2 on its own
+decode and, where an AND or a NAND pair needs it, its inverter on the
+inverse.
+
+Mapping
+~~~~~~~
+
+The read data flops sit between x = 1,095 and 1,415 um at y = 990 to
+1,017 um, above the row of clusters at y = 925 um. The three nearest
+clusters, 17 (x = 1,045 um), 18 (1,230 um) and 19 (1,415 um), hold 30
+gates, and the 13 bits need 23 of them, so no farther cluster is needed.
+Bits are mapped to the nearest cluster with room. Those whose D net has wire
+above Metal3 (bits 1, 8, 9, 17, 18 and 27 in release 2.1's layout) are
+mapped first and take a form ahead of the driver, so that no wire above
+Metal3 is taken up. The stage's first trial gave:
+
+=======  ===========================================  =====================
+Cluster  Bits and forms                               Left
+=======  ===========================================  =====================
+17       1 AND, 18 select ahead, 5 XOR, 24 NAND pair  NOR2, BUF, A21OI
+18       8 AND, 17 select ahead, 26 XOR, 22 NAND      BUF
+         pair, 19 NOR and inverter
+19       9 AND, 27 select ahead, 29 XOR, 28 NAND      NOR2, BUF, A21OI
+         pair
+=======  ===========================================  =====================
+
+The longest new wires are the two decode inputs, which run from the
+register file to clusters 17 and 19, about 370 um each way, on
+``cfg_clk``. With 20 ns and the register port budget of 50%, a path from
+``reg_addr`` has about 10 ns inside the block, against some 2 ns of logic
+and wire, so the new paths are not expected to bind. Hold on them gains
+the new gates' delay.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins change lose their wires: the new nets, the D nets
+and driver inputs that the forms cut, the two decode nets and the tie nets
+of the spares used. They are routed again on Metal2 and Metal3 alone, and
+every other net is held as it is for the detailed route, so that no
+neighbour is moved. A tie net left with no load is removed with its wire;
+its tie cell stays, with its output open, as the unused spares' outputs are.
+The tie nets that keep loads only lose some. The masks to be remade are
+Metal1 (the landing of new Via1 cuts), Via1, Metal2, Via2 and Metal3;
+[frozen] in ``signoff/nr3d_eco2.toml`` holds Via3 and every layer above.
+
 Risks
 -----
 

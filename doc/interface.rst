@@ -554,8 +554,22 @@ Register map
      - W1C, W1C, RO
      - 0
      - Sticky error flags (write 1 to clear) and the commit state.
+   * - 0x28
+     - ID
+     - [3:0] MINOR, [7:4] MAJOR, [11:8] WINDOW, [31:16] PART
+     - RO
+     - 2, 2, 3, 0x3D4E
+     - Identification (from release 2.2), see below.
 
 The radius classes 6 to 8 are used only at a window width of 7.
+
+ID exists from release 2.2 and is constant. PART is 0x3D4E for this block,
+MAJOR and MINOR give the release (2 and 2), and WINDOW is the window width
+that the block was built with, so ID reads 0x3D4E0322 at the built width of
+3. It is read with the same protocol and timing as every other register, also
+in the first cycle after a configuration reset, and a write to it is
+acknowledged and changes nothing. Addresses 0x29 to 0x2B and 0x2C still
+decode no register. Earlier releases read 0 at 0x28.
 
 Commit and parameter timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -455,22 +455,15 @@ dict for {bit entry} $mapping {
 }
 
 # TIE NETS
-# A tie net left without loads loses its wire with its net, and its tie cell
-# stays in place with an open output, as the unused spares' outputs are.
+# A tie net keeps its tie cell as driver even with no load left, as the
+# unused spares keep their open outputs, so that no cell loses its
+# connections.
 set touched_nets [lsort -unique $touched_nets]
 set emptied {}
 foreach net $touched_nets {
   if {[string match spare_*_low_* [$net getName]] && ![llength [loads $net]]} {
-    lappend emptied $net
+    lappend emptied [$net getName]
   }
-}
-set touched_nets [lmap net $touched_nets { expr {$net in $emptied ? [continue] : $net} }]
-foreach net $emptied {
-  set tie [driver $net]
-  [$tie getInst] setDoNotTouch 0
-  $tie disconnect
-  [$tie getInst] setDoNotTouch 1
-  odb::dbNet_destroy $net
 }
 foreach entry $used_spares {
   [lindex $entry 0] setDoNotTouch 1
@@ -491,7 +484,7 @@ foreach entry $used_spares {
   puts $eco_report [format "spare %-22s %-16s cluster %2d  %-60s %-14s farthest pin %s um" [$inst getName] \
     [[$inst getMaster] getName] $cluster $function $serves [microns $far]]
 }
-puts $eco_report "spares used: [llength $used_spares], tie nets emptied: [llength $emptied]"
+puts $eco_report "spares used: [llength $used_spares], tie nets left without loads: [join $emptied {, }]"
 
 # SPARES LEFT
 foreach cluster [lsort -integer [dict keys $clusters]] {

@@ -58,3 +58,91 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The 23 new nets, the 13 nets of the read path whose pins moved to the new
+# gates, the 2 decode nets that gained loads and the 9 tie nets of clusters
+# 17 to 19. No other net is moved.
+[[goal]]
+figure = "nets_rerouted"
+max = 47
+
+# IDENTIFICATION FAULTS
+# The registers run goes on with the identification checks, so it must catch
+# each of these.
+
+# MINOR reads 3
+[[fault]]
+name = "eco2_id_bit"
+patch = "tests/faults/eco2_id_bit.patch"
+fails = "bench:run/test=registers"
+
+# ID also at 0x2C
+[[fault]]
+name = "eco2_id_alias_2c"
+patch = "tests/faults/eco2_id_alias_2c.patch"
+fails = "bench:run/test=registers"
+
+# ID also at 0x29 to 0x2B
+[[fault]]
+name = "eco2_id_alias_low"
+patch = "tests/faults/eco2_id_alias_low.patch"
+fails = "bench:run/test=registers"
+
+# ROW STORE AND BYPASS FAULTS
+# Release 2.1's faults, made again against the copy in build/eco2/src.
+
+# Line-buffer turn reversed
+[[fault]]
+name = "eco2_row_store_turn"
+patch = "tests/faults/eco2_row_store_turn.patch"
+fails = "bench:run/test=workload"
+says = "row store write"
+
+# No line write in slots with a previous-frame beat
+[[fault]]
+name = "eco2_row_store_missing_write"
+patch = "tests/faults/eco2_row_store_missing_write.patch"
+fails = "bench:run/test=workload"
+says = "row store write missing"
+
+# Blend flag kept in a bypassed frame
+[[fault]]
+name = "eco2_bypass_blend_flag"
+patch = "tests/faults/eco2_bypass_blend_flag.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS taken without a commit
+[[fault]]
+name = "eco2_bypass_live_bit"
+patch = "tests/faults/eco2_bypass_live_bit.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# Previous frame not read in bypass
+[[fault]]
+name = "eco2_bypass_prev_stopped"
+patch = "tests/faults/eco2_bypass_prev_stopped.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS lost at a pixel reset
+[[fault]]
+name = "eco2_bypass_pixel_reset"
+patch = "tests/faults/eco2_bypass_pixel_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS cleared by a configuration reset
+[[fault]]
+name = "eco2_bypass_config_reset"
+patch = "tests/faults/eco2_bypass_config_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS sampled at the TUSER beat
+[[fault]]
+name = "eco2_bypass_tuser_sample"
+patch = "tests/faults/eco2_bypass_tuser_sample.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# Set copied during the drain
+[[fault]]
+name = "eco2_bypass_drain_copy"
+patch = "tests/faults/eco2_bypass_drain_copy.patch"
+fails = "bench:run/test=bypass,seed=7"

@@ -116,11 +116,11 @@ eco2-checks: eco2-src
 # PICTURE
 # The part of the core that holds every spare gate used and its wires, in
 # micrometres.
-ECO2_PICTURE_AREA := 1000 880 1480 1040
+ECO2_PICTURE_AREA := 1010 890 1450 1030
 
-runs/eco2_cells.png: $(ECO2_DIR)/final.gds flow/eco_picture.tcl
+runs/eco2_cells.png: $(ECO2_DIR)/final.gds flow/eco2_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_DIR)/final.def PICTURE=$@ PICTURE_AREA="$(ECO2_PICTURE_AREA)" \
-	  $(OPENROAD) -gui -no_init -no_splash flow/eco_picture.tcl
+	  PICTURE_CHANGES=$(ECO2_DIR)/reports/eco/changed.txt $(OPENROAD) -gui -no_init -no_splash flow/eco2_picture.tcl
 
 # HAND-OFF VIEWS
 # From release 2.2 the views are the ECO layout's. HANDOFF_RELEASE=2.1 and

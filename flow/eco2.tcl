@@ -516,11 +516,19 @@ foreach net $touched_nets {
 puts $eco_report "nets rerouted: $rerouted"
 close $eco_report
 
-set new_net_file [open $reports/new_nets.txt w]
+set lists [open $reports/new_nets.txt w]
 foreach net $new_nets {
-  puts $new_net_file [$net getName]
+  puts $lists [$net getName]
 }
-close $new_net_file
+close $lists
+set lists [open $reports/changed.txt w]
+foreach entry $used_spares {
+  puts $lists "cell [[lindex $entry 0] getName]"
+}
+foreach net $touched_nets {
+  puts $lists "net [$net getName]"
+}
+close $lists
 
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

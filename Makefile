@@ -23,6 +23,7 @@ SIGNOFF_CONFIG := signoff/nr3d.toml
 ECO_SIGNOFF_CONFIG := signoff/nr3d_eco1.toml
 COMPACT_SIGNOFF_CONFIG := signoff/nr3d_compact.toml
 LOWPOWER_SIGNOFF_CONFIG := signoff/nr3d_lowpower.toml
+ECO2_SIGNOFF_CONFIG := signoff/nr3d_eco2.toml
 SIGNOFF_FLAGS ?=
 
 .PHONY: model-test
@@ -30,10 +31,11 @@ model-test:
 	python3 -m pytest model -q
 
 # CONTINUOUS INTEGRATION
-# Function of release 1.0 and of the patched copies of ECO 1 and the
-# low-power derivative with its unit benches, then for release 1.0 and the
-# two derivatives the flow through placement, equivalence, the floorplan
-# targets and the early constraint run.
+# Function of release 1.0 and of the patched copies of ECO 1, the low-power
+# derivative with its unit benches and ECO 2 with its mutants, then for
+# release 1.0 and the two derivatives the flow through placement,
+# equivalence, the floorplan targets and the early constraint run. ECO 2
+# has no flow of its own before routing.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-eco-function ci-early
@@ -65,6 +67,10 @@ ci-lowpower-floorplan: lowpower-place
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(LOWPOWER_DIR)/placed.def \
 	  FLOORPLAN_FLAGS="--variant-settings $(COMPACT_SETTINGS) --utilization $(LOWPOWER_UTILIZATION_PCT) --max-die-area $(COMPACT_DIE_AREA_UM2)"
 
+.PHONY: ci-eco2-function
+ci-eco2-function: eco2-src
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-eco2-function
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-xprop-rtl check-xprop-selftest
@@ -82,12 +88,15 @@ ci:
 	$(MAKE) lowpower-flow-ci
 	$(MAKE) ci-lowpower-floorplan
 	$(MAKE) ci-lowpower-early
-	@echo "ci: 16 passed, 0 failed"
+	$(MAKE) eco2-model-test
+	$(MAKE) ci-eco2-function
+	@echo "ci: 18 passed, 0 failed"
 
 # SIGN-OFF
-# make signoff builds the newest release, the low-power derivative (2.1),
-# from a clean checkout to GDS with release 2.0's layout as its frozen start,
-# and runs its whole sign-off and the project's own checks on it.
+# make signoff builds the two newest releases from a clean checkout to GDS:
+# the low-power derivative (2.1), with release 2.0's layout as its frozen
+# start, and ECO 2 (release 2.2) on release 2.1's routed database. It runs
+# the whole sign-off and the project's own checks on each.
 # make signoff-earlier does the same for release 1.0, ECO 1 (release 1.1) on
 # its routed database and the compact derivative (release 2.0).
 .PHONY: signoff signoff-earlier
@@ -96,6 +105,9 @@ signoff:
 	status=0; \
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_lowpower || status=1; \
 	$(MAKE) -k lowpower-checks || status=1; \
+	$(MAKE) eco2-final || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_eco2 || status=1; \
+	$(MAKE) -k eco2-checks || status=1; \
 	exit $$status
 
 signoff-earlier:
@@ -113,13 +125,13 @@ signoff-earlier:
 	exit $$status
 
 # RELEASE
-# Sign-off of all four layouts from the checkout, the release bars of the
-# low-power derivative, then its hand-off views.
+# Sign-off of all five layouts from the checkout, the release bars of
+# release 2.2, then its hand-off views.
 .PHONY: release
 release:
 	$(MAKE) signoff-earlier
 	$(MAKE) signoff
-	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	signoff run $(ECO2_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 	$(MAKE) handoff
 
 .PHONY: help
@@ -127,4 +139,5 @@ help:
 	@echo "targets: bench cases model-test synth floorplan place route final check-floorplan equiv ci signoff handoff release"
 	@echo "ECO 1: eco-src eco-bench eco-synth eco eco-final eco-checks handoff-1.1 handoff-1.0"
 	@echo "compact derivative: compact-synth compact-floorplan compact-place compact-route compact-final compact-equiv compact-stage-paths compact-checks handoff-2.0"
-	@echo "low-power derivative: lowpower-src lowpower-bench lowpower-unit lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-equiv lowpower-checks signoff-earlier"
+	@echo "low-power derivative: lowpower-src lowpower-bench lowpower-unit lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-equiv lowpower-checks handoff-2.1 signoff-earlier"
+	@echo "ECO 2: eco2-src eco2-model-test eco2-bench eco2-bench-sim eco2-synth eco2 eco2-final eco2-paths eco2-checks"

@@ -39,6 +39,20 @@ at frame start and after a reset, odd heights, the flush, BIST, bypass, the
 read mask against the window's selects, the new enables against the read
 path, the write data's hold and the latency showed no fault.
 
+The plan of the identification register (release 2.2, design specification
+section "Identification register (release 2.2)") was reviewed against the
+requirements, both specifications and the plan, which added ECO2-1 to ECO2-4.
+The ECO stage had already run once as a trial when the review began, so the
+review did not strictly come before the database was first edited, and it
+read the trial's netlist, DEF and reports. It evaluated the gate-level decode
+and the 32 D inputs of the read data register over all 256 addresses and
+64 random register states for each of 5 seeds, simulated the release 2.1
+and 2.2 netlists side by side (a read held across a configuration reset's
+release, writes to 0x28, every address read), and compared the two DEFs. The
+decode, the gate forms, the forcing inputs, the tie-net loads (at most 5),
+timing at both corners in both modes, the scan and clock pins, the layers
+changed and the frozen table showed no fault.
+
 The last column names the run that covers each case. Bench runs are given by
 the name the testbench calls them (``test=...``). The runs named in rows CD-1
 to CD-7 passed in the release 2.0 run at commit ``590edd5`` (run record
@@ -464,3 +478,34 @@ commit ``d7db1ee``. Results stand in the README's table and in runs/.
        scoreboard and the unit bench, as the plan now says.
      - Sign-off fault ``row_store_missing_write`` (test=workload fails with
        the assertion); bench scoreboard; ``make lowpower-unit``
+   * - ECO2-1. Release 2.2 outside sign-off and CI
+     - ``make handoff`` wrote release 2.2's views, but no target ran its
+       sign-off or own checks, ``make release`` ran release 2.1's bars, and
+       no CI step ran the new register run.
+     - Major
+     - ``make signoff`` signs off 2.1 and 2.2 with their own checks, ``make
+       release`` runs release 2.2's bars, and CI runs ECO 2's model test and
+       its function run with mutants.
+     - ``make signoff``, ``make release``, ``make ci``
+   * - ECO2-2. Emptied tie nets
+     - The plan removed a tie net left with no load, the stage kept it on
+       its tie cell (four nets, each with only a driver).
+     - Minor
+     - The stage keeps them, so that no cell loses a connection and frozen
+       counts no removed cell, and the plan says so.
+     - Sign-off frozen (cells_removed 0)
+   * - ECO2-3. Congestion report of the ECO
+     - The ECO stage's congestion report held release 2.1's markers, since
+       the incremental route stores none of its own.
+     - Minor
+     - The stage writes no congestion report. Its routes are judged by the
+       detailed router's count and sign-off's routing check.
+     - ``make eco2``, sign-off routing
+   * - ECO2-4. Delay and load of the decode
+     - The plan put the new paths at about 2 ns and no new load on the
+       address. Bit 19's path takes 3.96 ns (5.23 ns of slack), and the
+       decode nets' slew at the slow corner rises to 1.09 ns (NAND3) and
+       0.64 ns (OR4), within Liberty's 2.5 ns.
+     - Minor
+     - The plan quotes the measured figures.
+     - ``make eco2-paths``, sign-off slack and electrical

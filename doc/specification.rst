@@ -1457,9 +1457,13 @@ Cluster  Bits and forms                               Left
 The longest new wires are the two decode inputs, which run from the
 register file to clusters 17 and 19, about 370 um each way, on
 ``cfg_clk``. With 20 ns and the register port budget of 50%, a path from
-``reg_addr`` has about 10 ns inside the block, against some 2 ns of logic
-and wire, so the new paths are not expected to bind. Hold on them gains
-the new gates' delay.
+``reg_addr`` has about 10 ns inside the block. The plan put the logic and
+wire of the new paths at some 2 ns. The trial layout gave about 4 ns from
+``reg_addr[0]`` to the D pin of bit 19 (5.2 ns of slack at the slow corner),
+because the two decode nets, a NAND3 and an OR4 of size 1, now drive about
+0.08 and 0.10 pF and switch in 1.09 and 0.64 ns there, within Liberty's
+limits of 2.5 ns and 0.3 pF. Hold on the new paths gains the new gates'
+delay.
 
 Routing and masks
 ~~~~~~~~~~~~~~~~~
@@ -1468,9 +1472,9 @@ Only the nets whose pins change lose their wires: the new nets, the D nets
 and driver inputs that the forms cut, the two decode nets and the tie nets
 of the spares used. They are routed again on Metal2 and Metal3 alone, and
 every other net is held as it is for the detailed route, so that no
-neighbour is moved. A tie net left with no load is removed with its wire;
-its tie cell stays, with its output open, as the unused spares' outputs are.
-The tie nets that keep loads only lose some. The masks to be remade are
+neighbour is moved. A tie net left with no load keeps its tie cell as its
+driver and has no wire, so that no cell loses a connection. The tie nets
+that keep loads only lose some. The masks to be remade are
 Metal1 (the landing of new Via1 cuts), Via1, Metal2, Via2 and Metal3;
 [frozen] in ``signoff/nr3d_eco2.toml`` holds Via3 and every layer above.
 

@@ -537,7 +537,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 source $::env(ECO_LAYER_HOOK)
 keep_to_layers $touched_nets Metal2-Metal3
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental
 
 # The detailed router may shift a neighbour's wire to make way, and lift it
 # above Metal3. Every other routed net is held as it is for the route.

@@ -482,7 +482,7 @@ commit ``d7db1ee``. Results stand in the README's table and in runs/.
      - ``make handoff`` wrote release 2.2's views, but no target ran its
        sign-off or own checks, ``make release`` ran release 2.1's bars, and
        no CI step ran the new register run.
-     - Major
+     - Serious
      - ``make signoff`` signs off 2.1 and 2.2 with their own checks, ``make
        release`` runs release 2.2's bars, and CI runs ECO 2's model test and
        its function run with mutants.

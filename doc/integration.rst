@@ -287,6 +287,44 @@ of the final layout, also in the hand-off DEF and netlist.
      - 1,045
      - 210
 
+Release 2.2
+-----------
+
+Release 2.2 replaces release 2.1 in place. It is release 2.1 with the
+read-only register ID at 0x28, which reads 0x3D4E0322 (PART 0x3D4E, WINDOW
+3, MAJOR 2, MINOR 2), so that the driver can tell the releases apart
+(interface specification, section "Register map"). Releases 1.0 to 2.1 read
+0 at 0x28. Every other address and every port behave as in release 2.1.
+
+The change is metal-only: every cell, its place and orientation, the fill,
+the clock tree and the scan chains are those of release 2.1, and the masks
+from Via3 up are unchanged (design specification, section "Identification
+register (release 2.2)"). The die, core, ports and pins are release 2.1's,
+held by sign-off's frozen table against release 2.1's final DEF, and the
+abstract and timing views were read back against 2.1's. Every section of
+these notes holds for 2.2 with release 2.1's figures, and the supply current,
+insertion delays and scan chains are those of release 2.1.
+``make handoff`` writes release 2.2's views into ``build/handoff/`` and
+``make handoff-2.1`` writes release 2.1's into ``build/handoff-2.1/``.
+
+The ECO took 23 of the 30 spare gates of clusters 17, 18 and 19 and cut them
+from their tie nets. Four tie nets of those clusters now drive no input and
+keep their tie cell. The other 21 clusters are as in release 2.1.
+
+.. list-table:: Spare gates left in release 2.2
+   :header-rows: 1
+
+   * - Clusters
+     - Gates left
+   * - 0 to 16, 20 to 23
+     - all ten: 2 NAND2, 2 NOR2, INV, BUF, MUX2, A21OI, XOR2, AND2
+   * - 17
+     - ``spare_17_nor2_1``, ``spare_17_buf_0``, ``spare_17_a21oi_0``
+   * - 18
+     - ``spare_18_buf_0``
+   * - 19
+     - ``spare_19_nor2_1``, ``spare_19_buf_0``, ``spare_19_a21oi_0``
+
 Hand-off views
 --------------
 

@@ -302,8 +302,12 @@ from Via3 up are unchanged (design specification, section "Identification
 register (release 2.2)"). The die, core, ports and pins are release 2.1's,
 held by sign-off's frozen table against release 2.1's final DEF, and the
 abstract and timing views were read back against 2.1's. Every section of
-these notes holds for 2.2 with release 2.1's figures, and the supply current,
-insertion delays and scan chains are those of release 2.1.
+these notes holds for 2.2 with release 2.1's figures. The supply current and
+scan chains are those of release 2.1, and the clock insertion delays are
+within 1 ps of release 2.1's, since the new wires add a little coupling to
+the clock nets (run record "Hand-off views of release 2.2, read back"). The
+register port's setup against ``cfg_clk`` is up to 1.3 ns tighter than in
+release 2.1, with at least 5.2 ns of slack left at the slow corner.
 ``make handoff`` writes release 2.2's views into ``build/handoff/`` and
 ``make handoff-2.1`` writes release 2.1's into ``build/handoff-2.1/``.
 

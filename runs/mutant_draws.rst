@@ -8,8 +8,10 @@ the default draw"). The draws of seeds 1, 2 and 3 had been run once on
 releases 2.0 and 2.1 and left survivors that no record listed. We ran the
 three draws on every release, listed each survivor, and answered it with a
 bench test or with the reason that no port sequence tells it apart. The
-tests are a bench patch for release 2.2, ``eco2/tb_survivors.patch``, which
-applies after ``eco2/tb.patch``.
+tests are part of release 2.2's bench patch, ``eco2/tb.patch``. They were
+written as a patch of their own on top of the identification checks, and
+the two were then merged into one patch, which gives the same bench byte for
+byte.
 
 Runs
 ----

@@ -75,3 +75,10 @@ lp_readback_1,3a46a46,2.1 views read back against 2.0: abstract outline and 276 
 lp_check_5,3a46a46,sign-off partial run of logic layout decks faults lock on the final layout (all pass; goals need the bench),1.076,0,0.047,,0,1441258
 lp_mend_rebuild,becc580,releases 1.0 1.1 2.0 2.1 rebuilt after the recipe and comment mends; DEF netlist SPEF byte-identical to the release,,,,,,
 ci_clean_clone_12,a8051b9,CI on a clean clone with an empty HOME after the mends (16 of 16 steps 403 s),,,,,,
+earlier_signoff_22,fa4be2a,make signoff-earlier on a clean clone: 1.0 1.1 and 2.0 SIGNOFF PASS with their own checks (96 min),1.076,0,0.047,,0,
+eco2_trial_1,9bdf284,ECO 2 stage trial: spares wired; new routes and moved neighbours on Metal4 and Metal5 despite global routes held to Metal2-Metal3,1.064,0,0.052,0,0,1441258
+eco2_trial_2,853c9ff,ECO 2 stage: forms ahead of the driver for D nets with upper wire; other nets held; frozen 14 of 14 with cells_removed 0 and 47 nets rerouted,1.076,0,0.047,0,0,1441258
+eco2_partial_1,d5cc761,sign-off partial run of 26 checks on the ECO 2 layout (all pass; power 52.60 mW),1.076,0,0.047,,,1441258
+eco2_readback,a084b71,2.2 views read back against 2.1: abstract byte-identical; Liberty pins and arcs equal; reg_addr setup up to 1.32 ns tighter (5.28 ns left),,,,,,
+mutant_draws_1_3,2ff066d,extra mutant draws seeds 1 to 3 on every release: 16 survivors; 6 caught by new 2.2 tests; seed 1 on 2.2 from 25 to 27 of 30,,,,,,
+eco2_whole_1,2ff066d,whole sign-off of release 2.2 with --record: SIGNOFF PASS 31 passed; faults 12 of 12; DRC 0; LVS clean (37 min),1.076,0,0.047,,0,1441258

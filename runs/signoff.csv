@@ -62,6 +62,28 @@ nr3d_eco1,setup_slack_ns,1.06473
 nr3d_eco1,synth_cells,32450
 nr3d_eco1,timed_endpoints,21358
 nr3d_eco1,wire_length_um,2.01127e+06
+nr3d_eco2,bench_backtoback_pixels_per_kilocycle,967
+nr3d_eco2,bench_bypass_input_stall_cycles,0
+nr3d_eco2,bench_bypass_latency_cycles,19
+nr3d_eco2,bench_bypass_output_gap_cycles,0
+nr3d_eco2,bench_cycles,26007
+nr3d_eco2,bench_input_stall_cycles,0
+nr3d_eco2,bench_latency_cycles,19
+nr3d_eco2,bench_output_gap_cycles,0
+nr3d_eco2,bench_row_store_writes_checked,20480
+nr3d_eco2,cell_area_um2,600162
+nr3d_eco2,core_area_um2,2.0439e+06
+nr3d_eco2,die_area_um2,2.17887e+06
+nr3d_eco2,excepted_endpoints,1806
+nr3d_eco2,exceptions,20
+nr3d_eco2,hold_slack_ns,0.046951
+nr3d_eco2,max_delays_ns,34.26
+nr3d_eco2,period_ns,9.26
+nr3d_eco2,power_mw,52.5986
+nr3d_eco2,setup_slack_ns,1.07588
+nr3d_eco2,synth_cells,31494
+nr3d_eco2,timed_endpoints,21436
+nr3d_eco2,wire_length_um,2.08493e+06
 nr3d_lowpower,bench_backtoback_pixels_per_kilocycle,967
 nr3d_lowpower,bench_bypass_input_stall_cycles,0
 nr3d_lowpower,bench_bypass_latency_cycles,19

@@ -8,10 +8,55 @@ recursively filtered previous frame from the frame-store DMA, and streams it
 on at one pixel per cycle. The block is hardened flat on IHP SG13G2 at a
 108 MHz pixel clock, with about 32,000 cells and six 1024x32 SRAMs. From release
 1.1 a bypass bit passes frames through unchanged, release 2.0 is the same
-function in an outline 20% smaller, and release 2.1 replaces 2.0 in place at
-about a fifth less power.
+function in an outline 20% smaller, release 2.1 replaces 2.0 in place at
+about a fifth less power, and release 2.2 adds an identification register to
+2.1 as a metal-only change.
 
 ![Routed block, release 2.1](runs/lowpower_routed.png)
+
+## Release 2.2
+
+Release 2.2 is commit `RELEASE_COMMIT` (local tag `release-2.2`): release
+2.1 with the read-only register ID at 0x28, which reads 0x3D4E0322 (PART
+0x3D4E, WINDOW 3, MAJOR 2, MINOR 2), so that the SoC's driver can tell the
+releases apart. Every other address and port behaves as in release 2.1.
+What differs from 2.1:
+
+- The change is metal-only, on release 2.1's routed database
+  (`flow/eco2.tcl`, `make eco2-final`). The stage finds the decode of 0x28
+  among the synthesized nets by truth table, takes 23 spare gates of the
+  three clusters nearest the read data register, cuts them from their tie
+  nets and wires them into 13 bits of the read path. Every cell, its place
+  and orientation, the fill, the clock tree and the scan chains stay as in
+  2.1, and the new routes use Metal2 and Metal3 only, so the masks from Via3
+  up are kept ([runs/eco2.rst](runs/eco2.rst), picture
+  [runs/eco2_cells.png](runs/eco2_cells.png)). The plan is the design
+  specification's section "Identification register (release 2.2)", reviewed
+  in rows ECO2-1 to ECO2-4.
+- `rtl/`, `eco/` and `lowpower/` stay as released (their patches are locked
+  with `rtl/`). The function change is `eco2/rtl.patch`, applied after them
+  in `build/eco2/src` and synthesized only as the reference of the
+  equivalence proof. `eco2/model.patch` adds ID to the model, and
+  `eco2/tb.patch` checks it in the registers run and adds the tests for the
+  survivors of the extra mutant draws.
+- `signoff/nr3d_eco2.toml` signs it off with the locked limits, a frozen table
+  against release 2.1's final DEF (ports, pins, pin order, outline, base
+  layers, clock tree, and Metal4, Metal5, TopMetal1, TopMetal2 and their vias),
+  goals on power, die area, bypass, and no cell added, removed or moved, and
+  twelve planted faults: three of ID and the nine of release 2.1 made again.
+- The views were read back against 2.1's: the abstract is 2.1's byte for
+  byte, and the register port's setup is up to 1.32 ns tighter
+  ([runs/handoff_readback_2_2.rst](runs/handoff_readback_2_2.rst)).
+
+RELEASE_RUN_TEXT
+
+To rebuild a release, check out its commit (or a later one: every release
+rebuilds from head), point `build/` at an empty folder and run `make
+release`, or the parts: `make signoff` builds and signs off releases 2.1 and
+2.2, `make signoff-earlier` releases 1.0, 1.1 and 2.0. `make handoff`
+writes the views of 2.2 into `build/handoff/`, and `make handoff-2.1`,
+`make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` those of the
+earlier releases.
 
 ## Release 2.1
 
@@ -311,6 +356,15 @@ Closed:
   spare gates, a unit bench and two planted faults of the row store, the
   bypass faults planted again, the own checks on its layout, and its views
   read back against 2.0's
+- the identification register (release 2.2) as a metal-only ECO on release
+  2.1's routed database from its spare gates, its plan reviewed in rows
+  ECO2-1 to ECO2-4, a frozen table that holds every cell, the fill, the clock
+  tree and the masks from Via3 up, the register checked in the bench, three
+  planted faults of ID and release 2.1's nine planted again, the own checks
+  on its layout, and its views read back against 2.1's
+- every survivor of sign-off's extra mutant draws (seeds 1 to 3) itemized in
+  [runs/mutant_draws.rst](runs/mutant_draws.rst): six are caught by new tests
+  in release 2.2's bench, and the others are listed below with the reason
 
 Not checked, by design:
 - metal density and fill. The block is a hard macro inside the chip, and
@@ -325,6 +379,29 @@ Open:
   comparison with the RTL over 7,649 output beats found no difference
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 
+- ten survivors of the extra mutant draws (seeds 1 to 3) are not caught, in
+  release 2.2 and, for those whose code they have, in the earlier releases
+  ([runs/mutant_draws.rst](runs/mutant_draws.rst)). Three are registers that
+  lose their reset (`stream_err_event`, BIST's `read_any`, `slot_free`),
+  which take 0 at the first edge of any reset while everything that reads
+  them is still held in reset, so no reset case (alone, in mid traffic,
+  from a random start, at its minimum length) tells them apart. The status
+  path's `error_flag` without reset differs only where the design itself
+  loses the event (next item), and the error-flag synchronizer's first
+  stage without reset reports STATUS one `cfg_clk` cycle earlier, within the
+  specified bound. Three change only a stale row select, an empty stage-2
+  descriptor or K2 of the active set before its first copy, none of which
+  reaches a port, and one (`frame_prev` held at 1 in the previous-frame
+  capture) changes only output lines that the interface specification
+  leaves unspecified. Mutant 24 is the one above. The other nine were each
+  run beside the design over all twelve runs with every output compared at
+  every edge.
+- a pixel reset that arrives up to about two pixel cycles after a
+  mismatching input beat loses STREAM_ERR (9 of 12 probe cases in that
+  window). The interface specification does not say whether an event that a
+  reset overtakes must be reported, so no test was written and the RTL is
+  unchanged ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
+
 Known limits, each written in its record:
 - no mutant of sign-off's draw falls on the ECO's new logic. Seven planted
   faults of the bypass logic stand in for them in ECO 1's configuration
@@ -338,6 +415,9 @@ Known limits, each written in its record:
   select that copies their clock gate's enable, since every leaf of their
   gated clocks already drives the fanout limit of 8
   ([runs/eco1.rst](runs/eco1.rst)). Release 2.0 has no such leaf.
+- release 2.2 uses 23 of the 30 spare gates of clusters 17 to 19, and
+  four of their tie nets drive nothing; 21 clusters are untouched
+  ([doc/integration.rst](doc/integration.rst)).
 - release 2.0's abstract was read back, but no chip top was placed and
   routed against it ([runs/handoff_readback_2_0.rst](runs/handoff_readback_2_0.rst)).
 - on the netlist with its SPEF the layout tool reads up to 39 ps less hold
@@ -363,15 +443,16 @@ Known limits, each written in its record:
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `nr3d` |
 | `eco/` | ECO 1: RTL, model and bench patches, its design file and make fragment; the compact derivative builds from the same patched copy |
 | `lowpower/` | release 2.1: its RTL patch (applied after ECO 1's), design file and make fragment |
+| `eco2/` | release 2.2: RTL, model and bench patches (applied after release 2.1's), design file and make fragment |
 | `tb/` | self-checking testbench, eleven runs (twelve with the ECO patch), locked from release 2.0 on |
 | `model/` | bit-exact reference model in Python and its self-tests |
 | `tests/cases/` | bench cases written by the model, with their generator; broken inputs of the own checks |
 | `tests/faults/` | faults that sign-off plants |
 | `tests/unit/` | unit bench of release 2.1's row store |
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
-| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for release 2.0, `lowpower.tcl` and `spares.tcl` for release 2.1 |
+| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for release 2.0, `lowpower.tcl` and `spares.tcl` for release 2.1, `eco2.tcl`, `eco2_paths.tcl` and `eco2_picture.tcl` for release 2.2 |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0 and 2.1, their shared include, supply feeds and their generator, locked limits, open items |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0, 2.1 and 2.2, their shared include, supply feeds and their generator, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout and congestion pictures |
 | `tools/` | every command line of synthesis, layout, simulation and equivalence, with versions |
@@ -387,7 +468,7 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the bench on the ECO copy and on the low-power copy with its unit bench and the power script's self-test, and for release 1.0 and both derivatives the flow through placement with equivalence, floorplan check and early constraint run |
+| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the bench on the ECO copy and on the low-power copy with its unit bench and the power script's self-test, for release 1.0 and both derivatives the flow through placement with equivalence, floorplan check and early constraint run, and release 2.2's model self-tests, bench and mutants |
 | `make bench` | the eleven bench runs on the RTL |
 | `make final` | synthesis to GDS in `build/flow/` |
 | `make eco-final` | the ECO's patched copy, reference synthesis, ECO stage, finishing and GDS in `build/eco1/` |
@@ -397,10 +478,12 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make congestion`, `make stage-paths` | the global route of the clock tree's database by layer, and the worst stall and broadcast paths at a stage, for release 1.0 (`compact-congestion` and `compact-stage-paths` for the derivative) |
 | `make lowpower-final` | release 2.1 from synthesis of its copy to GDS in `build/lowpower/` (after release 2.0's placement, whose pins it takes; `lowpower-place`, `lowpower-route` and the other stages too) |
 | `make lowpower-bench`, `make lowpower-unit` | the twelve bench runs and the row store's unit bench on the low-power copy |
-| `make signoff` | the newest release, 2.1, from a clean checkout to GDS with release 2.0's layout as its frozen start, its whole sign-off run and the own checks on its layout |
+| `make eco2-final` | release 2.2: the patched copy, reference synthesis, ECO stage on release 2.1's routed database, finishing and GDS in `build/eco2/` (`make eco2-paths` reports setup and hold through every new net) |
+| `make eco2-bench`, `make eco2-model-test` | the twelve bench runs and the model's self-tests on release 2.2's copy |
+| `make signoff` | releases 2.1 and 2.2 from a clean checkout to GDS, release 2.1 with release 2.0's layout as its frozen start and 2.2 on 2.1's routed database, their whole sign-off runs and the own checks on both layouts |
 | `make signoff-earlier` | releases 1.0, 1.1 (ECO 1) and 2.0 from a clean checkout, their three whole sign-off runs and the own checks on the three layouts |
-| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 2.1 in `build/handoff/` (`make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
-| `make release` | `make signoff-earlier`, `make signoff`, release 2.1's release bars and `make handoff`, in order |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 2.2 in `build/handoff/` (`make handoff-2.1`, `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
+| `make release` | `make signoff-earlier`, `make signoff`, release 2.2's release bars and `make handoff`, in order |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.

@@ -16,7 +16,7 @@ about a fifth less power, and release 2.2 adds an identification register to
 
 ## Release 2.2
 
-Release 2.2 is commit `RELEASE_COMMIT` (local tag `release-2.2`): release
+Release 2.2 is the commit with the local tag `release-2.2`: release
 2.1 with the read-only register ID at 0x28, which reads 0x3D4E0322 (PART
 0x3D4E, WINDOW 3, MAJOR 2, MINOR 2), so that the SoC's driver can tell the
 releases apart. Every other address and port behaves as in release 2.1.
@@ -47,8 +47,6 @@ What differs from 2.1:
 - The views were read back against 2.1's: the abstract is 2.1's byte for
   byte, and the register port's setup is up to 1.32 ns tighter
   ([runs/handoff_readback_2_2.rst](runs/handoff_readback_2_2.rst)).
-
-RELEASE_RUN_TEXT
 
 To rebuild a release, check out its commit (or a later one: every release
 rebuilds from head), point `build/` at an empty folder and run `make

@@ -200,6 +200,36 @@ views, check out the commit, point `build/` at an empty folder and run
 `build/handoff/` and are described in the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
+## Targets and results, release 2.2
+
+Every figure below comes from the whole sign-off run of
+`signoff/nr3d_eco2.toml` at commit `2ff066d` (SIGNOFF PASS, run record
+[runs/eco2.rst](runs/eco2.rst)) unless the row names another run. The
+layout is the one that the ECO stage has built since `bcc6f1e`, and the
+release run at the tagged commit rebuilt it byte for byte (section "Release
+2.2"). Power rests on the typical corner and is an estimate.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| ID register | 0x3D4E0322 at 0x28, read-only; every other address as in 2.1 | the registers run reads ID exactly, after writes, in the first cycle after a configuration reset and in mid traffic; 0x29 to 0x2C read 0 | bench `test=registers`, gatesim |
+| Metal-only | every cell, place, orientation and the fill as in 2.1 | base_layers 0 changes; 0 cells added, removed, resized or moved | frozen, goals |
+| Masks kept | layers the new routes leave alone named and held | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2: 0 changes; 47 nets rerouted on Metal1 to Metal3 | frozen |
+| Drop-in for release 2.1 | same ports, pins, pin order, outline, clock tree | 0 changes each; the abstract is 2.1's byte for byte | frozen; read-back of the 2.2 views |
+| Power on the workload, typical corner | at most 55.3 mW | 52.60 mW | power |
+| Die area | at most 2,178,946 um2 | 2,178,869 um2 | goals |
+| Setup, `func`, slow corner | slack >= 0 at 9.26 ns | +1.076 ns (SRAM read path, as in 2.1); new paths +5.227 ns | slack; `make eco2-paths` |
+| Hold, both modes, fast corner | slack >= 0 | +0.047 ns (BIST byte mask into previous-frame SRAM 0, as in 2.1); new paths +0.348 ns | slack; `make eco2-paths` |
+| Setup, `shift`, slow corner | slack >= 0 | +7.176 ns | slack |
+| Port budgets | as the specification's limits, the register port at 50% of `cfg_clk` | sdc 21 of 21; `reg_addr` setup 5.28 ns in the slow view | sdc; read-back |
+| Skew within `pix_clk` | <= 0.6 ns | 0.313 ns slow, 0.119 ns fast | `make eco2-checks` |
+| Latency, stalls, gaps, with and without bypass | <= 24 cycles, 0, 0 | 19, 0, 0 each | bench `test=workload` and `test=bypass` |
+| Static IR drop per rail | <= 3% | 0.104% on VDD | ir |
+| DRC and LVS | no marker | 0 markers, LVS clean | drc, lvs |
+| Scan chains | eight, every flop on one | 613, 614, 614, 613, 614, 614, 614 and 326, each shifted at its length | `make eco2-checks` |
+| Coverage and mutants of the patched RTL | 90%; 85% and 70% | 100% lines, 100% branches; 30 of 30 and 20 of 20 | coverage, mutants |
+| Planted faults | each caught | 12 of 12 (3 of ID, 7 bypass, 2 row store) | faults |
+| Spare gates | used from the nearest clusters | 23 of the 30 of clusters 17 to 19; 217 left | `make eco2`, stage report |
+
 ## Targets and results, release 2.1
 
 Every figure below comes from the release 2.1 run at commit `456d0c3`

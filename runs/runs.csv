@@ -82,3 +82,4 @@ eco2_partial_1,d5cc761,sign-off partial run of 26 checks on the ECO 2 layout (al
 eco2_readback,a084b71,2.2 views read back against 2.1: abstract byte-identical; Liberty pins and arcs equal; reg_addr setup up to 1.32 ns tighter (5.28 ns left),,,,,,
 mutant_draws_1_3,2ff066d,extra mutant draws seeds 1 to 3 on every release: 16 survivors; 6 caught by new 2.2 tests; seed 1 on 2.2 from 25 to 27 of 30,,,,,,
 eco2_whole_1,2ff066d,whole sign-off of release 2.2 with --record: SIGNOFF PASS 31 passed; faults 12 of 12; DRC 0; LVS clean (37 min),1.076,0,0.047,,0,1441258
+ci_clean_clone_13,0b84ed8,CI on a clean clone with an empty HOME at the release 2.2 commit (18 of 18 steps 472 s),,,,,,

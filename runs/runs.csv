@@ -83,3 +83,6 @@ eco2_readback,a084b71,2.2 views read back against 2.1: abstract byte-identical; 
 mutant_draws_1_3,2ff066d,extra mutant draws seeds 1 to 3 on every release: 16 survivors; 6 caught by new 2.2 tests; seed 1 on 2.2 from 25 to 27 of 30,,,,,,
 eco2_whole_1,2ff066d,whole sign-off of release 2.2 with --record: SIGNOFF PASS 31 passed; faults 12 of 12; DRC 0; LVS clean (37 min),1.076,0,0.047,,0,1441258
 ci_clean_clone_13,0b84ed8,CI on a clean clone with an empty HOME at the release 2.2 commit (18 of 18 steps 472 s),,,,,,
+release_2_2_signoff,0b84ed8,make signoff on a clean clone: 2.1 and 2.2 SIGNOFF PASS (32 and 32 passed) with their own checks (65 min),1.076,0,0.047,,0,1441258
+release_2_2_bars,0b84ed8,signoff run nr3d_eco2.toml --release: SIGNOFF PASS (14 min),1.076,0,0.047,,0,1441258
+release_2_2_rebuild,0b84ed8,releases 1.0 1.1 2.0 2.1 and 2.2 rebuilt in the release clone; DEF netlist SPEF byte-identical to fa4be2a's 456d0c3's and the work folder's,,,,,,

@@ -16,7 +16,7 @@ about a fifth less power, and release 2.2 adds an identification register to
 
 ## Release 2.2
 
-Release 2.2 is the commit with the local tag `release-2.2`: release
+Release 2.2 is commit `0b84ed8` (local tag `release-2.2`): release
 2.1 with the read-only register ID at 0x28, which reads 0x3D4E0322 (PART
 0x3D4E, WINDOW 3, MAJOR 2, MINOR 2), so that the SoC's driver can tell the
 releases apart. Every other address and port behaves as in release 2.1.
@@ -48,10 +48,25 @@ What differs from 2.1:
   byte, and the register port's setup is up to 1.32 ns tighter
   ([runs/handoff_readback_2_2.rst](runs/handoff_readback_2_2.rst)).
 
-To rebuild a release, check out its commit (or a later one: every release
-rebuilds from head), point `build/` at an empty folder and run `make
-release`, or the parts: `make signoff` builds and signs off releases 2.1 and
-2.2, `make signoff-earlier` releases 1.0, 1.1 and 2.0. `make handoff`
+From a clean checkout of `0b84ed8` with an empty `build/`, `make signoff`
+(65 min) rebuilt releases 2.0 and 2.1 and built release 2.2 on 2.1's routed
+database. Both whole sign-off runs ended in SIGNOFF PASS (2.2 with its frozen
+table held, its 12 faults caught and its record met), and the own checks
+passed on both layouts. `signoff run signoff/nr3d_eco2.toml --release`
+passed the release bars, and `make handoff` wrote the views, equal to those
+read back but for the GDS's dates. `make signoff-earlier` (96 min) signed off
+releases 1.0, 1.1 and 2.0 from a clean checkout of `fa4be2a`, and the
+`0b84ed8` clone rebuilt all three byte for byte, and release 2.1 byte for
+byte as released. CI on a clean clone passed 18 of 18 steps in 472 s (run
+record [runs/release_2_2.rst](runs/release_2_2.rst)).
+
+Every release rebuilds from head, each into its own folder: `make final`
+(1.0, `build/flow`), `make eco-final` (1.1, `build/eco1`), `make
+compact-final` (2.0, `build/compact`), `make lowpower-final` (2.1,
+`build/lowpower`) and `make eco2-final` (2.2, `build/eco2`). To rebuild and
+sign off all five, point `build/` at an empty folder and run `make release`,
+or its parts: `make signoff` builds and signs off releases 2.1 and 2.2,
+`make signoff-earlier` releases 1.0, 1.1 and 2.0. `make handoff`
 writes the views of 2.2 into `build/handoff/`, and `make handoff-2.1`,
 `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` those of the
 earlier releases.

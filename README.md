@@ -116,7 +116,8 @@ for byte (run record [runs/release_2_1.rst](runs/release_2_1.rst)).
 To rebuild release 2.1, check out its commit, point `build/` at an empty
 folder and run `make release`: `make signoff-earlier` and `make signoff`
 rebuild and sign off all four layouts, then come the release bars and the
-views. `make handoff` writes the views of 2.1 into `build/handoff/`, and
+views. At that commit `make handoff` writes the views of 2.1 into
+`build/handoff/`, and
 `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` those of the
 earlier releases. The commits after `456d0c3` change documents and run
 records, and one (`becc580`) shares the patched copies' make recipe and

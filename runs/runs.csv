@@ -86,3 +86,4 @@ ci_clean_clone_13,0b84ed8,CI on a clean clone with an empty HOME at the release 
 release_2_2_signoff,0b84ed8,make signoff on a clean clone: 2.1 and 2.2 SIGNOFF PASS (32 and 32 passed) with their own checks (65 min),1.076,0,0.047,,0,1441258
 release_2_2_bars,0b84ed8,signoff run nr3d_eco2.toml --release: SIGNOFF PASS (14 min),1.076,0,0.047,,0,1441258
 release_2_2_rebuild,0b84ed8,releases 1.0 1.1 2.0 2.1 and 2.2 rebuilt in the release clone; DEF netlist SPEF byte-identical to fa4be2a's 456d0c3's and the work folder's,,,,,,
+ci_clean_clone_14,1880260,CI on a clean clone with an empty HOME at head after the release records (18 of 18 steps 473 s),,,,,,

@@ -1442,7 +1442,7 @@ gates, and the 13 bits need 23 of them, so no farther cluster is needed.
 Bits are mapped to the nearest cluster with room. Those whose D net has wire
 above Metal3 (bits 1, 8, 9, 17, 18 and 27 in release 2.1's layout) are
 mapped first and take a form ahead of the driver, so that no wire above
-Metal3 is taken up. The stage's first trial gave:
+Metal3 is taken up. The stage gave:
 
 =======  ===========================================  =====================
 Cluster  Bits and forms                               Left

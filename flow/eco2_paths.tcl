@@ -8,7 +8,9 @@ open_stage
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
-set names [split [string trim [read [open $::env(ECO_NEW_NETS)]]] \n]
+set net_list [open $::env(ECO_NEW_NETS)]
+set names [split [string trim [read $net_list]] \n]
+close $net_list
 set table [open $reports/new_paths.rpt w]
 puts $table [format "%-24s %-8s %-8s %-8s %-8s  %s" net "setup" "setup" "hold" "hold" "endpoint of the least setup slack at slow"]
 puts $table [format "%-24s %-8s %-8s %-8s %-8s" "" slow fast slow fast]

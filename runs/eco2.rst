@@ -36,6 +36,41 @@ Sign-off's first frozen run counted 4 cells removed: the tie nets left
 without a load had been deleted, which leaves their tie cells unconnected.
 They are now kept with only their driver.
 
+.. list-table:: The stage's trials, compared with release 2.1's DEF
+   :header-rows: 1
+
+   * - Trial
+     - Shapes changed on Metal4 and Via3 (Metal5 and Via4)
+     - Nets differing
+     - Cells removed (frozen)
+   * - Layers left to the router
+     - 91 and 68 (23 and 27)
+     - 47
+     - 
+   * - Per-net layer range on the changed nets
+     - 22 and 14 (6 and 10), from the six D nets' old wire
+     - 50
+     - 
+   * - Forms ahead of the driver, upper-wire nets dont_touch
+     - 2 and 2, a via of ``net4558`` moved
+     - 48
+     - 
+   * - Upper-wire nets held FIXED
+     - 3 and 4, ``net5249`` and ``net3459`` lifted onto Metal4
+     - 49
+     - 
+   * - Every other net held FIXED, emptied tie nets deleted
+     - 0 and 0
+     - 47
+     - 4
+   * - Emptied tie nets kept (the release)
+     - 0 and 0
+     - 47
+     - 0
+
+The shape counts are of the differing DEF lines, old and new together; the
+cells removed are sign-off's frozen figure, run only on the last two trials.
+
 The change at gate level
 ------------------------
 

@@ -87,3 +87,7 @@ release_2_2_signoff,0b84ed8,make signoff on a clean clone: 2.1 and 2.2 SIGNOFF P
 release_2_2_bars,0b84ed8,signoff run nr3d_eco2.toml --release: SIGNOFF PASS (14 min),1.076,0,0.047,,0,1441258
 release_2_2_rebuild,0b84ed8,releases 1.0 1.1 2.0 2.1 and 2.2 rebuilt in the release clone; DEF netlist SPEF byte-identical to fa4be2a's 456d0c3's and the work folder's,,,,,,
 ci_clean_clone_14,1880260,CI on a clean clone with an empty HOME at head after the release records (18 of 18 steps 473 s),,,,,,
+eco2_frozen_1,f01120b,sign-off frozen equiv structure routing antenna slack electrical on the ECO 2 layout with emptied tie nets deleted (all pass; cells_removed 4 against the goal of 0),1.076,0,0.047,,0,1441258
+eco2_frozen_2,853c9ff,sign-off frozen structure routing after keeping the emptied tie nets (pass; cells_removed 0; 47 nets rerouted),,,,,,
+eco2_faults_1,bc96689,sign-off faults on the ECO 2 copy (12 of 12: 3 of ID and release 2.1's nine made again),,,,,,
+eco2_function_2,2ff066d,sign-off lock design bench gatesim coverage mutants on the ECO 2 copy with the survivor tests (all pass; 30 of 30 and 20 of 20),,,,,,

@@ -40,36 +40,37 @@ They are now kept with only their driver.
    :header-rows: 1
 
    * - Trial
-     - Shapes changed on Metal4 and Via3 (Metal5 and Via4)
+     - Above Metal3
      - Nets differing
      - Cells removed (frozen)
-   * - Layers left to the router
-     - 91 and 68 (23 and 27)
+   * - Global routes held to Metal2 and Metal3
+     - 27 of the changed nets with new wire on Metal4 or Metal5
      - 47
-     - 
-   * - Per-net layer range on the changed nets
-     - 22 and 14 (6 and 10), from the six D nets' old wire
+     - not run
+   * - Per-net layer range
+     - the old Metal4 wire of 4 D nets gone (4 Metal4 segments, 8 Via3)
+     - 48 (one neighbour moved)
+     - not run
+   * - Forms ahead of the driver
+     - one Metal4 segment and one Via3 of ``net4558`` moved, also with the
+       upper-wire nets dont_touch
      - 50
-     - 
-   * - Forms ahead of the driver, upper-wire nets dont_touch
-     - 2 and 2, a via of ``net4558`` moved
-     - 48
-     - 
+     - not run
    * - Upper-wire nets held FIXED
-     - 3 and 4, ``net5249`` and ``net3459`` lifted onto Metal4
-     - 49
-     - 
+     - ``net5249`` and ``net3459`` lifted onto Metal4 (3 Metal4, 4 Via3)
+     - not counted
+     - not run
    * - Every other net held FIXED, emptied tie nets deleted
-     - 0 and 0
+     - none
      - 47
      - 4
    * - Emptied tie nets kept (the release)
-     - 0 and 0
+     - none
      - 47
      - 0
 
-The shape counts are of the differing DEF lines, old and new together; the
-cells removed are sign-off's frozen figure, run only on the last two trials.
+The layer figures come from comparing the nets of the two DEFs shape by
+shape. Sign-off's frozen check ran only on the last two trials.
 
 The change at gate level
 ------------------------

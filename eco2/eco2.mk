@@ -122,6 +122,13 @@ runs/eco2_cells.png: $(ECO2_DIR)/final.gds flow/eco2_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_DIR)/final.def PICTURE=$@ PICTURE_AREA="$(ECO2_PICTURE_AREA)" \
 	  PICTURE_CHANGES=$(ECO2_DIR)/reports/eco/changed.txt $(OPENROAD) -gui -no_init -no_splash flow/eco2_picture.tcl
 
+# The whole routed block. The congestion map of the picture script is a new
+# global route of the netlist, which says nothing of an ECO, so it stays in
+# the build folder.
+runs/eco2_routed.png: $(ECO2_DIR)/final.gds flow/routed_picture.tcl
+	$(call picture_run,$@,$(ECO2_DIR),routed_picture,PICTURE_DEF=$(ECO2_DIR)/final.def \
+	  CONGESTION_PICTURE=$(ECO2_DIR)/reports/picture/congestion.png CONGESTION_REPORT=$(ECO2_DIR)/reports/picture/congestion.rpt)
+
 # HAND-OFF VIEWS
 # From release 2.2 the views are the ECO layout's. HANDOFF_RELEASE=2.1 and
 # the targets of the earlier releases write theirs.

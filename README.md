@@ -12,7 +12,7 @@ function in an outline 20% smaller, release 2.1 replaces 2.0 in place at
 about a fifth less power, and release 2.2 adds an identification register to
 2.1 as a metal-only change.
 
-![Routed block, release 2.1](runs/lowpower_routed.png)
+![Routed block, release 2.2](runs/eco2_routed.png)
 
 ## Release 2.2
 

@@ -91,3 +91,4 @@ eco2_frozen_1,f01120b,sign-off frozen equiv structure routing antenna slack elec
 eco2_frozen_2,853c9ff,sign-off frozen structure routing after keeping the emptied tie nets (pass; cells_removed 0; 47 nets rerouted),,,,,,
 eco2_faults_1,bc96689,sign-off faults on the ECO 2 copy (12 of 12: 3 of ID and release 2.1's nine made again),,,,,,
 eco2_function_2,2ff066d,sign-off lock design bench gatesim coverage mutants on the ECO 2 copy with the survivor tests (all pass; 30 of 30 and 20 of 20),,,,,,
+ci_clean_clone_15,7bf24ba,CI on a clean clone with an empty HOME after the mends (18 of 18 steps 476 s),,,,,,

@@ -17,6 +17,7 @@ export PDK_ROOT FLOW_HOME
 -include flow/compact.mk
 -include lowpower/lowpower.mk
 -include eco2/eco2.mk
+-include fast/fast.mk
 -include tests/unit/unit.mk
 
 SIGNOFF_CONFIG := signoff/nr3d.toml

@@ -18,7 +18,7 @@ Clocks and resets
      - Description
    * - ``pix_clk``
      - in
-     - Pixel clock, 108 MHz (9.26 ns). Clocks the three streams, the filter and the SRAM BIST port.
+     - Pixel clock, 108 MHz (9.26 ns), or 135 MHz (7.407 ns) in the fast grade, release 3.0. Clocks the three streams, the filter and the SRAM BIST port.
    * - ``cfg_clk``
      - in
      - Configuration clock, 50 MHz (20 ns), asynchronous to ``pix_clk``. Clocks the register port.
@@ -558,15 +558,16 @@ Register map
      - ID
      - [3:0] MINOR, [7:4] MAJOR, [11:8] WINDOW, [31:16] PART
      - RO
-     - 2, 2, 3, 0x3D4E
+     - 2, 2, 3, 0x3D4E (release 2.2); 0, 3, 3, 0x3D4E (release 3.0)
      - Identification (from release 2.2), see below.
 
 The radius classes 6 to 8 are used only at a window width of 7.
 
 ID exists from release 2.2 and is constant. PART is 0x3D4E for this block,
-MAJOR and MINOR give the release (2 and 2), and WINDOW is the window width
-that the block was built with, so ID reads 0x3D4E0322 at the built width of
-3. It is read with the same protocol and timing as every other register, also
+MAJOR and MINOR give the release (2 and 2 in release 2.2, 3 and 0 in release
+3.0), and WINDOW is the window width that the block was built with, so ID
+reads 0x3D4E0322 in release 2.2 and 0x3D4E0330 in release 3.0, each at the
+built width of 3. It is read with the same protocol and timing as every other register, also
 in the first cycle after a configuration reset, and a write to it is
 acknowledged and changes nothing. Addresses 0x29 to 0x2B and 0x2C still
 decode no register. Earlier releases read 0 at 0x28.
@@ -603,6 +604,16 @@ Status flags
 STREAM_ERR and PREV_ERR are set within 12 ``cfg_clk`` cycles of the event in
 the pixel domain and stay set until written with 1. A write of 1 in the same
 cycle as a new event leaves the flag set.
+
+A pixel reset ends the frame and clears the pixel side's copy of the flags,
+so an event that the reset overtakes need not be reported. For STREAM_ERR,
+count the ``pix_clk`` edges from the one that accepts the mismatching input
+beat, with ``out_tready`` at 1 from that beat on. The mismatch is reported
+if ``pix_rst_n`` stays 1 up to and including edge N, and may be lost if the
+reset is asserted before edge N. N is 7 at 108 MHz (releases 1.0 to 2.2) and
+8 at 135 MHz (release 3.0): two edges in the pixel domain and two
+``cfg_clk`` periods to sample the flag, 2 + ceil(2 x 20 ns / period). Each
+cycle that ``out_tready`` is 0 after the beat adds a cycle to N.
 
 Resets
 ------
@@ -714,13 +725,17 @@ previous-frame line buffers.
    one cycle after it, as the SRAM datasheet requires.
 3. ``bist_ready`` then rises. A BIST access is taken at every rising edge at
    which ``bist_en`` and ``bist_ready`` are both 1 and ``bist_wen`` or
-   ``bist_ren`` is 1. It goes to each SRAM whose ``bist_men`` bit is 1, at
+   ``bist_ren`` is 1, in release 3.0 only if no access was taken at the edge
+   before: there an access presented at two edges in a row is taken at the
+   first only, so the controller presents one access every other cycle, or
+   holds each for two cycles. It goes to each SRAM whose ``bist_men`` bit is 1, at
    ``bist_addr``, with ``bist_din`` and the bit mask ``bist_bm`` (a data bit
    is written where its mask bit is 1). A write with ``bist_ren`` also 1 is a
    write-through.
 4. The data of a read taken at edge t from the SRAM that ``bist_rsel`` selects
-   at edge t appears on ``bist_dout`` after edge t + 3 and holds until the
-   next read's data.
+   at edge t appears on ``bist_dout`` after edge t + 3 (release 3.0: after
+   edge t + 4) and holds until the next read's data. A write taken at edge t
+   is seen by a read taken at edge t + 2 or later.
 5. When ``bist_en`` falls, ``bist_ready`` falls after the next edge and no
    further access is taken. The SRAMs return to the filter two cycles later.
    The next frame uses no row stored before or during the test.

@@ -1504,3 +1504,346 @@ Measured
 What synthesis, layout, sign-off and the testbench have measured is kept in
 the table of targets against results in the README, and each run in runs/.
 The figures in this document are the plan's and stay estimates where marked.
+
+Fast grade (release 3.0)
+------------------------
+
+Release 3.0 is release 2.2's function (bypass, rotating row store, ID
+register) at a 135 MHz pixel clock (7.407 ns), for cameras that run the
+1280 x 1024 sensor at 75 frames/s with VESA timing. It is a drop-in for
+release 1.1: the same outline, ports, pin shapes and pin order, so it fits
+the chip floorplan that releases 1.0 and 1.1 were made for. Every other limit
+is release 1.0's (``signoff/nr3d_fast.limits.toml``): 0.28 ns of setup
+uncertainty, 5% OCV, the port budgets as shares of the period, hold at the
+fast corner, the one-cycle global enable with no exception on the enable,
+stall or broadcast nets, latency of at most 24 cycles, IR drop, skew within
+``pix_clk``, scan shift at 20 MHz, full scan and clock gating.
+
+The function change is the patch ``fast/rtl.patch``, applied to a copy
+after release 2.2's patches. The copy is synthesized from scratch with the
+grade's constraints (``constraints/nr3d_fast_func.sdc``) and laid out by the
+block's stage scripts with the grade's settings (``flow/fast.tcl``) in its
+own build folder. ``rtl/`` and the released patches stay as released, and
+the window width stays 3.
+
+Trial at 7.407 ns
+~~~~~~~~~~~~~~~~~
+
+Before any change, release 2.2's function (the patched copy of release 2.2)
+was synthesized with the grade's constraints and laid out through placement
+and global route in release 1.1's outline with its pins, with scan flops,
+clock gates, OCV and uncertainty in (``make fast-trial-place``, then
+``make fast-trial-unit-paths`` at placement and at global route; run record
+"Fast grade (release 3.0)", section "Trial"). The netlist has 31,143 cells
+(817 buffers) with the SRAMs, and the outline holds it at 54.1%.
+
+.. list-table:: Setup endpoints of the trial at the slow corner
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Placement
+     - Global route
+   * - below -0.50
+     - 192
+     - 192
+   * - -0.50 to 0
+     - 2
+     - 0
+   * - 0 to 0.50
+     - 21
+     - 6
+   * - 0.50 to 1.00
+     - 148
+     - 142
+   * - 1.00 to 2.00
+     - 532
+     - 408
+   * - 2.00 and more
+     - 9,820
+     - 9,967
+
+.. list-table:: Worst setup path of each unit in the trial (ns)
+   :header-rows: 1
+
+   * - Unit
+     - Placement
+     - Global route
+     - Path
+   * - ``u_line_buffer``, ``u_prev_buffer``
+     - -0.829
+     - -0.808
+     - A_DOUT into the pin register, all 192 bits
+   * - ``u_prev_skid``
+     - -0.308
+     - +0.064
+     - ``in_tvalid`` (placement) or ``prev_tvalid`` through the frame start
+       and ``prev_accept`` into the previous-frame skid's ready
+   * - ports
+     - -0.035
+     - +0.797
+     - ``in_tready`` from its register to the west edge
+   * - ``u_stream_ctrl``
+     - +0.075
+     - +0.296
+     - ``prev_tvalid`` into the previous-frame beat count
+   * - ``u_in_skid``
+     - +0.184
+     - +0.775
+     - ``in_tvalid`` into the input skid's ready
+   * - ``u_filter`` (dividend register)
+     - +0.247
+     - +0.490
+     - chroma scale into the divider's dividend
+   * - ``u_filter.u_sharpen``
+     - +0.382
+     - +0.490
+     - K2 of the active set into the scaled high-pass
+   * - ``u_window``, ``u_prev_window``
+     - +0.487
+     - +1.880
+     - stage-2 descriptor into the window shift (the stall enable's load)
+   * - ``u_filter.u_divider``, ``u_scale_c``, ``u_blend``, ``u_motion``
+     - +0.60 to +0.90
+     - +0.57 to +0.92
+     - the arithmetic stages
+   * - clock gates of the back end
+     - +3.26 and more
+     - +3.11 and more
+     - ``advance_back`` from the output skid to the gates
+
+Placement sees ideal clocks, so port paths read worse there than after the
+tree, whose latency the port budgets follow (``at_mean_arrival``). At
+placement every path outside the SRAM read is within 0.31 ns (4.2% of the
+period) of meeting, and at global route every one meets. The SRAM read is
+the one path that no placement closes: its clock to A_DOUT is 7.25 to
+7.45 ns at the slow corner, 7.82 ns with the 5% derate (section "SRAM read
+path"), longer than the period.
+
+SRAM read in two cycles
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's rotating store reads each SRAM at most once a pixel pair, in
+the pair's even slot, and writes the SRAM at its turn in the odd slot. The
+pin registers load in the odd slot, one cycle after the read. At 7.407 ns
+that one cycle is too short, so the schedule swaps the two slots:
+
+- In slot 2p + 1 every SRAM that holds a row of the current or the next
+  row's window reads pair p + 2, or pair 0 or 1 of the next row in the
+  last two odd slots of a line (address wrap at W/2). A_REN is 1 in odd
+  slots only.
+- The pin registers load in odd slots, as in release 2.1, so the register
+  that loads in slot 2p + 1 takes the read of slot 2p - 1. Between them lie
+  at least two edges, since slot 2p lies between, and any stall adds edges.
+  The window's stage-2 column register takes the pin register in slots
+  2p + 2 and 2p + 3, which is pair p + 1, read in slot 2p - 1 two pairs
+  ahead. The window, the row selects and the latency stay release 2.2's.
+- The write of the live pair p moves from slot 2p + 1 to the edge right
+  after it, whether that edge is slot 2p + 2 or a stall. The pair is then
+  held in registers: the odd pixel in the stage-2 column register, which
+  loads again only in slot 2p + 2, and the even pixel in a new 16-bit
+  register that loads in slot 2p + 1 from the column register (the
+  previous-frame pair alike). The write enable, the SRAM at its turn and the
+  address are registers too, so the write keeps the turn of its own row
+  when the turn rotates at the end of a line.
+- The write is a plain write (A_REN at 0), which leaves A_DOUT as it is
+  (the SRAM datasheet's operation table). It falls between a read and the
+  pin register load that completes it, and no read or write-through does.
+- The turn SRAM still reads the old row's pair before the new row's pair
+  goes over it: pair p + 2 of row y - 4 is read in slot 2p + 1, and pair p
+  of row y is written after it.
+- The address register holds the read address in odd slots and the write
+  address in the edge after them; the even slot that follows loads the next
+  read address.
+- Flush rows take no beat and write nothing, as before. The last pair of
+  each input row is written in the first edge of the next row, which is
+  always a slot of the next row or a flush row, so no write is left over at
+  a frame's end, and BIST never finds one pending.
+
+The multicycle path covers A_DOUT to the pin registers only:
+``set_multicycle_path 2 -setup`` and ``set_multicycle_path 1 -hold``,
+through the SRAMs' A_DOUT pins to the D pins of their pin registers, so
+setup is checked at the second edge and hold at the launch edge, with its
+comment in ``constraints/nr3d_fast_func.sdc``. The read then has
+2 x 7.407 - 0.28 - 0.40 - 7.82 = 6.31 ns of margin at the slow corner. The
+hold check at the launch edge is release 2.2's (A_DOUT's clock to output is
+far longer than the register's hold), and the next read, which may share
+the load's edge, changes A_DOUT only after that delay.
+
+An assertion in ``sram_1024x32`` checks the rule in every bench run, for the
+functional and the BIST port alike. For each SRAM it records the edge of the
+last read or write-through, and whether a pin register load has completed
+it. It fires when a pin register loads fewer than two edges after a read
+that it completes, and when the SRAM is read or written through again
+before the load that completes the earlier read. A read that no load
+completes is dropped at each A_BIST_EN change and at pixel reset, since the
+hand-over and the reset discard it. Release 2.1's row store write assertion
+in ``nr3d`` moves the write check to the edge after the odd slot.
+
+States the bench drives through, each with the assertion armed: stalls at
+each read phase (output stalls, input and previous-frame underruns that
+fall between a read and its load), frame and line starts, back-to-back
+lines and frames, bypass, BIST entry and exit, and pixel reset in mid-frame.
+
+BIST at the new rate
+~~~~~~~~~~~~~~~~~~~~
+
+A BIST read also takes two cycles. The port takes an access at an edge only
+if it took none at the edge before, and the pin registers load at the
+second edge after the SRAM's read edge, so ``bist_dout`` follows a cycle
+later than in release 2.2:
+
+- An access is taken at edge t when ``bist_en`` and ``bist_ready`` are 1,
+  ``bist_wen`` or ``bist_ren`` is 1, and no access was taken at edge t - 1.
+  An access presented at t - 1 and t is taken at t - 1 only.
+- The SRAM sees it at t + 1, its pin register loads at t + 3 and
+  ``bist_dout`` at t + 4 (release 2.2: t + 2 and t + 3).
+- The chip's memory test controller presents an access every other cycle,
+  or holds each for two cycles. A march test of n accesses then takes 2n
+  cycles of ``pix_clk``, at 135 MHz 14.8 ns an access against 9.26 ns at
+  108 MHz.
+- The hand-over, A_BIST_EN's idle cycles and ``bist_rsel`` are release
+  2.2's.
+
+The interface specification, section "SRAM BIST", and the integration notes
+give the controller's sequence.
+
+Other paths
+~~~~~~~~~~~
+
+The trial leaves no path outside the SRAM read more than 5% of the period
+short at placement, and every one meets at global route, so the plan cuts no
+other logic before the first layout. Paths to watch, by unit:
+
+- Frame start into ``prev_accept`` (``u_prev_skid``): -0.308 ns at placement
+  from ``in_tvalid``, +0.064 ns at global route. If the layout leaves it
+  short, the registered ``in_push`` of the frame start is the cut: the
+  previous-frame port would then open a cycle after the frame's TUSER beat,
+  within the previous frame's skid of two beats. No latency is added to the
+  pixel path.
+- ``prev_tvalid`` into the previous-frame beat count (+0.075 ns): the count
+  already runs a cycle late from a registered push, so the cut would move
+  the TUSER count behind the same register.
+- The arithmetic stages (+0.25 to +0.9 ns): eight of the 24 cycles are
+  spare (section "Pipeline and latency"), so a stage can be split there at
+  one cycle of latency each.
+- The global enable stays one cycle with no exception. Its loads are the
+  trial's least-critical class (+0.487 ns into the window shift at
+  placement, +3.1 ns and more into the back end's gates). The registered
+  handshake of the output skid may be replicated if the tree needs it.
+
+Latency stays 19 cycles (release 2.2's bench measure) against the 24
+allowed, since the SRAM change moves reads earlier and adds no stage. The
+previous-frame stream is read one row behind as before, so the DMA's
+prefetch figures (integration notes, section "Frame-store DMA") do not
+change. A later RTL change needs a reason from a report, a review or a
+failing test, and its latency cost is counted against the 24 cycles.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.0's outline: a die of 2,302.08 x 1,183.14 um and a core of
+2,261.76 x 1,137.78 um (``flow/fast.tcl`` gives the die, since the netlist's
+area no longer sets it). Every signal pin comes from release 1.1's routed
+layout (``pin_source_def``), as release 2.1 took release 2.0's pins. The
+SRAMs stand where release 1.0 placed them: the four line-buffer SRAMs at the
+west end, two facing south at the north edge and two facing north at the
+south edge, and the previous-frame SRAMs side by side at the middle of the
+south edge. The fenced pin-register bands, halos and placement density are
+the block's own. The trial holds the netlist at 54.1% of the core at the
+floorplan; repair and the tree add 7 to 10 points.
+
+The global enable starts at ``stream_ctrl``, which the placer puts near the
+middle of the logic, as in release 1.0, whose enable reach the section
+"Stall and the global enable" derives: 4.87 ns of 7.407 at the slow corner,
+2.54 ns to spare.
+
+Spare gates as in release 2.1: the same cluster of 10 gates and its tie
+cells, on a grid over the logic of release 1.0's floorplan, away from the
+SRAMs, their halos and the pin bands (``flow/fast.tcl`` gives the centres).
+
+Power budget
+~~~~~~~~~~~~
+
+The goal is at most 72.3 mW on the bench workload: release 2.1's energy per
+pixel (52.60 mW at 108 MHz) scaled to 135 MHz, plus 10%. Per unit, from
+release 2.1's measured figures (run record "Power recovery (release 2.1)"),
+scaled by 135/108 = 1.25, since every figure but leakage (0.01 mW) is
+dynamic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.1 at 108 MHz (mW)
+     - At 135 MHz (mW)
+   * - ``u_line_buffer``
+     - 8.80
+     - 11.00
+   * - ``u_filter.tap_row``
+     - 7.72
+     - 9.65
+   * - clock tree
+     - 7.69
+     - 9.61
+   * - ``u_filter.radius``
+     - 4.85
+     - 6.06
+   * - ``u_window``
+     - 4.48
+     - 5.60
+   * - ``u_prev_buffer``
+     - 4.11
+     - 5.14
+   * - ``u_filter.u_divider``
+     - 2.38
+     - 2.98
+   * - rest
+     - 12.57
+     - 15.71
+   * - Total
+     - 52.60
+     - 65.75
+
+Against that: the 32 flops of the held write pairs, about 0.2 mW; more
+buffers and larger cells from repair at the shorter period, estimated at
+10% of the combinational 9.25 mW, about 1.2 mW at 135 MHz; a clock tree
+over release 1.0's larger core, whose tree drew 6.95 to 7.69 mW in the
+smaller outline, about 1 mW more. The SRAM accesses per pixel pair do not
+change. That gives about 68 mW, 4 mW under the goal. All figures rest on
+the typical corner, which sign-off's power check uses, and are estimates.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID reads 0x3D4E0330: PART 0x3D4E, MAJOR 3, MINOR 0, WINDOW 3. The register,
+its address and its decode are release 2.2's RTL; only the constants in the
+package change.
+
+Stream error and pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mismatching input beat sets STREAM_ERR through a register in
+``stream_ctrl`` (the edge at which the slot takes the beat), a register in
+``status_sync`` (the next edge) and the flag's two-flop synchronizer into
+the configuration domain. A pixel reset clears the pixel-side flag, so a
+reset asserted before a ``cfg_clk`` edge has sampled the flag loses the
+event. With the output flowing, the slot takes the beat at the edge after
+it is accepted, so the flag is up two edges after the acceptance, and one
+``cfg_clk`` edge samples it within one ``cfg_clk`` period, or two where the
+first sample is taken on the flag's edge. The interface specification,
+section "Status flags", gives the window in ``pix_clk`` cycles for each
+release: 2 + ceil(2 x 20 / period), 7 cycles at 108 MHz and 8 at 135 MHz.
+No RTL changes for it.
+
+Risks
+~~~~~
+
+- The deferred write moves every functional write by one edge, and with it
+  the row store's write check. The bench's scoreboard, the row store's
+  assertion and the mutants judge it; the read schedule's wrap at the end of
+  a line is the part most likely to be wrong.
+- Hold into the SRAMs at the fast corner: the write data now comes from the
+  stage-2 column register and the new held pixel, as in release 2.1 from the
+  column register and the input head.
+- The port paths of the frame start (``in_tvalid``, ``prev_tvalid``) read
+  short at placement with ideal clocks; they are judged at global route.

@@ -1,4 +1,4 @@
-include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_feed.toml"]
+include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_modes.toml", "signoff/nr3d_feed.toml"]
 design = "design.json"
 
 [files]

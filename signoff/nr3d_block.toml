@@ -1,15 +1,6 @@
-# The block's modes, kit views, macros, crossings and scan, shared by
-# release 1.0 (nr3d.toml), ECO 1 (nr3d_eco1.toml) and the compact
-# derivative (nr3d_compact.toml).
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/nr3d_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nr3d_shift.sdc"]
-
+# The block's kit views, macros, crossings and scan, shared by every release
+# of both grades. The modes are each grade's own: nr3d_modes.toml at 108 MHz,
+# and nr3d_fast.toml's own at 135 MHz.
 # KIT VIEWS
 # The layout is built on the kit's own technology and cell LEFs, whose via rule
 # names (viaTop1Array) and TopMetal1 pitch differ from the stock platform copy.

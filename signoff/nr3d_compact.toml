@@ -1,4 +1,4 @@
-include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_compact_feed.toml"]
+include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_modes.toml", "signoff/nr3d_compact_feed.toml"]
 design = "eco/design.json"
 
 # The compact derivative (release 2.0) is release 1.1's function, the patched

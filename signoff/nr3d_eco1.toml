@@ -1,4 +1,4 @@
-include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_feed.toml"]
+include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_modes.toml", "signoff/nr3d_feed.toml"]
 design = "eco/design.json"
 
 # ECO 1 (CTRL.BYPASS) on the routed database of release 1.0. The reference

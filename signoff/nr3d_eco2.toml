@@ -1,4 +1,4 @@
-include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_compact_feed.toml"]
+include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_modes.toml", "signoff/nr3d_compact_feed.toml"]
 design = "eco2/design.json"
 
 # Release 2.2 is release 2.1 with the identification register, made as a

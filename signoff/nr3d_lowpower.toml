@@ -1,4 +1,4 @@
-include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_compact_feed.toml"]
+include = ["signoff/nr3d.limits.toml", "signoff/nr3d_block.toml", "signoff/nr3d_modes.toml", "signoff/nr3d_compact_feed.toml"]
 design = "lowpower/design.json"
 
 # The low-power derivative (release 2.1) is release 2.0's function with the

@@ -91,6 +91,18 @@ set_input_delay {*}$pixel_outside -min 0.0 $test_inputs
 set_input_delay {*}$config_outside -max [expr {0.50 * $cfg_period}] -add_delay $test_inputs
 set_input_delay {*}$config_outside -min 0.0 -add_delay $test_inputs
 
+# SRAM READ IN TWO CYCLES
+# Each SRAM is read in odd slots only, and its pin register loads in the
+# next odd slot, two or more edges after the read, with no other read or
+# write-through of that SRAM in between. The assertion in sram_1024x32
+# checks that in every bench run, for the BIST port too. Setup is checked
+# at the second edge and hold at the launch edge, on the read data alone.
+set sram_read_data [get_pins {*u_sram.u_macro/A_DOUT[*]}]
+set sram_pin_registers [get_pins {*u_sram.dout[*/D}]
+set_multicycle_path 2 -setup -through $sram_read_data -to $sram_pin_registers
+# The hold check stays at the launch edge.
+set_multicycle_path 1 -hold -through $sram_read_data -to $sram_pin_registers
+
 # RESETS
 set reset_inputs [get_ports {pix_rst_n cfg_rst_n}]
 # Both resets assert asynchronously and reach only their own domain's reset

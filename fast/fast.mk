@@ -4,23 +4,89 @@
 # to a copy, which is synthesized from scratch and laid out by the block's
 # stage scripts with the grade's constraints and settings.
 FAST_DIR ?= build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_DESIGN := fast/design.json
+FAST_PATCHES := $(ECO2_PATCHES) fast/rtl.patch fast/model.patch fast/tb.patch
+FAST_RTL_SOURCES := $(addprefix $(FAST_SRC)/,$(RTL_SOURCES))
 FAST_SDC := constraints/nr3d_fast_func.sdc
 FAST_SETTINGS := flow/fast.tcl
 # The pins come from release 1.1's routed layout, so every stage from the
 # floorplan on needs it built first.
 FAST_PIN_SOURCE := $(ECO_DIR)/final.def
 
+# PATCHED COPY
+$(FAST_SRC)/patched.sum: $(ECO_COPIED) $(FAST_PATCHES) FORCE
+	$(call content_stamp,$(FAST_PATCHES))
+
+$(FAST_SRC)/stamp: $(FAST_SRC)/patched.sum
+	$(call patched_copy,$(FAST_SRC),$(FAST_PATCHES))
+
+$(FAST_RTL_SOURCES): $(FAST_SRC)/stamp
+
+.PHONY: fast-src fast-model-test
+fast-src: $(FAST_SRC)/stamp
+
+fast-model-test: $(FAST_SRC)/stamp
+	cd $(FAST_SRC) && python3 -m pytest model -q
+
+# BENCH ON THE PATCHED COPY
+FAST_BENCH_DIR := $(FAST_DIR)/tb
+FAST_PERIOD_NS := 7.407
+
+$(FAST_BENCH_DIR)/bench.f: $(FAST_SRC)/stamp fast/fast.mk
+	@mkdir -p $(FAST_BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL +incdir+$(FAST_SRC)/tests/cases $(FAST_RTL_SOURCES) $(BENCH_KIT_MODELS) \
+	  $(FAST_SRC)/tb/nr3d_tb.sv > $@
+
+$(FAST_BENCH_DIR)/obj/bench: $(FAST_BENCH_DIR)/bench.f
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(FAST_BENCH_DIR)/obj -o bench -f $< \
+	  > $(FAST_BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(FAST_BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: fast-bench fast-bench-sim
+fast-bench: $(FAST_BENCH_DIR)/obj/bench
+	@mkdir -p $(FAST_BENCH_DIR)/verilator
+	BENCH_DESIGN=$(FAST_DESIGN) tb/run_bench.sh $(FAST_BENCH_DIR)/verilator $(BENCH_JOBS) $(FAST_BENCH_DIR)/obj/bench
+
+fast-bench-sim: $(FAST_BENCH_DIR)/bench.f
+	@mkdir -p $(FAST_BENCH_DIR)/sim
+	BENCH_DESIGN=$(FAST_DESIGN) tb/run_bench.sh $(FAST_BENCH_DIR)/sim $(BENCH_JOBS) \
+	  $(call BENCH_SIM,$(FAST_BENCH_DIR)/bench.f,$(BENCH_TOP),1)
+
+# LAYOUT
+# Each target runs the block's target of the same name on the grade's folder
+# with the grade's constraints and settings.
+FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) SYNTH_DIR=$(FAST_DIR)/synth \
+	RTL_SOURCES="$(FAST_RTL_SOURCES)" FLOW_SDC=$(FAST_SDC) FLOW_VARIANT_SETTINGS=$(FAST_SETTINGS) \
+	FLOW_VARIANT_INPUTS="$(FAST_PIN_SOURCE)"
+
+FAST_TARGETS := floorplan global-place place cts global-route route final equiv flow-ci \
+	stage-paths congestion unit-paths
+.PHONY: fast-synth $(addprefix fast-,$(FAST_TARGETS))
+fast-synth: fast-src
+	$(FAST_MAKE) synth
+
+$(addprefix fast-,$(FAST_TARGETS)): fast-%: fast-src eco-final
+	$(FAST_MAKE) $*
+
 # TRIAL
 # Release 2.2's function, unchanged, synthesized and placed at the new period
 # in the grade's outline: the measurement that the plan rests on.
+# Its constraints are the grade's without the two-cycle read, which release
+# 2.2's RTL does not have.
 FAST_TRIAL_DIR ?= build/fast-trial
+FAST_TRIAL_SDC := $(FAST_TRIAL_DIR)/nr3d_func.sdc
 FAST_TRIAL_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_TRIAL_DIR) SYNTH_DIR=$(FAST_TRIAL_DIR)/synth \
-	RTL_SOURCES="$(ECO2_RTL_SOURCES)" FLOW_SDC=$(FAST_SDC) FLOW_VARIANT_SETTINGS=$(FAST_SETTINGS) \
+	RTL_SOURCES="$(ECO2_RTL_SOURCES)" FLOW_SDC=$(FAST_TRIAL_SDC) FLOW_VARIANT_SETTINGS=$(FAST_SETTINGS) \
 	FLOW_VARIANT_INPUTS="$(FAST_PIN_SOURCE)"
+
+$(FAST_TRIAL_SDC): $(FAST_SDC)
+	@mkdir -p $(@D)
+	sed '/^# SRAM READ IN TWO CYCLES/,/^$$/d' $< > $@
+	@! grep -q multicycle $@ || { echo "$@ still holds the two-cycle read"; rm $@; exit 1; }
 
 FAST_TRIAL_TARGETS := synth floorplan global-place place stage-paths
 .PHONY: $(addprefix fast-trial-,$(FAST_TRIAL_TARGETS))
-$(addprefix fast-trial-,$(FAST_TRIAL_TARGETS)): fast-trial-%: eco2-src eco-final
+$(addprefix fast-trial-,$(FAST_TRIAL_TARGETS)): fast-trial-%: eco2-src eco-final $(FAST_TRIAL_SDC)
 	$(FAST_TRIAL_MAKE) $*
 
 # ENDPOINTS BY SLACK AND WORST PATH BY UNIT
@@ -35,5 +101,5 @@ unit-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
 	  $(call STAGE_RUN,units_$(PATHS_STAGE),flow/unit_paths.tcl)
 	@cat $(FLOW_DIR)/reports/units_$(PATHS_STAGE)/units.rpt
 
-fast-trial-unit-paths: eco2-src eco-final
+fast-trial-unit-paths: eco2-src eco-final $(FAST_TRIAL_SDC)
 	$(FAST_TRIAL_MAKE) unit-paths

@@ -25,6 +25,7 @@ ECO_SIGNOFF_CONFIG := signoff/nr3d_eco1.toml
 COMPACT_SIGNOFF_CONFIG := signoff/nr3d_compact.toml
 LOWPOWER_SIGNOFF_CONFIG := signoff/nr3d_lowpower.toml
 ECO2_SIGNOFF_CONFIG := signoff/nr3d_eco2.toml
+FAST_SIGNOFF_CONFIG := signoff/nr3d_fast.toml
 SIGNOFF_FLAGS ?=
 
 .PHONY: model-test
@@ -33,10 +34,11 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Function of release 1.0 and of the patched copies of ECO 1, the low-power
-# derivative with its unit benches and ECO 2 with its mutants, then for
-# release 1.0 and the two derivatives the flow through placement,
-# equivalence, the floorplan targets and the early constraint run. ECO 2
-# has no flow of its own before routing.
+# derivative with its unit benches, ECO 2 and the fast grade with their
+# mutants, then for release 1.0 and the two derivatives the flow through
+# placement, equivalence, the floorplan targets and the early constraint run.
+# ECO 2 has no flow of its own before routing, and the fast grade's starts
+# from release 1.1's routed layout.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-eco-function ci-early
@@ -72,6 +74,10 @@ ci-lowpower-floorplan: lowpower-place
 ci-eco2-function: eco2-src
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-eco2-function
 
+.PHONY: ci-fast-function
+ci-fast-function: fast-src
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-fast-function
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-xprop-rtl check-xprop-selftest
@@ -91,24 +97,27 @@ ci:
 	$(MAKE) ci-lowpower-early
 	$(MAKE) eco2-model-test
 	$(MAKE) ci-eco2-function
-	@echo "ci: 18 passed, 0 failed"
+	$(MAKE) fast-model-test
+	$(MAKE) ci-fast-function
+	@echo "ci: 20 passed, 0 failed"
 
 # SIGN-OFF
-# make signoff builds the two newest releases from a clean checkout to GDS:
-# the low-power derivative (2.1), with release 2.0's layout as its frozen
-# start, and ECO 2 (release 2.2) on release 2.1's routed database. It runs
+# make signoff builds the newest release of each grade from a clean checkout
+# to GDS: ECO 2 (release 2.2) on release 2.1's routed database, and the fast
+# grade (release 3.0), with release 1.1's layout as its frozen start. It runs
 # the whole sign-off and the project's own checks on each.
 # make signoff-earlier does the same for release 1.0, ECO 1 (release 1.1) on
-# its routed database and the compact derivative (release 2.0).
+# its routed database, the compact derivative (release 2.0) and the
+# low-power derivative (release 2.1).
 .PHONY: signoff signoff-earlier
 signoff:
-	$(MAKE) compact-final lowpower-final
+	$(MAKE) eco2-final
 	status=0; \
-	signoff run $(LOWPOWER_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_lowpower || status=1; \
-	$(MAKE) -k lowpower-checks || status=1; \
-	$(MAKE) eco2-final || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_eco2 || status=1; \
 	$(MAKE) -k eco2-checks || status=1; \
+	$(MAKE) fast-final || status=1; \
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_fast || status=1; \
+	$(MAKE) -k fast-checks || status=1; \
 	exit $$status
 
 signoff-earlier:
@@ -123,16 +132,19 @@ signoff-earlier:
 	$(MAKE) compact-final || status=1; \
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_compact || status=1; \
 	$(MAKE) -k compact-checks || status=1; \
+	$(MAKE) lowpower-final || status=1; \
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_lowpower || status=1; \
+	$(MAKE) -k lowpower-checks || status=1; \
 	exit $$status
 
 # RELEASE
-# Sign-off of all five layouts from the checkout, the release bars of
-# release 2.2, then its hand-off views.
+# Sign-off of all six layouts from the checkout, the release bars of release
+# 3.0, then its hand-off views.
 .PHONY: release
 release:
 	$(MAKE) signoff-earlier
 	$(MAKE) signoff
-	signoff run $(ECO2_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	signoff run $(FAST_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 	$(MAKE) handoff
 
 .PHONY: help
@@ -141,4 +153,5 @@ help:
 	@echo "ECO 1: eco-src eco-bench eco-synth eco eco-final eco-checks handoff-1.1 handoff-1.0"
 	@echo "compact derivative: compact-synth compact-floorplan compact-place compact-route compact-final compact-equiv compact-stage-paths compact-checks handoff-2.0"
 	@echo "low-power derivative: lowpower-src lowpower-bench lowpower-unit lowpower-synth lowpower-place lowpower-route lowpower-final lowpower-equiv lowpower-checks handoff-2.1 signoff-earlier"
-	@echo "ECO 2: eco2-src eco2-model-test eco2-bench eco2-bench-sim eco2-synth eco2 eco2-final eco2-paths eco2-checks"
+	@echo "ECO 2: eco2-src eco2-model-test eco2-bench eco2-bench-sim eco2-synth eco2 eco2-final eco2-paths eco2-checks handoff-2.2"
+	@echo "fast grade: fast-src fast-model-test fast-bench fast-bench-sim fast-synth fast-place fast-route fast-final fast-equiv fast-unit-paths fast-stage-paths fast-congestion fast-checks fast-trial-place fast-trial-unit-paths"

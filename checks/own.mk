@@ -94,6 +94,8 @@ SKEW_SPEF ?= $(basename $(SKEW_DEF)).spef
 SKEW_LIMIT_NS ?= 0.6
 SKEW_SLEW_LIMIT_NS ?=
 SKEW_RUNS ?= func-slow func-fast shift-slow shift-fast
+# The folder that holds each mode's constraints as nr3d_MODE.sdc
+SKEW_SDC_DIR ?= constraints
 
 SKEW_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -138,7 +140,7 @@ check-skew:
 	  echo "check-skew: FAIL ($(SKEW_DEF) does not exist)"; \
 	  exit 1; \
 	fi
-	$(call skew_runs,$(SKEW_DIR),$(SKEW_RUNS),$(SKEW_LIMIT_NS),$(SKEW_SLEW_LIMIT_NS),constraints)
+	$(call skew_runs,$(SKEW_DIR),$(SKEW_RUNS),$(SKEW_LIMIT_NS),$(SKEW_SLEW_LIMIT_NS),$(SKEW_SDC_DIR))
 	@passed=$$(cat $(foreach run,$(SKEW_RUNS),$(SKEW_DIR)/$(run).log) | grep -c '^CLOCK SKEW PASS'); \
 	if [ $$passed -eq $(words $(SKEW_RUNS)) ]; then \
 	  echo "check-skew: PASS ($$passed of $(words $(SKEW_RUNS)) modes and corners)"; \

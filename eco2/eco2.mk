@@ -130,11 +130,14 @@ runs/eco2_routed.png: $(ECO2_DIR)/final.gds flow/routed_picture.tcl
 	  CONGESTION_PICTURE=$(ECO2_DIR)/reports/picture/congestion.png CONGESTION_REPORT=$(ECO2_DIR)/reports/picture/congestion.rpt)
 
 # HAND-OFF VIEWS
-# From release 2.2 the views are the ECO layout's. HANDOFF_RELEASE=2.1 and
-# the targets of the earlier releases write theirs.
-ifeq ($(HANDOFF_RELEASE),)
+# HANDOFF_RELEASE=2.2 writes the ECO layout's views.
+ifeq ($(HANDOFF_RELEASE),2.2)
 handoff: FLOW_DIR := $(ECO2_DIR)
 endif
+
+.PHONY: handoff-2.2
+handoff-2.2:
+	$(MAKE) handoff HANDOFF_RELEASE=2.2 HANDOFF_DIR=build/handoff-2.2
 
 .PHONY: handoff-2.1
 handoff-2.1:

@@ -68,6 +68,47 @@ fast-synth: fast-src
 $(addprefix fast-,$(FAST_TARGETS)): fast-%: fast-src eco-final
 	$(FAST_MAKE) $*
 
+# PROJECT CHECKS ON THE GRADE
+# Four-state reset, scan shift, clock skew with the grade's constraints, and
+# the floorplan targets with the grade's outline and utilization.
+FAST_CHECK_DIR := build/checks/fast
+FAST_SKEW_SDC_DIR := $(FAST_CHECK_DIR)/constraints
+FAST_UTILIZATION_PCT ?= 54.0
+FAST_DIE_AREA_UM2 := 2723683
+
+$(FAST_SKEW_SDC_DIR)/nr3d_func.sdc: $(FAST_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FAST_SKEW_SDC_DIR)/nr3d_shift.sdc: constraints/nr3d_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: fast-checks
+fast-checks: fast-src $(FAST_SKEW_SDC_DIR)/nr3d_func.sdc $(FAST_SKEW_SDC_DIR)/nr3d_shift.sdc
+	$(MAKE) -k check-xprop check-scan check-skew check-floorplan CHECK_DIR=$(FAST_CHECK_DIR) \
+	  RTL_SOURCES="$(FAST_RTL_SOURCES)" XPROP_NETLIST=$(FAST_DIR)/final.v \
+	  SCAN_NETLIST=$(FAST_DIR)/final.v SCAN_REPORT=$(FAST_DIR)/reports/scan_stitch/scan_chains.rpt \
+	  SKEW_DEF=$(FAST_DIR)/final.def SKEW_SDC_DIR=$(FAST_SKEW_SDC_DIR) FLOORPLAN_DEF=$(FAST_DIR)/final.def \
+	  FLOORPLAN_FLAGS="--variant-settings $(FAST_SETTINGS) --utilization $(FAST_UTILIZATION_PCT) --max-die-area $(FAST_DIE_AREA_UM2)"
+
+# PICTURES
+runs/fast_placed.png: $(FAST_DIR)/detail_place.odb flow/picture.tcl
+	$(call picture_run,$@,$(FAST_DIR),picture,PICTURE_DEF=$(FAST_DIR)/placed.def)
+
+runs/fast_routed.png runs/fast_congestion.png &: $(FAST_DIR)/final.gds flow/routed_picture.tcl
+	$(call picture_run,runs/fast_routed.png,$(FAST_DIR),routed_picture,PICTURE_DEF=$(FAST_DIR)/final.def \
+	  CONGESTION_PICTURE=runs/fast_congestion.png CONGESTION_REPORT=$(FAST_DIR)/reports/picture/congestion.rpt)
+
+# HAND-OFF VIEWS
+# From release 3.0 make handoff writes the fast grade's views, with its own
+# functional constraints. HANDOFF_RELEASE and the targets of the earlier
+# releases write theirs.
+ifeq ($(HANDOFF_RELEASE),)
+handoff: FLOW_DIR := $(FAST_DIR)
+handoff: FLOW_SDC := $(FAST_SDC)
+endif
+
 # TRIAL
 # Release 2.2's function, unchanged, synthesized and placed at the new period
 # in the grade's outline: the measurement that the plan rests on.

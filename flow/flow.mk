@@ -189,7 +189,7 @@ define handoff_views
 	for mode in func shift; do \
 	  FLOW_INPUT=$(FLOW_DIR)/finish.odb FLOW_REPORTS=$(HANDOFF_REPORTS) HANDOFF_SPEF=$(FLOW_DIR)/final.spef \
 	    HANDOFF_CORNER=$(1) HANDOFF_CELL_LIB=$(2) HANDOFF_SRAM_LIB=$(3) HANDOFF_MODE=$$mode \
-	    HANDOFF_MODE_SDC=constraints/$(DESIGN)_$$mode.sdc HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(DESIGN)_$${mode}_$(1).sdc \
+	    HANDOFF_MODE_SDC=$$(if [ $$mode = func ]; then echo $(FLOW_SDC); else echo constraints/$(DESIGN)_$$mode.sdc; fi) HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(DESIGN)_$${mode}_$(1).sdc \
 	    $(call STAGE_RUN,handoff_sdc_$${mode}_$(1),flow/handoff_sdc.tcl,$(HANDOFF_LOGS)); \
 	done
 endef

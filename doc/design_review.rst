@@ -53,6 +53,38 @@ decode, the gate forms, the forcing inputs, the tie-net loads (at most 5),
 timing at both corners in both modes, the scan and clock pins, the layers
 changed and the frozen table showed no fault.
 
+The plan of the fast grade (release 3.0, design specification section "Fast
+grade (release 3.0)") was reviewed against the requirements, both
+specifications, the trial's figures and release 2.2's RTL, before the grade's
+RTL change was written, which added FG-1 to FG-5. A cycle model of the
+swapped schedule (odd-slot reads two pairs ahead with the wrap at W/2, the
+write one edge after the odd slot, pin register loads in odd slots, random
+stall edges between slots) ran widths 8 to 16 and heights 4 to 9 with the
+previous-frame SRAMs one row behind. In every slot each pin register that the
+window selects held the right row's pair, every old pair was read before its
+row was overwritten, and every load came two or more edges after its read
+with no second read between. Width 4 fails (pair 0 is read in slot 1 before
+it is written), which the minimum width of 8 excludes. A write edge never
+falls on a read, since two odd slots never take consecutive edges, and
+``column_x`` is even there, so A_REN is 0. The SRAM model keeps A_DOUT on a
+plain write and updates it by a nonblocking assignment, so a load that shares
+its edge with the next read takes the earlier data in simulation too. The
+last read of a frame is completed by the next frame's first odd slot, where
+row 0 selects no SRAM, or dropped at BIST entry. After BIST the first
+functional access comes two edges after A_BIST_EN falls. Turn rotation,
+first and flush rows, a mismatch in any odd or even slot including the wrap
+slots, heights not a multiple of 4, bypass and pixel reset showed no fault.
+The recomputed figures hold: 6.31 ns of read margin, hold at the launch edge
+against a fast-corner clock to A_DOUT of 2.63 ns, the enable tree with 1.73 ns
+left into A_MEN (0.97 ns of setup, SRAM clock 0.14 ns early), the port budgets
+(2.59 ns inside for ``prev_*``), BIST at t + 1, t + 3 and t + 4 with the
+datasheet's idle cycles at entry and exit, STREAM_ERR's 2 + ceil(40 / 9.26) = 7
+and 2 + ceil(40 / 7.407) = 8 with the two pixel edges of ``stream_ctrl`` and
+``status_sync``, the power sums (65.75 mW, about 68 mW against 72.33 mW) and
+the outline against the frozen die area. The utilization after repair (7 to 10
+points over 54.1%, where release 1.0 gained 1.7) could not be checked before
+a layout.
+
 The last column names the run that covers each case. Bench runs are given by
 the name the testbench calls them (``test=...``). The runs named in rows CD-1
 to CD-7 passed in the release 2.0 run at commit ``590edd5`` (run record
@@ -509,3 +541,69 @@ commit ``d7db1ee``. Results stand in the README's table and in runs/.
      - Minor
      - The plan quotes the measured figures.
      - ``make eco2-paths``, sign-off slack and electrical
+   * - FG-1. Row store write check after the deferred write
+     - Width 8, row 4, SRAM 0. Slot 5 of row 3 reads pair 0, slot 7 pair 1,
+       slot 1 of row 4 pair 2, and pair 0 is written at the next edge. There
+       release 2.2's check sees column 2 (or ``column_go`` low in a stall)
+       and a read history of 2 and 1, so it fires on address 0. The last pair
+       of each row is written when ``check_row`` has already stepped, so the
+       turn check fires too.
+     - Minor
+     - The plan and section "Rotating row store" state the moved check. The
+       write at the first edge after odd slot 2p + 1 is judged by that slot's
+       column and row, held in registers, goes to address p, and matches the
+       SRAM's read three reads back (slot 2p - 3).
+     - The row store write assertion in ``nr3d`` in every bench run
+       (test=workload, test=stalls), sign-off fault
+       ``row_store_missing_write``
+   * - FG-2. BIST read select one stage short
+     - The plan keeps ``bist_rsel`` as in release 2.2, whose select passes
+       the input register and two more, timed for the load of ``bist_dout``
+       at t + 3. With the load at t + 4 it takes the select of edge t + 1. A read of SRAM 0 at edge t
+       with ``bist_rsel`` 0, followed by ``bist_rsel`` 5 in the idle cycle,
+       puts SRAM 5's pin register on ``bist_dout``, where the interface
+       specification names the select of edge t.
+     - Serious
+     - The select gains one more register, as the pin register capture and
+       the load of ``bist_dout`` do, and the plan says so.
+     - test=bist (the bench drives a random ``bist_rsel`` in cycles without
+       an access)
+   * - FG-3. Spare latency
+     - The plan counts eight of the 24 cycles as spare, but the bench
+       measures 19, which leaves five. Its watch list holds six arithmetic
+       stages (dividend, sharpen, divider, ``u_scale_c``, blend, motion).
+       Splitting all of them gives 25 cycles, over the limit and over the
+       DMA's W + 24 and 2W + 24.
+     - Minor
+     - The plan gives five spare cycles (24 - 19) and counts each cut
+       against them.
+     - test=workload, test=blanking (``bench_latency_cycles`` at most 24)
+   * - FG-4. Frame start cut against BIST entry
+     - With the frame start taken from a registered ``in_push``, a TUSER
+       beat accepted at edge e, the first edge that samples ``bist_en`` at 1,
+       meets ``bist_request`` at 1 at edge e + 1. The frame does not start,
+       the SRAMs are handed over and the frame waits for the test. The
+       interface specification, section "SRAM BIST" step 2, says that frame
+       still starts and the hand-over waits for it.
+     - Minor
+     - If the cut is made, the start uses the frame permission registered
+       with the push (its value at edge e), so the rule holds. The plan says
+       so beside the cut.
+     - test=bypass (commit during BIST with the TUSER beat at the edge of
+       ``bist_en``), test=bist
+   * - FG-5. STREAM_ERR window and previous-frame underruns
+     - Temporal frame at 135 MHz with an empty previous-frame skid. The
+       mismatching input beat is accepted at edge 0 and ``prev_tvalid`` is 0
+       at edges 1 to 10. The slot takes both beats at edge 12 at the
+       earliest, so the flag rises at edge 13. A pixel reset just after edge
+       8 clears it before any ``cfg_clk`` edge sees it, though the interface
+       specification says the event is reported. The count also assumes an
+       empty input skid. With one older beat waiting, the slot takes the
+       beat an edge later, still inside N.
+     - Minor
+     - The interface specification counts N from the edge at which the
+       block takes the beat into its slot, or adds each cycle that the slot
+       waits for a previous-frame beat, as it does for ``out_tready``. It also
+       says whether the accepting edge is edge 0 or 1. No RTL change.
+     - test=resets (the STREAM_ERR bound, with ``prev_tvalid`` held low
+       after the beat)

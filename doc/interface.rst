@@ -607,13 +607,16 @@ cycle as a new event leaves the flag set.
 
 A pixel reset ends the frame and clears the pixel side's copy of the flags,
 so an event that the reset overtakes need not be reported. For STREAM_ERR,
-count the ``pix_clk`` edges from the one that accepts the mismatching input
-beat, with ``out_tready`` at 1 from that beat on. The mismatch is reported
-if ``pix_rst_n`` stays 1 up to and including edge N, and may be lost if the
-reset is asserted before edge N. N is 7 at 108 MHz (releases 1.0 to 2.2) and
-8 at 135 MHz (release 3.0): two edges in the pixel domain and two
-``cfg_clk`` periods to sample the flag, 2 + ceil(2 x 20 ns / period). Each
-cycle that ``out_tready`` is 0 after the beat adds a cycle to N.
+number the ``pix_clk`` edges from the one that accepts the mismatching input
+beat, which is edge 0, with the input skid otherwise empty, ``out_tready``
+at 1 from that beat on and, in a frame that reads the previous frame, its
+beat for the same slot waiting. The mismatch is reported if ``pix_rst_n``
+stays 1 up to and including edge N, and may be lost if the reset is asserted
+before edge N. N is 7 at 108 MHz (releases 1.0 to 2.2) and 8 at 135 MHz
+(release 3.0): two edges in the pixel domain and two ``cfg_clk`` periods to
+sample the flag, 2 + ceil(2 x 20 ns / period). Each edge after the beat at
+which ``out_tready`` is 0, or the slot waits for an older input beat or for
+its previous-frame beat, adds one to N.
 
 Resets
 ------

@@ -1677,7 +1677,10 @@ that it completes, and when the SRAM is read or written through again
 before the load that completes the earlier read. A read that no load
 completes is dropped at each A_BIST_EN change and at pixel reset, since the
 hand-over and the reset discard it. Release 2.1's row store write assertion
-in ``nr3d`` moves the write check to the edge after the odd slot.
+in ``nr3d`` moves with the write (design review row FG-1): the write at the
+first edge after odd slot 2p + 1 is judged by that slot's column and row,
+held in registers, must go to address p, and must match the address that
+the SRAM read three reads back, in slot 2p - 3.
 
 States the bench drives through, each with the assertion armed: stalls at
 each read phase (output stalls, input and previous-frame underruns that
@@ -1696,13 +1699,14 @@ later than in release 2.2:
   ``bist_wen`` or ``bist_ren`` is 1, and no access was taken at edge t - 1.
   An access presented at t - 1 and t is taken at t - 1 only.
 - The SRAM sees it at t + 1, its pin register loads at t + 3 and
-  ``bist_dout`` at t + 4 (release 2.2: t + 2 and t + 3).
+  ``bist_dout`` at t + 4 (release 2.2: t + 2 and t + 3). The select that
+  ``bist_rsel`` gave at edge t gains one register too, so that it follows
+  its read to ``bist_dout`` (design review row FG-2).
 - The chip's memory test controller presents an access every other cycle,
   or holds each for two cycles. A march test of n accesses then takes 2n
   cycles of ``pix_clk``, at 135 MHz 14.8 ns an access against 9.26 ns at
   108 MHz.
-- The hand-over, A_BIST_EN's idle cycles and ``bist_rsel`` are release
-  2.2's.
+- The hand-over and A_BIST_EN's idle cycles are release 2.2's.
 
 The interface specification, section "SRAM BIST", and the integration notes
 give the controller's sequence.
@@ -1719,13 +1723,18 @@ other logic before the first layout. Paths to watch, by unit:
   short, the registered ``in_push`` of the frame start is the cut: the
   previous-frame port would then open a cycle after the frame's TUSER beat,
   within the previous frame's skid of two beats. No latency is added to the
-  pixel path.
+  pixel path. The start must then use the frame permission registered with
+  the push, so that a frame whose TUSER beat is accepted at the first edge
+  that samples ``bist_en`` at 1 still starts before the hand-over
+  (interface specification, section "SRAM BIST", step 2; design review row
+  FG-4).
 - ``prev_tvalid`` into the previous-frame beat count (+0.075 ns): the count
   already runs a cycle late from a registered push, so the cut would move
   the TUSER count behind the same register.
-- The arithmetic stages (+0.25 to +0.9 ns): eight of the 24 cycles are
-  spare (section "Pipeline and latency"), so a stage can be split there at
-  one cycle of latency each.
+- The arithmetic stages (+0.25 to +0.9 ns): the bench measures 19 cycles of
+  latency, so five of the 24 are spare (design review row FG-3), and a stage
+  can be split there at one cycle of latency each. The watch list holds six
+  such stages, so at most five could be split.
 - The global enable stays one cycle with no exception. Its loads are the
   trial's least-critical class (+0.487 ns into the window shift at
   placement, +3.1 ns and more into the back end's gates). The registered

@@ -49,3 +49,93 @@ max = 0
 [[goal]]
 figure = "bench_bypass_latency_cycles"
 max = 24
+
+# TWO-CYCLE READ FAULTS
+# The assertion in sram_1024x32 must fire on each of the first two, in the
+# workload's first rows.
+
+# Line-buffer pin registers loaded in even slots, one cycle after the read
+[[fault]]
+name = "fast_pin_load_early"
+patch = "tests/faults/fast_pin_load_early.patch"
+fails = "bench:run/test=workload"
+says = "pin register loaded one cycle after its SRAM read"
+
+# Line-buffer SRAMs read in even slots too, twice within two cycles
+[[fault]]
+name = "fast_double_read"
+patch = "tests/faults/fast_double_read.patch"
+fails = "bench:run/test=workload"
+says = "SRAM read again before its pin register loaded"
+
+# BIST access taken in consecutive cycles
+[[fault]]
+name = "fast_bist_consecutive"
+patch = "tests/faults/fast_bist_consecutive.patch"
+fails = "bench:run/test=bist,seed=6"
+
+# IDENTIFICATION FAULT
+# MINOR reads 1
+[[fault]]
+name = "fast_id_bit"
+patch = "tests/faults/fast_id_bit.patch"
+fails = "bench:run/test=registers"
+
+# ROW STORE AND BYPASS FAULTS
+# Release 2.2's faults, made again against the copy in build/fast/src.
+
+# Line-buffer turn reversed
+[[fault]]
+name = "fast_row_store_turn"
+patch = "tests/faults/fast_row_store_turn.patch"
+fails = "bench:run/test=workload"
+says = "row store write"
+
+# No line write in slots with a previous-frame beat
+[[fault]]
+name = "fast_row_store_missing_write"
+patch = "tests/faults/fast_row_store_missing_write.patch"
+fails = "bench:run/test=workload"
+says = "row store write missing"
+
+# Blend flag kept in a bypassed frame
+[[fault]]
+name = "fast_bypass_blend_flag"
+patch = "tests/faults/fast_bypass_blend_flag.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS taken without a commit
+[[fault]]
+name = "fast_bypass_live_bit"
+patch = "tests/faults/fast_bypass_live_bit.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# Previous frame not read in bypass
+[[fault]]
+name = "fast_bypass_prev_stopped"
+patch = "tests/faults/fast_bypass_prev_stopped.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS lost at a pixel reset
+[[fault]]
+name = "fast_bypass_pixel_reset"
+patch = "tests/faults/fast_bypass_pixel_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS cleared by a configuration reset
+[[fault]]
+name = "fast_bypass_config_reset"
+patch = "tests/faults/fast_bypass_config_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS sampled at the TUSER beat
+[[fault]]
+name = "fast_bypass_tuser_sample"
+patch = "tests/faults/fast_bypass_tuser_sample.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# Set copied during the drain
+[[fault]]
+name = "fast_bypass_drain_copy"
+patch = "tests/faults/fast_bypass_drain_copy.patch"
+fails = "bench:run/test=bypass,seed=7"

@@ -73,7 +73,7 @@ $(addprefix fast-,$(FAST_TARGETS)): fast-%: fast-src eco-final
 # the floorplan targets with the grade's outline and utilization.
 FAST_CHECK_DIR := build/checks/fast
 FAST_SKEW_SDC_DIR := $(FAST_CHECK_DIR)/constraints
-FAST_UTILIZATION_PCT ?= 54.0
+FAST_UTILIZATION_PCT ?= 54.2
 FAST_DIE_AREA_UM2 := 2723683
 
 $(FAST_SKEW_SDC_DIR)/nr3d_func.sdc: $(FAST_SDC)

@@ -10,7 +10,9 @@ set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $in
 # clock while the tree is built. Each SRAM then gets a chain of buffers from
 # the free clock at the input of its pin registers' clock gate, as deep as
 # the way from there to those registers, so that its edges come close to
-# theirs.
+# theirs. Where that way holds inverters, the chain copies it cell by cell,
+# with a buffer in place of the clock gate, so that the SRAM keeps the
+# registers' polarity.
 set sram_clock_pins {A_CLK A_BIST_CLK}
 foreach inst $srams {
   foreach pin $sram_clock_pins {
@@ -47,8 +49,10 @@ foreach inst $srams {
   set depth 0
   set free [[clock_input $leaf_buffer] getNet]
   set free_depth 1
+  set path {}
   while {[$net getFirstOutput] ne "NULL"} {
     set cell [[$net getFirstOutput] getInst]
+    lappend path $cell
     set net [[clock_input $cell] getNet]
     incr depth
     if {[$cell findITerm GCLK] ne "NULL"} {
@@ -68,9 +72,23 @@ foreach inst $srams {
   set x [$pin_box xMin]
   set y [expr {[$inst getOrient] eq "R0" ? [$pin_box yMin] - 4000 : [$pin_box yMax] + 1000}]
   set step [expr {[$inst getOrient] eq "R0" ? -4000 : 4000}]
+  # Masters of the chain from the free clock down
+  set masters [lrepeat $free_depth [$leaf_buffer getMaster]]
+  set stages [lreverse [lrange $path 0 [expr {$free_depth - 1}]]]
+  if {[lsearch -glob [lmap cell $stages { [$cell getMaster] getName }] sg13g2_inv_*] >= 0} {
+    set masters {}
+    foreach cell $stages {
+      if {[$cell findITerm GCLK] ne "NULL"} {
+        lappend masters [[ord::get_db] findMaster sg13g2_buf_4]
+      } else {
+        lappend masters [$cell getMaster]
+      }
+    }
+  }
+
   set previous $free
   for {set stage 0} {$stage < $free_depth} {incr stage} {
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_${index}_$stage"]
+    set buffer [odb::dbInst_create $block [lindex $masters $stage] "clkbuf_sram_${index}_$stage"]
     set net [odb::dbNet_create $block "clknet_sram_${index}_$stage"]
     $net setSigType CLOCK
     [clock_input $buffer] connect $previous

@@ -1759,7 +1759,9 @@ west end, two facing south at the north edge and two facing north at the
 south edge, and the previous-frame SRAMs side by side at the middle of the
 south edge. The fenced pin-register bands, halos and placement density are
 the block's own. The trial holds the netlist at 54.1% of the core at the
-floorplan; repair and the tree add 7 to 10 points.
+floorplan. Release 1.0 gained 1.7 points from repair and the tree in the
+same outline, and the grade, whose paths are closer to the period, is
+planned at about 2 to 4.
 
 The global enable starts at ``stream_ctrl``, which the placer puts near the
 middle of the logic, as in release 1.0, whose enable reach the section

@@ -329,6 +329,53 @@ keep their tie cell. The other 21 clusters are as in release 2.1.
    * - 19
      - ``spare_19_nor2_1``, ``spare_19_buf_0``, ``spare_19_a21oi_0``
 
+Release 3.0
+-----------
+
+Release 3.0 is the fast grade: release 2.2's function (bypass, rotating row
+store, ID register) at a 135 MHz pixel clock (7.407 ns), for a 1280 x 1024
+sensor at 75 frames/s with VESA timing. It fits release 1.1's footprint: the
+die of 2,302.08 x 1,183.14 um, the ports, every pin shape and the pin order
+are release 1.1's, held by sign-off's frozen table against release 1.1's
+final DEF, so it drops into the chip floorplan that releases 1.0 and 1.1
+were made for. The sections below on the outline, pins, SRAM places,
+supplies and scan hold for it with release 1.0's figures. Against release
+2.2 it differs at the ports in three ways:
+
+- Clock. ``pix_clk`` runs at up to 135 MHz. ``cfg_clk`` stays at 50 MHz and
+  scan shift at 20 MHz. The port budgets keep their shares of the period, so
+  at 7.407 ns the chip has 3.33 ns outside on ``in_``, 2.96 ns on ``out_``,
+  4.81 ns on ``prev_`` and 3.70 ns on ``bist_`` and the ``pix_clk`` scan
+  ports.
+- SRAM BIST. A BIST read takes two cycles inside the block, so the port
+  takes an access only if it took none at the edge before, and a read's
+  data reaches ``bist_dout`` after edge t + 4, one cycle later than in
+  releases 1.0 to 2.2 (interface specification, section "SRAM BIST"). The
+  chip's memory test controller must present one access every other cycle,
+  or hold each for two cycles. An access presented at the edge right after
+  a taken one is ignored: a write there does not land and a read there
+  returns nothing. A march test of n accesses takes 2n cycles, 14.8 ns an
+  access at 135 MHz. The hand-over, ``bist_ready`` and ``bist_rsel`` work as
+  before.
+- ID reads 0x3D4E0330 (PART 0x3D4E, WINDOW 3, MAJOR 3, MINOR 0).
+
+Everything else at the ports behaves as in release 2.2, with the latency of
+19 cycles measured by the bench. The clock insertion delays differ from
+release 1.0's table in section "Clocks": without the derate, ``pix_clk``
+reaches its 4,355 clock pins (12 on SRAMs) in 1.126 to 1.349 ns (mean 1.295)
+at the slow corner and 0.493 to 0.586 ns (mean 0.562) at the fast one, and
+``cfg_clk`` its 326 in 0.655 to 0.698 ns and 0.274 to 0.303 ns (``make
+fast-checks`` on the layout of ``9dccedb``). ``make handoff`` writes release 3.0's views
+into ``build/handoff/``, and ``make handoff-2.2`` writes release 2.2's into
+``build/handoff-2.2/``.
+
+The layout carries release 2.1's spare-cell set, 24 clusters of the same 10
+gates with their tie cells, on a grid over release 1.0's logic area
+(``flow/fast.tcl``): five along the band between the north and south
+line-buffer SRAMs at y = 590 um, three rows of six east of them at y = 520,
+735 and 950 um, and one on the south edge between the SRAM groups at
+(1,045, 200) um. All 240 gates are unused.
+
 Hand-off views
 --------------
 

@@ -84,6 +84,29 @@ nr3d_eco2,setup_slack_ns,1.07588
 nr3d_eco2,synth_cells,31494
 nr3d_eco2,timed_endpoints,21436
 nr3d_eco2,wire_length_um,2.08493e+06
+nr3d_fast,bench_backtoback_pixels_per_kilocycle,967
+nr3d_fast,bench_bypass_input_stall_cycles,0
+nr3d_fast,bench_bypass_latency_cycles,19
+nr3d_fast,bench_bypass_output_gap_cycles,0
+nr3d_fast,bench_cycles,26029
+nr3d_fast,bench_input_stall_cycles,0
+nr3d_fast,bench_latency_cycles,19
+nr3d_fast,bench_output_gap_cycles,0
+nr3d_fast,bench_row_store_writes_checked,20480
+nr3d_fast,cell_area_um2,599213
+nr3d_fast,core_area_um2,2.57339e+06
+nr3d_fast,die_area_um2,2.72368e+06
+nr3d_fast,excepted_endpoints,2214
+nr3d_fast,exceptions,22
+nr3d_fast,hold_slack_ns,0.032214
+nr3d_fast,max_delays_ns,41.667
+nr3d_fast,multicycles,3
+nr3d_fast,period_ns,7.407
+nr3d_fast,power_mw,62.6397
+nr3d_fast,setup_slack_ns,0.944261
+nr3d_fast,synth_cells,31140
+nr3d_fast,timed_endpoints,21652
+nr3d_fast,wire_length_um,2.05446e+06
 nr3d_lowpower,bench_backtoback_pixels_per_kilocycle,967
 nr3d_lowpower,bench_bypass_input_stall_cycles,0
 nr3d_lowpower,bench_bypass_latency_cycles,19

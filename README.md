@@ -10,9 +10,63 @@ on at one pixel per cycle. The block is hardened flat on IHP SG13G2 at a
 1.1 a bypass bit passes frames through unchanged, release 2.0 is the same
 function in an outline 20% smaller, release 2.1 replaces 2.0 in place at
 about a fifth less power, and release 2.2 adds an identification register to
-2.1 as a metal-only change.
+2.1 as a metal-only change. Release 3.0, the fast grade, is release 2.2's
+function at a 135 MHz pixel clock in release 1.1's footprint.
 
-![Routed block, release 2.2](runs/eco2_routed.png)
+![Routed block, release 3.0](runs/fast_routed.png)
+
+## Release 3.0
+
+Release 3.0 is the fast grade: release 2.2's function (bypass, rotating row
+store, ID register) closed at a 135 MHz pixel clock (7.407 ns), for a
+1280 x 1024 sensor at 75 frames/s with VESA timing. It is a drop-in for
+release 1.1: the same outline, ports, pin shapes and pin order, held by
+sign-off's frozen table against release 1.1's final DEF. Every other limit is
+release 1.0's (`signoff/nr3d_fast.limits.toml`). What differs from 2.2:
+
+- The SRAM read takes two cycles. At 7.407 ns the SRAM's clock to A_DOUT
+  (7.82 ns with the derate) is longer than the period, so the rotating store
+  now reads in odd slots, two pairs ahead, and writes each live pair at the
+  edge after its odd slot from registers. The pin registers still load in
+  odd slots, two or more edges after the read. The constraints give A_DOUT
+  to the pin registers, and only that, a multicycle path of 2, and an
+  assertion in the SRAM wrapper fires on a load earlier than two cycles
+  after its read or on a second read before it, in every bench run. The
+  window, the latency (19 cycles) and the ports' behaviour are 2.2's.
+- BIST at the new rate: the port takes an access only if it took none at
+  the edge before, and a read's data reaches `bist_dout` after edge t + 4
+  (t + 3 in 2.2). The interface specification, section "SRAM BIST", and the
+  integration notes say how the chip's memory test controller drives it.
+- ID reads 0x3D4E0330 (MAJOR 3, MINOR 0).
+- The function change is `fast/rtl.patch`, applied after 2.2's patches in
+  `build/fast/src`, synthesized from scratch with the grade's constraints
+  (`constraints/nr3d_fast_func.sdc`) and laid out by the block's stage
+  scripts with `flow/fast.tcl` (release 1.0's die, release 1.1's pins, 24
+  spare clusters) in `build/fast/`. `fast/model.patch` and `fast/tb.patch`
+  change the model's ID and the bench's ID and BIST expectations, count the
+  states of the two-cycle read from the ports and check the STREAM_ERR bound
+  under a pixel reset.
+- The plan is the design specification's section "Fast grade (release
+  3.0)", from a trial of 2.2's function at 7.407 ns ([runs/fast.rst](runs/fast.rst)),
+  reviewed in rows FG-1 to FG-5 before the RTL changed. Only the SRAM read
+  was cut: the first layout met every other path.
+
+Release 3.0's figures come from sign-off runs of `signoff/nr3d_fast.toml` on
+the layout of `9dccedb`: every check but drc with `--record` at `d181f7d`
+(30 passed, faults 13 of 13), and drc on its own. The release run is
+described in [runs/release_3_0.rst](runs/release_3_0.rst).
+
+Every release rebuilds from head, each into its own folder: `make final`
+(1.0, `build/flow`), `make eco-final` (1.1, `build/eco1`), `make
+compact-final` (2.0, `build/compact`), `make lowpower-final` (2.1,
+`build/lowpower`), `make eco2-final` (2.2, `build/eco2`) and `make
+fast-final` (3.0, `build/fast`). To rebuild and sign off all six, point
+`build/` at an empty folder and run `make release`, or its parts: `make
+signoff` builds and signs off releases 2.2 and 3.0, `make signoff-earlier`
+releases 1.0, 1.1, 2.0 and 2.1. `make handoff` writes the views of 3.0 into
+`build/handoff/`, and `make handoff-2.2`, `make handoff-2.1`, `make
+handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` those of the earlier
+releases.
 
 ## Release 2.2
 
@@ -60,16 +114,8 @@ releases 1.0, 1.1 and 2.0 from a clean checkout of `fa4be2a`, and the
 byte as released. CI on a clean clone passed 18 of 18 steps in 472 s (run
 record [runs/release_2_2.rst](runs/release_2_2.rst)).
 
-Every release rebuilds from head, each into its own folder: `make final`
-(1.0, `build/flow`), `make eco-final` (1.1, `build/eco1`), `make
-compact-final` (2.0, `build/compact`), `make lowpower-final` (2.1,
-`build/lowpower`) and `make eco2-final` (2.2, `build/eco2`). To rebuild and
-sign off all five, point `build/` at an empty folder and run `make release`,
-or its parts: `make signoff` builds and signs off releases 2.1 and 2.2,
-`make signoff-earlier` releases 1.0, 1.1 and 2.0. `make handoff`
-writes the views of 2.2 into `build/handoff/`, and `make handoff-2.1`,
-`make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` those of the
-earlier releases.
+Since release 3.0, `make signoff` signs off releases 2.2 and 3.0 and `make
+handoff-2.2` writes release 2.2's views (section "Release 3.0").
 
 ## Release 2.1
 
@@ -215,6 +261,38 @@ views, check out the commit, point `build/` at an empty folder and run
 `make release`, which runs the same three steps in order. The views land in
 `build/handoff/` and are described in the integration notes
 ([doc/integration.rst](doc/integration.rst)).
+
+## Targets and results, release 3.0
+
+Every figure below comes from the sign-off run of `signoff/nr3d_fast.toml`
+with `--record` at commit `d181f7d` on the layout of `9dccedb` (every check
+but drc: 30 passed, SIGNOFF PARTIAL) unless the row names another run. drc
+ran on the same layout in a run of its own. The trial and the RTL change
+are in [runs/fast.rst](runs/fast.rst). Power rests on the typical corner and
+is an estimate.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock | `pix_clk` at 7.407 ns (135 MHz), `cfg_clk` at 20 ns, shift at 50 ns | as required, 5% OCV and 0.28 ns setup uncertainty in | sdc |
+| Setup, `func`, slow corner | slack >= 0 | +0.944 ns (`prev_tvalid` into the previous-frame skid's ready) | slack |
+| SRAM read | two cycles, A_DOUT into the pin registers only | multicycle path of 2 (setup), hold at the launch edge; the assertion fired in none of the 12 runs, and fires on the two planted read faults | slack, exceptions, bench, faults |
+| Hold, both modes, fast corner | slack >= 0 | +0.032 ns (BIST byte mask into line SRAM 1) | slack |
+| Setup, `shift`, slow corner | slack >= 0 | +8.245 ns | slack |
+| Port budgets | shares of the period as the specification's limits | sdc 21 of 21 | sdc |
+| Drop-in for release 1.1 | same ports, pins, pin order, outline | 0 changes each against release 1.1's final DEF | frozen |
+| Power on the workload, typical corner | at most 72.3 mW | 62.64 mW (budget 65.75 at 2.1's energy per pixel) | power, goals |
+| Latency, stalls, gaps, with and without bypass | <= 24 cycles, 0, 0 | 19, 0, 0 each | bench `test=workload` and `test=bypass` |
+| ID register | 0x3D4E0330 at 0x28 | read exactly in the registers run | bench `test=registers` |
+| BIST at the new rate | an access every other cycle, `bist_dout` at t + 4 | checked, with refused accesses on every SRAM | bench `test=bist` |
+| STREAM_ERR under pixel reset | reported if the reset comes after edge 8 | 8 cases at 8 `cfg_clk` phases and 4 blended frames | bench `test=resets` |
+| Skew within `pix_clk` | <= 0.6 ns | 0.235 ns slow, 0.099 ns fast | `make fast-checks` |
+| Static IR drop per rail | <= 3% | 0.080% on VDD, 0.076% on VSS | ir |
+| DRC and LVS | no marker | 0 markers (862 rules, 1,911 s); LVS clean | drc (own run), lvs |
+| Utilization | release 1.1's outline | 54.2% at floorplan, 56.0% after layout | `make fast-checks` |
+| Scan chains | eight, every flop on one | 620, 620, 621, 620, 621, 620, 621 and 326, each shifted at its length | `make fast-checks` |
+| Coverage and mutants of the patched RTL | 90%; 85% and 70% | 100% lines, 100% branches; 30 of 30 and 20 of 20 | coverage, mutants |
+| Planted faults | each caught | 13 of 13 (3 of the two-cycle read and BIST, 1 of ID, 2 row store, 7 bypass) | faults |
+| Spare gates | as in release 2.1 | 24 clusters, 240 gates and 72 tie cells | `make fast-final` |
 
 ## Targets and results, release 2.2
 
@@ -406,6 +484,15 @@ Closed:
   tree and the masks from Via3 up, the register checked in the bench, three
   planted faults of ID and release 2.1's nine planted again, the own checks
   on its layout, and its views read back against 2.1's
+- the fast grade (release 3.0): release 2.2's function at 135 MHz in release
+  1.1's footprint, from a trial of 2.2 at 7.407 ns, its plan reviewed in rows
+  FG-1 to FG-5, the two-cycle SRAM read as `fast/rtl.patch` with its
+  multicycle path and assertion, BIST at the new rate, the bench's new ID,
+  BIST, read-state and STREAM_ERR checks, 13 planted faults, the own checks
+  on its layout, and every check of sign-off passed on its layout
+- the STREAM_ERR window under a pixel reset, stated for every release in the
+  interface specification, section "Status flags", and checked in release
+  3.0's bench
 - every survivor of sign-off's extra mutant draws (seeds 1 to 3) itemized in
   [runs/mutant_draws.rst](runs/mutant_draws.rst): six are caught by new tests
   in release 2.2's bench, and the others are listed below with the reason
@@ -442,11 +529,25 @@ Open:
   every edge.
 - a pixel reset that arrives up to about two pixel cycles after a
   mismatching input beat loses STREAM_ERR (9 of 12 probe cases in that
-  window). The interface specification does not say whether an event that a
-  reset overtakes must be reported, so no test was written and the RTL is
-  unchanged ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
+  window). The interface specification now allows it: a mismatch is
+  reported if the reset comes after edge N (7 at 108 MHz, 8 at 135 MHz).
+  Release 3.0's bench checks the bound; the benches of releases 1.0 to 2.2
+  are locked and do not ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
 
 Known limits, each written in its record:
+- release 3.0's bench counts the states of the two-cycle read from the ports
+  and its own stimulus, since the bench may not reach inside the design. It
+  cannot tell the phase of an output stall where the back end does not push
+  a beat at that edge (7 to 10% of the predicted output stalls), nor which
+  SRAM a slot reads; the assertion in the SRAM wrapper judges every read
+  regardless ([runs/fast.rst](runs/fast.rst)).
+- in release 3.0 a pixel reset in the cycle after an odd slot drops that
+  slot's deferred write, which release 2.2 would already have made. The
+  reset ends the frame and the next frame reads no row stored before it, so
+  no output changes.
+- sign-off's slack and clocks checks passed a first layout of release 3.0
+  whose SRAMs ran on the inverted clock; the project's skew check failed it
+  and the clock tree stage was mended ([runs/fast.rst](runs/fast.rst)).
 - no mutant of sign-off's draw falls on the ECO's new logic. Seven planted
   faults of the bypass logic stand in for them in ECO 1's configuration
   (`tests/faults/bypass_*.patch`) and, regenerated for its copy, in release
@@ -488,15 +589,16 @@ Known limits, each written in its record:
 | `eco/` | ECO 1: RTL, model and bench patches, its design file and make fragment; the compact derivative builds from the same patched copy |
 | `lowpower/` | release 2.1: its RTL patch (applied after ECO 1's), design file and make fragment |
 | `eco2/` | release 2.2: RTL, model and bench patches (applied after release 2.1's), design file and make fragment |
+| `fast/` | release 3.0, the fast grade: RTL, model and bench patches (applied after release 2.2's), design file and make fragment |
 | `tb/` | self-checking testbench, eleven runs (twelve with the ECO patch), locked from release 2.0 on |
 | `model/` | bit-exact reference model in Python and its self-tests |
 | `tests/cases/` | bench cases written by the model, with their generator; broken inputs of the own checks |
 | `tests/faults/` | faults that sign-off plants |
 | `tests/unit/` | unit bench of release 2.1's row store |
-| `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
-| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for release 2.0, `lowpower.tcl` and `spares.tcl` for release 2.1, `eco2.tcl`, `eco2_paths.tcl` and `eco2_picture.tcl` for release 2.2 |
+| `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes; `nr3d_fast_func.sdc` for the fast grade |
+| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for release 2.0, `lowpower.tcl` and `spares.tcl` for release 2.1, `eco2.tcl`, `eco2_paths.tcl` and `eco2_picture.tcl` for release 2.2, `fast.tcl` and `unit_paths.tcl` for release 3.0 |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0, 2.1 and 2.2, their shared include, supply feeds and their generator, locked limits, open items |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0, their shared include, the 108 MHz modes, supply feeds and their generator, locked limits of both grades, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout and congestion pictures |
 | `tools/` | every command line of synthesis, layout, simulation and equivalence, with versions |
@@ -512,7 +614,7 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the bench on the ECO copy and on the low-power copy with its unit bench and the power script's self-test, for release 1.0 and both derivatives the flow through placement with equivalence, floorplan check and early constraint run, and release 2.2's model self-tests, bench and mutants |
+| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the bench on the ECO copy and on the low-power copy with its unit bench and the power script's self-test, for release 1.0 and both derivatives the flow through placement with equivalence, floorplan check and early constraint run, release 2.2's and release 3.0's model self-tests, benches and mutants |
 | `make bench` | the eleven bench runs on the RTL |
 | `make final` | synthesis to GDS in `build/flow/` |
 | `make eco-final` | the ECO's patched copy, reference synthesis, ECO stage, finishing and GDS in `build/eco1/` |
@@ -524,10 +626,12 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make lowpower-bench`, `make lowpower-unit` | the twelve bench runs and the row store's unit bench on the low-power copy |
 | `make eco2-final` | release 2.2: the patched copy, reference synthesis, ECO stage on release 2.1's routed database, finishing and GDS in `build/eco2/` (`make eco2-paths` reports setup and hold through every new net) |
 | `make eco2-bench`, `make eco2-model-test` | the twelve bench runs and the model's self-tests on release 2.2's copy |
-| `make signoff` | releases 2.1 and 2.2 from a clean checkout to GDS, release 2.1 with release 2.0's layout as its frozen start and 2.2 on 2.1's routed database, their whole sign-off runs and the own checks on both layouts |
-| `make signoff-earlier` | releases 1.0, 1.1 (ECO 1) and 2.0 from a clean checkout, their three whole sign-off runs and the own checks on the three layouts |
-| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 2.2 in `build/handoff/` (`make handoff-2.1`, `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
-| `make release` | `make signoff-earlier`, `make signoff`, release 2.2's release bars and `make handoff`, in order |
+| `make fast-final` | release 3.0 from synthesis of its copy to GDS in `build/fast/` (after release 1.1's layout, whose pins it takes; `fast-place`, `fast-route` and the other stages too; `make fast-unit-paths` gives endpoints by slack and the worst path of each unit, `make fast-trial-place` the trial of release 2.2's function) |
+| `make fast-bench`, `make fast-model-test`, `make fast-checks` | the twelve bench runs and the model's self-tests on release 3.0's copy, and the own checks on its layout |
+| `make signoff` | releases 2.2 and 3.0 from a clean checkout to GDS, 2.2 on 2.1's routed database and 3.0 with release 1.1's layout as its frozen start, their whole sign-off runs and the own checks on both layouts |
+| `make signoff-earlier` | releases 1.0, 1.1 (ECO 1), 2.0 and 2.1 from a clean checkout, their four whole sign-off runs and the own checks on the four layouts |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 3.0 in `build/handoff/` (`make handoff-2.2`, `make handoff-2.1`, `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
+| `make release` | `make signoff-earlier`, `make signoff`, release 3.0's release bars and `make handoff`, in order |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.

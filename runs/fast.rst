@@ -185,8 +185,9 @@ with the changed stage in new folders and came out byte for byte the same
      - 56.0% (51,084 um2 added by the layout)
 
 Global route of the clock tree's database (``make fast-congestion``): overflow
-of 1 on Metal2, none on other layers, tightest area 89% at (691, 648) um,
-total wire 2.72 m. The detailed route ended with no violation.
+of 1 on Metal2, none on other layers, tightest area 91% at (922, 749) um,
+at the east end of the band between the north and south line-buffer SRAMs.
+The detailed route ended with no violation.
 
 Closure by class
 ----------------

@@ -93,5 +93,5 @@ eco2_faults_1,bc96689,sign-off faults on the ECO 2 copy (12 of 12: 3 of ID and r
 eco2_function_2,2ff066d,sign-off lock design bench gatesim coverage mutants on the ECO 2 copy with the survivor tests (all pass; 30 of 30 and 20 of 20),,,,,,
 ci_clean_clone_15,7bf24ba,CI on a clean clone with an empty HOME after the mends (18 of 18 steps 476 s),,,,,,
 fast_trial,fbc7392,global route (release 2.2's function at 7.407 ns in release 1.1's outline; 192 SRAM pin register endpoints below -0.5 ns),-0.829,-158.441,,,,1416462
-fast_layout_1,e743a14,GDS; SRAMs on the inverted clock (own skew check 3.524 ns); signoff slack and electrical passed,0.437,0,0.108,1,0,1440717
+fast_layout_1,e743a14,GDS; SRAMs on the inverted clock (own skew check 3.524 ns); signoff slack and electrical passed,0.437,0,0.108,,,1440717
 fast_layout_2,9dccedb,GDS; SRAM clock chains copy the tree's inverters; all sign-off checks passed in two partial runs at d181f7d (30 passed with --record; drc 0),0.944,0,0.032,1,0,1440717

@@ -221,6 +221,53 @@ activity and ran later):
      - 0.235 slow, 0.099 fast
      - ``make fast-checks``
 
+Bench, mutants and faults
+-------------------------
+
+The bench patch ``fast/tb.patch`` changes the ID and BIST expectations
+(accesses every other cycle or held for two, refused accesses on each SRAM,
+``bist_dout`` at t + 4), checks the STREAM_ERR bound under a pixel reset at
+eight ``cfg_clk`` phases and in four blended frames whose previous-frame beat
+comes ten cycles late, and counts the states of the two-cycle read in every
+run, failing a run whose required states never came. Its first form counted
+the states at the SRAM wrapper pins and the front end's enables, which
+sign-off's design check refuses (``bench/inside``: 55 places where the bench
+reaches inside the design). It now counts them from the ports and its own
+stimulus (``d181f7d``). Removing the stall frames, the successive resets or
+the last BIST read from the stimulus made the run fail, each with the state
+it missed. On release 2.2's RTL the new checks fail ``test=bist``,
+``test=bypass`` (its BIST part) and ``test=registers``, and the other nine
+runs pass.
+
+.. list-table:: Read states reached, by run (port-level counts)
+   :header-rows: 1
+
+   * - Run
+     - States
+   * - ``test=stalls,seed=1``
+     - output stalls 31 and 31, input underruns 72 and 81, previous-frame
+       underruns 243 and 277 (phase 0 and 1); 10 frame starts, 150 line
+       starts
+   * - ``test=workload``, ``test=backtoback``
+     - 3 frame starts, 189 line starts, 189 back-to-back lines; 2
+       back-to-back frames
+   * - ``test=bypass,seed=7``
+     - 14,712 reads in bypassed frames, 293 of them with a stall
+   * - ``test=bist,seed=6``
+     - 883 BIST reads, 638 at their load's edge; entry after a frame 3 (3
+       after a blended frame), exit after a read 1, exit before a frame 2
+   * - ``test=resets,seed=5``
+     - pixel reset with a read pending: 3 at phase 0, 2 at phase 1
+
+Sign-off's default mutant draw on the copy caught 30 of 30 mutants (2 more
+proved equivalent) and 20 of 20 control mutants, so no survivor needed a
+test. The 13 planted faults were each caught in the run named for them: the
+pin register loaded one cycle after the read and the double read by the
+assertion's message, the BIST access in consecutive cycles in ``test=bist``
+(by the assertion, before the bench's data check), one wrong bit of ID in
+``test=registers``, and release 2.2's two row store and seven bypass faults
+as before.
+
 Against release 2.2
 -------------------
 

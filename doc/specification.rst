@@ -1858,3 +1858,18 @@ Risks
   column register and the input head.
 - The port paths of the frame start (``in_tvalid``, ``prev_tvalid``) read
   short at placement with ideal clocks; they are judged at global route.
+
+Measured
+~~~~~~~~
+
+The first layout of the frozen RTL (``e743a14``) met every path at the slow
+corner, so no path but the SRAM read was cut. Sign-off on the layout of
+``9dccedb`` (run record "Fast grade (release 3.0)"): setup +0.944 ns at the
+slow corner on ``prev_tvalid`` into the previous-frame skid's ready, hold
++0.032 ns at the fast corner on the BIST byte mask into line SRAM 1, skew
+0.235 ns within ``pix_clk``, 62.64 mW on the workload against the plan's
+65.75 mW at release 2.1's energy per pixel, latency 19 cycles, utilization
+54.2% at the floorplan and 56.0% after layout. The clock tree stage had to
+learn the inverter pairs that the tree builder put below the pin gates,
+which first clocked the SRAMs on the falling edge.
+

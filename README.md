@@ -443,7 +443,9 @@ test (`d3b27de`) and one simulation-only assertion (`34d34af`) that leaves the
 synthesized netlist unchanged. `rtl/` is locked at release 1.0, and every
 later change is an ECO patch in `eco/`. The outline is frozen with the RTL. The window
 width is 3 columns, the width whose synthesis count came nearest the planned
-32,000 cells (31,377 at width 3, 41,206 at 5, 55,694 at 7).
+32,000 cells (31,377 at width 3, 41,206 at 5, 55,694 at 7). The fast grade's
+RTL change, `fast/rtl.patch`, is frozen at commit `e743a14`; its bench and
+model patches followed from the specification.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`

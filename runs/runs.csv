@@ -95,3 +95,6 @@ ci_clean_clone_15,7bf24ba,CI on a clean clone with an empty HOME after the mends
 fast_trial,fbc7392,global route (release 2.2's function at 7.407 ns in release 1.1's outline; 192 SRAM pin register endpoints below -0.5 ns),-0.829,-158.441,,,,1416462
 fast_layout_1,e743a14,GDS; SRAMs on the inverted clock (own skew check 3.524 ns); signoff slack and electrical passed,0.437,0,0.108,,,1440717
 fast_layout_2,9dccedb,GDS; SRAM clock chains copy the tree's inverters; all sign-off checks passed in two partial runs at d181f7d (30 passed with --record; drc 0),0.944,0,0.032,1,0,1440717
+release_3_0_earlier,9330075,make signoff-earlier (releases 1.0 1.1 2.0 SIGNOFF PASS with own checks; 99 min) and release 2.1 SIGNOFF PASS with own checks (29 min) in the same clean clone,,,,,,
+ci_clean_clone_16,88989d1,CI on a clean clone with an empty HOME (20 of 20 steps 531 s),,,,,,
+release_3_0_rebuild,49b8d50,releases 1.0 1.1 2.0 2.1 rebuilt in the release clone byte for byte as in the 9330075 clone; 2.2 and 3.0 as in the work folder (final DEF netlist SPEF),,,,,,

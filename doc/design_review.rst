@@ -94,7 +94,8 @@ compact-stage-paths``, which ran on the same layout before it (run record
 to ECO1-9 in the release 1.1 run at commit ``d7498ea`` (run record "Release
 1.1"). Every run named in the rows before them passed in the release 1.0 run
 at commit ``5a7c02e`` (run record "Release 1.0"), on the layout first built at
-commit ``d7db1ee``. Results stand in the README's table and in runs/.
+commit ``d7db1ee``. The runs named in rows FG-1 to FG-5 passed in the release 3.0 run at
+commit ``49b8d50`` (run record "Release 3.0"). Results stand in the README's table and in runs/.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,8 @@ function at a 135 MHz pixel clock in release 1.1's footprint.
 
 ## Release 3.0
 
-Release 3.0 is the fast grade: release 2.2's function (bypass, rotating row
+Release 3.0 is commit `49b8d50` (local tag `release-3.0`), the fast grade:
+release 2.2's function (bypass, rotating row
 store, ID register) closed at a 135 MHz pixel clock (7.407 ns), for a
 1280 x 1024 sensor at 75 frames/s with VESA timing. It is a drop-in for
 release 1.1: the same outline, ports, pin shapes and pin order, held by
@@ -51,10 +52,18 @@ release 1.0's (`signoff/nr3d_fast.limits.toml`). What differs from 2.2:
   reviewed in rows FG-1 to FG-5 before the RTL changed. Only the SRAM read
   was cut: the first layout met every other path.
 
-Release 3.0's figures come from sign-off runs of `signoff/nr3d_fast.toml` on
-the layout of `9dccedb`: every check but drc with `--record` at `d181f7d`
-(30 passed, faults 13 of 13), and drc on its own. The release run is
-described in [runs/release_3_0.rst](runs/release_3_0.rst).
+From a clean checkout of `49b8d50` with an empty `build/`, `make signoff`
+(65 min) built all six layouts and signed off releases 2.2 and 3.0: both
+whole runs ended in SIGNOFF PASS (3.0 with its frozen table held, its 13
+faults caught and its record met), and the own checks passed on both
+layouts. `signoff run signoff/nr3d_fast.toml --release` passed the release
+bars (16 min), and `make handoff` wrote 3.0's views, equal to those read back
+against 1.1's but for the GDS's dates
+([runs/handoff_readback_3_0.rst](runs/handoff_readback_3_0.rst)). `make
+signoff-earlier` signed off releases 1.0, 1.1 and 2.0 (99 min) and release
+2.1 (29 min) from a clean checkout of `9330075`, and the `49b8d50` clone
+rebuilt all four byte for byte. CI on a clean clone passed 20 of 20 steps in
+531 s at `88989d1` (run record [runs/release_3_0.rst](runs/release_3_0.rst)).
 
 Every release rebuilds from head, each into its own folder: `make final`
 (1.0, `build/flow`), `make eco-final` (1.1, `build/eco1`), `make
@@ -264,12 +273,13 @@ views, check out the commit, point `build/` at an empty folder and run
 
 ## Targets and results, release 3.0
 
-Every figure below comes from the sign-off run of `signoff/nr3d_fast.toml`
-with `--record` at commit `d181f7d` on the layout of `9dccedb` (every check
-but drc: 30 passed, SIGNOFF PARTIAL) unless the row names another run. drc
-ran on the same layout in a run of its own. The trial and the RTL change
-are in [runs/fast.rst](runs/fast.rst). Power rests on the typical corner and
-is an estimate.
+Every figure below comes from the whole sign-off run of
+`signoff/nr3d_fast.toml` in the release run at commit `49b8d50` (SIGNOFF
+PASS, 32 passed, run record [runs/release_3_0.rst](runs/release_3_0.rst))
+unless the row names another run. Its layout is byte for byte the one of
+`9dccedb`, on which the record run at `d181f7d` gave the same figures. The
+trial and the RTL change are in [runs/fast.rst](runs/fast.rst). Power rests
+on the typical corner and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -287,7 +297,7 @@ is an estimate.
 | STREAM_ERR under pixel reset | reported if the reset comes after edge 8 | 8 cases at 8 `cfg_clk` phases and 4 blended frames | bench `test=resets` |
 | Skew within `pix_clk` | <= 0.6 ns | 0.235 ns slow, 0.099 ns fast | `make fast-checks` |
 | Static IR drop per rail | <= 3% | 0.080% on VDD, 0.076% on VSS | ir |
-| DRC and LVS | no marker | 0 markers (862 rules, 1,911 s); LVS clean | drc (own run), lvs |
+| DRC and LVS | no marker | 0 markers (862 rules); LVS clean | drc, lvs |
 | Utilization | release 1.1's outline | 54.2% at floorplan, 56.0% after layout | `make fast-checks` |
 | Scan chains | eight, every flop on one | 620, 620, 621, 620, 621, 620, 621 and 326, each shifted at its length | `make fast-checks` |
 | Coverage and mutants of the patched RTL | 90%; 85% and 70% | 100% lines, 100% branches; 30 of 30 and 20 of 20 | coverage, mutants |

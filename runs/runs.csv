@@ -100,3 +100,4 @@ ci_clean_clone_16,88989d1,CI on a clean clone with an empty HOME (20 of 20 steps
 release_3_0_rebuild,49b8d50,releases 1.0 1.1 2.0 2.1 rebuilt in the release clone byte for byte as in the 9330075 clone; 2.2 and 3.0 as in the work folder (final DEF netlist SPEF),,,,,,
 release_3_0_signoff,49b8d50,make signoff on a clean clone: 2.2 and 3.0 SIGNOFF PASS (32 and 32 passed) with their own checks (65 min),0.944,0,0.032,1,0,1440717
 release_3_0_bars,49b8d50,signoff run signoff/nr3d_fast.toml --release: SIGNOFF PASS (16 min); views equal to the read-back's but for the GDS dates,,,,,,
+ci_clean_clone_17,17fcfb1,CI on a clean clone with an empty HOME after the release records (20 of 20 steps 677 s),,,,,,

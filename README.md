@@ -63,7 +63,8 @@ against 1.1's but for the GDS's dates
 signoff-earlier` signed off releases 1.0, 1.1 and 2.0 (99 min) and release
 2.1 (29 min) from a clean checkout of `9330075`, and the `49b8d50` clone
 rebuilt all four byte for byte. CI on a clean clone passed 20 of 20 steps in
-531 s at `88989d1` (run record [runs/release_3_0.rst](runs/release_3_0.rst)).
+531 s at `88989d1` and in 677 s at `17fcfb1` (run record
+[runs/release_3_0.rst](runs/release_3_0.rst)).
 The commits after `49b8d50` change documents and run records only.
 
 Every release rebuilds from head, each into its own folder: `make final`

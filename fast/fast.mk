@@ -31,7 +31,6 @@ fast-model-test: $(FAST_SRC)/stamp
 
 # BENCH ON THE PATCHED COPY
 FAST_BENCH_DIR := $(FAST_DIR)/tb
-FAST_PERIOD_NS := 7.407
 
 $(FAST_BENCH_DIR)/bench.f: $(FAST_SRC)/stamp fast/fast.mk
 	@mkdir -p $(FAST_BENCH_DIR)
@@ -130,17 +129,7 @@ FAST_TRIAL_TARGETS := synth floorplan global-place place stage-paths
 $(addprefix fast-trial-,$(FAST_TRIAL_TARGETS)): fast-trial-%: eco2-src eco-final $(FAST_TRIAL_SDC)
 	$(FAST_TRIAL_MAKE) $*
 
-# ENDPOINTS BY SLACK AND WORST PATH BY UNIT
-# At the stage that PATHS_STAGE names (global route unless given), in the
-# layout folder that FLOW_DIR names.
-.PHONY: unit-paths fast-trial-unit-paths
-unit-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
-	@mkdir -p $(FLOW_DIR)/reports/units_$(PATHS_STAGE)
-	FLOW_INPUT=$< FLOW_REPORTS=$(FLOW_DIR)/reports/units_$(PATHS_STAGE) \
-	  PATHS_CLOCK_TREE=$(if $(filter cts global_route route finish,$(PATHS_STAGE)),1,0) \
-	  PATHS_PARASITICS=$(if $(filter global_route route finish,$(PATHS_STAGE)),global_routing,placement) \
-	  $(call STAGE_RUN,units_$(PATHS_STAGE),flow/unit_paths.tcl)
-	@cat $(FLOW_DIR)/reports/units_$(PATHS_STAGE)/units.rpt
-
+# ENDPOINTS BY SLACK AND WORST PATH BY UNIT OF THE TRIAL
+.PHONY: fast-trial-unit-paths
 fast-trial-unit-paths: eco2-src eco-final $(FAST_TRIAL_SDC)
 	$(FAST_TRIAL_MAKE) unit-paths

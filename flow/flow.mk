@@ -145,6 +145,20 @@ stage-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
 	  $(call STAGE_RUN,paths_$(PATHS_STAGE),flow/stage_paths.tcl)
 	@cat $(FLOW_DIR)/reports/paths_$(PATHS_STAGE)/paths.rpt
 
+# ENDPOINTS BY SLACK AND WORST PATH BY UNIT
+# Every setup endpoint at the slow corner in slack bins, and the worst path
+# of each unit, at the same stages and with the same clocks and parasitics
+# as the stall and broadcast paths.
+.PHONY: unit-paths
+unit-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
+	@test -n "$(filter $(PATHS_STAGE),$(PATHS_STAGES))" || { echo "unit-paths: PATHS_STAGE is one of $(PATHS_STAGES)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/reports/units_$(PATHS_STAGE)
+	FLOW_INPUT=$< FLOW_REPORTS=$(FLOW_DIR)/reports/units_$(PATHS_STAGE) \
+	  PATHS_CLOCK_TREE=$(if $(filter cts global_route,$(PATHS_STAGE)),1,0) \
+	  PATHS_PARASITICS=$(if $(filter global_route,$(PATHS_STAGE)),global_routing,placement) \
+	  $(call STAGE_RUN,units_$(PATHS_STAGE),flow/unit_paths.tcl)
+	@cat $(FLOW_DIR)/reports/units_$(PATHS_STAGE)/units.rpt
+
 # CONGESTION
 # The global route of the clock tree's database, layer by layer, with the
 # overflow and the tightest area.

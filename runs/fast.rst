@@ -175,14 +175,19 @@ with the changed stage in new folders and came out byte for byte the same
      - +0.100
      - 56%
    * - Global route
-     - stall enables +0.647 (``make fast-stage-paths``), least of every unit
-       +0.588 (``make fast-unit-paths``)
+     - stall enables +1.271 (``make fast-stage-paths``), least of every unit
+       +0.824 (``prev_tready`` from its register, ``make fast-unit-paths``)
      - +0.100
      - 56%
    * - Finished
      - +0.896
      - +0.049
      - 56.0% (51,084 um2 added by the layout)
+
+On the first layout, with the SRAMs on the inverted clock, the global route
+gave +0.647 ns on the stall enables and +0.588 ns as the least of every unit,
+both into A_MEN, which then had half a period. The table holds the mended
+layout's figures.
 
 Global route of the clock tree's database (``make fast-congestion``): overflow
 of 1 on Metal2, none on other layers, tightest area 91% at (922, 749) um,
@@ -206,10 +211,11 @@ activity and ran later):
      - +0.944
      - ``prev_tvalid`` into the previous-frame skid's ready (port budget 65%)
    * - Stall enables at global route
-     - +0.647
-     - into A_MEN of line SRAM 0
+     - +1.271
+     - into the previous-frame row select of ``stream_ctrl``
    * - SRAM read, two cycles
-     - more than +0.588 at global route, not among the worst paths
+     - +6.11 at the second edge, slow corner (the netlist with its SPEF,
+       run record "Hand-off views of release 3.0, read back")
      - A_DOUT into the pin registers
    * - Hold, fast corner, both modes
      - +0.032

@@ -101,3 +101,6 @@ release_3_0_rebuild,49b8d50,releases 1.0 1.1 2.0 2.1 rebuilt in the release clon
 release_3_0_signoff,49b8d50,make signoff on a clean clone: 2.2 and 3.0 SIGNOFF PASS (32 and 32 passed) with their own checks (65 min),0.944,0,0.032,1,0,1440717
 release_3_0_bars,49b8d50,signoff run signoff/nr3d_fast.toml --release: SIGNOFF PASS (16 min); views equal to the read-back's but for the GDS dates,,,,,,
 ci_clean_clone_17,17fcfb1,CI on a clean clone with an empty HOME after the release records (20 of 20 steps 677 s),,,,,,
+fast_probe,990f3d2,GDS of release 2.2's RTL under the grade's constraints with the two-cycle read (flow probe only; function not 2.2's),0.864,0,0.060,,,1439756
+fast_signoff_partial_2,9dccedb,sign-off of 22 checks on the mended layout: 21 passed; ir failed because the bench reached inside the design and did not build (design check bench/inside 55 places),0.944,0,0.032,,,
+cts_rebuild_check,9dccedb,releases 1.0 2.0 2.1 rebuilt in new folders after the clock tree stage change; DEF netlist SPEF byte-identical,,,,,,

@@ -50,6 +50,10 @@ releases 1.0, 1.1, 2.0 and 2.1. Each ran in a fresh clone with an empty
      - ``17fcfb1``
      - 20 of 20 steps
      - 677 s
+   * - ``.ci/run`` with an empty ``HOME``
+     - ``8b049e5``
+     - 20 of 20 steps
+     - 574 s
 
 Releases 1.0 to 2.1 were signed off at ``9330075``, the commit that added
 the grade's locked limits before any other change for the grade, so that

@@ -104,3 +104,4 @@ ci_clean_clone_17,17fcfb1,CI on a clean clone with an empty HOME after the relea
 fast_probe,990f3d2,GDS of release 2.2's RTL under the grade's constraints with the two-cycle read (flow probe only; function not 2.2's),0.864,0,0.060,,,1439756
 fast_signoff_partial_2,9dccedb,sign-off of 22 checks on the mended layout: 21 passed; ir failed because the bench reached inside the design and did not build (design check bench/inside 55 places),0.944,0,0.032,,,
 cts_rebuild_check,9dccedb,releases 1.0 2.0 2.1 rebuilt in new folders after the clock tree stage change; DEF netlist SPEF byte-identical,,,,,,
+ci_clean_clone_18,8b049e5,CI on a clean clone with an empty HOME after the review mends (20 of 20 steps 574 s),,,,,,

@@ -63,9 +63,9 @@ against 1.1's but for the GDS's dates
 signoff-earlier` signed off releases 1.0, 1.1 and 2.0 (99 min) and release
 2.1 (29 min) from a clean checkout of `9330075`, and the `49b8d50` clone
 rebuilt all four byte for byte. CI on a clean clone passed 20 of 20 steps in
-531 s at `88989d1` and in 677 s at `17fcfb1` (run record
+531 s at `88989d1`, in 677 s at `17fcfb1` and in 574 s at `8b049e5` (run record
 [runs/release_3_0.rst](runs/release_3_0.rst)).
-The commits after `49b8d50` change documents and run records only.
+The commits after `49b8d50` change documents, run records and, in `4c5ee4c`, where the unit path report's make target lives; no layout changes.
 
 Every release rebuilds from head, each into its own folder: `make final`
 (1.0, `build/flow`), `make eco-final` (1.1, `build/eco1`), `make

@@ -85,6 +85,22 @@ the outline against the frozen die area. The utilization after repair (7 to 10
 points over 54.1%, where release 1.0 gained 1.7) could not be checked before
 a layout.
 
+The plan of the wide derivative (release 4.0, design specification section
+"Wide derivative (release 4.0)") was reviewed once before its RTL was
+written, against the requirements, both specifications, release 3.0's
+records and the kit's SRAM views, which added WD-1 to WD-10. The review
+reproduced release 3.0's 86,528 SRAM accesses and sign-off's SRAM model for
+it (12.78 mW against the plan's 12.75), and recomputed the memory
+comparison. It worked the read and load schedule of organization (a) cycle
+by cycle at widths 8, 10, 2,050 and 4,094, with back-to-back lines, a stall
+at each slot of a word, and the first, last and flush rows, and found every
+load two or more edges after its read and no read between a read and its
+load. It found the word addresses, the turn SRAM's read before overwrite,
+BIST as the controller sees it, the multicycle hold, the pin count (372,
+312 on the north edge), the area fit and the exclusion of (c) sound. Clock
+tree depth, IR drop and scan chain lengths on the larger die were not
+checked, having no figure to start from.
+
 The last column names the run that covers each case. Bench runs are given by
 the name the testbench calls them (``test=...``). The runs named in rows CD-1
 to CD-7 passed in the release 2.0 run at commit ``590edd5`` (run record
@@ -608,3 +624,95 @@ commit ``49b8d50`` (run record "Release 3.0"). Results stand in the README's tab
        says whether the accepting edge is edge 0 or 1. No RTL change.
      - test=resets (the STREAM_ERR bound, with ``prev_tvalid`` held low
        after the beat)
+   * - WD-1. Frame start across the larger die
+     - The frame start runs from ``in_tvalid`` at the west pins through
+       ``stream_ctrl`` to the previous-frame skid's ready at the ``prev_``
+       pins. The pin groups are at least 2,414 um apart on the new die
+       against 1,594 um in release 3.0, about 1.2 ns more at 0.141 ns per
+       100 um, against release 3.0's +0.944 ns on this class.
+     - Serious
+     - The frame start takes the registered push and the previous-frame
+       push reaches the skid's ready through a register, in
+       ``wide/rtl.patch`` before the trial, keeping release 3.0's BIST
+       hand-over rule (FG-4).
+     - test=bist, test=bypass, test=stream, the trial's unit paths
+   * - WD-2. Lane of the newest pixel in a short last word
+     - Width 10, word 2 holds pixels 8 and 9. With the newest pixel always
+       in lane 3, lane 1 still holds pixel 5, and the next row reads pixel 5
+       at column 9, at every width 2 mod 4.
+     - Moderate
+     - The newest pixel goes into the lane of the word's last column, lane 1
+       in a short word.
+     - test=single and test=params at widths 10, 2,050 and 4,094
+   * - WD-3. The choice rule and (c')
+     - By the plan's first figures (c') planned about 68 mW, within
+       68.7 mW, on a core 5% smaller than (a)'s, and two of the reasons given
+       against it did not hold: release 3.0's plan was high, not low, and (b)
+       was judged to carry every state with the same read on every other
+       edge.
+     - Moderate
+     - The plan now prices (c')'s added flops and selects, 67.6 to 69.2 mW,
+       a range that straddles the rule's line, and drops the two reasons.
+       (a) is kept, with the departure stated in the plan: at the middle of
+       its range (c') would meet the rule.
+     - ``python3 wide/memory_plan.py``; the layout's power check
+   * - WD-4. Previous-frame stack beside the line pair
+     - The stack beside the south line pair puts the ``prev_`` pins under a
+       macro with no rows for the skid, and leaves the channel between the
+       line pairs an east exit of about 275 um, where release 3.0 had its
+       tightest routing.
+     - Moderate
+     - The stack stands at the east end of the south edge, with the
+       ``prev_`` pins and skid in the span between the groups and the
+       ``out_`` pins above the stack.
+     - ``make wide-floorplan``, the floorplan check, the congestion map
+   * - WD-5. A_REN's duty in sign-off's SRAM model
+     - The plan's model figure for (a) assumed A_REN in half the slots, as
+       in release 3.0. Its own schedule raises it in one slot of four, which
+       the model prices about 4.5 mW lower. The ratio method carries the same
+       assumption, so the two did not check each other.
+     - Minor
+     - ``wide/memory_plan.py`` takes each organization's A_REN duty. The
+       budget carries the higher ratio-method figure and says that A_REN's
+       duty moves sign-off's figure.
+     - the layout's power check
+   * - WD-6. Read-path margin arithmetic
+     - 2 x 7.407 - 0.28 - 0.40 - 7.58 x 1.05 is 6.17 ns, not 6.57, and
+       the table's 8.24 ns dropped the 0.40 ns setup.
+     - Minor
+     - Corrected to 6.17 and 8.64 ns.
+     - sign-off's setup check with the multicycle path
+   * - WD-7. Hold into the 64-bit macros
+     - The 1024x64's hold on A_DIN, A_BM and their BIST pins is 0.052 ns
+       longer at every fast-corner table point. Release 3.0's least hold,
+       +0.032 ns on the BIST mask into a line SRAM, would read about
+       -0.02 ns.
+     - Minor
+     - Named in the plan's paths to watch; the repair's hold margin into the
+       SRAMs covers it.
+     - sign-off's hold check at the fast corner
+   * - WD-8. Enable margin quoted from an estimate
+     - The plan quoted 2.54 ns to spare on the enable reach, release 3.0's
+       estimate. The measure was +1.271 ns at global route, and the longer
+       route on the new die leaves about +0.4 ns.
+     - Minor
+     - The plan quotes the measure and the new estimate, and the trial
+       reports this class first.
+     - the trial's unit paths, sign-off's setup check
+   * - WD-9. Write and read edges
+     - The plan said the write is two or more edges from the next read. At
+       width 8 the write is at edge 4 and the next read at edge 5, and at
+       widths 2 mod 4 a write falls between a read and its load. An
+       assertion written from the sentence would fire on correct behaviour.
+     - Minor
+     - The plan says that a write never falls on a read edge and that a
+       plain write may fall between a read and its load. The wrapper's
+       assertion counts reads and write-throughs only.
+     - every bench run, with the wrapper's assertion armed
+   * - WD-10. Capacity of the 8192x32
+     - The plan said one 8192x32 holds eight rows. At two pixels a word a
+       4,094-pixel row takes 2,047 words, so it holds four.
+     - Minor
+     - Corrected; six rows take two such macros, 1.88 mm2, still larger
+       than (a).
+     - none needed

@@ -1873,3 +1873,424 @@ slow corner on ``prev_tvalid`` into the previous-frame skid's ready, hold
 learn the inverter pairs that the tree builder put below the pin gates,
 which first clocked the SRAMs on the falling edge.
 
+
+Wide derivative (release 4.0)
+-----------------------------
+
+Release 4.0 is release 3.0's function (bypass, rotating row store, ID
+register) for lines of up to 4,094 pixels, at release 3.0's 135 MHz pixel
+clock (7.407 ns), for a 2,560 x 1,600 sensor at 30 frames/s with reduced
+blanking (2,720 x about 1,626 in total, about 132.75 MHz of pixels).
+``FRAME_SIZE.WIDTH`` takes every even width from 8 to 4,094; heights stay 4
+to 2,048. Release 3.0's 1024 x 32 line SRAMs hold 2,048 pixels at two a
+word, so the row stores move to other SRAMs of the kit. It is a new
+footprint, not a drop-in. Every other limit is release 3.0's
+(``signoff/nr3d_wide.limits.toml``); the outline follows from 54%
+utilization of the frozen scan netlist and is held as a goal on
+``die_area_um2`` in ``signoff/nr3d_wide.toml``.
+
+The function change is ``wide/rtl.patch``, applied to a copy after release
+3.0's patches; it holds the new SRAM wrapper. The copy is synthesized from
+scratch with ``constraints/nr3d_wide_func.sdc`` and laid out by the block's
+stage scripts with ``flow/wide.tcl`` in its own build folder. ``rtl/`` and
+the released patches stay as released, and the window width stays 3.
+
+Memory organization
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 stores six rows: four of the current frame (row y in line SRAM
+y mod 4) and two of the previous frame (row y - 1 in SRAM (y - 1) mod 2).
+In every row each stored row is read once a word, and the row at its turn is
+written once a word; each SRAM read needs two cycles at the slow corner, so
+a port can take one read every other edge, with a plain write (A_REN at 0,
+A_DOUT kept) between. The macros, from the kit's datasheets and Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Clock to A_DOUT, slow corner, whole table
+     - Datasheet energy per access (typical)
+     - Liberty, typical, read / write
+   * - 1P 1024x32 (release 3.0)
+     - 416.64 x 336.46
+     - 7.14 to 7.55 ns
+     - 61.9 pJ
+     - 48.27 / 58.92 pJ
+   * - 1P 1024x64
+     - 784.48 x 336.46
+     - 7.16 to 7.58 ns
+     - 118.1 pJ
+     - 91.83 / 110.92 pJ
+   * - 1P 2048x64
+     - 784.48 x 626.70
+     - 8.88 to 9.29 ns
+     - 156.4 pJ
+     - 122.39 / 155.37 pJ
+
+Every macro's read is longer than 7.407 ns, so every organization keeps
+release 3.0's two-cycle read. The organizations compared:
+
+- (a) six 1024x64, one row each, four pixels a word;
+- (b) three 2048x64, two rows in each word (two pixels of each), with
+  bit-masked writes of one row;
+- (c) three 2048x64, two rows in each macro at the two address halves, four
+  pixels a word;
+- (c') (c) with the last two pixels of each stored row, where the width is
+  not a multiple of four, held in registers beside the macro.
+
+Other macros were looked at and left: six 4096x16 (one pixel a word, 1.55
+mm2) would read every stored row at every pixel, which no single port with a
+two-cycle read can carry; twelve 512x64 (two a row, 1.80 mm2) are larger than
+(a) with more pins; an 8192x32 (0.94 mm2) holds four rows of 4,094 pixels at
+two pixels a word, so six rows take two (1.88 mm2), larger than (a).
+
+The accesses are counted on the power workload that the bench runs (three
+frames of 2,560 x 16, the first without blending), and per pixel. Planned
+SRAM power is given two ways: from the datasheet's energy per access,
+scaled by release 3.0's ratio of measured to datasheet power (13.42 mW
+measured against 27.78 mW from 86,528 accesses at 61.9 pJ over its 26,029
+cycles, a ratio of 0.483), and from sign-off's own model, which weighs each
+A_CLK condition of the Liberty view by the product of the duties of A_MEN,
+A_WEN and A_REN (section "Low-power derivative (release 2.1)", "Power
+budget"). That model gives 12.75 mW for release 3.0 before the pins'
+own power, against the 13.42 mW measured. ``wide/memory_plan.py`` computes
+both from the kit's files and writes the table of run record "Wide
+derivative (release 4.0)", section "Memory comparison". The rest of the
+block is release 3.0's measured 49.22 mW, not scaled down for the
+workload's lower pixel rate, plus 1.5 mW for the larger die (section "Power
+budget"). Sign-off's model depends on A_REN's duty, which the ratio method,
+calibrated at release 3.0's duty, does not see: (a) raises A_REN in one slot
+of a word, where release 3.0 raised it in every odd slot, and (b) and (c)
+read on every other edge.
+
+.. list-table:: Memory organizations
+   :header-rows: 1
+
+   * - Item
+     - (a) 6 x 1024x64
+     - (b) 3 x 2048x64, two rows a word
+     - (c) 3 x 2048x64, two rows a macro
+   * - Macro area
+     - 1,583,677 um2
+     - 1,474,901 um2
+     - 1,474,901 um2
+   * - Core at 54%, with about 0.58 mm2 of cells
+     - about 4.01 mm2
+     - about 3.80 mm2
+     - about 3.80 mm2 (c' about 3.82)
+   * - Accesses a pixel, workload (all SRAMs)
+     - 1.79
+     - 2.22
+     - 1.79
+   * - Reads of one SRAM a line
+     - ceil(W/4) a stored row, one every four slots
+     - W/2, one every other slot (both rows in one read)
+     - 2 ceil(W/4): W + 2 for W = 2 mod 4
+   * - One port carries reads, writes and read spacing in every state
+     - yes: one read in every four slots, a write between; two spare edges
+       a word
+     - yes, with no spare edge: a read every other edge, the masked write
+       on the edges between
+     - no: a line with W = 2 mod 4 needs W + 2 read edges in W slots, and
+       W = 0 mod 4 leaves no spare edge. (c') needs W - 2 and has two spare
+       edges a line, none a word
+   * - Energy a pixel, datasheet
+     - 212 pJ
+     - 347 pJ
+     - 280 pJ
+   * - SRAM power, datasheet x 0.483
+     - 12.2 mW
+     - 20.0 mW
+     - 16.2 mW
+   * - SRAM power, sign-off's model with pin power
+     - 6.3 mW (A_REN in one slot of four)
+     - 23.2 mW
+     - 16.1 mW
+   * - Planned power on the workload, with the ratio method's SRAM figure
+     - about 63 mW
+     - about 70 mW
+     - about 67 mW; (c') 67.6 to 69.2
+   * - Read path, slow corner
+     - two cycles: 7.58 x 1.05 + 0.40 + 0.28 = 8.64 ns in 14.81
+     - two cycles: 9.29 x 1.05 + 0.68 = 10.43 ns in 14.81
+     - as (b)
+   * - BIST port
+     - data, mask, read data 64 bits; address 10 bits; six SRAMs as today
+     - 64 bits; address 11 bits; three SRAMs, each word two rows
+     - 64 bits; address 11 bits; three SRAMs, bit 10 the row
+   * - Row store, pin registers, window
+     - a word of four pixels, word address x[11:2]; 64-bit pin registers
+       (384 flops, 192 more); three held pixels of the write word; the
+       window picks one pixel of four
+     - 64-bit pin registers in three SRAMs (192 flops), one pixel of each
+       row; write masks by row; the rows' pairing into words changes the
+       row selects
+     - two pin registers a macro and a second read register, since one
+       A_DOUT serves two rows that the window needs at once; (c') adds
+       192 tail flops and a read schedule for each W mod 4
+   * - Risks
+     - largest die; six macros of 784 um to place
+     - power over the goal's 95%; a write into a word that a live row shares
+     - port short of reads; (c') reads every other edge with no spare
+       edge, tail registers, power within about 1 mW of 68.7 mW
+
+The choice is (a). The rule is the smallest die among the organizations
+whose planned power is within 95% of the goal, 68.7 mW:
+
+- (b) plans about 70 mW, over it.
+- (c) cannot carry its reads: a line whose width is 2 mod 4 holds W slots,
+  and its two rows need ceil(W/4) reads each at two edges a read, W + 2
+  edges, so the input would stall, which the stall goal forbids.
+- (c') mends that with the last two pixels of each row in registers. It
+  adds 192 tail flops and a second 64-bit read register for each macro,
+  since one A_DOUT serves two rows that the window needs in the same slots,
+  about 0.8 to 2.4 mW with their selects, so it plans 67.6 to 69.2 mW. That
+  range straddles 68.7 mW, so the plan cannot show (c') within the rule's
+  line. Its reads also fall on every other edge with no spare edge in a
+  line whose width is a multiple of four, and the line-end schedule differs
+  with the width mod 4. It is not taken. Taken at the middle of its range,
+  (c') would meet the rule with a core 5% smaller than (a)'s (design review
+  row WD-3).
+- (a) plans about 63 mW, carries every state with a spare edge in every
+  word, and keeps release 3.0's schedule shape with words of four pixels.
+
+A later change of organization needs a cause from a run.
+
+Row store and read schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows still rotate as in release 2.1: row y into line SRAM y mod 4, previous
+row y - 1 into previous-frame SRAM (y - 1) mod 2, with the turn registers of
+``stream_ctrl``. Word q of a row holds pixels 4q to 4q + 3, pixel 4q + k in
+bits 16k + 15 to 16k, at address q = x[11:2]. A line of width W has
+ceil(W/4) words; where W = 2 mod 4 the last word holds two pixels and its
+upper half is written with whatever the held registers hold, and never read
+into the window.
+
+- Reads. In slot x every SRAM that holds a row of the current or the next
+  row's window reads when x + 2 is the last column of its word (x = 4q + 1
+  in a full word; x = W - 3 when W = 2 mod 4). It reads the next word of the
+  line, or word 0 of the next row when x + 2 = W - 1. A_REN is 1 only in
+  read slots.
+- Pin registers load at the last column of each word (x = 4q + 3, or
+  x = W - 1), two or more edges after their read: the word that the window
+  needs from the next slot on. In a short last word the read for the next
+  row shares the load edge of the word before, as release 3.0's reads share
+  a load edge.
+- The window takes pixel x from the pin register in slot x: it selects one
+  of four 16-bit pixels by x[1:0] (release 3.0: one of two by x[0]).
+- Writes. The live word q of the turn row is written at the edge right
+  after its last column (4q + 3, or W - 1), as release 3.0 writes its pair:
+  the newest pixel from the stage-2 column register, the ones before it
+  from a held register of 48 bits that loads each pixel of the word in its
+  own slot. The newest pixel goes into the lane of the word's last column,
+  lane 3 in a full word and lane 1 in a short one, since the window reads
+  pixel x from lane x[1:0] (design review row WD-2). Enable, turn SRAM and
+  address are registers, so the write keeps its row's turn across the row
+  step. The write is a plain write (A_REN at 0). It never falls on a read
+  edge, but it may fall between a read and its load, which a plain write
+  allows since it keeps A_DOUT (design review row WD-9).
+- The turn SRAM reads the old row's word q + 1 in slot 4q + 1 and writes the
+  new row's word q after slot 4q + 3, so the old row is read before it is
+  overwritten.
+- Flush rows take no beat and write nothing. The last word of each input row
+  is written at the first edge of the next row, so no write is left over at
+  a frame's end, and BIST never finds one pending.
+- The address register holds the read address in read slots and the write
+  address at the write edge; other edges load the next read address.
+
+Widths over 1,024 and 2,048 pixels need no new counter: ``column_x`` and the
+port counters are 12 bits, and the word address is x[11:2], ten bits, so
+4,094 pixels use words 0 to 1,023. Release 3.0's pair address, x[10:1],
+is gone. Line SRAM accesses fall from two a pair to one a word, so A_MEN's
+duty halves.
+
+Two-cycle read and the new wrapper
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sram_1024x64`` replaces ``sram_1024x32`` in the copy. It keeps release
+3.0's rule and assertion: the pin register loads only at an edge where a
+read completes, two or more edges after it, and the assertion fires on a
+load fewer than two edges after the read that it completes, and on a second
+read or write-through before that load, on the functional and the BIST port
+alike, with the messages "pin register loaded one cycle after its SRAM read"
+and "SRAM read again before its pin register loaded". No row shares a macro
+or a word with another row, so no mask assertion is needed. The multicycle
+path is release 3.0's, through ``*u_sram.u_macro/A_DOUT[*]`` to the pin
+registers' D pins only, in ``constraints/nr3d_wide_func.sdc``. The read then
+has 2 x 7.407 - 0.28 - 0.40 - 7.58 x 1.05 = 6.17 ns of margin at the slow
+corner. The functional A_BM stays all ones.
+
+BIST
+~~~~
+
+Release 3.0's sequence and rate, on wider words:
+
+- ``bist_din``, ``bist_bm`` and ``bist_dout`` grow to 64 bits; ``bist_addr``
+  stays 10 bits, ``bist_men`` 6 and ``bist_rsel`` 3. SRAM k of ``bist_men``
+  and ``bist_rsel`` is release 3.0's: 0 to 3 the line SRAMs, 4 and 5 the
+  previous-frame SRAMs.
+- Address a of SRAM k is its word a; bit 16j + i of the word is bit i of
+  pixel 4a + j of the row stored there.
+- One access every other edge, taken at t, seen by the SRAM at t + 1, in its
+  pin register at t + 3 and on ``bist_dout`` at t + 4, as in release 3.0.
+- The hand-over and A_BIST_EN's idle cycles are release 3.0's.
+
+Floorplan
+~~~~~~~~~
+
+The core is sized as release 1.0's was: cells of the frozen scan netlist
+with clock gates, plus the SRAMs, at 54% of the core, about 2:1 with the
+long side east-west, with release 1.0's margins of about 20 um for the pins.
+The estimate before the freeze: 1.584 mm2 of SRAM and about 0.58 mm2 of
+cells (release 3.0's 0.553 with flops counted as scan flops, plus 192 pin
+flops, 96 held bits and 96 BIST bits) give a core of about 4.01 mm2, about
+2,830 x 1,415 um.
+
+- Line SRAMs at the west, by the pixel input: two at the north edge facing
+  south and two at the south edge facing north, side by side in pairs, as
+  release 1.0 placed its four, with their pin registers fenced in bands
+  under their pin edges. A column of four does not fit the height
+  (4 x 336.46 um with channels against about 1,415 um).
+- Previous-frame SRAMs south, by their stream, at the east end of the south
+  edge: one at the edge facing north and one above it facing south, their
+  pin edges facing across both pin bands. The ``prev_`` pins and their skid
+  take the free span of the south edge between the south line pair and the
+  stack, into which the bands open. A stack beside the line pair would leave
+  the channel between the line pairs an exit of about 275 um and put the
+  pins under a macro (design review row WD-4).
+- Output logic and the output skid east, with the ``out_`` pins on the east
+  edge above the stack; the register port, BIST and scan along the north
+  edge.
+- Halos and channels as release 1.0's, the placement density the block's.
+- The global enable starts at ``stream_ctrl``, placed by the placer near the
+  middle of the logic.
+- Spare gates as in release 3.0: the same cluster of 10 gates with its tie
+  cells on a grid over the logic, away from the SRAMs, their halos and the
+  pin bands (``flow/wide.tcl`` gives the centres).
+
+Pins
+~~~~
+
+By interface, in release 1.0's pin order, on the new edges: the pixel input
+on the west edge, the filtered output on the east, the previous-frame stream
+on the south, and the register port, BIST and scan on the north. The BIST
+port grows by 96 pins (32 each of ``bist_din``, ``bist_bm`` and
+``bist_dout``), 372 pins in all.
+
+Power budget
+~~~~~~~~~~~~
+
+At most 72.3 mW on the workload, three frames of 2,560 x 16 (the first
+without blending), against release 3.0's measured breakdown on its workload
+(run record "Fast grade (release 3.0)"). The rest of the block is kept at
+release 3.0's figure per cycle, although the workload moves fewer pixels a
+cycle (0.88 against 0.94).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 3.0 measured (mW)
+     - Release 4.0 planned (mW)
+     - Arithmetic
+   * - Line SRAMs
+     - 9.43
+     - 8.72
+     - datasheet energy with the ratio method; sign-off's model gives 4.45
+   * - ``u_line_buffer`` logic
+     - 1.23
+     - 1.40
+     - twice the pin register bits at half the loads, 48 held bits
+   * - Previous-frame SRAMs
+     - 3.99
+     - 3.48
+     - as above; sign-off's model gives 1.89
+   * - ``u_prev_buffer`` logic
+     - 0.48
+     - 0.55
+     - as the line buffer
+   * - ``u_filter.tap_row``
+     - 9.62
+     - 9.62
+     - unchanged
+   * - clock tree
+     - 7.81
+     - 8.80
+     - a die about 1.5 times larger: longer trunks, about 1 mW
+   * - ``u_filter.radius``
+     - 6.06
+     - 6.06
+     - unchanged
+   * - ``u_window``
+     - 5.22
+     - 5.30
+     - one of four pixels in place of one of two
+   * - ``u_filter.u_divider``
+     - 2.93
+     - 2.93
+     - unchanged
+   * - rest
+     - 15.87
+     - 16.40
+     - repair over longer wires, wider BIST registers
+   * - Total
+     - 62.64
+     - 63.3
+
+The SRAM split of release 3.0 (9.43 and 3.99 mW) divides its measured
+13.42 mW by sign-off's model (8.96 and 3.78 mW). The SRAM lines carry the
+higher of the two methods (12.2 mW against 6.3 mW), since A_REN's duty alone
+moves sign-off's figure by about 6 mW. All figures rest on the typical
+corner and are estimates.
+
+Paths to watch
+~~~~~~~~~~~~~~
+
+- The stream ports into the skids. ``prev_*`` has 65% of 7.407 ns outside,
+  2.59 ns inside, and release 3.0's least path was ``prev_tvalid`` into the
+  previous-frame skid's ready (+0.944 ns). The frame start runs from the
+  ``in_`` pins on the west edge through ``stream_ctrl`` to that ready at the
+  ``prev_`` pins, at least 2,400 um apart on the new die against 1,594 um in
+  release 3.0, about 1.2 ns more at 0.141 ns per 100 um (design review row
+  WD-1). It is cut before the trial, as release 3.0's plan held in reserve:
+  the frame start takes the registered push with the frame permission
+  registered beside it, and the previous-frame push reaches the skid's ready
+  through a register too. The previous-frame port then opens a cycle after
+  the frame's TUSER beat, within that stream's skid of two beats.
+- The enable tree over a die about 1.5 times larger. Release 3.0 measured
+  +1.271 ns on the stall enables at global route; the route from the output
+  skid's register at the east pins to the west-most A_MEN grows from about
+  2,270 to 2,870 um, about 0.85 ns, which leaves about +0.4 ns (estimate,
+  design review row WD-8). The trial reports this class first.
+- The SRAM pins: the write data now runs up to about 800 um across a pair of
+  macros; A_MEN and A_WEN need up to 0.97 ns of setup. Hold into the macros
+  at the fast corner: the 1024x64's hold on A_DIN, A_BM and their BIST pins
+  is 0.052 ns longer than the 1024x32's at every table point, so release
+  3.0's least hold (+0.032 ns, BIST mask into a line SRAM) would read about
+  -0.02 ns, on three 64-bit buses a macro (design review row WD-7). The
+  repair's hold margin into the SRAMs covers it.
+- The window's 4-to-1 select between the pin register and the stage-2 column
+  register.
+
+The frame-start cut is the only one before the trial. It adds a cycle
+between the TUSER beat and the frame's start; the bench measures the
+latency, release 3.0's 19 cycles against the 24 allowed. A cut found needed
+by the trial is given here with its latency.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID reads 0x3D4E0340: PART 0x3D4E, MAJOR 4, MINOR 0, WINDOW 3. Only the
+package constants change.
+
+Risks
+~~~~~
+
+- The read slot and load slot at a short last word (W = 2 mod 4) and at the
+  line wrap; widths 8, 10, 2,050 and 4,094 are the bench's cases for them.
+- Hold into the 64-bit macro pins at the fast corner.
+- The 784 um macros make the west channels longer, and the pin registers of
+  the pair of previous-frame SRAMs share one band.

@@ -142,6 +142,18 @@ set sram_places [list \
   [lindex $previous 0] $middle_x                       $core_y0 MX \
   [lindex $previous 1] [expr {$middle_x + $sram_step_x}] $core_y0 MX]
 
+# Macros too wide for a row of four on the south edge stack the previous-frame
+# pair at the east end of the south edge, pin edges facing across both pin
+# bands, and the previous-frame pins take the south edge between the groups.
+if {[info exists sram_previous_at] && $sram_previous_at eq "stacked"} {
+  set middle_x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $sram_width) / $site_width) * $site_width}]
+  set upper_y [expr {$core_y0 + $sram_rows_y + ceil((2 * $sram_spacing + $sram_previous_channel) / $row_height) * $row_height}]
+  lset sram_places 17 $middle_x
+  lset sram_places 21 $middle_x
+  lset sram_places 22 $upper_y
+  lset sram_places 23 R0
+}
+
 foreach {name x y orientation} $sram_places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM

@@ -81,8 +81,13 @@ if {[info exists pin_source_def]} {
 
   set_io_pin_constraint -pin_names [dict get $pin_names pixel_in] \
     -region left:[expr {$channel_middle - 60}]-[expr {$channel_middle + 60}] -group -order
+  # A derivative may move the output pins off mid-height.
+  set output_y $die_middle_y
+  if {[info exists pixel_out_y]} {
+    set output_y $pixel_out_y
+  }
   set_io_pin_constraint -pin_names [dict get $pin_names pixel_out] \
-    -region right:[expr {$die_middle_y - 60}]-[expr {$die_middle_y + 60}] -group -order
+    -region right:[expr {$output_y - 60}]-[expr {$output_y + 60}] -group -order
   set_io_pin_constraint -pin_names [dict get $pin_names previous] \
     -region bottom:$west_block_x1-$previous_x0 -group -order
 

@@ -7,7 +7,7 @@ set sdc_file $::env(FLOW_SDC)
 # KIT
 set site_name CoreSite
 set max_fanout 8              ;# Liberty's limit, clock nets included
-set sram_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+set sram_master [file rootname [file tail $::env(SRAM_LEF)]]
 
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*

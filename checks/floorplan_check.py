@@ -327,17 +327,31 @@ def check_outline(report, design, masters, targets):
     return core
 
 
-def check_macros(report, design, masters, core):
-    srams = sorted(name for name, component in design["components"].items() if component["master"] == SRAM_MASTER)
+def check_macros(report, design, masters, core, sram_master):
+    srams = sorted(name for name, component in design["components"].items() if component["master"] == sram_master)
     report.rule("macro count", len(srams) == SRAM_COUNT, f"{len(srams)} SRAMs, {SRAM_COUNT} planned")
     boxes = {name: box(design, masters, name) for name in srams}
-    facing = {name: pin_edge(masters[SRAM_MASTER], design["components"][name]["orient"]) for name in srams}
+    facing = {name: pin_edge(masters[sram_master], design["components"][name]["orient"]) for name in srams}
     middle = (core[1] + core[3]) / 2
+
+    # An SRAM may also face another one across their pin bands, as a stacked pair does.
+    def faces_partner(name):
+        first = boxes[name]
+        for other, second in boxes.items():
+            overlap = min(first[2], second[2]) - max(first[0], second[0])
+            if other == name or overlap <= 0 or facing[other] != (0, -facing[name][1]):
+                continue
+            if facing[name] == (0, -1) and second[3] <= first[1] or facing[name] == (0, 1) and second[1] >= first[3]:
+                return True
+        return False
+
     wrong = [f"{name} {design['components'][name]['orient']} with pins {SIDES[facing[name]]}" for name in srams
              if facing[name] != ((0, -1) if (boxes[name][1] + boxes[name][3]) / 2 > middle else (0, 1))
+             and not faces_partner(name)
              or design["components"][name]["status"] not in ("PLACED", "FIXED")]
     report.rule("macro orientation", not wrong,
-                "; ".join(wrong) or "every SRAM has its pins toward the logic in the middle of the core")
+                "; ".join(wrong) or "every SRAM has its pins toward the logic in the middle of the core"
+                " or toward the pins of the SRAM that it faces")
     close = [f"{first} and {second} {gap(boxes[first], boxes[second]):.2f} um apart"
              for k, first in enumerate(srams) for second in srams[k + 1:]
              if gap(boxes[first], boxes[second]) < KEEP_OUT_UM - GRID_UM]
@@ -567,6 +581,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT,
                         help=f"planned utilization at floorplan in percent (default {UTILIZATION_PCT:g})")
     parser.add_argument("--max-die-area", type=float, help="largest die area in um2, needed where the settings give the die")
+    parser.add_argument("--sram-master", default=SRAM_MASTER, help=f"the SRAM macro (default {SRAM_MASTER})")
     arguments = parser.parse_args()
 
     masters, vias = {}, {}
@@ -587,7 +602,7 @@ def main():
     # FLOORPLAN
     core = check_outline(report, design, masters, arguments)
     if core is not None:
-        boxes = check_macros(report, design, masters, core)
+        boxes = check_macros(report, design, masters, core, arguments.sram_master)
         check_pins(report, design, boxes)
     check_layers(report, design)
 

@@ -4,9 +4,11 @@ include tools/checks.mk
 CHECK_DIR ?= build/checks
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+CHECK_SRAM ?= RM_IHPSG13_1P_1024x32_c2_bm_bist
+
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
-SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(CHECK_SRAM).v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist check-xprop-selftest
@@ -99,11 +101,11 @@ SKEW_SDC_DIR ?= constraints
 
 SKEW_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+	$(KIT_REF)/sg13g2_sram/lef/$(CHECK_SRAM).lef
 SKEW_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+	$(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
 SKEW_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
+	$(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
 SKEW_RC_SETUP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 SKEW_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 OPENROAD ?= openroad

@@ -2011,7 +2011,7 @@ read on every other edge.
    * - Planned power on the workload, with the ratio method's SRAM figure
      - about 63 mW
      - about 70 mW
-     - about 67 mW; (c') 67.6 to 69.2
+     - about 67 mW; (c') about 68
    * - Read path, slow corner
      - two cycles: 7.58 x 1.05 + 0.40 + 0.28 = 8.64 ns in 14.81
      - two cycles: 9.29 x 1.05 + 0.68 = 10.43 ns in 14.81
@@ -2037,7 +2037,8 @@ read on every other edge.
        edge, tail registers, power within about 1 mW of 68.7 mW
 
 The choice is (a). The rule is the smallest die among the organizations
-whose planned power is within 95% of the goal, 68.7 mW:
+whose planned power is within 95% of the goal, 68.7 mW, and the choice
+departs from it for (c'):
 
 - (b) plans about 70 mW, over it.
 - (c) cannot carry its reads: a line whose width is 2 mod 4 holds W slots,
@@ -2046,13 +2047,15 @@ whose planned power is within 95% of the goal, 68.7 mW:
 - (c') mends that with the last two pixels of each row in registers. It
   adds 192 tail flops and a second 64-bit read register for each macro,
   since one A_DOUT serves two rows that the window needs in the same slots,
-  about 0.8 to 2.4 mW with their selects, so it plans 67.6 to 69.2 mW. That
-  range straddles 68.7 mW, so the plan cannot show (c') within the rule's
-  line. Its reads also fall on every other edge with no spare edge in a
-  line whose width is a multiple of four, and the line-end schedule differs
-  with the width mod 4. It is not taken. Taken at the middle of its range,
-  (c') would meet the rule with a core 5% smaller than (a)'s (design review
-  row WD-3).
+  about 0.6 mW with their selects, so it plans about 68 mW (67.7), within
+  the rule's line by about 1 mW, on a core 5% smaller than (a)'s. By the
+  rule's letter (c') is the choice (design review row WD-3). It is not
+  taken, for reasons outside the rule: its reads fall on every other edge
+  with no spare edge in a line whose width is a multiple of four, its
+  line-end schedule differs with the width mod 4, it adds a register stage
+  between A_DOUT and the window in every macro, and its 1 mW of margin is
+  smaller than the error of a plan made from another release's measure.
+  This departure is listed among the release's open items.
 - (a) plans about 63 mW, carries every state with a spare edge in every
   word, and keeps release 3.0's schedule shape with words of four pixels.
 

@@ -18,7 +18,7 @@ Clocks and resets
      - Description
    * - ``pix_clk``
      - in
-     - Pixel clock, 108 MHz (9.26 ns), or 135 MHz (7.407 ns) in the fast grade, release 3.0. Clocks the three streams, the filter and the SRAM BIST port.
+     - Pixel clock, 108 MHz (9.26 ns), or 135 MHz (7.407 ns) in the fast grade, release 3.0, and the wide derivative, release 4.0. Clocks the three streams, the filter and the SRAM BIST port.
    * - ``cfg_clk``
      - in
      - Configuration clock, 50 MHz (20 ns), asynchronous to ``pix_clk``. Clocks the register port.
@@ -173,7 +173,7 @@ outputs hold their last value until the next transfer.
      - pix
      - BIST word address.
    * - ``bist_din``, ``bist_bm``
-     - 32, 32
+     - 32, 32 (64, 64 in release 4.0)
      - in
      - pix
      - BIST write data and bit mask.
@@ -183,7 +183,7 @@ outputs hold their last value until the next transfer.
      - pix
      - Which SRAM's read data appears on ``bist_dout`` (0 to 5).
    * - ``bist_dout``
-     - 32
+     - 32 (64 in release 4.0)
      - out
      - pix
      - BIST read data. Registered.
@@ -220,7 +220,8 @@ Frame format
 ~~~~~~~~~~~~
 
 A frame is H lines of W pixels in raster order, where W and H come from the
-FRAME_SIZE register. W is even, from 8 to 2,048, and H is from 4 to 2,048.
+FRAME_SIZE register. W is even, from 8 to 2,048 (to 4,094 in release 4.0),
+and H is from 4 to 2,048.
 Pixel (x, y) is beat y * W + x of the frame. TUSER is 1 on pixel (0, 0) only,
 and TLAST is 1 on every pixel (W-1, y) and nowhere else. The chroma sample of
 an even x is Cb, of an odd x Cr, and pixels 2p and 2p+1 form pair p, which
@@ -505,7 +506,7 @@ Register map
      - [11:0] WIDTH, [27:16] HEIGHT
      - RW
      - 1280, 1024
-     - Frame width W (even, 8 to 2,048) and height H (4 to 2,048).
+     - Frame width W (even, 8 to 2,048, or to 4,094 in release 4.0) and height H (4 to 2,048).
    * - 0x08
      - RANGE
      - [8:0] LO, [18:16] SHIFT
@@ -558,16 +559,16 @@ Register map
      - ID
      - [3:0] MINOR, [7:4] MAJOR, [11:8] WINDOW, [31:16] PART
      - RO
-     - 2, 2, 3, 0x3D4E (release 2.2); 0, 3, 3, 0x3D4E (release 3.0)
+     - 2, 2, 3, 0x3D4E (release 2.2); 0, 3, 3, 0x3D4E (release 3.0); 0, 4, 3, 0x3D4E (release 4.0)
      - Identification (from release 2.2), see below.
 
 The radius classes 6 to 8 are used only at a window width of 7.
 
 ID exists from release 2.2 and is constant. PART is 0x3D4E for this block,
 MAJOR and MINOR give the release (2 and 2 in release 2.2, 3 and 0 in release
-3.0), and WINDOW is the window width that the block was built with, so ID
-reads 0x3D4E0322 in release 2.2 and 0x3D4E0330 in release 3.0, each at the
-built width of 3. It is read with the same protocol and timing as every other register, also
+3.0, 4 and 0 in release 4.0), and WINDOW is the window width that the block
+was built with, so ID reads 0x3D4E0322 in release 2.2, 0x3D4E0330 in release
+3.0 and 0x3D4E0340 in release 4.0, each at the built width of 3. It is read with the same protocol and timing as every other register, also
 in the first cycle after a configuration reset, and a write to it is
 acknowledged and changes nothing. Addresses 0x29 to 0x2B and 0x2C still
 decode no register. Earlier releases read 0 at 0x28.
@@ -613,7 +614,7 @@ at 1 from that beat on and, in a frame that reads the previous frame, its
 beat for the same slot waiting. The mismatch is reported if ``pix_rst_n``
 stays 1 up to and including edge N, and may be lost if the reset is asserted
 before edge N. N is 7 at 108 MHz (releases 1.0 to 2.2) and 8 at 135 MHz
-(release 3.0): two edges in the pixel domain and two ``cfg_clk`` periods to
+(releases 3.0 and 4.0): two edges in the pixel domain and two ``cfg_clk`` periods to
 sample the flag, 2 + ceil(2 x 20 ns / period). Each edge after the beat at
 which ``out_tready`` is 0, or the slot waits for an older input beat or for
 its previous-frame beat, adds one to N.
@@ -728,7 +729,7 @@ previous-frame line buffers.
    one cycle after it, as the SRAM datasheet requires.
 3. ``bist_ready`` then rises. A BIST access is taken at every rising edge at
    which ``bist_en`` and ``bist_ready`` are both 1 and ``bist_wen`` or
-   ``bist_ren`` is 1, in release 3.0 only if no access was taken at the edge
+   ``bist_ren`` is 1, in releases 3.0 and 4.0 only if no access was taken at the edge
    before: there an access presented at two edges in a row is taken at the
    first only, so the controller presents one access every other cycle, or
    holds each for two cycles. It goes to each SRAM whose ``bist_men`` bit is 1, at
@@ -736,8 +737,8 @@ previous-frame line buffers.
    is written where its mask bit is 1). A write with ``bist_ren`` also 1 is a
    write-through.
 4. The data of a read taken at edge t from the SRAM that ``bist_rsel`` selects
-   at edge t appears on ``bist_dout`` after edge t + 3 (release 3.0: after
-   edge t + 4) and holds until the next read's data. A write taken at edge t
+   at edge t appears on ``bist_dout`` after edge t + 3 (releases 3.0 and 4.0:
+   after edge t + 4) and holds until the next read's data. A write taken at edge t
    is seen by a read taken at edge t + 2 or later.
 5. When ``bist_en`` falls, ``bist_ready`` falls after the next edge and no
    further access is taken. The SRAMs return to the filter two cycles later.
@@ -745,6 +746,13 @@ previous-frame line buffers.
 
 A write-through returns the written data. ``bist_rsel`` values 6 and 7 give
 0.
+
+Each SRAM holds one row of pixels. Up to release 3.0 a word is 32 bits and
+holds two pixels, and ``bist_addr`` a names pixels 2a and 2a + 1. In release
+4.0 a word is 64 bits and holds four: bit 16j + i of word a is bit i of pixel
+4a + j, and the 1,024 words hold a line of up to 4,096 pixels. ``bist_addr``
+stays 10 bits, and the SRAM numbering of ``bist_men`` and ``bist_rsel`` is
+unchanged.
 
 Scan and test
 -------------

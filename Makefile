@@ -18,6 +18,7 @@ export PDK_ROOT FLOW_HOME
 -include lowpower/lowpower.mk
 -include eco2/eco2.mk
 -include fast/fast.mk
+-include wide/wide.mk
 -include tests/unit/unit.mk
 
 SIGNOFF_CONFIG := signoff/nr3d.toml
@@ -26,6 +27,7 @@ COMPACT_SIGNOFF_CONFIG := signoff/nr3d_compact.toml
 LOWPOWER_SIGNOFF_CONFIG := signoff/nr3d_lowpower.toml
 ECO2_SIGNOFF_CONFIG := signoff/nr3d_eco2.toml
 FAST_SIGNOFF_CONFIG := signoff/nr3d_fast.toml
+WIDE_SIGNOFF_CONFIG := signoff/nr3d_wide.toml
 SIGNOFF_FLAGS ?=
 
 .PHONY: model-test
@@ -103,21 +105,22 @@ ci:
 
 # SIGN-OFF
 # make signoff builds the newest release of each grade from a clean checkout
-# to GDS: ECO 2 (release 2.2) on release 2.1's routed database, and the fast
-# grade (release 3.0), with release 1.1's layout as its frozen start. It runs
-# the whole sign-off and the project's own checks on each.
+# to GDS: the fast grade (release 3.0), with release 1.1's layout as its
+# frozen start, and the wide derivative (release 4.0). It runs the whole
+# sign-off and the project's own checks on each.
 # make signoff-earlier does the same for release 1.0, ECO 1 (release 1.1) on
-# its routed database, the compact derivative (release 2.0) and the
-# low-power derivative (release 2.1).
+# its routed database, the compact derivative (release 2.0), the low-power
+# derivative (release 2.1) and ECO 2 (release 2.2) on release 2.1's routed
+# database.
 .PHONY: signoff signoff-earlier
 signoff:
-	$(MAKE) eco2-final
+	$(MAKE) fast-final
 	status=0; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_eco2 || status=1; \
-	$(MAKE) -k eco2-checks || status=1; \
-	$(MAKE) fast-final || status=1; \
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_fast || status=1; \
 	$(MAKE) -k fast-checks || status=1; \
+	$(MAKE) wide-final || status=1; \
+	signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_wide || status=1; \
+	$(MAKE) -k wide-checks || status=1; \
 	exit $$status
 
 signoff-earlier:
@@ -135,16 +138,19 @@ signoff-earlier:
 	$(MAKE) lowpower-final || status=1; \
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_lowpower || status=1; \
 	$(MAKE) -k lowpower-checks || status=1; \
+	$(MAKE) eco2-final || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_eco2 || status=1; \
+	$(MAKE) -k eco2-checks || status=1; \
 	exit $$status
 
 # RELEASE
-# Sign-off of all six layouts from the checkout, the release bars of release
-# 3.0, then its hand-off views.
+# Sign-off of all seven layouts from the checkout, the release bars of release
+# 4.0, then its hand-off views.
 .PHONY: release
 release:
 	$(MAKE) signoff-earlier
 	$(MAKE) signoff
-	signoff run $(FAST_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	signoff run $(WIDE_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 	$(MAKE) handoff
 
 .PHONY: help

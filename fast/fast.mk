@@ -100,13 +100,16 @@ runs/fast_routed.png runs/fast_congestion.png &: $(FAST_DIR)/final.gds flow/rout
 	  CONGESTION_PICTURE=runs/fast_congestion.png CONGESTION_REPORT=$(FAST_DIR)/reports/picture/congestion.rpt)
 
 # HAND-OFF VIEWS
-# From release 3.0 make handoff writes the fast grade's views, with its own
-# functional constraints. HANDOFF_RELEASE and the targets of the earlier
-# releases write theirs.
-ifeq ($(HANDOFF_RELEASE),)
+# HANDOFF_RELEASE=3.0 writes the fast grade's views, with its own functional
+# constraints.
+ifeq ($(HANDOFF_RELEASE),3.0)
 handoff: FLOW_DIR := $(FAST_DIR)
 handoff: FLOW_SDC := $(FAST_SDC)
 endif
+
+.PHONY: handoff-3.0
+handoff-3.0:
+	$(MAKE) handoff HANDOFF_RELEASE=3.0 HANDOFF_DIR=build/handoff-3.0
 
 # TRIAL
 # Release 2.2's function, unchanged, synthesized and placed at the new period

@@ -5,6 +5,7 @@ CHECK_DIR ?= build/checks
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 CHECK_SRAM ?= RM_IHPSG13_1P_1024x32_c2_bm_bist
+CHECK_DEFINES ?=
 
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -25,7 +26,7 @@ XPROP_SEED ?= 1
 define xprop_run
 	@rm -rf $(XPROP_DIR)/$(1)
 	@mkdir -p $(XPROP_DIR)/$(1)
-	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) $(XPROP_HARNESS) > $(XPROP_DIR)/$(1)/files.f
+	@printf '%s\n' $(CHECK_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(2) $(XPROP_HARNESS) > $(XPROP_DIR)/$(1)/files.f
 	@$(call CHECK_SIM,$(XPROP_DIR)/$(1)/files.f,nr3d_xcheck,$(XPROP_SEED)) > $(XPROP_DIR)/$(1)/sim.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XPROP_DIR)/$(1)/sim.log; then \
@@ -192,7 +193,7 @@ SCAN_TRACE = python3 checks/scan_shift.py $(1) --header $(2) $(if $(wildcard $(S
 
 # run name, netlist, folder of scan_chains.svh
 define scan_run
-	@printf '%s\n' +incdir+$(3) $(CELL_MODELS) $(SRAM_MODELS) $(2) checks/scan_shift.sv > $(SCAN_DIR)/$(1)/files.f
+	@printf '%s\n' +incdir+$(3) $(CHECK_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(2) checks/scan_shift.sv > $(SCAN_DIR)/$(1)/files.f
 	@$(call CHECK_SIM,$(SCAN_DIR)/$(1)/files.f,scan_shift,$(SCAN_SEED)) > $(SCAN_DIR)/$(1)/sim.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$(1)/sim.log; then \

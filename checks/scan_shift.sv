@@ -41,15 +41,18 @@ module scan_shift;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
+  // Release 4.0 widens the BIST data to 64 bits
+  localparam int BIST_BITS = `ifdef BIST_64 64 `else 32 `endif;
+
   logic        bist_en = 1'b0;
   logic [5:0]  bist_men = '0;
   logic        bist_wen = 1'b0;
   logic        bist_ren = 1'b0;
   logic [9:0]  bist_addr = '0;
-  logic [31:0] bist_din = '0;
-  logic [31:0] bist_bm = '0;
+  logic [BIST_BITS-1:0] bist_din = '0;
+  logic [BIST_BITS-1:0] bist_bm = '0;
   logic [2:0]  bist_rsel = '0;
-  logic [31:0] bist_dout;
+  logic [BIST_BITS-1:0] bist_dout;
   logic        bist_ready;
 
   // Test mode takes the reset synchronizers out, so the reset ports held high

@@ -50,15 +50,18 @@ module nr3d_xcheck;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
+  // Release 4.0 widens the BIST data to 64 bits
+  localparam int BIST_BITS = `ifdef BIST_64 64 `else 32 `endif;
+
   logic        bist_en;
   logic [5:0]  bist_men;
   logic        bist_wen;
   logic        bist_ren;
   logic [9:0]  bist_addr;
-  logic [31:0] bist_din;
-  logic [31:0] bist_bm;
+  logic [BIST_BITS-1:0] bist_din;
+  logic [BIST_BITS-1:0] bist_bm;
   logic [2:0]  bist_rsel;
-  logic [31:0] bist_dout;
+  logic [BIST_BITS-1:0] bist_dout;
   logic        bist_ready;
 
   logic        scan_en;

@@ -61,6 +61,7 @@ wide-bench-sim: $(WIDE_BENCH_DIR)/bench.f
 # Each target runs the block's target of the same name on the derivative's
 # folder with its constraints, settings and SRAM views.
 WIDE_KIT_SRAM := $(KIT_DIR)/sg13g2_sram
+WIDE_SRAM_LEF := $(WIDE_KIT_SRAM)/lef/$(WIDE_SRAM).lef
 WIDE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(WIDE_DIR) SYNTH_DIR=$(WIDE_DIR)/synth \
 	RTL_SOURCES="$(WIDE_RTL_SOURCES)" FLOW_SDC=$(WIDE_SDC) FLOW_VARIANT_SETTINGS=$(WIDE_SETTINGS) \
 	SRAM_LEF=$(WIDE_KIT_SRAM)/lef/$(WIDE_SRAM).lef SRAM_GDS=$(WIDE_KIT_SRAM)/gds/$(WIDE_SRAM).gds \
@@ -79,6 +80,7 @@ $(addprefix wide-,$(WIDE_TARGETS)): wide-%: wide-src
 WIDE_CHECK_DIR := build/checks/wide
 WIDE_SKEW_SDC_DIR := $(WIDE_CHECK_DIR)/constraints
 WIDE_UTILIZATION_PCT ?= 54
+WIDE_DIE_AREA_UM2 := 4194079
 
 $(WIDE_SKEW_SDC_DIR)/nr3d_func.sdc: $(WIDE_SDC)
 	@mkdir -p $(@D)
@@ -91,19 +93,22 @@ $(WIDE_SKEW_SDC_DIR)/nr3d_shift.sdc: constraints/nr3d_shift.sdc
 .PHONY: wide-checks
 wide-checks: wide-src $(WIDE_SKEW_SDC_DIR)/nr3d_func.sdc $(WIDE_SKEW_SDC_DIR)/nr3d_shift.sdc
 	$(MAKE) -k check-xprop check-scan check-skew check-floorplan CHECK_DIR=$(WIDE_CHECK_DIR) CHECK_SRAM=$(WIDE_SRAM) \
+	  CHECK_DEFINES=+define+BIST_64 \
 	  SRAM_LEF=$(WIDE_KIT_SRAM)/lef/$(WIDE_SRAM).lef \
 	  RTL_SOURCES="$(WIDE_RTL_SOURCES)" XPROP_NETLIST=$(WIDE_DIR)/final.v \
 	  SCAN_NETLIST=$(WIDE_DIR)/final.v SCAN_REPORT=$(WIDE_DIR)/reports/scan_stitch/scan_chains.rpt \
 	  SKEW_DEF=$(WIDE_DIR)/final.def SKEW_SDC_DIR=$(WIDE_SKEW_SDC_DIR) FLOORPLAN_DEF=$(WIDE_DIR)/final.def \
-	  FLOORPLAN_FLAGS="--variant-settings $(WIDE_SETTINGS) --utilization $(WIDE_UTILIZATION_PCT) --sram-master $(WIDE_SRAM)"
+	  FLOORPLAN_FLAGS="--variant-settings $(WIDE_SETTINGS) --utilization $(WIDE_UTILIZATION_PCT) --max-die-area $(WIDE_DIE_AREA_UM2) \
+	    --sram-master $(WIDE_SRAM)"
 
 # PICTURES
 runs/wide_placed.png: $(WIDE_DIR)/detail_place.odb flow/picture.tcl
-	$(call picture_run,$@,$(WIDE_DIR),picture,PICTURE_DEF=$(WIDE_DIR)/placed.def)
+	$(call picture_run,$@,$(WIDE_DIR),picture,PICTURE_DEF=$(WIDE_DIR)/placed.def SRAM_LEF=$(WIDE_SRAM_LEF))
 
 runs/wide_routed.png runs/wide_congestion.png &: $(WIDE_DIR)/final.gds flow/routed_picture.tcl
 	$(call picture_run,runs/wide_routed.png,$(WIDE_DIR),routed_picture,PICTURE_DEF=$(WIDE_DIR)/final.def \
-	  CONGESTION_PICTURE=runs/wide_congestion.png CONGESTION_REPORT=$(WIDE_DIR)/reports/picture/congestion.rpt)
+	  CONGESTION_PICTURE=runs/wide_congestion.png CONGESTION_REPORT=$(WIDE_DIR)/reports/picture/congestion.rpt \
+	  SRAM_LEF=$(WIDE_SRAM_LEF))
 
 # HAND-OFF VIEWS
 # From release 4.0 make handoff writes the wide derivative's views, with its

@@ -36,11 +36,11 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Function of release 1.0 and of the patched copies of ECO 1, the low-power
-# derivative with its unit benches, ECO 2 and the fast grade with their
-# mutants, then for release 1.0 and the two derivatives the flow through
-# placement, equivalence, the floorplan targets and the early constraint run.
-# ECO 2 has no flow of its own before routing, and the fast grade's starts
-# from release 1.1's routed layout.
+# derivative with its unit benches, ECO 2, the fast grade and the wide
+# derivative with their mutants, then for release 1.0, the compact, low-power
+# and wide derivatives the flow through placement, equivalence, the floorplan
+# targets and the early constraint run. ECO 2 has no flow of its own before
+# routing, and the fast grade's starts from release 1.1's routed layout.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-eco-function ci-early
@@ -80,6 +80,18 @@ ci-eco2-function: eco2-src
 ci-fast-function: fast-src
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-fast-function
 
+.PHONY: ci-wide-function ci-wide-early ci-wide-floorplan
+ci-wide-function: wide-src
+	signoff run $(WIDE_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-wide-function
+
+ci-wide-early: wide-place
+	signoff run $(WIDE_SIGNOFF_CONFIG) --early $(WIDE_DIR)/placed.def --out $(SIGNOFF_OUT)/ci-wide-early
+
+ci-wide-floorplan: wide-place
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(WIDE_DIR)/placed.def SRAM_LEF=$(WIDE_SRAM_LEF) \
+	  FLOORPLAN_FLAGS="--variant-settings $(WIDE_SETTINGS) --utilization $(WIDE_UTILIZATION_PCT) \
+	    --max-die-area $(WIDE_DIE_AREA_UM2) --sram-master $(WIDE_SRAM)"
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-xprop-rtl check-xprop-selftest
@@ -101,7 +113,12 @@ ci:
 	$(MAKE) ci-eco2-function
 	$(MAKE) fast-model-test
 	$(MAKE) ci-fast-function
-	@echo "ci: 20 passed, 0 failed"
+	$(MAKE) wide-model-test
+	$(MAKE) ci-wide-function
+	$(MAKE) wide-flow-ci
+	$(MAKE) ci-wide-floorplan
+	$(MAKE) ci-wide-early
+	@echo "ci: 25 passed, 0 failed"
 
 # SIGN-OFF
 # make signoff builds the newest release of each grade from a clean checkout

@@ -56,3 +56,116 @@ max = 24
 [[goal]]
 figure = "die_area_um2"
 max = 4194079
+
+# TWO-CYCLE READ FAULTS
+# The assertion in sram_1024x64 must fire on each of the first two, in the
+# workload's first rows.
+
+# Line-buffer pin registers loaded in a word's third column, one cycle after the read
+[[fault]]
+name = "wide_pin_load_early"
+patch = "tests/faults/wide_pin_load_early.patch"
+fails = "bench:run/test=workload"
+says = "pin register loaded one cycle after its SRAM read"
+
+# Line-buffer SRAMs read in every column, twice within two cycles
+[[fault]]
+name = "wide_double_read"
+patch = "tests/faults/wide_double_read.patch"
+fails = "bench:run/test=workload"
+says = "SRAM read again before its pin register loaded"
+
+# BIST access taken in consecutive cycles
+[[fault]]
+name = "wide_bist_consecutive"
+patch = "tests/faults/wide_bist_consecutive.patch"
+fails = "bench:run/test=bist,seed=6"
+
+# WIDE WORD FAULTS
+# Each fails only on what the 64-bit word and lines past 2,048 pixels added.
+
+# Word address bit 9 dropped at the SRAM, so lines over 2,048 pixels alias
+[[fault]]
+name = "wide_address_top_bit"
+patch = "tests/faults/wide_address_top_bit.patch"
+fails = "bench:run/test=workload"
+
+# BIST write data bit 47 stuck at 0
+[[fault]]
+name = "wide_bist_upper_bit"
+patch = "tests/faults/wide_bist_upper_bit.patch"
+fails = "bench:run/test=bist,seed=6"
+
+# IDENTIFICATION FAULT
+# MINOR reads 1
+[[fault]]
+name = "wide_id_bit"
+patch = "tests/faults/wide_id_bit.patch"
+fails = "bench:run/test=registers"
+
+# ROW STORE AND BYPASS FAULTS
+# Release 3.0's faults, made again against the copy in build/wide/src, and a
+# write that reaches a second live row.
+
+# Line-buffer write also into the SRAM of the next turn
+[[fault]]
+name = "wide_row_store_other_row"
+patch = "tests/faults/wide_row_store_other_row.patch"
+fails = "bench:run/test=workload"
+says = "row store write"
+
+# Line-buffer turn reversed
+[[fault]]
+name = "wide_row_store_turn"
+patch = "tests/faults/wide_row_store_turn.patch"
+fails = "bench:run/test=workload"
+says = "row store write"
+
+# No line write in slots with a previous-frame beat
+[[fault]]
+name = "wide_row_store_missing_write"
+patch = "tests/faults/wide_row_store_missing_write.patch"
+fails = "bench:run/test=workload"
+says = "row store write missing"
+
+# Blend flag kept in a bypassed frame
+[[fault]]
+name = "wide_bypass_blend_flag"
+patch = "tests/faults/wide_bypass_blend_flag.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS taken without a commit
+[[fault]]
+name = "wide_bypass_live_bit"
+patch = "tests/faults/wide_bypass_live_bit.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# Previous frame not read in bypass
+[[fault]]
+name = "wide_bypass_prev_stopped"
+patch = "tests/faults/wide_bypass_prev_stopped.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS lost at a pixel reset
+[[fault]]
+name = "wide_bypass_pixel_reset"
+patch = "tests/faults/wide_bypass_pixel_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS cleared by a configuration reset
+[[fault]]
+name = "wide_bypass_config_reset"
+patch = "tests/faults/wide_bypass_config_reset.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# BYPASS sampled at the TUSER beat
+[[fault]]
+name = "wide_bypass_tuser_sample"
+patch = "tests/faults/wide_bypass_tuser_sample.patch"
+fails = "bench:run/test=bypass,seed=7"
+
+# Set copied during the drain
+[[fault]]
+name = "wide_bypass_drain_copy"
+patch = "tests/faults/wide_bypass_drain_copy.patch"
+fails = "bench:run/test=bypass,seed=7"

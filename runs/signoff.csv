@@ -129,3 +129,27 @@ nr3d_lowpower,setup_slack_ns,1.07588
 nr3d_lowpower,synth_cells,31311
 nr3d_lowpower,timed_endpoints,21436
 nr3d_lowpower,wire_length_um,2.08065e+06
+nr3d_wide,bench_backtoback_pixels_per_kilocycle,665
+nr3d_wide,bench_bypass_input_stall_cycles,0
+nr3d_wide,bench_bypass_latency_cycles,19
+nr3d_wide,bench_bypass_output_gap_cycles,0
+nr3d_wide,bench_cycles,138459
+nr3d_wide,bench_input_stall_cycles,0
+nr3d_wide,bench_latency_cycles,19
+nr3d_wide,bench_output_gap_cycles,0
+nr3d_wide,bench_row_store_writes_checked,51200
+nr3d_wide,bench_workload_pixels_per_kilocycle,888
+nr3d_wide,cell_area_um2,647824
+nr3d_wide,core_area_um2,4.00688e+06
+nr3d_wide,die_area_um2,4.19408e+06
+nr3d_wide,excepted_endpoints,2670
+nr3d_wide,exceptions,22
+nr3d_wide,hold_slack_ns,0.042397
+nr3d_wide,max_delays_ns,41.667
+nr3d_wide,multicycles,3
+nr3d_wide,period_ns,7.407
+nr3d_wide,power_mw,56.8509
+nr3d_wide,setup_slack_ns,0.86573
+nr3d_wide,synth_cells,31885
+nr3d_wide,timed_endpoints,24372
+nr3d_wide,wire_length_um,2.98354e+06

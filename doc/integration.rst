@@ -376,6 +376,63 @@ line-buffer SRAMs at y = 590 um, three rows of six east of them at y = 520,
 735 and 950 um, and one on the south edge between the SRAM groups at
 (1,045, 200) um. All 240 gates are unused.
 
+Release 4.0
+-----------
+
+Release 4.0 is the wide derivative: release 3.0's function (bypass,
+rotating row store, ID register) for lines of up to 4,094 pixels, at release
+3.0's 135 MHz pixel clock, for a 2,560 x 1,600 sensor at 30 frames/s with
+reduced blanking (2,720 x about 1,626 in total, about 132.75 MHz of
+pixels). ``FRAME_SIZE.WIDTH`` takes every even width from 8 to 4,094, and
+heights stay 4 to 2,048. The six row stores are 1024 x 64 SRAMs holding four
+pixels a word. It is a new footprint, not a drop-in.
+
+- Outline. A die of 2,867.04 x 1,462.86 um (4,194,078 um2) with a core of
+  2,826.72 x 1,417.50 um, 54% of it filled at the floorplan, supplies on
+  TopMetal1 as in every release. The line-buffer SRAMs stand in pairs at the
+  west end, two at the north edge and two at the south edge, and the
+  previous-frame pair is stacked at the east end of the south edge.
+- Pins. 372 signal pins: the pixel input on the west edge (y = 672 to 688
+  um), the filtered output on the east edge (y = 1,040 to 1,056 um), the
+  previous-frame stream on the south edge between the SRAM groups (x = 1,902
+  to 1,921 um), and on the north edge from x = 1,717 um eastward the clocks
+  and resets, the BIST port (x = 1,760 to 2,169 um), the register port and
+  scan, each group in release 1.0's order. The DEF and LEF of the hand-off
+  give every pin's shape.
+- Clock. ``pix_clk`` at up to 135 MHz, with release 3.0's port budgets:
+  3.33 ns outside on ``in_``, 2.96 ns on ``out_``, 4.81 ns on ``prev_`` and
+  3.70 ns on ``bist_`` and the ``pix_clk`` scan ports. ``cfg_clk`` stays at
+  50 MHz and scan shift at 20 MHz.
+- SRAM BIST. ``bist_din``, ``bist_bm`` and ``bist_dout`` are 64 bits;
+  ``bist_addr`` stays 10 bits, and ``bist_men`` and ``bist_rsel`` number the
+  six SRAMs as before (0 to 3 the current frame's lines, 4 and 5 the
+  previous frame's). Word a of an SRAM holds pixels 4a to 4a + 3 of its row,
+  pixel 4a + j in bits 16j + 15 to 16j. The sequence and rate are release
+  3.0's: one access every other cycle, read data on ``bist_dout`` after edge
+  t + 4 (interface specification, section "SRAM BIST"). A march over the
+  1,024 words of the six SRAMs takes twice as many cycles as accesses.
+- ID reads 0x3D4E0340 (PART 0x3D4E, WINDOW 3, MAJOR 4, MINOR 0).
+
+Everything else at the ports behaves as in release 3.0, with the latency of
+19 cycles measured by the bench on 2,560-pixel lines. The frame start now
+opens the previous-frame port one cycle after the frame's TUSER beat, within
+that stream's skid of two beats, which the DMA does not see. Clock insertion
+without the derate (``make wide-checks`` on the layout of ``051d98f``):
+``pix_clk`` reaches its 4,711 clock pins (12 on SRAMs) in 1.181 to 1.405 ns
+(mean 1.330) at the slow corner and 0.519 to 0.613 ns (mean 0.580) at the
+fast one, and ``cfg_clk`` its 326 in 0.757 to 0.790 ns and 0.322 to 0.337
+ns. ``make handoff`` writes release 4.0's views into ``build/handoff/``, and
+``make handoff-3.0`` writes release 3.0's into ``build/handoff-3.0/``.
+
+The layout carries release 3.0's spare-cell set, 24 clusters of the same 10
+gates with their tie cells (``flow/wide.tcl``): two rows of four between the
+north and south line-buffer pairs at y = 600 and 860 um, two columns of five
+between the line-buffer SRAMs and the previous-frame stack at x = 1,760 and
+1,930 um, and two rows of three above the stack at y = 1,000 and 1,250 um.
+All 240 gates are unused. The power on the bench's workload, three frames of
+2,560 x 16 at 135 MHz, is POWER_MW mW at the typical corner, an estimate
+(run record "Wide derivative (release 4.0)").
+
 Hand-off views
 --------------
 

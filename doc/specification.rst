@@ -2297,3 +2297,18 @@ Risks
 - Hold into the 64-bit macro pins at the fast corner.
 - The 784 um macros make the west channels longer, and the pin registers of
   the pair of previous-frame SRAMs share one band.
+
+Measured
+~~~~~~~~
+
+The trial of the RTL as frozen (``d1ed037``, with the frame-start cut of
+WD-1) left every setup endpoint +0.80 ns or more at the slow corner at
+detail placement and global route, so no other logic was cut (run record
+"Wide derivative (release 4.0)"). The outline computed at the freeze is a
+die of 2,867.04 x 1,462.86 um. On the layout of ``051d98f`` sign-off gives
+setup +0.866 ns on ``prev_tvalid`` into the previous-frame skid's ready,
+hold +0.042 ns on a held write pixel into a line SRAM, skew 0.236 ns within
+``pix_clk``, 56.85 mW on the workload against the plan's 63.3 mW (7.51 mW in
+the SRAMs, near sign-off's model's 6.3 mW rather than the ratio method's
+12.2 mW), latency 19 cycles, and 53.9% utilization at the floorplan and
+55.7% after layout.

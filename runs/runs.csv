@@ -106,6 +106,6 @@ fast_signoff_partial_2,9dccedb,sign-off of 22 checks on the mended layout: 21 pa
 cts_rebuild_check,9dccedb,releases 1.0 2.0 2.1 rebuilt in new folders after the clock tree stage change; DEF netlist SPEF byte-identical,,,,,,
 ci_clean_clone_18,8b049e5,CI on a clean clone with an empty HOME after the review mends (20 of 20 steps 574 s),,,,,,
 wide_trial,36c2e87,global route of the frozen wide RTL in an outline from its own netlist at 54% (build/wide-trial),0.801,0,0.100,5,,2226599
-wide_layout_1,36c2e87,GDS of the wide derivative; floorplan check failed on clock pins east of the north edge's middle half,0.717,0,0.046,,0,2229445
+wide_layout_1,36c2e87 with the frozen die uncommitted,GDS of the wide derivative; floorplan check failed on clock pins east of the north edge's middle half,0.717,0,0.046,,0,2229445
 wide_layout_2,051d98f,GDS of the wide derivative with the north pins reordered; own checks pass,0.822,0,0.057,5,0,2229445
 wide_signoff_partial,887c25a,sign-off of every check but drc on the layout of 051d98f with --record: 29 passed (SIGNOFF PARTIAL),0.866,0,0.042,,,

@@ -430,7 +430,7 @@ north and south line-buffer pairs at y = 600 and 860 um, two columns of five
 between the line-buffer SRAMs and the previous-frame stack at x = 1,760 and
 1,930 um, and two rows of three above the stack at y = 1,000 and 1,250 um.
 All 240 gates are unused. The power on the bench's workload, three frames of
-2,560 x 16 at 135 MHz, is POWER_MW mW at the typical corner, an estimate
+2,560 x 16 at 135 MHz, is 56.85 mW at the typical corner, an estimate
 (run record "Wide derivative (release 4.0)").
 
 Hand-off views

@@ -4,7 +4,12 @@ set handoff $::env(HANDOFF_DIR)
 set sdc $::env(READBACK_SDC)
 set table_file $::env(READBACK_TABLE)
 set cells [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
-set sram [dict get {slow RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C fast RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C} $corner]
+# Release 4.0 names its wider SRAM in READBACK_SRAM
+set sram_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+if {[info exists ::env(READBACK_SRAM)]} {
+  set sram_master $::env(READBACK_SRAM)
+}
+set sram $sram_master[dict get {slow _slow_1p08V_125C fast _fast_1p32V_m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
 
 # NETLIST OR VIEW

@@ -391,7 +391,12 @@ pixels a word. It is a new footprint, not a drop-in.
   2,826.72 x 1,417.50 um, 54% of it filled at the floorplan, supplies on
   TopMetal1 as in every release. The line-buffer SRAMs stand in pairs at the
   west end, two at the north edge and two at the south edge, and the
-  previous-frame pair is stacked at the east end of the south edge.
+  previous-frame pair is stacked at the east end of the south edge. The
+  SRAMs' lower left corners, in um: line SRAMs 0 and 1 at (20.16, 1,099.98)
+  and (844.80, 1,099.98), facing south, 2 and 3 at (844.80, 22.68) and
+  (20.16, 22.68), facing north; previous-frame SRAM 0 at (2,062.08, 22.68)
+  facing north and 1 at (2,062.08, 476.28) facing south. Each has a 40 um
+  halo and a fenced band for its pin registers along its pin edge.
 - Pins. 372 signal pins: the pixel input on the west edge (y = 672 to 688
   um), the filtered output on the east edge (y = 1,040 to 1,056 um), the
   previous-frame stream on the south edge between the SRAM groups (x = 1,902

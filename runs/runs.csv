@@ -110,3 +110,4 @@ wide_layout_1,36c2e87 with the frozen die uncommitted,GDS of the wide derivative
 wide_layout_2,051d98f,GDS of the wide derivative with the north pins reordered; own checks pass,0.822,0,0.057,5,0,2229445
 wide_signoff_partial,887c25a,sign-off of every check but drc on the layout of 051d98f with --record: 29 passed (SIGNOFF PARTIAL),0.866,0,0.042,,,
 ci_clean_clone_25,4e8d7fd,CI on a clean clone with an empty HOME and the wide derivative's five steps (25 of 25 steps 978 s on a loaded machine),,,,,,
+wide_drc,1ee6280,sign-off drc alone on the layout of 051d98f: 0 markers over 862 rules (2688 s),,,,,0,

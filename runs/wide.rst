@@ -340,7 +340,7 @@ unit from ``checks/power_units.py`` on that run.
      - 19, 0, 0
    * - DRC and LVS
      - 0 markers, LVS clean
-     - DRC_WIDE, LVS clean
+     - 0 markers (862 rules, ``--only drc`` at ``1ee6280``, 2,688 s), LVS clean
 
 Every unit came in at or under the plan's figure except ``u_window`` (5.56
 against 5.30 mW) and the line buffer's logic (1.60 against 1.40 mW); the

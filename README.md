@@ -11,9 +11,75 @@ on at one pixel per cycle. The block is hardened flat on IHP SG13G2 at a
 function in an outline 20% smaller, release 2.1 replaces 2.0 in place at
 about a fifth less power, and release 2.2 adds an identification register to
 2.1 as a metal-only change. Release 3.0, the fast grade, is release 2.2's
-function at a 135 MHz pixel clock in release 1.1's footprint.
+function at a 135 MHz pixel clock in release 1.1's footprint, and release
+4.0, the wide derivative, is release 3.0's function for lines of up to 4,094
+pixels on six 1024x64 SRAMs in a footprint of its own.
 
-![Routed block, release 3.0](runs/fast_routed.png)
+![Routed block, release 4.0](runs/wide_routed.png)
+
+## Release 4.0
+
+Release 4.0 is the wide derivative: release 3.0's function (bypass,
+rotating row store, ID register) for lines of up to 4,094 pixels at 135 MHz,
+for a 2,560 x 1,600 sensor at 30 frames/s with reduced blanking.
+`FRAME_SIZE.WIDTH` takes every even width from 8 to 4,094; heights stay 4 to
+2,048. Every other limit is release 3.0's (`signoff/nr3d_wide.limits.toml`);
+the outline is the derivative's own. Every check of sign-off has passed on
+its layout (the layout of `051d98f`) in two runs of parts: every check but
+drc at `887c25a` (29 passed, with the figures recorded) and drc alone at
+`1ee6280` (0 markers over 862 rules, 2,688 s); the own checks passed on it
+(`make wide-checks`). The whole run of the release is in the section's last
+paragraph. What differs from 3.0:
+
+- The six row stores are 1024x64 SRAMs holding four pixels a word, one row
+  each, chosen against three 2048x64 with two rows a word or two rows a
+  macro in the design specification's section "Wide derivative (release
+  4.0)" ([runs/wide.rst](runs/wide.rst), `wide/memory_plan.py`). The rule
+  was the smallest die whose planned power lies within 95% of the goal; the
+  choice departs from its letter for a mended form of two rows a macro
+  (open items below). Each SRAM is read once a word, two slots before the
+  word's last column, and its pin register loads at that column, two or more
+  edges later, keeping release 3.0's two-cycle read, its multicycle path and
+  its assertion in the new wrapper `sram_1024x64`. The window takes one pixel
+  of four.
+- The frame start opens the previous-frame port from a register, a cycle
+  after the frame's TUSER beat, since the input and previous-frame pins are
+  2,400 um or more apart on the new die (review row WD-1). The latency stays
+  19 cycles.
+- BIST data, mask and read data are 64 bits; the address, the SRAM numbering
+  and the rate (an access every other cycle, `bist_dout` at t + 4) are
+  release 3.0's.
+- ID reads 0x3D4E0340 (MAJOR 4, MINOR 0).
+- A die of 2,867.04 x 1,462.86 um from 54% of the frozen scan netlist, with
+  the line-buffer SRAMs in pairs at the west end and the previous-frame pair
+  stacked at the east end of the south edge, 372 signal pins on the
+  interfaces' sides in release 1.0's order, and 24 spare clusters.
+- The function change is `wide/rtl.patch`, frozen at `d1ed037` and applied
+  after 3.0's patches in `build/wide/src`, synthesized from scratch with
+  `constraints/nr3d_wide_func.sdc` and laid out by the block's stage scripts
+  with `flow/wide.tcl` in `build/wide/`. `wide/model.patch` takes the model
+  and the cases generator to 4,094 pixels, `tests/cases/wide/` holds the
+  derivative's cases (`make wide-cases`), and `wide/tb.patch` runs them:
+  2,560-pixel frames for function, throughput, stalls and the power
+  workload, widths 8, 10, 1,026, 2,050 and 4,094, BIST over every address of
+  every SRAM with 64-bit masks, the new ID, and the read states at each slot
+  of a word. The plan was reviewed in rows WD-1 to WD-10 before the RTL was
+  written.
+- `signoff/nr3d_wide.toml` signs it off with the locked limits, its own
+  modes, goals on power (at most 72.3 mW), die area (at most the frozen
+  outline) and bypass, and 16 planted faults.
+
+Every release rebuilds from head, each into its own folder: `make final`
+(1.0, `build/flow`), `make eco-final` (1.1, `build/eco1`), `make
+compact-final` (2.0, `build/compact`), `make lowpower-final` (2.1,
+`build/lowpower`), `make eco2-final` (2.2, `build/eco2`), `make fast-final`
+(3.0, `build/fast`) and `make wide-final` (4.0, `build/wide`). To rebuild
+and sign off all seven, point `build/` at an empty folder and run `make
+release`, or its parts: `make signoff` builds and signs off releases 3.0 and
+4.0, `make signoff-earlier` releases 1.0 to 2.2. `make handoff` writes the
+views of 4.0 into `build/handoff/`, and `make handoff-3.0`, `make
+handoff-2.2`, `make handoff-2.1`, `make handoff-2.0`, `make handoff-1.1` and
+`make handoff-1.0` those of the earlier releases.
 
 ## Release 3.0
 
@@ -67,17 +133,9 @@ rebuilt all four byte for byte. CI on a clean clone passed 20 of 20 steps in
 [runs/release_3_0.rst](runs/release_3_0.rst)).
 The commits after `49b8d50` change documents, run records and, in `4c5ee4c`, where the unit path report's make target lives; no layout changes.
 
-Every release rebuilds from head, each into its own folder: `make final`
-(1.0, `build/flow`), `make eco-final` (1.1, `build/eco1`), `make
-compact-final` (2.0, `build/compact`), `make lowpower-final` (2.1,
-`build/lowpower`), `make eco2-final` (2.2, `build/eco2`) and `make
-fast-final` (3.0, `build/fast`). To rebuild and sign off all six, point
-`build/` at an empty folder and run `make release`, or its parts: `make
-signoff` builds and signs off releases 2.2 and 3.0, `make signoff-earlier`
-releases 1.0, 1.1, 2.0 and 2.1. `make handoff` writes the views of 3.0 into
-`build/handoff/`, and `make handoff-2.2`, `make handoff-2.1`, `make
-handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` those of the earlier
-releases.
+Since release 4.0, `make signoff` signs off releases 3.0 and 4.0, `make
+signoff-earlier` releases 1.0 to 2.2, and `make handoff-3.0` writes release
+3.0's views (section "Release 4.0").
 
 ## Release 2.2
 
@@ -273,6 +331,38 @@ views, check out the commit, point `build/` at an empty folder and run
 `build/handoff/` and are described in the integration notes
 ([doc/integration.rst](doc/integration.rst)).
 
+## Targets and results, release 4.0
+
+Every figure below comes from the run of every sign-off check but drc at
+commit `887c25a` on the layout of `051d98f` (29 passed, figures recorded in
+`runs/signoff.csv`) and the drc run at `1ee6280`, unless the row names
+another run. The trial, the RTL cut and the memory comparison are in
+[runs/wide.rst](runs/wide.rst). Power rests on the typical corner and is an
+estimate.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Lines | every even width from 8 to 4,094 | widths 8, 10, 1,026, 2,050, 2,560 and 4,094 bit-exact against the model, with release 3.0's sizes | bench |
+| Clock | `pix_clk` at 7.407 ns (135 MHz), `cfg_clk` at 20 ns, shift at 50 ns | as required, 5% OCV and 0.28 ns setup uncertainty in | sdc |
+| Setup, `func`, slow corner | slack >= 0 | +0.866 ns (`prev_tvalid` into the previous-frame skid's ready) | slack |
+| SRAM read | two cycles, A_DOUT into the pin registers only | multicycle path of 2 (setup), hold at the launch edge; the assertion fired in none of the 12 runs, and fires on the two planted read faults | slack, exceptions, bench, faults |
+| Hold, both modes, fast corner | slack >= 0 | +0.042 ns (a held write pixel into line SRAM 3) | slack |
+| Setup, `shift`, slow corner | slack >= 0 | +8.411 ns | slack |
+| Port budgets | shares of the period as the specification's limits | sdc 21 of 21 | sdc |
+| Outline | 54% of the frozen scan netlist, about 2:1 | die 2,867.04 x 1,462.86 um (4,194,078 um2, 1.96:1), 53.9% at floorplan, 55.7% after layout | goals, `make wide-checks` |
+| Power on the workload (three 2,560 x 16 frames), typical corner | at most 72.3 mW | 56.85 mW (plan 63.3), 7.51 mW of it in the SRAMs | power, goals |
+| Latency, stalls, gaps, with and without bypass | <= 24 cycles, 0, 0 | 19, 0, 0 each | bench `test=workload` and `test=bypass` |
+| ID register | 0x3D4E0340 at 0x28 | read exactly in the registers run | bench `test=registers` |
+| BIST on the new SRAMs | every address, with masks, at the new rate | every address of all six, 64-bit masks, refused accesses | bench `test=bist` |
+| STREAM_ERR under pixel reset | reported if the reset comes after edge 8 | as in release 3.0 | bench `test=resets` |
+| Skew within `pix_clk` | <= 0.6 ns | 0.236 ns slow, 0.098 ns fast; SRAM clock pins at 1.240 to 1.291 ns, within the registers' spread | `make wide-checks` |
+| Static IR drop per rail | <= 3% | 0.12% on VDD, 0.08% on VSS | ir |
+| DRC and LVS | no marker | 0 markers (862 rules); LVS clean | drc, lvs |
+| Scan chains | eight, every flop on one | 671 to 672 on the seven `pix_clk` chains and 326, each shifted at its length | `make wide-checks` |
+| Coverage and mutants of the patched RTL | 90%; 85% and 70% | 100% lines, 100% branches; 30 of 30 and 20 of 20 | coverage, mutants |
+| Planted faults | each caught | 16 of 16 (a write into another row, the top address bit, an upper BIST bit, the two-cycle read, consecutive BIST accesses, ID, 2 row store, 7 bypass) | faults |
+| Spare gates | as in release 3.0 | 24 clusters, 240 gates and 72 tie cells | `make wide-final` |
+
 ## Targets and results, release 3.0
 
 Every figure below comes from the whole sign-off run of
@@ -456,8 +546,9 @@ synthesized netlist unchanged. `rtl/` is locked at release 1.0, and every
 later change is an ECO patch in `eco/`. The outline is frozen with the RTL. The window
 width is 3 columns, the width whose synthesis count came nearest the planned
 32,000 cells (31,377 at width 3, 41,206 at 5, 55,694 at 7). The fast grade's
-RTL change, `fast/rtl.patch`, is frozen at commit `e743a14`; its bench and
-model patches followed from the specification.
+RTL change, `fast/rtl.patch`, is frozen at commit `e743a14`, and the wide
+derivative's, `wide/rtl.patch`, at commit `d1ed037`; their bench and model
+patches followed from the specification.
 
 Closed:
 - specification, interface, review table and integration notes in `doc/`
@@ -504,6 +595,11 @@ Closed:
   multicycle path and assertion, BIST at the new rate, the bench's new ID,
   BIST, read-state and STREAM_ERR checks, 13 planted faults, the own checks
   on its layout, and every check of sign-off passed on its layout
+- the wide derivative (release 4.0): release 3.0's function for lines of up
+  to 4,094 pixels on six 1024x64 SRAMs, its memory comparison and plan
+  reviewed in rows WD-1 to WD-10, the frame-start cut, its outline fixed at
+  the freeze, its cases, bench patch and 16 planted faults, the own checks
+  on its layout, and every check of sign-off passed on its layout
 - the STREAM_ERR window under a pixel reset, stated for every release in the
   interface specification, section "Status flags", and checked in release
   3.0's bench
@@ -548,7 +644,23 @@ Open:
   Release 3.0's bench checks the bound; the benches of releases 1.0 to 2.2
   are locked and do not ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
 
+- the memory choice of release 4.0 departs from the rule's letter. The rule
+  takes the smallest die among the organizations planned within 95% of the
+  power goal, 68.7 mW. Two rows a macro on three 2048x64 cannot carry its
+  reads at widths of 2 mod 4; mended with the last two pixels of each row in
+  registers it plans about 68 mW on a core 5% smaller than the chosen six
+  1024x64. It was not taken, for its read schedule with no spare edge, the
+  register stage that it adds and its margin of about 1 mW (design
+  specification, section "Wide derivative (release 4.0)", review row WD-3).
+  It was neither built nor laid out.
+
 Known limits, each written in its record:
+- release 4.0's global route leaves five gcells one or two tracks over
+  capacity after repair, which the detailed router clears with no violation
+  ([runs/wide.rst](runs/wide.rst)).
+- release 4.0's frame-start cut was made before the trial on the review's
+  estimate; the RTL without it was not laid out, so its gain is not
+  measured.
 - release 3.0's bench counts the states of the two-cycle read from the ports
   and its own stimulus, since the bench may not reach inside the design. It
   cannot tell the phase of an output stall where the back end does not push
@@ -604,15 +716,16 @@ Known limits, each written in its record:
 | `lowpower/` | release 2.1: its RTL patch (applied after ECO 1's), design file and make fragment |
 | `eco2/` | release 2.2: RTL, model and bench patches (applied after release 2.1's), design file and make fragment |
 | `fast/` | release 3.0, the fast grade: RTL, model and bench patches (applied after release 2.2's), design file and make fragment |
+| `wide/` | release 4.0, the wide derivative: RTL, model and bench patches (applied after release 3.0's), design file, make fragment and the memory comparison's script |
 | `tb/` | self-checking testbench, eleven runs (twelve with the ECO patch), locked from release 2.0 on |
 | `model/` | bit-exact reference model in Python and its self-tests |
-| `tests/cases/` | bench cases written by the model, with their generator; broken inputs of the own checks |
+| `tests/cases/` | bench cases written by the model, with their generator; `wide/` the derivative's cases; broken inputs of the own checks |
 | `tests/faults/` | faults that sign-off plants |
 | `tests/unit/` | unit bench of release 2.1's row store |
-| `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes; `nr3d_fast_func.sdc` for the fast grade |
-| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for release 2.0, `lowpower.tcl` and `spares.tcl` for release 2.1, `eco2.tcl`, `eco2_paths.tcl` and `eco2_picture.tcl` for release 2.2, `fast.tcl` and `unit_paths.tcl` for release 3.0 |
+| `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes; `nr3d_fast_func.sdc` for the fast grade, `nr3d_wide_func.sdc` for the wide derivative |
+| `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for release 2.0, `lowpower.tcl` and `spares.tcl` for release 2.1, `eco2.tcl`, `eco2_paths.tcl` and `eco2_picture.tcl` for release 2.2, `fast.tcl` and `unit_paths.tcl` for release 3.0, `wide.tcl` for release 4.0 |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0, their shared include, the 108 MHz modes, supply feeds and their generator, locked limits of both grades, open items |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 4.0, their shared include, the 108 MHz modes, supply feeds and their generator, locked limits of both grades and the wide derivative, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout and congestion pictures |
 | `tools/` | every command line of synthesis, layout, simulation and equivalence, with versions |
@@ -628,7 +741,7 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the bench on the ECO copy and on the low-power copy with its unit bench and the power script's self-test, for release 1.0 and both derivatives the flow through placement with equivalence, floorplan check and early constraint run, release 2.2's and release 3.0's model self-tests, benches and mutants |
+| `make ci` | the test command: model self-tests, reset check, sign-off's function checks with mutants and coverage, the bench on the ECO copy and on the low-power copy with its unit bench and the power script's self-test, for release 1.0 and both derivatives the flow through placement with equivalence, floorplan check and early constraint run, release 2.2's and release 3.0's model self-tests, benches and mutants, and release 4.0's model self-tests, bench, mutants and coverage with its flow through placement, equivalence, floorplan check and early constraint run |
 | `make bench` | the eleven bench runs on the RTL |
 | `make final` | synthesis to GDS in `build/flow/` |
 | `make eco-final` | the ECO's patched copy, reference synthesis, ECO stage, finishing and GDS in `build/eco1/` |
@@ -642,10 +755,12 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make eco2-bench`, `make eco2-model-test` | the twelve bench runs and the model's self-tests on release 2.2's copy |
 | `make fast-final` | release 3.0 from synthesis of its copy to GDS in `build/fast/` (after release 1.1's layout, whose pins it takes; `fast-place`, `fast-route` and the other stages too; `make fast-unit-paths` gives endpoints by slack and the worst path of each unit, `make fast-trial-place` the trial of release 2.2's function) |
 | `make fast-bench`, `make fast-model-test`, `make fast-checks` | the twelve bench runs and the model's self-tests on release 3.0's copy, and the own checks on its layout |
-| `make signoff` | releases 2.2 and 3.0 from a clean checkout to GDS, 2.2 on 2.1's routed database and 3.0 with release 1.1's layout as its frozen start, their whole sign-off runs and the own checks on both layouts |
-| `make signoff-earlier` | releases 1.0, 1.1 (ECO 1), 2.0 and 2.1 from a clean checkout, their four whole sign-off runs and the own checks on the four layouts |
-| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 3.0 in `build/handoff/` (`make handoff-2.2`, `make handoff-2.1`, `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
-| `make release` | `make signoff-earlier`, `make signoff`, release 3.0's release bars and `make handoff`, in order |
+| `make wide-final` | release 4.0 from synthesis of its copy to GDS in `build/wide/` (`wide-place`, `wide-route` and the other stages too; `make wide-unit-paths` gives endpoints by slack and the worst path of each unit) |
+| `make wide-bench`, `make wide-model-test`, `make wide-cases`, `make wide-checks` | the twelve bench runs, the model's self-tests and the cases of release 4.0's copy, and the own checks on its layout |
+| `make signoff` | releases 3.0 and 4.0 from a clean checkout to GDS, 3.0 with release 1.1's layout as its frozen start, their whole sign-off runs and the own checks on both layouts |
+| `make signoff-earlier` | releases 1.0, 1.1 (ECO 1), 2.0, 2.1 and 2.2 (ECO 2) from a clean checkout, their five whole sign-off runs and the own checks on the five layouts |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 4.0 in `build/handoff/` (`make handoff-3.0`, `make handoff-2.2`, `make handoff-2.1`, `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
+| `make release` | `make signoff-earlier`, `make signoff`, release 4.0's release bars and `make handoff`, in order |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.

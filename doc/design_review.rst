@@ -634,10 +634,11 @@ in the partial sign-off run of every check but drc at ``887c25a`` on the layout 
        against 1,594 um in release 3.0, about 1.2 ns more at 0.141 ns per
        100 um, against release 3.0's +0.944 ns on this class.
      - Serious
-     - The frame start takes the registered push and the previous-frame
-       push reaches the skid's ready through a register, in
-       ``wide/rtl.patch`` before the trial, keeping release 3.0's BIST
-       hand-over rule (FG-4).
+     - The previous-frame port opens from the registered frame start, and
+       the previous-frame push meets the skid's ready only at its last
+       gates, in ``wide/rtl.patch`` before the trial, keeping release 3.0's
+       BIST hand-over rule (FG-4). A register on that push took a beat past
+       the TUSER beat while seeking and was dropped.
      - test=bist, test=bypass, test=stream, the trial's unit paths
    * - WD-2. Lane of the newest pixel in a short last word
      - Width 10, word 2 holds pixels 8 and 9. With the newest pixel always

@@ -2259,10 +2259,14 @@ Paths to watch
   ``prev_`` pins, at least 2,400 um apart on the new die against 1,594 um in
   release 3.0, about 1.2 ns more at 0.141 ns per 100 um (design review row
   WD-1). It is cut before the trial, as release 3.0's plan held in reserve:
-  the frame start takes the registered push with the frame permission
-  registered beside it, and the previous-frame push reaches the skid's ready
-  through a register too. The previous-frame port then opens a cycle after
-  the frame's TUSER beat, within that stream's skid of two beats.
+  the previous-frame port opens from the frame start registered with the
+  frame permission that it was taken with. Every other term of the skid's
+  ready comes from registers, and the previous-frame push meets it only at
+  its last gates, which sit beside the skid. A register on that push was
+  tried and dropped: the port then took one beat past the TUSER beat while
+  seeking, which the interface forbids. The previous-frame port opens a
+  cycle after the frame's TUSER beat, within that stream's skid of two
+  beats.
 - The enable tree over a die about 1.5 times larger. Release 3.0 measured
   +1.271 ns on the stall enables at global route; the route from the output
   skid's register at the east pins to the west-most A_MEN grows from about

@@ -111,3 +111,6 @@ wide_layout_2,051d98f,GDS of the wide derivative with the north pins reordered; 
 wide_signoff_partial,887c25a,sign-off of every check but drc on the layout of 051d98f with --record: 29 passed (SIGNOFF PARTIAL),0.866,0,0.042,,,
 ci_clean_clone_25,4e8d7fd,CI on a clean clone with an empty HOME and the wide derivative's five steps (25 of 25 steps 978 s on a loaded machine),,,,,,
 wide_drc,1ee6280,sign-off drc alone on the layout of 051d98f: 0 markers over 862 rules (2688 s),,,,,0,
+release_4_0_earlier,f97e90c,make signoff-earlier in a clean clone: releases 1.0 to 2.2 each SIGNOFF PASS with own checks (179 min),,,,,,
+release_4_0_bars,163a7d5,signoff run nr3d_wide --release in the release clone: SIGNOFF PASS 31 passed (30 min),0.866,0,0.042,,0,
+release_4_0_signoff,163a7d5,make signoff in the release clone: nr3d_fast and nr3d_wide SIGNOFF PASS with own checks (99 min),0.866,0,0.042,,0,

@@ -28,8 +28,9 @@ the outline is the derivative's own. Every check of sign-off has passed on
 its layout (the layout of `051d98f`) in two runs of parts: every check but
 drc at `887c25a` (29 passed, with the figures recorded) and drc alone at
 `1ee6280` (0 markers over 862 rules, 2,688 s); the own checks passed on it
-(`make wide-checks`). The whole run of the release is in the section's last
-paragraph. What differs from 3.0:
+(`make wide-checks`). Release 4.0 is commit `163a7d5` (local tag
+`release-4.0`), signed off from a clean checkout as the section's last
+paragraph says. What differs from 3.0:
 
 - The six row stores are 1024x64 SRAMs holding four pixels a word, one row
   each, chosen against three 2048x64 with two rows a word or two rows a
@@ -68,6 +69,22 @@ paragraph. What differs from 3.0:
 - `signoff/nr3d_wide.toml` signs it off with the locked limits, its own
   modes, goals on power (at most 72.3 mW), die area (at most the frozen
   outline) and bypass, and 16 planted faults.
+
+From a clean checkout of `163a7d5` with an empty `build/`, `make signoff`
+(99 min) built releases 1.0, 1.1, 3.0 and 4.0 and signed off 3.0 and 4.0:
+SIGNOFF PASS for `nr3d_fast` (32 passed, frozen 4 of 4, faults 13 of 13,
+record 25 of 25) and for `nr3d_wide` (31 passed, faults 16 of 16, record
+26 of 26), and the own checks passed on both layouts.
+`signoff run signoff/nr3d_wide.toml --release` passed the release bars in
+the same clone (SIGNOFF PASS, 31 passed, 30 min), and `make handoff` wrote
+4.0's views, equal to those read back but for the GDS's dates
+([runs/handoff_readback_4_0.rst](runs/handoff_readback_4_0.rst)). `make
+signoff-earlier` signed off releases 1.0 to 2.2 from a clean checkout of
+`f97e90c` (179 min, each SIGNOFF PASS with its own checks passing), and the
+`163a7d5` clone rebuilt all five byte for byte. CI on a clean clone passed
+25 of 25 steps in 978 s at `4e8d7fd` (run record
+[runs/release_4_0.rst](runs/release_4_0.rst)). The commits after `163a7d5`
+change documents and run records only.
 
 Every release rebuilds from head, each into its own folder: `make final`
 (1.0, `build/flow`), `make eco-final` (1.1, `build/eco1`), `make

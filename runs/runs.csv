@@ -114,3 +114,4 @@ wide_drc,1ee6280,sign-off drc alone on the layout of 051d98f: 0 markers over 862
 release_4_0_earlier,f97e90c,make signoff-earlier in a clean clone: releases 1.0 to 2.2 each SIGNOFF PASS with own checks (179 min),,,,,,
 release_4_0_bars,163a7d5,signoff run nr3d_wide --release in the release clone: SIGNOFF PASS 31 passed (30 min),0.866,0,0.042,,0,
 release_4_0_signoff,163a7d5,make signoff in the release clone: nr3d_fast and nr3d_wide SIGNOFF PASS with own checks (99 min),0.866,0,0.042,,0,
+signoff_earlier_first_try,5f48987,make signoff-earlier before the wide limits were copied: SIGNOFF FAIL nr3d on lock alone (30 passed); stopped and rerun at f97e90c,,,,,,

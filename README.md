@@ -353,7 +353,9 @@ views, check out the commit, point `build/` at an empty folder and run
 Every figure below comes from the run of every sign-off check but drc at
 commit `887c25a` on the layout of `051d98f` (29 passed, figures recorded in
 `runs/signoff.csv`) and the drc run at `1ee6280`, unless the row names
-another run. The trial, the RTL cut and the memory comparison are in
+another run. The whole runs of the release at `163a7d5` (`make signoff` and
+`--release`) met every one of those recorded figures within sign-off's 2%
+(record 26 of 26) on the same layout. The trial, the RTL cut and the memory comparison are in
 [runs/wide.rst](runs/wide.rst). Power rests on the typical corner and is an
 estimate.
 

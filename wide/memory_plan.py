@@ -7,7 +7,10 @@ import re
 import sys
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+CELL_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
+                        "sg13g2_stdcell.lef")
 PERIOD_NS = 7.407
+POWER_GOAL_MW = 72.3
 
 # RELEASE 3.0 CALIBRATION
 # Three 128 x 64 frames, the first without blending, in 26,029 cycles; 13.42 mW in the six SRAMs.
@@ -18,6 +21,23 @@ CONDITIONS = {
     "nw": "!A_MEN  & A_WEN  & !A_REN", "nr": "!A_MEN & !A_WEN & A_REN", "nwr": "!A_MEN & A_WEN  & A_REN",
 }
 
+# PLAN OUTSIDE THE SRAMS
+# Release 3.0's measure outside its SRAMs, and the allowance for growing from its core to (a)'s.
+PLAN_REST_MW = 49.22
+PLAN_DIE_MW = 1.5
+RELEASE_3_0_CORE_MM2 = 2.573385
+
+# RELEASE 4.0 MEASURE
+# Sign-off's power check on the workload, layout of 051d98f, run at 887c25a.
+MEASURED_TOTAL_MW = 56.85
+MEASURED_SRAM_MW = 7.51
+
+# (C') ADDITIONS
+# Six rows of two 16-bit tail pixels and a second 64-bit read register on each of three macros,
+# each bit a scan flop with a two-input select, and their power as the plan priced it.
+PRIME_FLOPS = 6 * 2 * 16 + 3 * 64
+PRIME_ADDED_MW = 0.6
+
 
 def datasheet(macro):
     text = open(os.path.join(KIT, "doc", macro + ".txt"), encoding="latin-1").read()
@@ -27,6 +47,14 @@ def datasheet(macro):
         sys.exit(f"{macro}: datasheet area or typical energy not found")
     height, width = float(area.group(1)), float(area.group(2))
     return width, height, float(energy.group(1))
+
+
+def cell_area_um2(cell):
+    text = open(CELL_LEF, encoding="latin-1").read()
+    size = re.search(r"MACRO " + cell + r"\n(?:(?!END " + cell + r").)*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S)
+    if not size:
+        sys.exit(f"{cell}: no SIZE in {CELL_LEF}")
+    return float(size.group(1)) * float(size.group(2))
 
 
 def clock_energies(macro):
@@ -109,6 +137,7 @@ def main():
           f"measured {CALIBRATION_MEASURED_MW} mW, ratio {ratio:.3f}")
     print(f"workload: {args.frames} frames of {args.width} x {args.height}, about {cycles} cycles")
     print("organization | macro area um2 | core mm2 | accesses/pixel | pJ/pixel | datasheet x ratio mW | model with pins mW")
+    rows = {}
     for organization, (macro, count, _, _, _) in ORGANIZATIONS.items():
         if organization == "release 3.0":
             continue
@@ -116,8 +145,40 @@ def main():
         area = count * width * height
         core = (area / 1e6 + args.cell_area_mm2) / args.utilization
         per_pixel, energy, datasheet_mw, model_mw = workload(organization, args.width, args.height, args.frames, cycles, 0.97)
+        rows[organization] = (core, datasheet_mw * ratio, model_mw * pin_scale)
         print(f"{organization} | {area:,.0f} | {core:.2f} | {per_pixel:.2f} | {energy:.0f} | {datasheet_mw * ratio:.1f} | "
               f"{model_mw * pin_scale:.1f}")
+
+    # (c') is (c) with its tail registers
+    prime_area = PRIME_FLOPS * (cell_area_um2("sg13g2_sdfrbpq_1") + cell_area_um2("sg13g2_mux2_1"))
+    core, ratio_mw, model_mw = rows["c"]
+    rows["c'"] = (core + prime_area / 1e6 / args.utilization, ratio_mw, model_mw)
+
+    line = 0.95 * POWER_GOAL_MW
+    measured_rest = MEASURED_TOTAL_MW - MEASURED_SRAM_MW
+    measured_scale = MEASURED_SRAM_MW / rows["a"][2]
+    print(f"release 4.0: measured {MEASURED_TOTAL_MW} mW, {MEASURED_SRAM_MW} mW in the SRAMs against the model's "
+          f"{rows['a'][2]:.2f} mW for (a), scale {measured_scale:.3f}, rest {measured_rest:.2f} mW")
+    print(f"(c') adds {PRIME_FLOPS} flops with selects, {prime_area:,.0f} um2 of cells and {PRIME_ADDED_MW} mW")
+    print(f"rule's line: 95% of {POWER_GOAL_MW} mW = {line:.2f} mW")
+    print("organization | core mm2 | planned mW (ratio method, release 3.0's rest) | "
+          "SRAM mW (model x scale) | planned mW (release 4.0's measure) | within the line")
+    for organization, (core, ratio_mw, model_mw) in rows.items():
+        added = PRIME_ADDED_MW if organization == "c'" else 0.0
+        planned = ratio_mw + PLAN_REST_MW + PLAN_DIE_MW + added
+        sram = model_mw * measured_scale
+        measured_plan = sram + measured_rest + added
+        print(f"{organization} | {core:.2f} | {planned:.1f} | {sram:.2f} | {measured_plan:.2f} | "
+              f"{'yes' if measured_plan <= line else 'no'}")
+    core, _, model_mw = rows["c'"]
+    headroom = line - model_mw * measured_scale - measured_rest
+    print(f"(c') would be within the line if its additions cost under {headroom:.2f} mW; "
+          f"its core is {100 * (1 - core / rows['a'][0]):.1f}% smaller than (a)'s")
+
+    # The measured rest is (a)'s, on (a)'s die
+    credit = PLAN_DIE_MW * (rows["a"][0] - core) / (rows["a"][0] - RELEASE_3_0_CORE_MM2)
+    print(f"at the plan's die allowance, (c')'s smaller core saves about {credit:.2f} mW: "
+          f"{model_mw * measured_scale + measured_rest + PRIME_ADDED_MW - credit:.2f} mW")
 
 
 if __name__ == "__main__":

@@ -658,8 +658,13 @@ in the partial sign-off run of every check but drc at ``887c25a`` on the layout 
      - The plan drops the two reasons and prices (c')'s added flops and
        selects, about 68 mW, within the line. (a) is kept, departing from
        the rule's letter for reasons of schedule risk that the plan states,
-       and the departure is listed among the open items.
-     - ``python3 wide/memory_plan.py``; the layout's power check
+       and the departure is listed among the open items. Priced again from
+       release 4.0's measured power, (c') plans 68.98 mW, over the line, so
+       the rule's letter picks (a) and the departure is closed.
+     - ``python3 wide/memory_plan.py``; the layout's power check at
+       ``887c25a``; the pricing from its measure by ``wide/memory_plan.py``
+       at ``4e47e25`` (design specification, section "Wide derivative
+       (release 4.0)", "Pricing from release 4.0's measure")
    * - WD-4. Previous-frame stack beside the line pair
      - The stack beside the south line pair puts the ``prev_`` pins under a
        macro with no rows for the skid, and leaves the channel between the

@@ -2055,11 +2055,77 @@ departs from it for (c'):
   line-end schedule differs with the width mod 4, it adds a register stage
   between A_DOUT and the window in every macro, and its 1 mW of margin is
   smaller than the error of a plan made from another release's measure.
-  This departure is listed among the release's open items.
+  This departure stood among the release's open items until the pricing
+  from release 4.0's measure (below) closed it.
 - (a) plans about 63 mW, carries every state with a spare edge in every
   word, and keeps release 3.0's schedule shape with words of four pixels.
 
 A later change of organization needs a cause from a run.
+
+Pricing from release 4.0's measure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The choice above was made before release 4.0 was laid out. Its power check
+then measured 56.85 mW on the workload, 7.51 mW of it in the six SRAMs,
+where sign-off's model with pin power had planned 6.34 mW for (a).
+``wide/memory_plan.py`` at commit ``4e47e25`` prices the organizations again
+from that measure:
+
+- each organization's SRAM power is sign-off's model with pin power,
+  scaled by 7.51 / 6.34 (1.184);
+- the rest of the block is release 4.0's measured 49.34 mW;
+- (c') adds its 384 flops (192 tail bits and a second 64-bit read register
+  on each macro) with their selects at the plan's 0.6 mW.
+
+The script now also counts (c')'s added cells at the kit's sizes, a scan
+flop and a two-input select a bit (31,353 um2), which puts its core at
+3.86 mm2, 3.6% smaller than (a)'s. The plan above had about 3.82 mm2 and
+5%.
+
+.. list-table:: Planned power from release 4.0's measure
+   :header-rows: 1
+
+   * - Organization
+     - Core (mm2)
+     - Planned, ratio method and release 3.0's rest (mW)
+     - SRAMs, model x 1.184 (mW)
+     - Planned from release 4.0's measure (mW)
+     - Within 68.68 mW
+   * - (a)
+     - 4.01
+     - 62.9
+     - 7.51
+     - 56.85
+     - yes
+   * - (b)
+     - 3.81
+     - 70.7
+     - 27.47
+     - 76.81
+     - no
+   * - (c)
+     - 3.81
+     - 66.9
+     - 19.04
+     - 68.38
+     - yes, but its reads do not fit
+   * - (c')
+     - 3.86
+     - 67.5
+     - 19.04
+     - 68.98
+     - no
+
+(c') now plans 68.98 mW, over the rule's line, so the rule's letter picks
+(a), the organization that was built, and the departure is closed. The
+margin is small. (c') would be within the line if its added registers and
+selects cost under 0.31 mW, and the rest of the block is (a)'s measure on
+(a)'s die. At the plan's allowance of 1.5 mW for the growth from release
+3.0's core to (a)'s, (c')'s smaller core would save about 0.15 mW, which
+still leaves it over the line at 68.83 mW. With the plan's own method the
+script gives (c') 67.5 mW, where the plan above gives 67.7 mW; the
+difference was not traced and changes neither verdict. Release 4.0 is not
+changed.
 
 Row store and read schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -93,6 +93,7 @@ ci-wide-floorplan: wide-place
 	    --max-die-area $(WIDE_DIE_AREA_UM2) --sram-master $(WIDE_SRAM)"
 
 ci:
+	$(MAKE) doc-links
 	$(MAKE) model-test
 	$(MAKE) check-xprop-rtl check-xprop-selftest
 	$(MAKE) ci-function
@@ -118,7 +119,7 @@ ci:
 	$(MAKE) wide-flow-ci
 	$(MAKE) ci-wide-floorplan
 	$(MAKE) ci-wide-early
-	@echo "ci: 25 passed, 0 failed"
+	@echo "ci: 26 passed, 0 failed"
 
 # SIGN-OFF
 # make signoff builds the newest release of each grade from a clean checkout
@@ -159,6 +160,22 @@ signoff-earlier:
 	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/nr3d_eco2 || status=1; \
 	$(MAKE) -k eco2-checks || status=1; \
 	exit $$status
+
+# DOCUMENTS
+# The README was split into the README and the release notes after 99f818d.
+# Release 4.0's memory choice moved from the open items to the closed ones.
+README_BEFORE_SPLIT := 99f818d
+DOC_FILES := README.md $(wildcard doc/*.rst runs/*.rst) tools/README.rst tests/cases/README.rst
+
+.PHONY: doc-links readme-split
+doc-links:
+	python3 checks/doc_links.py $(DOC_FILES)
+
+readme-split:
+	mkdir -p build
+	git show $(README_BEFORE_SPLIT):README.md > build/readme_before_split.md
+	python3 checks/readme_split.py --old build/readme_before_split.md --readme README.md \
+	  --notes doc/releases.rst --closed "the memory choice of release 4.0"
 
 # RELEASE
 # Sign-off of all seven layouts from the checkout, the release bars of release

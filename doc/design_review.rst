@@ -114,7 +114,7 @@ commit ``d7db1ee``. The runs named in rows FG-1 to FG-5 passed in the release 3.
 commit ``49b8d50`` (run record "Release 3.0"). Those in rows WD-1 to WD-10 passed
 in the partial sign-off run of every check but drc at ``887c25a`` on the layout of
 ``051d98f`` (run record "Wide derivative (release 4.0)"), with the trial's unit paths,
-``make wide-checks`` and ``wide/memory_plan.py``. Results stand in the README's table and in runs/.
+``make wide-checks`` and ``wide/memory_plan.py``. Results stand in the release notes' tables of targets and in runs/.
 
 .. list-table::
    :header-rows: 1

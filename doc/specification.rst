@@ -1502,7 +1502,7 @@ Measured
 --------
 
 What synthesis, layout, sign-off and the testbench have measured is kept in
-the table of targets against results in the README, and each run in runs/.
+the release notes' tables of targets against results, and each run in runs/.
 The figures in this document are the plan's and stay estimates where marked.
 
 Fast grade (release 3.0)

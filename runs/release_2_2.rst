@@ -75,4 +75,4 @@ headers. Release 2.2's final GDS in the clone differs from the work folder's
 in the same way only.
 
 Release 2.2's figures against 2.1's are in the ECO's run record and in the
-README's table of targets.
+release notes, section "Release 2.2".

@@ -101,4 +101,4 @@ of the library and structure headers, and KLayout's layout comparison finds
 the two 3.0 GDS files equal.
 
 Release 3.0's figures against 2.2's are in the grade's run record and in the
-README's table of targets.
+release notes, section "Release 3.0".

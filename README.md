@@ -106,7 +106,8 @@ Known limits:
 - the order of `test_mode` and `scan_en` is not simulated, and the bottom-row and flush latencies are not measured at 1280 x 1024 ([integration notes](doc/integration.rst))
 
 CI passed 25 of 25 steps on a clean clone at `4e8d7fd`, before the README
-was split into this file and the release notes.
+was split into this file and the release notes
+([run record "README split"](runs/readme_split.rst)).
 
 ## Tools
 

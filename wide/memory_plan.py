@@ -172,13 +172,14 @@ def main():
               f"{'yes' if measured_plan <= line else 'no'}")
     core, _, model_mw = rows["c'"]
     headroom = line - model_mw * measured_scale - measured_rest
-    print(f"(c') would be within the line if its additions cost under {headroom:.2f} mW; "
-          f"its core is {100 * (1 - core / rows['a'][0]):.1f}% smaller than (a)'s")
+    print(f"(c') is {PRIME_ADDED_MW - headroom:.2f} mW over the line, and would be within it if its additions "
+          f"cost under {headroom:.2f} mW; its core is {100 * (1 - core / rows['a'][0]):.1f}% smaller than (a)'s")
 
     # The measured rest is (a)'s, on (a)'s die
     credit = PLAN_DIE_MW * (rows["a"][0] - core) / (rows["a"][0] - RELEASE_3_0_CORE_MM2)
     print(f"at the plan's die allowance, (c')'s smaller core saves about {credit:.2f} mW: "
-          f"{model_mw * measured_scale + measured_rest + PRIME_ADDED_MW - credit:.2f} mW")
+          f"{model_mw * measured_scale + measured_rest + PRIME_ADDED_MW - credit:.2f} mW, "
+          f"{PRIME_ADDED_MW - headroom - credit:.2f} mW over the line")
 
 
 if __name__ == "__main__":

@@ -644,7 +644,7 @@ def main():
     facts = readme_facts(readme_lines)
     title, start, end = readme_status[0]
     bullets = sum(1 for line in readme_lines[start:end] if BULLET.match(line))
-    needed = sum(counts[name] for name in COUNTED_LISTS)
+    needed = sum(counts[name] for name in COUNTED_LISTS) - len(arguments.closed)
     shape = [
         (facts["lines"] <= README_LINES, f"README: {facts['lines']} lines, at most {README_LINES}"),
         (facts["image"] is not None and facts["image"] <= IMAGE_LINE,
@@ -653,7 +653,8 @@ def main():
          f"README: first table at line {facts['table'] or 'none'}, at most {TABLE_LINE}"),
         (bullets >= needed,
          f"README: {bullets} bullet lines in {title!r}, at least {needed} "
-         f"({counts['not-checked']} not checked, {counts['open']} open, {counts['known-limit']} known limits)"),
+         f"({counts['not-checked']} not checked, {counts['open']} open, {counts['known-limit']} known limits, "
+         f"{len(arguments.closed)} open now closed)"),
     ]
     print()
     for good, text in shape:

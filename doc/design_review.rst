@@ -656,14 +656,15 @@ in the partial sign-off run of every check but drc at ``887c25a`` on the layout 
        edge.
      - Moderate
      - The plan drops the two reasons and prices (c')'s added flops and
-       selects, about 68 mW, within the line. (a) is kept, departing from
+       selects, about 68 mW, within the line. (a) was kept, departing from
        the rule's letter for reasons of schedule risk that the plan states,
-       and the departure is listed among the open items. Priced again from
-       release 4.0's measured power, (c') plans 68.98 mW, over the line, so
-       the rule's letter picks (a) and the departure is closed.
-     - ``python3 wide/memory_plan.py``; the layout's power check at
-       ``887c25a``; the pricing from its measure by ``wide/memory_plan.py``
-       at ``4e47e25`` (design specification, section "Wide derivative
+       and the departure was listed among the open items. The choice was
+       made before release 4.0 was measured. Priced again from its measure,
+       (c') plans 68.98 mW, 0.29 mW over the line, so the rule's letter
+       picks (a) and the departure is closed.
+     - ``python3 wide/memory_plan.py`` at ``4b8d864`` for the plan and at
+       ``a8ff146`` for the pricing from the layout's power check at
+       ``887c25a`` (design specification, section "Wide derivative
        (release 4.0)", "Pricing from release 4.0's measure")
    * - WD-4. Previous-frame stack beside the line pair
      - The stack beside the south line pair puts the ``prev_`` pins under a

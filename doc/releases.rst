@@ -12,10 +12,8 @@ the fast grade, is 2.2's function at a 135 MHz pixel clock in 1.1's footprint,
 and release 4.0, the wide derivative, is 3.0's function for lines of up to
 4,094 pixels on six 1024x64 SRAMs in a footprint of its own.
 
-The releases are listed newest first. Each section gives what changed from the
-release before, how the release was signed off and how it is rebuilt, and its
-targets against the measured figures, each with the run behind it. Power
-figures rest on the typical corner and are estimates.
+The newest release comes first. Power figures rest on the typical corner and
+are estimates.
 
 Release 4.0
 -----------
@@ -28,8 +26,8 @@ row store, ID register) for lines of up to 4,094 pixels at 135 MHz, for a
 the outline is the derivative's own. Every check of sign-off has passed on its
 layout (the layout of ``051d98f``) in two runs of parts: every check but drc
 at ``887c25a`` (29 passed, with the figures recorded) and drc alone at
-``1ee6280`` (0 markers over 862 rules, 2,688 s); the own checks passed on it
-(``make wide-checks``). Release 4.0 is commit ``163a7d5`` (local tag
+``1ee6280`` (0 markers over 862 rules, 2,688 s); the project's checks passed
+on it (``make wide-checks``). Release 4.0 is commit ``163a7d5`` (local tag
 ``release-4.0``), signed off from a clean checkout as described below. What
 differs from 3.0:
 
@@ -41,10 +39,10 @@ differs from 3.0:
   lies within 95% of the goal. The plan's figures put a mended form of two
   rows a macro within that line, so the choice departed from the rule's
   letter. Priced again from release 4.0's measure, that form plans 68.98 mW,
-  over the line of 68.68 mW, and the rule's letter picks the six 1024x64
-  (section "Status", "Closed"). Each SRAM is read once a word, two slots
-  before the word's last column, and its pin register loads at that column,
-  two or more edges later, keeping release 3.0's two-cycle read, its
+  0.29 mW over the line of 68.68 mW, and the rule's letter picks the six
+  1024x64 (section "Status", "Closed"). Each SRAM is read once a word, two
+  slots before the word's last column, and its pin register loads at that
+  column, two or more edges later, keeping release 3.0's two-cycle read, its
   multicycle path and its assertion in the new wrapper ``sram_1024x64``. The
   window takes one pixel of four.
 - The frame start opens the previous-frame port from a register, a cycle after
@@ -77,17 +75,17 @@ From a clean checkout of ``163a7d5`` with an empty ``build/``, ``make
 signoff`` (99 min) built releases 1.0, 1.1, 3.0 and 4.0 and signed off 3.0 and
 4.0: SIGNOFF PASS for ``nr3d_fast`` (32 passed, frozen 4 of 4, faults 13 of
 13, record 25 of 25) and for ``nr3d_wide`` (31 passed, faults 16 of 16, record
-26 of 26), and the own checks passed on both layouts. ``signoff run
+26 of 26), and the project's checks passed on both layouts. ``signoff run
 signoff/nr3d_wide.toml --release`` passed the release bars in the same clone
 (SIGNOFF PASS, 31 passed, 30 min), and ``make handoff`` wrote 4.0's views,
 equal to those read back but for the GDS's dates (`run record "Hand-off views
 of release 4.0, read back" <../runs/handoff_readback_4_0.rst>`__). ``make
 signoff-earlier`` signed off releases 1.0 to 2.2 from a clean checkout of
-``f97e90c`` (179 min, each SIGNOFF PASS with its own checks passing), and the
-``163a7d5`` clone rebuilt all five byte for byte. CI on a clean clone passed
-25 of 25 steps in 978 s at ``4e8d7fd`` (`run record "Release 4.0"
+``f97e90c`` (179 min, each SIGNOFF PASS with the project's checks passing),
+and the ``163a7d5`` clone rebuilt all five byte for byte. CI on a clean clone
+passed 25 of 25 steps in 978 s at ``4e8d7fd`` (`run record "Release 4.0"
 <../runs/release_4_0.rst>`__). The commits after ``163a7d5`` change documents,
-run records, the memory comparison's script, the documents' own checks and the
+run records, the memory comparison's script, the documents' checks and the
 list of CI steps, and no layout, RTL, bench, constraint or sign-off
 configuration.
 
@@ -245,18 +243,18 @@ final DEF. Every other limit is release 1.0's
 From a clean checkout of ``49b8d50`` with an empty ``build/``, ``make
 signoff`` (65 min) built all six layouts and signed off releases 2.2 and 3.0:
 both whole runs ended in SIGNOFF PASS (3.0 with its frozen table held, its 13
-faults caught and its record met), and the own checks passed on both layouts.
-``signoff run signoff/nr3d_fast.toml --release`` passed the release bars (16
-min), and ``make handoff`` wrote 3.0's views, equal to those read back against
-1.1's but for the GDS's dates (`run record "Hand-off views of release 3.0,
-read back" <../runs/handoff_readback_3_0.rst>`__). ``make signoff-earlier``
-signed off releases 1.0, 1.1 and 2.0 (99 min) and release 2.1 (29 min) from a
-clean checkout of ``9330075``, and the ``49b8d50`` clone rebuilt all four byte
-for byte. CI on a clean clone passed 20 of 20 steps in 531 s at ``88989d1``,
-in 677 s at ``17fcfb1`` and in 574 s at ``8b049e5`` (`run record "Release 3.0"
-<../runs/release_3_0.rst>`__). The commits after ``49b8d50`` change documents,
-run records and, in ``4c5ee4c``, where the unit path report's make target
-lives; no layout changes.
+faults caught and its record met), and the project's checks passed on both
+layouts. ``signoff run signoff/nr3d_fast.toml --release`` passed the release
+bars (16 min), and ``make handoff`` wrote 3.0's views, equal to those read
+back against 1.1's but for the GDS's dates (`run record "Hand-off views of
+release 3.0, read back" <../runs/handoff_readback_3_0.rst>`__). ``make
+signoff-earlier`` signed off releases 1.0, 1.1 and 2.0 (99 min) and release
+2.1 (29 min) from a clean checkout of ``9330075``, and the ``49b8d50`` clone
+rebuilt all four byte for byte. CI on a clean clone passed 20 of 20 steps in
+531 s at ``88989d1``, in 677 s at ``17fcfb1`` and in 574 s at ``8b049e5``
+(`run record "Release 3.0" <../runs/release_3_0.rst>`__). The commits after
+``49b8d50`` change documents, run records and, in ``4c5ee4c``, where the unit
+path report's make target lives; no layout changes.
 
 Since release 4.0, ``make signoff`` signs off releases 3.0 and 4.0, ``make
 signoff-earlier`` releases 1.0 to 2.2, and ``make handoff-3.0`` writes release
@@ -378,7 +376,7 @@ from 2.1:
   orientation, the fill, the clock tree and the scan chains stay as in 2.1,
   and the new routes use Metal2 and Metal3 only, so the masks from Via3 up are
   kept (`run record "ECO 2: identification register (release 2.2)"
-  <../runs/eco2.rst>`__, picture `picture <../runs/eco2_cells.png>`__). The
+  <../runs/eco2.rst>`__, `picture <../runs/eco2_cells.png>`__). The
   plan is the design specification's section "Identification register (release
   2.2)", reviewed in rows ECO2-1 to ECO2-4.
 - ``rtl/``, ``eco/`` and ``lowpower/`` stay as released (their patches are
@@ -408,11 +406,13 @@ equal to those read back but for the GDS's dates. ``make signoff-earlier`` (96
 min) signed off releases 1.0, 1.1 and 2.0 from a clean checkout of
 ``fa4be2a``, and the ``0b84ed8`` clone rebuilt all three byte for byte, and
 release 2.1 byte for byte as released. CI on a clean clone passed 18 of 18
-steps in 472 s (run record `run record "Release 2.2"
+steps in 472 s (`run record "Release 2.2"
 <../runs/release_2_2.rst>`__).
 
-Since release 3.0, ``make signoff`` signs off releases 2.2 and 3.0 and ``make
-handoff-2.2`` writes release 2.2's views (section "Release 3.0").
+From release 3.0 to release 4.0, ``make signoff`` signed off releases 2.2 and
+3.0. Since release 4.0, ``make signoff-earlier`` signs off release 2.2, and
+``make handoff-2.2`` writes its views (sections "Release 3.0" and "Release
+4.0").
 
 Targets and results, release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -686,7 +686,7 @@ read-back targets. None touches a layout stage or a view: the path and
 congestion reports, the pictures and the 2.0 read-back's port tables came out
 the same after them. From head, ``make compact-final`` rebuilds release 2.0's
 layout byte for byte, ``make signoff-earlier`` signs off releases 1.0, 1.1 and
-2.0 with their own checks, and ``make handoff-2.0`` writes 2.0's views into
+2.0 with the project's checks, and ``make handoff-2.0`` writes 2.0's views into
 ``build/handoff-2.0/``.
 
 Targets and results, release 2.0
@@ -907,8 +907,7 @@ bars, and ``make handoff`` wrote the views (`run record "Release 1.0"
 <../runs/release_1_0.rst>`__). To rebuild the release and its views, check out
 the commit, point ``build/`` at an empty folder and run ``make release``,
 which runs the same three steps in order. The views land in ``build/handoff/``
-and are described in the integration notes (`integration notes
-<integration.rst>`__).
+and are described in the `integration notes <integration.rst>`__.
 
 Targets and results, release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1038,31 +1037,32 @@ Closed
   pass to fail, planted by every whole sign-off run of ECO 1
 - the compact derivative (release 2.0): release 1.1's function from its own
   synthesis in an outline 20% smaller, its plan reviewed in rows CD-1 to CD-7,
-  its whole sign-off and release bars, the own checks on its layout, and its
-  views read back against 1.1's
+  its whole sign-off and release bars, the project's checks on its layout, and
+  its views read back against 1.1's
 - the low-power derivative (release 2.1): the rotating row store and the gated
   previous-frame path and parameter copies as a patch of their own, its plan
   and budget reviewed in rows LP-1 to LP-9, the power target met (52.6 against
   55.3 mW), a drop-in for 2.0 held by a frozen table, 240 spare gates, a unit
   bench and two planted faults of the row store, the bypass faults planted
-  again, the own checks on its layout, and its views read back against 2.0's
+  again, the project's checks on its layout, and its views read back against
+  2.0's
 - the identification register (release 2.2) as a metal-only ECO on release
   2.1's routed database from its spare gates, its plan reviewed in rows ECO2-1
   to ECO2-4, a frozen table that holds every cell, the fill, the clock tree
   and the masks from Via3 up, the register checked in the bench, three planted
-  faults of ID and release 2.1's nine planted again, the own checks on its
+  faults of ID and release 2.1's nine planted again, the project's checks on its
   layout, and its views read back against 2.1's
 - the fast grade (release 3.0): release 2.2's function at 135 MHz in release
   1.1's footprint, from a trial of 2.2 at 7.407 ns, its plan reviewed in rows
   FG-1 to FG-5, the two-cycle SRAM read as ``fast/rtl.patch`` with its
   multicycle path and assertion, BIST at the new rate, the bench's new ID,
-  BIST, read-state and STREAM_ERR checks, 13 planted faults, the own checks on
-  its layout, and every check of sign-off passed on its layout
+  BIST, read-state and STREAM_ERR checks, 13 planted faults, the project's
+  checks on its layout, and every check of sign-off passed on its layout
 - the wide derivative (release 4.0): release 3.0's function for lines of up to
   4,094 pixels on six 1024x64 SRAMs, its memory comparison and plan reviewed
   in rows WD-1 to WD-10, the frame-start cut, its outline fixed at the freeze,
-  its cases, bench patch and 16 planted faults, the own checks on its layout,
-  and every check of sign-off passed on its layout
+  its cases, bench patch and 16 planted faults, the project's checks on its
+  layout, and every check of sign-off passed on its layout
 - the STREAM_ERR window under a pixel reset, stated for every release in the
   interface specification, section "Status flags", and checked in release
   3.0's bench
@@ -1070,20 +1070,24 @@ Closed
   `run record "Mutant draws 1 to 3" <../runs/mutant_draws.rst>`__: six are
   caught by new tests in release 2.2's bench, and the others are listed under
   "Open" with the reason
-- the memory choice of release 4.0, which departed from the rule's letter. The
-  rule takes the smallest die among the organizations planned within 95% of
-  the power goal, 68.7 mW. Two rows a macro on three 2048x64 cannot carry its
-  reads at widths of 2 mod 4; mended with the last two pixels of each row in
-  registers it plans about 68 mW on a core 5% smaller than the chosen six
-  1024x64. It was not taken, for its read schedule with no spare edge, the
-  register stage that it adds and its margin of about 1 mW (design
-  specification, section "Wide derivative (release 4.0)", review row WD-3). It
-  was neither built nor laid out. Priced again from release 4.0's measure by
-  ``wide/memory_plan.py`` at ``4e47e25``, (c') plans 68.98 mW, over the line
-  of 68.68 mW, so the rule's letter picks the six 1024x64 that were built. The
-  choice was made before this measure, and the margin is 0.30 mW (design
-  specification, section "Wide derivative (release 4.0)", "Pricing from
-  release 4.0's measure").
+- the memory choice of release 4.0, which departed from the rule's letter.
+  The rule takes the smallest die among the organizations planned within 95%
+  of the power goal, 68.7 mW. Two rows a macro on three 2048x64 cannot carry
+  its reads at widths of 2 mod 4. Mended with the last two pixels of each row
+  in registers, (c') in the design specification, it planned about 68 mW on a
+  core 5% smaller than the chosen six 1024x64, by the plan's figures at the
+  time of the choice. It was not taken, for its read schedule with no spare
+  edge, the register stage that it adds and its margin of about 1 mW (design
+  specification, section "Wide derivative (release 4.0)", review row WD-3).
+  It was neither built nor laid out. The choice was made before release 4.0
+  was measured. Priced again from that measure by ``wide/memory_plan.py`` at
+  ``a8ff146``, (c') plans 68.98 mW, 0.29 mW over the line of 68.68 mW, and
+  0.14 mW over with its smaller core's saving at the plan's die allowance.
+  The rule's letter therefore picks the six 1024x64 that were built. The
+  verdict rests on the plan's estimate of 0.6 mW for (c')'s added registers
+  and selects, and the counted cells make its core 3.6% smaller than (a)'s,
+  not 5% (design specification, section "Wide derivative (release 4.0)",
+  "Pricing from release 4.0's measure").
 
 Not checked, by design
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1129,13 +1133,15 @@ Open
 Known limits
 ~~~~~~~~~~~~
 
-Each known limit is written in its run record.
+Most known limits are explained in the run record that each links to.
 
 - release 4.0's global route leaves five gcells one or two tracks over
   capacity after repair, which the detailed router clears with no violation
   (`run record "Wide derivative (release 4.0)" <../runs/wide.rst>`__).
 - release 4.0's frame-start cut was made before the trial on the review's
-  estimate; the RTL without it was not laid out, so its gain is not measured.
+  estimate; the RTL without it was not laid out, so its gain is not measured
+  (`run record "Wide derivative (release 4.0)" <../runs/wide.rst>`__, section
+  "Trial").
 - release 3.0's bench counts the states of the two-cycle read from the ports
   and its own stimulus, since the bench may not reach inside the design. It
   cannot tell the phase of an output stall where the back end does not push a
@@ -1220,15 +1226,15 @@ Commands
    * - ``make fast-final``
      - release 3.0 from synthesis of its copy to GDS in ``build/fast/`` (after release 1.1's layout, whose pins it takes; ``fast-place``, ``fast-route`` and the other stages too; ``make fast-unit-paths`` gives endpoints by slack and the worst path of each unit, ``make fast-trial-place`` the trial of release 2.2's function)
    * - ``make fast-bench``, ``make fast-model-test``, ``make fast-checks``
-     - the twelve bench runs and the model's self-tests on release 3.0's copy, and the own checks on its layout
+     - the twelve bench runs and the model's self-tests on release 3.0's copy, and the project's checks on its layout
    * - ``make wide-final``
      - release 4.0 from synthesis of its copy to GDS in ``build/wide/`` (``wide-place``, ``wide-route`` and the other stages too; ``make wide-unit-paths`` gives endpoints by slack and the worst path of each unit)
    * - ``make wide-bench``, ``make wide-model-test``, ``make wide-cases``, ``make wide-checks``
-     - the twelve bench runs, the model's self-tests and the cases of release 4.0's copy, and the own checks on its layout
+     - the twelve bench runs, the model's self-tests and the cases of release 4.0's copy, and the project's checks on its layout
    * - ``make signoff``
-     - releases 3.0 and 4.0 from a clean checkout to GDS, 3.0 with release 1.1's layout as its frozen start, their whole sign-off runs and the own checks on both layouts
+     - releases 3.0 and 4.0 from a clean checkout to GDS, 3.0 with release 1.1's layout as its frozen start, their whole sign-off runs and the project's checks on both layouts
    * - ``make signoff-earlier``
-     - releases 1.0, 1.1 (ECO 1), 2.0, 2.1 and 2.2 (ECO 2) from a clean checkout, their five whole sign-off runs and the own checks on the five layouts
+     - releases 1.0, 1.1 (ECO 1), 2.0, 2.1 and 2.2 (ECO 2) from a clean checkout, their five whole sign-off runs and the project's checks on the five layouts
    * - ``make handoff``
      - GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC of release 4.0 in ``build/handoff/`` (``make handoff-3.0``, ``make handoff-2.2``, ``make handoff-2.1``, ``make handoff-2.0``, ``make handoff-1.1`` and ``make handoff-1.0`` for the earlier releases)
    * - ``make doc-links``

@@ -2068,19 +2068,16 @@ Pricing from release 4.0's measure
 The choice above was made before release 4.0 was laid out. Its power check
 then measured 56.85 mW on the workload, 7.51 mW of it in the six SRAMs,
 where sign-off's model with pin power had planned 6.34 mW for (a).
-``wide/memory_plan.py`` at commit ``4e47e25`` prices the organizations again
-from that measure:
+``wide/memory_plan.py`` at commit ``a8ff146`` prices the organizations again
+from that measure. Each organization's SRAM power is sign-off's model with
+pin power, scaled by 7.51 / 6.34 (1.184). The rest of the block is release
+4.0's measured 49.34 mW. (c') adds its 384 flops (192 tail bits and a second
+64-bit read register on each macro) with their selects at the plan's 0.6 mW,
+which is an estimate, not a measure.
 
-- each organization's SRAM power is sign-off's model with pin power,
-  scaled by 7.51 / 6.34 (1.184);
-- the rest of the block is release 4.0's measured 49.34 mW;
-- (c') adds its 384 flops (192 tail bits and a second 64-bit read register
-  on each macro) with their selects at the plan's 0.6 mW.
-
-The script now also counts (c')'s added cells at the kit's sizes, a scan
-flop and a two-input select a bit (31,353 um2), which puts its core at
-3.86 mm2, 3.6% smaller than (a)'s. The plan above had about 3.82 mm2 and
-5%.
+The script counts (c')'s added cells at the kit's sizes, a scan flop and a
+two-input select a bit (31,353 um2). Its core is then 3.86 mm2, 3.6% smaller
+than (a)'s, where the plan above had about 3.82 mm2 and 5%.
 
 .. list-table:: Planned power from release 4.0's measure
    :header-rows: 1
@@ -2116,16 +2113,16 @@ flop and a two-input select a bit (31,353 um2), which puts its core at
      - 68.98
      - no
 
-(c') now plans 68.98 mW, over the rule's line, so the rule's letter picks
-(a), the organization that was built, and the departure is closed. The
-margin is small. (c') would be within the line if its added registers and
-selects cost under 0.31 mW, and the rest of the block is (a)'s measure on
-(a)'s die. At the plan's allowance of 1.5 mW for the growth from release
-3.0's core to (a)'s, (c')'s smaller core would save about 0.15 mW, which
-still leaves it over the line at 68.83 mW. With the plan's own method the
-script gives (c') 67.5 mW, where the plan above gives 67.7 mW; the
-difference was not traced and changes neither verdict. Release 4.0 is not
-changed.
+(c') now plans 68.98 mW, 0.29 mW over the rule's line, so the rule's letter
+picks (a), the organization that was built, and the departure is closed.
+The margin is small. (c') would be within the line if its added registers
+and selects cost under 0.31 mW instead of the estimated 0.6 mW. The rest of
+the block is (a)'s measure on (a)'s die. At the plan's allowance of 1.5 mW
+for the growth from release 3.0's core to (a)'s, (c')'s smaller core would
+save about 0.15 mW, which leaves it 0.14 mW over the line at 68.83 mW. With
+the plan's own method the script gives (c') 67.5 mW, where the plan above
+gives 67.7 mW. That difference was not traced and changes neither verdict.
+Release 4.0 is not changed.
 
 Row store and read schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2308,6 +2305,7 @@ cycle (0.88 against 0.94).
    * - Total
      - 62.64
      - 63.3
+     - sum of the rows
 
 The SRAM split of release 3.0 (9.43 and 3.99 mW) divides its measured
 13.42 mW by sign-off's model (8.96 and 3.78 mW). The SRAM lines carry the

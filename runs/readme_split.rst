@@ -13,7 +13,7 @@ status and the full command table, newest release first.
 
 Before the move we listed every item of the old README, and after it we
 looked for each item again in its new place. ``make readme-split``
-(``checks/readme_split.py``, commit ``d381e43``) does both. It takes the old
+(``checks/readme_split.py``, first at commit ``d381e43``) does both. It takes the old
 README from git, splits it into items, and takes from each item its tokens:
 numbers, hex values, commit ids, names in backticks and link targets. Every
 token must stand in the item's destination, and every old targets row must
@@ -92,10 +92,10 @@ Each stands in full in the notes and in one line of the README's status
 that links to the record that explains it. The one item that changed its
 list is release 4.0's memory choice. It was open at ``99f818d`` as a
 departure from the plan's rule. Priced again from release 4.0's measure by
-``wide/memory_plan.py`` at ``4e47e25``, two rows a macro with tail registers
-plans 68.98 mW, over the rule's line of 68.68 mW, so the rule's letter picks
-the six 1024x64 that were built (run record "Wide derivative (release 4.0)",
-section "Memory comparison"). It moved to "Closed" with its old text and the
+``wide/memory_plan.py`` at ``a8ff146``, two rows a macro with tail registers
+plans 68.98 mW, 0.29 mW over the rule's line of 68.68 mW, so the rule's
+letter picks the six 1024x64 that were built (run record "Wide derivative
+(release 4.0)", section "Memory comparison"). It moved to "Closed" with its old text and the
 new pricing. The check lets it move only because it is named on its command
 line (``--closed``). Without that it fails::
 
@@ -113,7 +113,7 @@ line (``--closed``). Without that it fails::
      - 1
    * - Open
      - 4 (mutant 24, ten survivors, STREAM_ERR under pixel reset, memory choice)
-     - 3, and the memory choice as a closed paragraph
+     - 3, and the memory choice in a paragraph of its own under "Closed"
    * - Known limits
      - 14
      - 14
@@ -127,7 +127,7 @@ records bear out.
 Result
 ------
 
-``make readme-split`` at ``d2169f2``::
+``make readme-split`` at the commit of this record::
 
   kind          items no figure  tokens  failed  missing
   intro             1         0      18       0        0
@@ -143,32 +143,92 @@ Result
   tools             1         0       4       0        0
   command-row      20         0      94       0        0
   command-note      1         0       1       0        0
-  targets 1.0: 18 rows in the old README, 18 in the notes
-  targets 4.0: 20 rows in the old README, 20 in the notes
+  release paragraphs without figures, not listed: 0
   ok   README: 153 lines, at most 200
   ok   README: first image at line 14, at most 30
   ok   README: first table at line 21, at most 80
-  ok   README: 21 bullet lines in 'Status', at least 19 (1 not checked, 4 open, 14 known limits)
+  ok   README: 18 bullet lines in 'Status', at least 18 (1 not checked, 4 open, 14 known limits, 1 open now closed)
   PASS readme split: 257 items, 1303 tokens found
 
 ``make doc-links`` (``checks/doc_links.py``) checks every relative link and
 image in the README, ``doc/``, ``runs/``, the tools notes and the cases'
 notes. A link to a section of a reStructuredText file must name the section
 id that docutils gives its title (``doc/releases.rst#release-4-0``). A link
-into a Markdown file must name GitHub's slug of the title. At ``d2169f2`` it
-read 76 links in 42 files, with 0 broken. ``make ci`` now runs it first.
+into a Markdown file must name GitHub's slug of the title. At the commit of
+this record it read 77 links in 43 files, with 0 broken. ``make ci`` now runs
+it first.
 
 The README's targets table is new. Its figures come from the reports of the
-latest whole runs: ``signoff/nr3d.toml`` in ``make signoff-earlier`` at
-``f97e90c``, and ``signoff/nr3d_fast.toml`` and ``signoff/nr3d_wide.toml`` in
-``make signoff`` at ``163a7d5``, each with SIGNOFF PASS. Skew comes from the
-own skew check's logs of the same runs. Each figure was compared by reading
+latest whole runs, each with SIGNOFF PASS in a clean clone, and from the
+project's skew check in the same runs. Each figure was compared by reading
 with the release's own table in the notes, and equals it where that table
-has the row. Five figures have no row in the old tables: cells of 3.0
-(31,140) and 4.0 (31,885), 3.0's back-to-back frames at 967 pixels per 1,000
-cycles, 4.0's workload at 888, and 1.0's IR drop on VSS (0.062%). 4.0's IR
-drop is given to three places there (0.119% and 0.082%, against 0.12% and
-0.08% in its own table), and 1.0's power to two (64.46 mW, 64.5 in its own).
+has the row.
+
+.. list-table:: Figures of the whole runs behind the README's table
+   :header-rows: 1
+
+   * - Figure
+     - ``nr3d``, ``make signoff-earlier`` at ``f97e90c``
+     - ``nr3d_fast``, ``make signoff`` at ``163a7d5``
+     - ``nr3d_wide``, ``make signoff`` at ``163a7d5``
+   * - setup, ``func``, slow (ns)
+     - +1.064727
+     - +0.944261
+     - +0.86573
+   * - setup, ``shift``, slow (ns)
+     - +8.345864
+     - +8.245121
+     - +8.410558
+   * - hold, ``func`` and ``shift``, fast (ns)
+     - +0.041409, +0.041433
+     - +0.032232, +0.032214
+     - +0.042397, +0.042427
+   * - sdc items passed
+     - 21 of 21
+     - 21 of 21
+     - 21 of 21
+   * - skew within ``pix_clk``, slow and fast (ns)
+     - 0.276, 0.114
+     - 0.235, 0.099
+     - 0.236, 0.098
+   * - latency, input stalls, output gaps
+     - 19, 0, 0
+     - 19, 0, 0
+     - 19, 0, 0
+   * - back-to-back frames (pixels per 1,000 cycles)
+     - 967 (128 x 64)
+     - 967 (128 x 64)
+     - 665 (2,560 x 4)
+   * - synthesized cells
+     - 31,007
+     - 31,140
+     - 31,885
+   * - utilization after layout (%)
+     - 55.72
+     - 55.97
+     - 55.69
+   * - IR drop, VDD and VSS (%)
+     - 0.069, 0.062333
+     - 0.07975, 0.07575
+     - 0.11867, 0.082
+   * - DRC markers (862 rules), LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - power, typical (mW)
+     - 64.458
+     - 62.640
+     - 56.851
+
+Six figures have no row in the old tables: cells of 3.0 and 4.0, the
+back-to-back rate of 3.0 and 4.0, and 1.0's IR drop on VSS. The 4.0 rate of
+665 pixels per 1,000 cycles is what the interface specification's W*H / (W*H
++ 2W + L + 24) gives for its 2,560 x 4 back-to-back frames (0.665), since
+every frame ends with a flush of about two lines. 4.0's IR drop is given to
+three places in the README (0.119% and 0.082%, against 0.12% and 0.08% in
+its own table), and 1.0's power to two (64.46 mW, 64.5 in its own).
+Utilization at floorplan comes from each release's floorplan check, named
+in its own table, not from these runs.
 
 Checked to fail
 ---------------
@@ -229,4 +289,5 @@ Not checked
   were read again, but their sense is not compared by the script.
 - The rendering of the README and the notes on a code host was not seen.
   The anchors follow docutils' section ids as docutils 0.19 gives them here.
-- CI on a clean clone of this change is recorded in the README's status.
+- CI on a clean clone with an empty HOME passed 26 of 26 steps in 903 s at
+  ``d2169f2``. The run of the final commit is named in the README's status.

@@ -40,11 +40,11 @@ the plan's 63.3 mW (12.2 mW of SRAM by the ratio method, 6.3 mW by the
 model). A_REN's duty, one slot in four, is what the model saw and the ratio
 method did not.
 
-At commit ``4e47e25`` the script prices the organizations again from that
+At commit ``a8ff146`` the script prices the organizations again from that
 measure. Sign-off's model with pin power is scaled by the measured SRAM
-power over its figure for (a), the rest of the block is the measured
-49.34 mW, and (c') adds its registers and selects at the plan's 0.6 mW and
-its cells at the kit's sizes::
+power over its figure for (a), and the rest of the block is the measured
+49.34 mW. (c') adds its registers and selects at the plan's estimate of
+0.6 mW and its cells at the kit's sizes::
 
   release 4.0: measured 56.85 mW, 7.51 mW in the SRAMs against the model's 6.34 mW for (a), scale 1.184, rest 49.34 mW
   (c') adds 384 flops with selects, 31,353 um2 of cells and 0.6 mW
@@ -54,17 +54,18 @@ its cells at the kit's sizes::
   b | 3.81 | 70.7 | 27.47 | 76.81 | no
   c | 3.81 | 66.9 | 19.04 | 68.38 | yes
   c' | 3.86 | 67.5 | 19.04 | 68.98 | no
-  (c') would be within the line if its additions cost under 0.31 mW; its core is 3.6% smaller than (a)'s
-  at the plan's die allowance, (c')'s smaller core saves about 0.15 mW: 68.83 mW
+  (c') is 0.29 mW over the line, and would be within it if its additions cost under 0.31 mW; its core is 3.6% smaller than (a)'s
+  at the plan's die allowance, (c')'s smaller core saves about 0.15 mW: 68.83 mW, 0.14 mW over the line
 
-(c') now plans 68.98 mW, over the rule's line of 68.68 mW, so the rule's
-letter picks (a), the organization that was built. The choice was made
-before this measure, and the departure of review row WD-3 is closed by it.
-The margin is 0.30 mW. (c') would meet the line if its additions cost under
-0.31 mW, or about 0.46 mW with the 0.15 mW that its smaller core would save
-at the plan's die allowance. The counted cells put (c')'s core at 3.86 mm2,
-3.6% smaller than (a)'s, not the plan's 5%, and the plan's method gives
-(c') 67.5 mW in the script against the 67.7 mW in the plan's text, a
+(c') now plans 68.98 mW, 0.29 mW over the rule's line of 68.68 mW, so the
+rule's letter picks (a), the organization that was built. The choice was
+made before this measure, and the departure of review row WD-3 is closed by
+it. (c') would meet the line if its additions cost under 0.31 mW. Its
+smaller core would save about 0.15 mW at the plan's die allowance, which
+leaves it 0.14 mW over. The 0.6 mW of its additions is the plan's estimate,
+so the verdict rests on an estimate. The counted cells put (c')'s core at
+3.86 mm2, 3.6% smaller than (a)'s, not the plan's 5%. The plan's method
+gives (c') 67.5 mW in the script against the 67.7 mW in the plan's text, a
 difference that was not traced. Release 4.0 is not changed.
 
 Trial

@@ -24,26 +24,27 @@ the west end, previous-frame pair stacked at the east end of the south edge.*
 | Setup, `func`, slow corner | slack >= 0, 0.28 ns uncertainty, 5% OCV | +1.065 ns | +0.944 ns | +0.866 ns |
 | Setup, `shift`, slow corner | slack >= 0 | +8.346 ns | +8.245 ns | +8.411 ns |
 | Hold, both modes, fast corner | slack >= 0, 0.05 ns uncertainty | +0.041 ns | +0.032 ns | +0.042 ns |
-| Port budgets | in 45%, out 40%, prev 65%, register port 50% | sdc 21 of 21 | sdc 21 of 21 | sdc 21 of 21 |
+| Port budgets | in 45%, out 40%, prev 65% of `pix_clk`, register port 50% of `cfg_clk` | sdc 21 of 21 | sdc 21 of 21 | sdc 21 of 21 |
 | Skew within `pix_clk` | <= 0.6 ns | 0.276 ns slow, 0.114 fast | 0.235 ns slow, 0.099 fast | 0.236 ns slow, 0.098 fast |
 | Latency | <= 24 cycles | 19 | 19 | 19 |
 | Stalls and gaps within frames | none | 0 input stalls, 0 output gaps | 0, 0 | 0, 0 |
-| Throughput | one pixel per cycle | back-to-back 128 x 64 frames: 967 pixels per 1,000 cycles | 967 per 1,000 | 2,560 x 16 workload with its blanking: 888 per 1,000 |
+| Throughput | one pixel per cycle within a frame, back-to-back frames at W*H / (W*H + 2W + L + 24) (interface specification) | back-to-back 128 x 64 frames: 967 pixels per 1,000 cycles (0.967) | 967 per 1,000 | back-to-back 2,560 x 4 frames: 665 per 1,000 (0.665) |
 | Cells | about 32,000 | 31,007 | 31,140 | 31,885 |
 | Outline and utilization | about 2:1, 54% at RTL freeze | 2,302.08 x 1,183.14 um; 53.7% at floorplan, 55.7% after layout | release 1.1's die; 54.2%, 56.0% | 2,867.04 x 1,462.86 um; 53.9%, 55.7% |
 | Static IR drop | <= 3% a rail | 0.069% VDD, 0.062% VSS | 0.080%, 0.076% | 0.119%, 0.082% |
-| DRC and LVS | no marker, clean | 0 of 862 rules, clean | 0, clean | 0, clean |
+| DRC and LVS | no marker, clean | 0 markers (862 rules), clean | 0, clean | 0, clean |
 | Power on the workload, typical corner | none (3.0 and 4.0: at most 72.3 mW by their goals) | 64.46 mW | 62.64 mW | 56.85 mW |
 
 Release 1.0's column is the whole run of `signoff/nr3d.toml` in `make
 signoff-earlier` at `f97e90c`, and the columns of 3.0 and 4.0 are the whole
 runs of `signoff/nr3d_fast.toml` and `signoff/nr3d_wide.toml` in `make
 signoff` at `163a7d5`. All three ended in SIGNOFF PASS in clean clones, on
-layouts byte for byte those of the tagged releases. Skew comes from the own
-skew check of the same runs, and utilization at floorplan from each
-release's floorplan check (release notes). Power rests on the typical corner
-and is an estimate. Every release's own table, with the run of each figure,
-is in the [release notes](doc/releases.rst).
+layouts byte for byte those of the released commits, and their figures are
+excerpted in the [run record "README split"](runs/readme_split.rst). Skew
+comes from the project's skew check in the same runs, and utilization at
+floorplan from each release's floorplan check. Power rests on the typical
+corner and is an estimate. Every release's own table, with the run of each
+figure, is in the [release notes](doc/releases.rst).
 
 ## Releases
 
@@ -52,34 +53,33 @@ is in the [release notes](doc/releases.rst).
 | 4.0 | `163a7d5`, `release-4.0` | wide derivative: 3.0's function for lines up to 4,094 pixels (2,560 x 1,600 at 30 frames/s) | 135 MHz | 2,867.04 x 1,462.86 um, its own | `signoff/nr3d_wide.toml` | [Release 4.0](doc/releases.rst#release-4-0) |
 | 3.0 | `49b8d50`, `release-3.0` | fast grade: 2.2's function for 1280 x 1024 at 75 frames/s, a drop-in for 1.1 | 135 MHz | 2,302.08 x 1,183.14 um, 1.1's | `signoff/nr3d_fast.toml` | [Release 3.0](doc/releases.rst#release-3-0) |
 | 2.2 | `0b84ed8`, `release-2.2` | 2.1 with the ID register, as a metal-only ECO | 108 MHz | 2,088.48 x 1,043.28 um, 2.0's | `signoff/nr3d_eco2.toml` | [Release 2.2](doc/releases.rst#release-2-2) |
-| 2.1 | `456d0c3`, `release-2.1` | low-power derivative of 2.0 (52.6 mW against 65.0), a drop-in | 108 MHz | 2.0's | `signoff/nr3d_lowpower.toml` | [Release 2.1](doc/releases.rst#release-2-1) |
+| 2.1 | `456d0c3`, `release-2.1` | low-power derivative of 2.0 (52.6 mW against 65.0, estimates), a drop-in | 108 MHz | 2.0's | `signoff/nr3d_lowpower.toml` | [Release 2.1](doc/releases.rst#release-2-1) |
 | 2.0 | `590edd5`, `release-2.0` | compact derivative: 1.1's function in 80% of its die | 108 MHz | 2,088.48 x 1,043.28 um | `signoff/nr3d_compact.toml` | [Release 2.0](doc/releases.rst#release-2-0) |
 | 1.1 | `d7498ea`, `release-1.1` | CTRL.BYPASS as an ECO on 1.0's routed database | 108 MHz | 1.0's | `signoff/nr3d_eco1.toml` | [Release 1.1](doc/releases.rst#release-1-1) |
-| 1.0 | `5a7c02e`, `release-1.0` | the block of the requirements, 1280 x 1024 at 60 frames/s | 108 MHz | 2,302.08 x 1,183.14 um | `signoff/nr3d.toml` | [Release 1.0](doc/releases.rst#release-1-0) |
+| 1.0 | `5a7c02e` | the block of the requirements, 1280 x 1024 at 60 frames/s | 108 MHz | 2,302.08 x 1,183.14 um | `signoff/nr3d.toml` | [Release 1.0](doc/releases.rst#release-1-0) |
 
 ## Status
 
-Every release is signed off. From clean clones with empty build folders:
-
-- releases 3.0 and 4.0: `make signoff` at `163a7d5` (99 min), SIGNOFF PASS for
-  both with the own checks passing, and `signoff run signoff/nr3d_wide.toml
-  --release` SIGNOFF PASS ([run record "Release 4.0"](runs/release_4_0.rst));
-- releases 1.0 to 2.2: `make signoff-earlier` at `f97e90c` (179 min), SIGNOFF
-  PASS for each with the own checks passing; the `163a7d5` clone rebuilt all
-  five byte for byte;
-- `signoff/pending` is empty. Each release was also signed off at its own
-  commit ([release notes](doc/releases.rst)).
+Every release is signed off, each at its own commit and again from clean
+clones with empty build folders. Releases 3.0 and 4.0 were signed off by
+`make signoff` at `163a7d5` (99 min), with SIGNOFF PASS for both, the
+project's checks passing and `signoff run signoff/nr3d_wide.toml --release`
+passing ([run record "Release 4.0"](runs/release_4_0.rst)). Releases 1.0 to
+2.2 were signed off by `make signoff-earlier` at `f97e90c` (179 min), each with
+SIGNOFF PASS and the project's checks passing, and the `163a7d5` clone
+rebuilt all five byte for byte. `signoff/pending` is empty.
 
 The commits after `163a7d5` change documents, run records, the memory
-comparison's script and the documents' own checks; none changes a layout,
-the RTL, a bench, a constraint or a sign-off configuration.
+comparison's script, the documents' checks and the list of CI steps. None
+changes a layout, the RTL, a bench, a constraint or a sign-off
+configuration.
 
 Closed since release 4.0: the memory choice's departure from the plan's rule.
-Priced again from release 4.0's measure (`wide/memory_plan.py` at `4e47e25`),
-two rows a macro with tail registers plans 68.98 mW, over the rule's 68.68 mW,
-so the rule's letter picks the six 1024x64 that were built. The choice was
-made before this measure, and the margin is 0.30 mW
-([closed items](doc/releases.rst#closed)).
+The choice was made before release 4.0 was measured. Priced again from that
+measure (`wide/memory_plan.py` at `a8ff146`), two rows a macro with tail
+registers plans 68.98 mW, 0.29 mW over the rule's 68.68 mW, so the rule's
+letter picks the six 1024x64 that were built. The margin rests on the plan's
+estimate of 0.6 mW for the tail registers ([closed items](doc/releases.rst#closed)).
 
 Not checked, by design:
 - metal density and fill, which belong to the chip ([release notes](doc/releases.rst#not-checked-by-design))
@@ -87,16 +87,16 @@ Not checked, by design:
 Open:
 - mutant 24 of the default draw survives in 1.0, 1.1 and 2.0, since no port sequence tells it apart ([run record](runs/mutant_survivors.rst))
 - ten survivors of the extra mutant draws (seeds 1 to 3) are not caught ([run record](runs/mutant_draws.rst), [open items](doc/releases.rst#open))
-- a pixel reset up to about two cycles after a mismatching beat loses STREAM_ERR, which the interface specification allows and only 3.0's bench checks ([run record](runs/mutant_draws.rst))
+- a pixel reset up to about two cycles after a mismatching beat loses STREAM_ERR, which the interface specification allows, and the locked benches of 1.0 to 2.2 do not check the bound ([run record](runs/mutant_draws.rst))
 
 Known limits:
-- 4.0's global route leaves five gcells one or two tracks over capacity, which the detailed router clears ([run record](runs/wide.rst))
-- 4.0's frame-start cut has no measured gain, because the uncut RTL was not laid out ([known limits](doc/releases.rst#known-limits))
-- 3.0's bench cannot tell the phase of 7 to 10% of output stalls, nor which SRAM a slot reads ([run record](runs/fast.rst))
-- in 3.0 a pixel reset after an odd slot drops that slot's deferred write, with no output change ([known limits](doc/releases.rst#known-limits))
-- sign-off passed a first 3.0 layout with its SRAMs on the inverted clock, which the own skew check failed ([run record](runs/fast.rst))
+- in 4.0 global route leaves five gcells one or two tracks over capacity after repair, which the detailed router clears with no violation ([run record](runs/wide.rst))
+- the gain of 4.0's frame-start cut is not measured, since the cut was made on the review's estimate and the uncut RTL was not laid out ([run record](runs/wide.rst))
+- the bench of 3.0 cannot tell the phase of 7 to 10% of output stalls, nor which SRAM a slot reads ([run record](runs/fast.rst))
+- in 3.0 a pixel reset in the cycle after an odd slot drops that slot's deferred write, with no output change ([known limits](doc/releases.rst#known-limits))
+- sign-off's slack and clocks checks passed a first 3.0 layout with its SRAMs on the inverted clock, which the project's skew check failed ([run record](runs/fast.rst))
 - no mutant of sign-off's draw falls on ECO 1's logic, so seven planted bypass faults stand in, and release 2.0's configuration does not plant them ([known limits](doc/releases.rst#known-limits))
-- in 2.1 the clock tree builder keeps to one buffer family, at a cost of about 0.7 mW whose cause was not traced ([run record](runs/lowpower.rst))
+- in 2.1 the clock tree builder keeps to one buffer family, about 0.7 mW against a trial without spares or fixed pins, for a cause not traced ([run record](runs/lowpower.rst))
 - in 1.1 two new flops run on a free-clock leaf with a copy of their gate's enable ([run record](runs/eco1.rst))
 - 2.2 uses 23 of the 30 spares of clusters 17 to 19, and four of their tie nets drive nothing ([integration notes](doc/integration.rst))
 - every release's views were read back, but no chip top was placed and routed against an abstract ([run record](runs/handoff_readback_2_0.rst))
@@ -105,9 +105,9 @@ Known limits:
 - with the hand-off SDC's mean clock arrival the port slacks read 26 to 111 ps better than in sign-off, and the fast SRAM view is at -55 C ([run record](runs/handoff_readback.rst))
 - the order of `test_mode` and `scan_en` is not simulated, and the bottom-row and flush latencies are not measured at 1280 x 1024 ([integration notes](doc/integration.rst))
 
-CI passed 25 of 25 steps on a clean clone at `4e8d7fd`, before the README
-was split into this file and the release notes
-([run record "README split"](runs/readme_split.rst)).
+CI on a clean clone with an empty HOME passed 26 of 26 steps in 903 s at
+`d2169f2`, the commit that split the README into this file and the release
+notes ([run record "README split"](runs/readme_split.rst)).
 
 ## Tools
 
@@ -120,8 +120,8 @@ Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the documents' links, model self-tests, benches, mutants and coverage, and each layout's flow through placement with equivalence, floorplan check and early sign-off |
-| `make signoff` | releases 3.0 and 4.0 from a clean checkout to GDS, their whole sign-off runs and the own checks |
+| `make ci` | the test command, which `.ci/run` calls: the documents' links, model self-tests, benches, mutants and coverage, and the flow through placement of releases 1.0, 2.0, 2.1 and 4.0 with equivalence, floorplan check and early sign-off |
+| `make signoff` | releases 3.0 and 4.0 from a clean checkout to GDS, their whole sign-off runs and the project's checks |
 | `make signoff-earlier` | releases 1.0 to 2.2 likewise |
 | `make handoff` | release 4.0's GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC in `build/handoff/` (`make handoff-3.0` and so on for the others) |
 | `make final` | release 1.0 from synthesis to GDS in `build/flow/` (`make wide-final`, `make fast-final` and so on for the others) |
@@ -142,7 +142,7 @@ committed files. The full list is in the release notes, section
 | `wide/` | release 4.0, the wide derivative: RTL, model and bench patches (applied after release 3.0's), design file, make fragment and the memory comparison's script |
 | `tb/` | self-checking testbench, eleven runs (twelve with the ECO patch), locked from release 2.0 on |
 | `model/` | bit-exact reference model in Python and its self-tests |
-| `tests/cases/` | bench cases written by the model, with their generator; `wide/` the derivative's cases; broken inputs of the own checks |
+| `tests/cases/` | bench cases written by the model, with their generator; `wide/` the derivative's cases; broken inputs of the project's checks |
 | `tests/faults/` | faults that sign-off plants |
 | `tests/unit/` | unit bench of release 2.1's row store |
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes; `nr3d_fast_func.sdc` for the fast grade, `nr3d_wide_func.sdc` for the wide derivative |

@@ -155,7 +155,7 @@ image in the README, ``doc/``, ``runs/``, the tools notes and the cases'
 notes. A link to a section of a reStructuredText file must name the section
 id that docutils gives its title (``doc/releases.rst#release-4-0``). A link
 into a Markdown file must name GitHub's slug of the title. At the commit of
-this record it read 77 links in 43 files, with 0 broken. ``make ci`` now runs
+this record it read 78 links in 43 files, with 0 broken. ``make ci`` now runs
 it first.
 
 The README's targets table is new. Its figures come from the reports of the

@@ -144,7 +144,7 @@ Result
   command-row      20         0      94       0        0
   command-note      1         0       1       0        0
   release paragraphs without figures, not listed: 0
-  ok   README: 153 lines, at most 200
+  ok   README: 156 lines, at most 200
   ok   README: first image at line 14, at most 30
   ok   README: first table at line 21, at most 80
   ok   README: 18 bullet lines in 'Status', at least 18 (1 not checked, 4 open, 14 known limits, 1 open now closed)
@@ -290,4 +290,6 @@ Not checked
 - The rendering of the README and the notes on a code host was not seen.
   The anchors follow docutils' section ids as docutils 0.19 gives them here.
 - CI on a clean clone with an empty HOME passed 26 of 26 steps in 903 s at
-  ``d2169f2``. The run of the final commit is named in the README's status.
+  ``d2169f2`` and in 944 s at ``7cb7c83``. The commit after ``7cb7c83``
+  changes the README's status and layout table and this list, and ``make
+  doc-links`` and ``make readme-split`` passed on it outside CI.

@@ -107,7 +107,9 @@ Known limits:
 
 CI on a clean clone with an empty HOME passed 26 of 26 steps in 903 s at
 `d2169f2`, the commit that split the README into this file and the release
-notes ([run record "README split"](runs/readme_split.rst)).
+notes, and in 944 s at `7cb7c83`. The commit after it changes this status
+and two documents' lines only
+([run record "README split"](runs/readme_split.rst)).
 
 ## Tools
 
@@ -147,7 +149,7 @@ committed files. The full list is in the release notes, section
 | `tests/unit/` | unit bench of release 2.1's row store |
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes; `nr3d_fast_func.sdc` for the fast grade, `nr3d_wide_func.sdc` for the wide derivative |
 | `flow/` | one Tcl script per layout stage, settings, make fragments; `compact.tcl` and `compact.mk` for release 2.0, `lowpower.tcl` and `spares.tcl` for release 2.1, `eco2.tcl`, `eco2_paths.tcl` and `eco2_picture.tcl` for release 2.2, `fast.tcl` and `unit_paths.tcl` for release 3.0, `wide.tcl` for release 4.0 |
-| `checks/` | the project's own checks |
+| `checks/` | the project's own checks, and the documents' link and split checks |
 | `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 4.0, their shared include, the 108 MHz modes, supply feeds and their generator, locked limits of both grades and the wide derivative, open items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | run table, run records, layout and congestion pictures |

@@ -111,34 +111,74 @@ def slugs_of(titles):
     return found
 
 
-def markdown_titles(text):
+class Section:
+    def __init__(self, title, level, heading, body):
+        self.title = title
+        self.level = level
+        self.heading = heading
+        self.body = body
+        self.end = None
+
+    def key(self):
+        return self.title.strip().rstrip(":").lower()
+
+
+def markdown_headings(text):
     lines = markdown_prose(text, inline=False).split("\n")
-    titles = []
+    headings = []
     for index, line in enumerate(lines):
         match = MARKDOWN_HEADING.match(line)
         if match:
-            titles.append(match.group(2))
+            headings.append((index, len(match.group(1)), match.group(2)))
             continue
         previous = lines[index - 1] if index else ""
-        if (index and SETEXT.match(line) and previous.strip()
+        setext = SETEXT.match(line)
+        if (index and setext and previous.strip()
                 and not re.match(r"\s*([-*+>|#]|\d+[.)])", previous)):
-            titles.append(previous.strip())
-    return [re.sub(r"!?\[([^\]]*)\]\([^)]*\)", r"\1", title) for title in titles]
+            headings.append((index - 1, 1 if setext.group(1)[0] == "=" else 2, previous.strip()))
+    return headings
 
 
-def rst_titles(text):
+def markdown_titles(text):
+    return [re.sub(r"!?\[([^\]]*)\]\([^)]*\)", r"\1", title) for index, level, title in markdown_headings(text)]
+
+
+# A title is underlined, or over- and underlined, with one punctuation
+# character; levels follow the order in which the styles first appear.
+def rst_sections(text):
     lines = rst_prose(text, inline=False).split("\n")
-    titles = []
-    for index in range(len(lines) - 1):
+    styles = []
+    sections = []
+    index = 0
+    while index + 1 < len(lines):
         line, below = lines[index], lines[index + 1]
         above = lines[index - 1] if index else ""
         match = ADORNMENT.match(below)
-        if not match or not line.strip() or ADORNMENT.match(line):
-            continue
-        overline = bool(ADORNMENT.match(above)) and above.strip()[0] == match.group(1)
-        if overline or (not line[0].isspace() and not above.strip()):
-            title = re.sub(r"`([^`<]*?)\s*<[^>]*>`__?", r"\1", line.strip())
-            titles.append(title.replace("`", "").replace("*", ""))
+        if match and line.strip() and not ADORNMENT.match(line):
+            overline = bool(ADORNMENT.match(above)) and above.strip()[0] == match.group(1)
+            if overline or (not line[0].isspace() and not above.strip()):
+                style = ("over" if overline else "under", match.group(1))
+                if style not in styles:
+                    styles.append(style)
+                heading = index - 1 if overline else index
+                sections.append(Section(line.strip(), styles.index(style), heading, index + 2))
+                index += 2
+                continue
+        index += 1
+    for position, section in enumerate(sections):
+        section.end = len(lines)
+        for later in sections[position + 1:]:
+            if later.level <= section.level:
+                section.end = later.heading
+                break
+    return sections
+
+
+def rst_titles(text):
+    titles = []
+    for section in rst_sections(text):
+        title = re.sub(r"`([^`<]*?)\s*<[^>]*>`__?", r"\1", section.title)
+        titles.append(title.replace("`", "").replace("*", ""))
     return titles
 
 

@@ -5,6 +5,8 @@ import re
 import sys
 from collections import Counter
 
+from doc_links import markdown_headings, markdown_prose, rst_sections
+
 # LIMITS
 README_LINES = 200
 IMAGE_LINE = 30
@@ -23,11 +25,8 @@ RST_ROLE = re.compile(r":[\w-]+:(?=`)")
 SCHEME = re.compile(r"[A-Za-z][A-Za-z0-9+.-]*:")
 
 # MARKUP PATTERNS
-HEADING = re.compile(r"(#{1,6})\s+(.*?)\s*#*\s*$")
-ADORNMENT = re.compile(r"([=\-`:'\"~^_*+#<>.!$%&(),/;?@\[\\\]{|}])\1{2,}\s*$")
 SEPARATOR = re.compile(r"\|?\s*:?-+:?\s*(\|\s*:?-+:?\s*)*\|?\s*$")
 BULLET = re.compile(r"\s*([-*+]|\d+[.)])\s+\S")
-FENCE = re.compile(r"\s{0,3}(```|~~~)")
 
 STATUS_LISTS = [
     ("closed", "closed", "Closed"),
@@ -156,21 +155,8 @@ class Destination:
 
 
 # MARKDOWN
-def markdown_headings(lines):
-    headings = []
-    fenced = False
-    for index, line in enumerate(lines):
-        if FENCE.match(line):
-            fenced = not fenced
-            continue
-        match = None if fenced else HEADING.match(line)
-        if match:
-            headings.append((index, len(match.group(1)), match.group(2)))
-    return headings
-
-
 def markdown_sections(lines, level):
-    headings = [heading for heading in markdown_headings(lines) if heading[1] <= level]
+    headings = [heading for heading in markdown_headings("\n".join(lines)) if heading[1] <= level]
     sections = []
     for position, (index, depth, title) in enumerate(headings):
         end = headings[position + 1][0] if position + 1 < len(headings) else len(lines)
@@ -224,13 +210,7 @@ def table_rows(found, where):
 
 def readme_facts(lines):
     facts = {"lines": len(lines), "image": None, "table": None}
-    fenced = False
-    for index, line in enumerate(lines):
-        if FENCE.match(line):
-            fenced = not fenced
-            continue
-        if fenced:
-            continue
+    for index, line in enumerate(markdown_prose("\n".join(lines), inline=False).split("\n")):
         if facts["image"] is None and ("![" in line or "<img" in line.lower()):
             facts["image"] = index + 1
         if facts["table"] is None and line.lstrip().startswith("|"):
@@ -239,47 +219,6 @@ def readme_facts(lines):
 
 
 # RESTRUCTUREDTEXT
-class Section:
-    def __init__(self, title, level, heading, body):
-        self.title = title
-        self.level = level
-        self.heading = heading
-        self.body = body
-        self.end = None
-
-    def key(self):
-        return self.title.strip().rstrip(":").lower()
-
-
-def rst_sections(lines):
-    styles = []
-    sections = []
-    index = 0
-    while index + 1 < len(lines):
-        text = lines[index]
-        below = lines[index + 1]
-        above = lines[index - 1] if index else ""
-        match = ADORNMENT.match(below)
-        if match and text.strip() and not ADORNMENT.match(text):
-            overline = bool(ADORNMENT.match(above)) and above.strip()[0] == match.group(1)
-            if overline or (not text[0].isspace() and not above.strip()):
-                style = ("over" if overline else "under", match.group(1))
-                if style not in styles:
-                    styles.append(style)
-                heading = index - 1 if overline else index
-                sections.append(Section(text.strip(), styles.index(style), heading, index + 2))
-                index += 2
-                continue
-        index += 1
-    for position, section in enumerate(sections):
-        section.end = len(lines)
-        for later in sections[position + 1:]:
-            if later.level <= section.level:
-                section.end = later.heading
-                break
-    return sections
-
-
 def find_section(sections, key, where, within=None, prefix=False):
     for section in sections:
         if within and not (within.body <= section.heading < within.end):
@@ -355,7 +294,7 @@ def old_items(lines, root):
         items.append({"kind": kind, "place": place, "line": number, "words": plain,
                       "tokens": tokens, "destination": destination})
 
-    headings = markdown_headings(lines)
+    headings = markdown_headings("\n".join(lines))
     if not headings or headings[0][1] != 1:
         raise Unreadable(f"{where}: no title line")
     sections = markdown_sections(lines, 2)
@@ -424,16 +363,19 @@ def old_items(lines, root):
         if not counts[name]:
             raise Unreadable(f"{where}: 'Status' has no {name} item")
 
+    def table_section(title, row_kind, rows_to, note_kind, notes_to):
+        start, end = titles[title]
+        found = blocks(lines, start, end)
+        for number, row in table_rows(found, f"{where} section {title!r}"):
+            add(row_kind, "", number, row, rows_to)
+        for kind, number, raw in found:
+            if kind != "row":
+                add(note_kind, "", number, raw, notes_to)
+
     layout = [title for title in titles if title.lower().startswith("layout")]
     if not layout:
         raise Unreadable(f"{where}: no section 'Layout of the repository'")
-    start, end = titles[layout[0]]
-    found = blocks(lines, start, end)
-    for number, row in table_rows(found, f"{where} section {layout[0]!r}"):
-        add("layout-row", "", number, row, ("readme",))
-    for kind, number, raw in found:
-        if kind != "row":
-            add("layout-note", "", number, raw, ("readme",))
+    table_section(layout[0], "layout-row", ("readme",), "layout-note", ("readme",))
 
     if "Tools" not in titles:
         raise Unreadable(f"{where}: no section 'Tools'")
@@ -446,13 +388,7 @@ def old_items(lines, root):
 
     if "Commands" not in titles:
         raise Unreadable(f"{where}: no section 'Commands'")
-    start, end = titles["Commands"]
-    found = blocks(lines, start, end)
-    for number, row in table_rows(found, f"{where} section 'Commands'"):
-        add("command-row", "", number, row, ("commands",))
-    for kind, number, raw in found:
-        if kind != "row":
-            add("command-note", "", number, raw, ("commands-or-readme",))
+    table_section("Commands", "command-row", ("commands",), "command-note", ("commands-or-readme",))
 
     return items, skipped, counts
 
@@ -460,7 +396,7 @@ def old_items(lines, root):
 # NEW DOCUMENTS
 def destinations(items, readme_lines, readme_directory, notes_lines, notes_directory, root):
     where = "notes"
-    sections = rst_sections(notes_lines)
+    sections = rst_sections("\n".join(notes_lines))
     if not sections:
         raise Unreadable(f"{where}: no reStructuredText section title")
 

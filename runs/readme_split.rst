@@ -230,6 +230,25 @@ its own table), and 1.0's power to two (64.46 mW, 64.5 in its own).
 Utilization at floorplan comes from each release's floorplan check, named
 in its own table, not from these runs.
 
+A failed run
+------------
+
+After the README's status was rewritten, the Open item that moved to
+"Closed" became a paragraph instead of a bullet, and the first run on those
+edits (on ``354f58e``, uncommitted) failed::
+
+  FAIL README: 18 bullet lines in 'Status', at least 19 (1 not checked, 4 open, 14 known limits)
+
+The README held a line for every item; the count still asked for a bullet
+for the item named by ``--closed``. From ``fda613c`` the count leaves out
+the items named by ``--closed``, which the check requires to be exactly one
+open item each, so it asks for 18 and passes. No other bound changed.
+
+At ``dc7dc3d`` the two checks share one Markdown heading scanner and one
+reStructuredText section scanner, kept in ``checks/doc_links.py``. Both gave
+the same output on the documents as before and failed again on every bad
+input below.
+
 Checked to fail
 ---------------
 
@@ -290,6 +309,7 @@ Not checked
 - The rendering of the README and the notes on a code host was not seen.
   The anchors follow docutils' section ids as docutils 0.19 gives them here.
 - CI on a clean clone with an empty HOME passed 26 of 26 steps in 903 s at
-  ``d2169f2`` and in 944 s at ``7cb7c83``. The commit after ``7cb7c83``
-  changes the README's status and layout table and this list, and ``make
-  doc-links`` and ``make readme-split`` passed on it outside CI.
+  ``d2169f2``, in 944 s at ``7cb7c83`` and in 885 s at ``dc7dc3d``. The
+  commit after ``dc7dc3d`` changes the README's status, the run table and
+  this record, and ``make doc-links`` and ``make readme-split`` passed on it
+  outside CI.

@@ -115,3 +115,9 @@ release_4_0_earlier,f97e90c,make signoff-earlier in a clean clone: releases 1.0 
 release_4_0_bars,163a7d5,signoff run nr3d_wide --release in the release clone: SIGNOFF PASS 31 passed (30 min),0.866,0,0.042,,0,
 release_4_0_signoff,163a7d5,make signoff in the release clone: nr3d_fast and nr3d_wide SIGNOFF PASS with own checks (99 min),0.866,0,0.042,,0,
 signoff_earlier_first_try,5f48987,make signoff-earlier before the wide limits were copied: SIGNOFF FAIL nr3d on lock alone (30 passed); stopped and rerun at f97e90c,,,,,,
+memory_plan_measure,a8ff146,wide/memory_plan.py priced from release 4.0's measured power: (c') 68.98 mW is 0.29 mW over the rule's 68.68 (0.14 with the die allowance) so the rule picks the six 1024x64 built,,,,,,
+readme_split_first,d2169f2,make readme-split on the split README: 257 items and 1303 tokens found; make doc-links 76 links 0 broken,,,,,,
+ci_clean_clone_26,d2169f2,CI on a clean clone with an empty HOME and the documents' link check as first step (26 of 26 steps 903 s),,,,,,
+readme_split_status_count,354f58e,make readme-split on uncommitted edits: FAIL 18 status lines against 19 since the count kept the item moved to the closed list; count mended in fda613c,,,,,,
+ci_clean_clone_26b,7cb7c83,CI on a clean clone with an empty HOME (26 of 26 steps 944 s),,,,,,
+ci_clean_clone_26c,dc7dc3d,CI on a clean clone with an empty HOME after the document checks shared their scanners (26 of 26 steps 885 s),,,,,,

@@ -107,8 +107,8 @@ Known limits:
 
 CI on a clean clone with an empty HOME passed 26 of 26 steps in 903 s at
 `d2169f2`, the commit that split the README into this file and the release
-notes, and in 944 s at `7cb7c83`. The commit after it changes this status
-and two documents' lines only
+notes, in 944 s at `7cb7c83` and in 885 s at `dc7dc3d`. The commit after it
+changes this status, the run table and a run record only
 ([run record "README split"](runs/readme_split.rst)).
 
 ## Tools

@@ -7,6 +7,17 @@ if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) 
   source $::env(FLOW_VARIANT_SETTINGS)
 }
 
+# STRONG REGISTERS
+# A derivative may name registers whose wires to its SRAMs run so long that
+# the single-drive flop's capacitance limit is at risk. They take the flop of
+# double drive before the repairs.
+if {[info exists strong_registers]} {
+  foreach inst [get_cells $strong_registers] {
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    replace_cell $inst [regsub {_1$} $master _2]
+  }
+}
+
 # PORT BUFFERS
 buffer_ports
 

@@ -36,8 +36,9 @@ Ports
 -----
 
 All signals are sampled and driven on the rising edge of the clock named.
-Every output has a defined value in every cycle. Outputs reset to 0, and data
-outputs hold their last value until the next transfer.
+Every output has a defined value in every cycle. Outputs reset to 0, and the
+data outputs (``out_tdata``, ``out_tuser``, ``out_tlast``, ``reg_rdata`` and
+``bist_dout``) hold their last value until the next transfer.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +248,10 @@ exact framing. Output lines 0 to r-3 carry exactly the values that the
 complete frame would have had. The beat that mismatched and every later input
 beat are accepted and discarded until the block is idle again and a beat with
 TUSER arrives. A beat with TUSER that arrives while the damaged frame is being
-closed is discarded too. STATUS.STREAM_ERR is set.
+closed is discarded too. STATUS.STREAM_ERR is set. With ``out_tready`` held at
+1 and the previous-frame stream (when it is read) offered in every cycle, the
+close ends within 2W + L + 24 cycles of the edge that accepts the mismatching
+beat.
 
 Output lines r-2 and r-1 are filtered as the bottom of the frame, from the
 beats that the block accepted. Let m be the column of the beat that
@@ -295,16 +299,16 @@ and H. Previous-frame line y is read during input line y + 1, one beat with
 each input beat. Line H-1 is read during the flush. The first previous-frame
 beat of a frame must carry TUSER. If it does not, the frame is not aligned:
 it is output without temporal blending, STATUS.PREV_ERR is set, and
-previous-frame beats are accepted and discarded until a beat with TUSER is
-waiting, which is kept for the next frame.
+previous-frame beats are accepted and discarded, one a cycle, until a beat
+with TUSER is waiting, which is kept for the next frame.
 
-A later previous-frame beat whose TUSER or TLAST does not match the count is
-a previous-frame mismatch. STATUS.PREV_ERR is set, the values of the output
-pixels of this frame from that point on are unspecified (the framing stays
-exact), and the next frame checks its alignment afresh as above. Whether the
-rest of the damaged previous frame is read, and whether a misplaced beat with
-TUSER is kept for the next frame, is not specified, so the next frame may be
-output without blending.
+A later previous-frame beat whose TUSER or TLAST does not match the count is a
+previous-frame mismatch. STATUS.PREV_ERR is set, the values of the output
+beats that the block presents after it accepts the mismatching beat are
+unspecified (the framing stays exact), and the next frame checks its alignment
+afresh as above. Whether the rest of the damaged previous frame is read, and
+whether a misplaced beat with TUSER is kept for the next frame, is not
+specified, so the next frame may be output without blending.
 
 When an input frame is closed early, the previous-frame beats that it did not
 read stay in the stream, so the next frame normally finds it not aligned.
@@ -333,9 +337,10 @@ input beat that completes its window is accepted to the first cycle in which
 the output beat is valid, with ``out_tready`` held at 1. For lines 0 to H-3
 the completing beat is pixel (min(x+L, W-1), y+2), and the latency is at most
 24 cycles, with or without line blanking. Lines H-2 and H-1 are completed by
-the last input line, so their pixels leave later: at most W + 24 cycles after
-their completing beat (min(x+L, W-1), H-1) for line H-2 and at most 2W + 24
-cycles for line H-1. A DMA prefetch FIFO sized for the previous frame must
+the last input line, so their pixels leave later. With the last input line
+offered in every cycle, they leave at most W + 24 cycles after their
+completing beat (min(x+L, W-1), H-1) for line H-2 and at most 2W + 24 cycles
+for line H-1. A DMA prefetch FIFO sized for the previous frame must
 allow for these figures.
 
 Filter arithmetic
@@ -581,7 +586,12 @@ write of 1 to COMMIT copies all of them into the commit bank and requests a
 transfer to the pixel side, and STATUS.COMMIT_PENDING is 1 from the
 acknowledge of that write until the pixel side has taken the copy. The pixel
 side takes it only while it is idle between frames, with the previous frame's
-output complete, and every frame that starts after that uses the new set.
+output complete, and every frame that starts after that uses the new set. It
+takes it at the first such point after the request reaches it, and no frame
+starts while a request waits, apart from one that starts in the cycle in
+which the request arrives. With the pixel side idle, COMMIT_PENDING falls
+within 20 ``cfg_clk`` cycles of the acknowledge of the COMMIT write, and
+within 40 when a second commit was remembered.
 Every frame therefore uses exactly one committed set. A frame starts when its
 TUSER beat has been accepted and the pixel side is free to begin it, which
 can be some cycles after the beat is accepted (for example when BIST or a
@@ -602,9 +612,11 @@ COMMIT_PENDING is 1 may therefore use either the old or the new set.
 Status flags
 ~~~~~~~~~~~~
 
-STREAM_ERR and PREV_ERR are set within 12 ``cfg_clk`` cycles of the event in
-the pixel domain and stay set until written with 1. A write of 1 in the same
-cycle as a new event leaves the flag set.
+STREAM_ERR and PREV_ERR are set within 12 ``cfg_clk`` cycles of the edge that
+accepts the beat that causes them, one edge later for each edge at which
+``out_tready`` is 0 or the beat's slot waits for an older input beat or for
+its previous-frame beat. The flags stay set until written with 1. A write of 1
+in the same cycle as a new event leaves the flag set.
 
 A pixel reset ends the frame and clears the pixel side's copy of the flags,
 so an event that the reset overtakes need not be reported. For STREAM_ERR,
@@ -727,7 +739,9 @@ previous-frame line buffers.
    and the first frame after the test uses the new set. Functional SRAM accesses stop at least one
    cycle before the SRAMs switch to BIST, and BIST accesses start at least
    one cycle after it, as the SRAM datasheet requires.
-3. ``bist_ready`` then rises. A BIST access is taken at every rising edge at
+3. ``bist_ready`` then rises, within 8 ``pix_clk`` cycles of ``bist_en``, or
+   of the acceptance of the last output beat of the frame in progress if
+   that is later. A BIST access is taken at every rising edge at
    which ``bist_en`` and ``bist_ready`` are both 1 and ``bist_wen`` or
    ``bist_ren`` is 1, in releases 3.0 and 4.0 only if no access was taken at the edge
    before: there an access presented at two edges in a row is taken at the
@@ -738,21 +752,24 @@ previous-frame line buffers.
    write-through.
 4. The data of a read taken at edge t from the SRAM that ``bist_rsel`` selects
    at edge t appears on ``bist_dout`` after edge t + 3 (releases 3.0 and 4.0:
-   after edge t + 4) and holds until the next read's data. A write taken at edge t
-   is seen by a read taken at edge t + 2 or later.
+   after edge t + 4) and holds until the next read's data. A read with ``bist_rsel``
+   naming an SRAM whose ``bist_men`` bit is 0 gives unspecified data. A write
+   taken at edge t is seen by a read taken at edge t + 2 or later. A pixel
+   reset asserted in the cycle after a BIST write is taken may lose that
+   write.
 5. When ``bist_en`` falls, ``bist_ready`` falls after the next edge and no
    further access is taken. The SRAMs return to the filter two cycles later.
    The next frame uses no row stored before or during the test.
 
-A write-through returns the written data. ``bist_rsel`` values 6 and 7 give
-0.
+A write-through returns the word as stored, the old value in bits whose mask
+bit is 0. ``bist_rsel`` values 6 and 7 give 0.
 
 Each SRAM holds one row of pixels. Up to release 3.0 a word is 32 bits and
-holds two pixels, and ``bist_addr`` a names pixels 2a and 2a + 1. In release
-4.0 a word is 64 bits and holds four: bit 16j + i of word a is bit i of pixel
-4a + j, and the 1,024 words hold a line of up to 4,096 pixels. ``bist_addr``
-stays 10 bits, and the SRAM numbering of ``bist_men`` and ``bist_rsel`` is
-unchanged.
+holds two pixels, and ``bist_addr`` a names pixels 2a and 2a + 1, pixel 2a in
+bits 15:0 and 2a + 1 in bits 31:16. In release 4.0 a word is 64 bits and holds
+four: bit 16j + i of word a is bit i of pixel 4a + j, and the 1,024 words hold
+a line of up to 4,096 pixels. ``bist_addr`` stays 10 bits, and the SRAM
+numbering of ``bist_men`` and ``bist_rsel`` is unchanged.
 
 Scan and test
 -------------

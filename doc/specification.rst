@@ -406,7 +406,8 @@ rather than cutting them.
 - After a reset of pix_clk alone, the pixel side clears its loaded flag, asks
   for a fresh copy and accepts no pixel until it holds one.
 - Error events cross to cfg_clk as held flags with their own clear handshake,
-  so a reset of either domain neither loses nor invents an event.
+  so an event is reported once unless a reset clears it first (interface
+  specification, sections "Status flags" and "Resets").
 
 The visible behaviour is in the interface specification, sections "Commit and
 parameter timing", "Status flags" and "Resets".

@@ -6,7 +6,12 @@
 FAST_DIR ?= build/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_DESIGN := fast/design.json
-FAST_PATCHES := $(ECO2_PATCHES) fast/rtl.patch fast/model.patch fast/tb.patch
+# The release's own patches, and after them the port mends: a frame that starts
+# while previous-frame beats are discarded gives the previous frame up at the
+# next dropped beat, and every BIST read loads bist_dout. The wide derivative
+# builds on the release's own patches and carries its own mends.
+FAST_RELEASE_PATCHES := $(ECO2_PATCHES) fast/rtl.patch fast/model.patch fast/tb.patch
+FAST_PATCHES := $(FAST_RELEASE_PATCHES) fast/mend_rtl.patch fast/mend_tb.patch
 FAST_RTL_SOURCES := $(addprefix $(FAST_SRC)/,$(RTL_SOURCES))
 FAST_SDC := constraints/nr3d_fast_func.sdc
 FAST_SETTINGS := flow/fast.tcl

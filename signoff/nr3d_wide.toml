@@ -169,3 +169,20 @@ fails = "bench:run/test=bypass,seed=7"
 name = "wide_bypass_drain_copy"
 patch = "tests/faults/wide_bypass_drain_copy.patch"
 fails = "bench:run/test=bypass,seed=7"
+
+# PORT MEND FAULTS
+# Each puts back one cause that the port mends removed.
+
+# A frame that starts during a previous-frame discard waits for it
+[[fault]]
+name = "wide_discard_stall"
+patch = "tests/faults/wide_discard_stall.patch"
+fails = "bench:run/test=stream,seed=4"
+says = "in_tready was 0"
+
+# A BIST read with no SRAM enabled leaves bist_dout unchanged
+[[fault]]
+name = "wide_bist_read_no_sram"
+patch = "tests/faults/wide_bist_read_no_sram.patch"
+fails = "bench:run/test=bist,seed=6"
+says = "with bist_men 000000"

@@ -6,7 +6,9 @@
 WIDE_DIR ?= build/wide
 WIDE_SRC := $(WIDE_DIR)/src
 WIDE_DESIGN := wide/design.json
-WIDE_PATCHES := $(FAST_PATCHES) wide/rtl.patch wide/model.patch wide/tb.patch
+# The derivative's port mends, the same as release 3.0's, come after its own patches.
+WIDE_PATCHES := $(FAST_RELEASE_PATCHES) wide/rtl.patch wide/model.patch wide/tb.patch \
+	wide/mend_rtl.patch wide/mend_tb.patch
 WIDE_RTL_SOURCES := $(addprefix $(WIDE_SRC)/,$(subst sram_1024x32,sram_1024x64,$(RTL_SOURCES)))
 WIDE_SDC := constraints/nr3d_wide_func.sdc
 WIDE_SETTINGS := flow/wide.tcl

@@ -286,7 +286,9 @@ Discarded beats never set STREAM_ERR, only the mismatch itself does.
 holds a parameter set after a reset, while a parameter set is being copied,
 and while the SRAMs are handed to BIST. Within a frame, with ``out_tready``
 held at 1 and the previous-frame stream (when it is read) offered in every
-cycle, ``in_tready`` is 1 in every cycle.
+cycle, ``in_tready`` is 1 in every cycle. Releases 1.0 to 2.2, and 3.0 and
+4.0 before their port mends, keep one exception, given below, in a frame
+that starts while previous-frame beats are discarded.
 
 Previous-frame stream
 ~~~~~~~~~~~~~~~~~~~~~
@@ -301,6 +303,14 @@ beat of a frame must carry TUSER. If it does not, the frame is not aligned:
 it is output without temporal blending, STATUS.PREV_ERR is set, and
 previous-frame beats are accepted and discarded, one a cycle, until a beat
 with TUSER is waiting, which is kept for the next frame.
+
+A frame that starts while previous-frame beats are discarded takes the beat
+with TUSER as its first if that beat is waiting before the discard drops
+another beat. Otherwise the frame is not aligned, as above, at the next beat
+dropped, and the discard goes on. In releases 1.0 to 2.2, and in 3.0 and 4.0
+before their port mends, such a frame instead holds its first slot that
+reads the previous frame, and with it ``in_tready``, until the discard
+reaches a beat with TUSER.
 
 A later previous-frame beat whose TUSER or TLAST does not match the count is a
 previous-frame mismatch. STATUS.PREV_ERR is set, the values of the output
@@ -615,8 +625,9 @@ Status flags
 STREAM_ERR and PREV_ERR are set within 12 ``cfg_clk`` cycles of the edge that
 accepts the beat that causes them, one edge later for each edge at which
 ``out_tready`` is 0 or the beat's slot waits for an older input beat or for
-its previous-frame beat. The flags stay set until written with 1. A write of 1
-in the same cycle as a new event leaves the flag set.
+its previous-frame beat. For a frame not aligned during a discard, the edge is
+the one that drops the beat. The flags stay set until written with 1. A write
+of 1 in the same cycle as a new event leaves the flag set.
 
 A pixel reset ends the frame and clears the pixel side's copy of the flags,
 so an event that the reset overtakes need not be reported. For STREAM_ERR,
@@ -752,11 +763,13 @@ previous-frame line buffers.
    write-through.
 4. The data of a read taken at edge t from the SRAM that ``bist_rsel`` selects
    at edge t appears on ``bist_dout`` after edge t + 3 (releases 3.0 and 4.0:
-   after edge t + 4) and holds until the next read's data. A read with ``bist_rsel``
-   naming an SRAM whose ``bist_men`` bit is 0 gives unspecified data. A write
-   taken at edge t is seen by a read taken at edge t + 2 or later. A pixel
-   reset asserted in the cycle after a BIST write is taken may lose that
-   write.
+   after edge t + 4) and holds until the next read's data. A read with every
+   ``bist_men`` bit at 0 also loads ``bist_dout``, except in releases 1.0 to
+   2.2, and 3.0 and 4.0 before their port mends, where it leaves ``bist_dout``
+   unchanged. A read with ``bist_rsel`` naming an SRAM whose ``bist_men`` bit
+   is 0 gives unspecified data. A write taken at edge t is seen by a read
+   taken at edge t + 2 or later. A pixel reset asserted in the cycle after a
+   BIST write is taken may lose that write.
 5. When ``bist_en`` falls, ``bist_ready`` falls after the next edge and no
    further access is taken. The SRAMs return to the filter two cycles later.
    The next frame uses no row stored before or during the test.

@@ -2381,3 +2381,54 @@ hold +0.042 ns on a held write pixel into a line SRAM, skew 0.236 ns within
 the SRAMs, near sign-off's model's 6.3 mW rather than the ratio method's
 12.2 mW), latency 19 cycles, and 53.9% utilization at the floorplan and
 55.7% after layout.
+
+Port mends (releases 3.0 and 4.0)
+---------------------------------
+
+Two defects at the ports were found in releases 3.0 and 4.0 after their
+first hand-off. The logic behind both goes back to release 1.0. Each is
+mended in the RTL of 3.0 and 4.0 by a patch applied after the release's own
+(``fast/mend_rtl.patch``, ``wide/mend_rtl.patch``, the same change in both),
+and both releases were laid out again. Releases 1.0 to 2.2 keep both
+defects, as the interface specification says.
+
+Frame start during a discard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame that started while ``seek`` was 1 still set ``frame_prev``. In its
+rows that read the previous frame ``need_prev`` was 1, and both slot kinds
+with a previous-frame beat were withheld while ``seek_next`` was 1, so no
+column slot was issued until ``seek_found``. The input skid filled and
+``in_tready`` stayed 0 for as long as the discard ran. A discard outlasts a
+frame after a late previous-frame mismatch, after an input frame closed
+early, or when FRAME_SIZE shrinks while the DMA still sends the larger
+previous frame.
+
+``prev_misaligned`` now also fires when the discard drops a beat while the
+frame has ``frame_prev`` and ``expect_first`` at 1. The frame clears
+``frame_prev`` and reads the input only, PREV_ERR is raised, and the discard
+goes on for the next frame. A discard that meets the beat with TUSER first
+aligns the frame as before, and a frame still waits while the DMA offers
+nothing, which the interface allows.
+
+BIST read data
+~~~~~~~~~~~~~~
+
+``dout_load`` followed ``|read_wait``, the SRAMs that the read enabled, so a
+read with ``bist_men`` at 0 never loaded ``bist_dout``. Two flops now carry a
+taken read (``sram_ren & taken``) beside ``read`` and ``read_wait``, and
+``dout_load`` follows them. Every taken read therefore loads ``bist_dout``
+after edge t + 4, with 0 for ``bist_rsel`` 6 and 7.
+
+Layout
+~~~~~~
+
+The mends add 2 flops and a few gates. Both releases were synthesized and
+laid out again by their own flows, 3.0 in release 1.1's outline and pins as
+before and 4.0 in its own outline. The first layout of 4.0 left
+``u_bist.sram_bm[8]`` at 308 fF in sign-off's extraction, over the 300 fF
+limit of ``sg13g2_sdfrbpq_1``. The 128 BIST data and mask registers drive
+wires of about 1.1 mm to the six SRAMs, which the estimate on global routes
+read at 146 to 223 fF, so the repairs never saw them. The wide settings now
+name them as double-drive flops (600 fF), which the detail placement stage
+sizes before its repairs.

@@ -18,10 +18,10 @@ set sram_previous_at stacked
 set sram_previous_channel 30.0  ;# between the two facing pin bands
 
 # BIST ACCESS REGISTERS
-# The data and mask registers feed all six SRAMs over wires of up to 1.2 mm.
-# Extraction reads up to 308 fF on them, against the single-drive flop's limit
-# of 300 fF, where the estimate on global routes reads 180 fF, so they take
-# the double-drive flop and its limit of 600 fF.
+# The data and mask registers feed all six SRAMs over wires of a millimetre
+# or more. Extraction read up to 308 fF on them, against the single-drive
+# flop's limit of 300 fF, where the estimate on global routes read 178 fF, so
+# they take the double-drive flop and its limit of 600 fF.
 set strong_registers {u_bist.sram_din* u_bist.sram_bm*}
 
 # PINS

@@ -93,20 +93,20 @@ nr3d_fast,bench_input_stall_cycles,0
 nr3d_fast,bench_latency_cycles,19
 nr3d_fast,bench_output_gap_cycles,0
 nr3d_fast,bench_row_store_writes_checked,20480
-nr3d_fast,cell_area_um2,599213
+nr3d_fast,cell_area_um2,602502
 nr3d_fast,core_area_um2,2.57339e+06
 nr3d_fast,die_area_um2,2.72368e+06
-nr3d_fast,excepted_endpoints,2214
+nr3d_fast,excepted_endpoints,2218
 nr3d_fast,exceptions,22
-nr3d_fast,hold_slack_ns,0.032214
+nr3d_fast,hold_slack_ns,0.054175
 nr3d_fast,max_delays_ns,41.667
 nr3d_fast,multicycles,3
 nr3d_fast,period_ns,7.407
-nr3d_fast,power_mw,62.6397
-nr3d_fast,setup_slack_ns,0.944261
-nr3d_fast,synth_cells,31140
-nr3d_fast,timed_endpoints,21652
-nr3d_fast,wire_length_um,2.05446e+06
+nr3d_fast,power_mw,63.0025
+nr3d_fast,setup_slack_ns,0.920908
+nr3d_fast,synth_cells,31271
+nr3d_fast,timed_endpoints,21664
+nr3d_fast,wire_length_um,2.04686e+06
 nr3d_lowpower,bench_backtoback_pixels_per_kilocycle,967
 nr3d_lowpower,bench_bypass_input_stall_cycles,0
 nr3d_lowpower,bench_bypass_latency_cycles,19
@@ -139,17 +139,17 @@ nr3d_wide,bench_latency_cycles,19
 nr3d_wide,bench_output_gap_cycles,0
 nr3d_wide,bench_row_store_writes_checked,51200
 nr3d_wide,bench_workload_pixels_per_kilocycle,888
-nr3d_wide,cell_area_um2,647824
+nr3d_wide,cell_area_um2,651252
 nr3d_wide,core_area_um2,4.00688e+06
 nr3d_wide,die_area_um2,4.19408e+06
-nr3d_wide,excepted_endpoints,2670
+nr3d_wide,excepted_endpoints,2674
 nr3d_wide,exceptions,22
-nr3d_wide,hold_slack_ns,0.042397
+nr3d_wide,hold_slack_ns,0.041296
 nr3d_wide,max_delays_ns,41.667
 nr3d_wide,multicycles,3
 nr3d_wide,period_ns,7.407
-nr3d_wide,power_mw,56.8509
-nr3d_wide,setup_slack_ns,0.86573
-nr3d_wide,synth_cells,31885
-nr3d_wide,timed_endpoints,24372
-nr3d_wide,wire_length_um,2.98354e+06
+nr3d_wide,power_mw,56.8296
+nr3d_wide,setup_slack_ns,0.845434
+nr3d_wide,synth_cells,31908
+nr3d_wide,timed_endpoints,24384
+nr3d_wide,wire_length_um,2.98032e+06

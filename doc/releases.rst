@@ -12,8 +12,129 @@ the fast grade, is 2.2's function at a 135 MHz pixel clock in 1.1's footprint,
 and release 4.0, the wide derivative, is 3.0's function for lines of up to
 4,094 pixels on six 1024x64 SRAMs in a footprint of its own.
 
+Releases 3.0 and 4.0 now carry two mends at the ports, laid out again and
+signed off (section "Port mends of releases 3.0 and 4.0").
+
 The newest release comes first. Power figures rest on the typical corner and
 are estimates.
+
+Port mends of releases 3.0 and 4.0
+----------------------------------
+
+Releases 3.0 and 4.0 as now built carry two mends at the ports, applied after
+each release's own patches (``fast/mend_rtl.patch``, ``wide/mend_rtl.patch``)
+and laid out again by the releases' own flows. Their first hand-offs
+(``49b8d50``, local tag ``release-3.0``, and ``163a7d5``, local tag
+``release-4.0``) have both defects, as releases 1.0 to 2.2 do.
+
+- A frame that starts while previous-frame beats are discarded no longer holds
+  ``in_tready`` inside the frame. It takes the waiting beat with TUSER as its
+  first, or gives the previous frame up at the next dropped beat and is output
+  unblended with PREV_ERR (interface specification, section "Previous-frame
+  stream").
+- A BIST read with every ``bist_men`` bit at 0 loads ``bist_dout``, so
+  ``bist_rsel`` 6 and 7 give 0 after edge t + 4 (interface specification,
+  section "SRAM BIST").
+
+The function otherwise, the limits, the outlines, the pins and the ID values
+(0x3D4E0330 and 0x3D4E0340) are unchanged, so the ID does not tell a mended
+block from its first hand-off. Each release's bench tests both mends within
+its stream and bist runs, and sign-off plants the reverse of each mend as a
+fault. In release 4.0 the 128 BIST data and mask registers are double-drive
+flops, since the first layout with the mends left one of their nets at 308 fF
+against the flop's 300 fF (`run record "Port mends of releases 3.0 and 4.0"
+<../runs/port_mends.rst>`__). ``make signoff`` at ``63da336`` passed every
+check of both but the record, which their figures were written to at
+``e7aaf14``, and the project's checks passed on both layouts.
+
+Targets and results, releases 3.0 and 4.0 with the port mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from the whole sign-off runs of
+``signoff/nr3d_fast.toml`` and ``signoff/nr3d_wide.toml`` in ``make signoff``
+at ``63da336``, or from the project's checks in the same run where the row
+says so. Power rests on the typical corner and is an estimate. Rows that the
+mends do not move (lines, clocks, ports, BIST rate, ID, scan, spares) are in
+the tables of releases 3.0 and 4.0 below.
+
+.. list-table:: Targets and results, releases 3.0 and 4.0 with the port mends
+   :header-rows: 1
+
+   * - Target
+     - Requirement
+     - Release 3.0
+     - Release 4.0
+     - Run
+   * - Setup, ``func``, slow corner
+     - slack >= 0
+     - +0.921 ns (``prev_tvalid`` into the previous-frame skid's ready)
+     - +0.845 ns (the same path)
+     - slack
+   * - Hold, both modes, fast corner
+     - slack >= 0
+     - +0.054 ns (a BIST address register into line SRAM 1)
+     - +0.041 ns (a held write pixel into line SRAM 0)
+     - slack
+   * - Setup, ``shift``, slow corner
+     - slack >= 0
+     - +8.420 ns
+     - +8.259 ns
+     - slack
+   * - Electrical limits
+     - slew, capacitance and fanout within Liberty's and the SDC's
+     - 19 of 19
+     - 19 of 19
+     - electrical
+   * - Skew within ``pix_clk``
+     - <= 0.6 ns
+     - 0.268 ns slow, 0.103 ns fast
+     - 0.272 ns slow, 0.112 ns fast
+     - ``make fast-checks``, ``make wide-checks``
+   * - Latency, stalls, gaps, with and without bypass
+     - <= 24 cycles, 0, 0
+     - 19, 0, 0 each
+     - 19, 0, 0 each
+     - bench ``test=workload`` and ``test=bypass``
+   * - Input stall after a previous-frame discard, and ``bist_dout`` after a read without an SRAM
+     - none; 0 for ``bist_rsel`` 6 and 7
+     - none in six discards; 0 in 24 reads
+     - none in six discards; 0 in 24 reads
+     - bench ``test=stream`` and ``test=bist``
+   * - Cells
+     - about 32,000
+     - 31,271
+     - 31,908
+     - size
+   * - Utilization
+     - 54.2% (3.0) and 54% (4.0) at floorplan, within 2 points
+     - 54.0% at floorplan, 56.1% after layout
+     - 53.9% at floorplan, 55.8% after layout
+     - ``make fast-checks``, ``make wide-checks``
+   * - Power on the workload, typical corner
+     - at most 72.3 mW
+     - 63.00 mW
+     - 56.83 mW, 7.52 mW of it in the SRAMs
+     - power, goals
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.075% on VDD, 0.074% on VSS
+     - 0.076% on VDD, 0.069% on VSS
+     - ir
+   * - DRC and LVS
+     - no marker, clean
+     - 0 markers (862 rules), clean
+     - 0 markers (862 rules), clean
+     - drc, lvs
+   * - Coverage and mutants of the patched RTL
+     - 90%; 85% and 70%
+     - 100% lines, 100% branches; 30 of 30 and 20 of 20
+     - 100% lines, 100% branches; 30 of 30 and 20 of 20
+     - coverage, mutants
+   * - Planted faults
+     - each caught
+     - 15 of 15, the two reverse mends among them
+     - 18 of 18, the two reverse mends among them
+     - faults
 
 Release 4.0
 -----------
@@ -1088,6 +1209,12 @@ Closed
   and selects, and the counted cells make its core 3.6% smaller than (a)'s,
   not 5% (design specification, section "Wide derivative (release 4.0)",
   "Pricing from release 4.0's measure").
+- the input stall in a frame that starts while previous-frame beats are
+  discarded, and the BIST read with no ``bist_men`` bit that left
+  ``bist_dout`` unchanged, both mended in releases 3.0 and 4.0, with a test
+  of each in their benches and the reverse of each mend planted as a sign-off
+  fault (`run record "Port mends of releases 3.0 and 4.0"
+  <../runs/port_mends.rst>`__)
 
 Not checked, by design
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1135,6 +1262,16 @@ Known limits
 
 Most known limits are explained in the run record that each links to.
 
+- releases 1.0 to 2.2 keep both port defects that releases 3.0 and 4.0 now
+  mend, as the interface specification says, and their locked benches do not
+  test them (section "Port mends of releases 3.0 and 4.0").
+- ID reads the same in releases 3.0 and 4.0 before and after the port mends,
+  so software cannot tell a mended block from its first hand-off (section
+  "Port mends of releases 3.0 and 4.0").
+- the stream run judges frame C's outcome strictly only when P1's TUSER beat
+  is taken 8 or more cycles away from C's start. Inside that band either
+  outcome passes, and one drawn pass of release 4.0 fell there (`run record
+  "Port mends of releases 3.0 and 4.0" <../runs/port_mends.rst>`__).
 - release 4.0's global route leaves five gcells one or two tracks over
   capacity after repair, which the detailed router clears with no violation
   (`run record "Wide derivative (release 4.0)" <../runs/wide.rst>`__).

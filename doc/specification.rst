@@ -2423,12 +2423,13 @@ after edge t + 4, with 0 for ``bist_rsel`` 6 and 7.
 Layout
 ~~~~~~
 
-The mends add 2 flops and a few gates. Both releases were synthesized and
-laid out again by their own flows, 3.0 in release 1.1's outline and pins as
-before and 4.0 in its own outline. The first layout of 4.0 left
-``u_bist.sram_bm[8]`` at 308 fF in sign-off's extraction, over the 300 fF
-limit of ``sg13g2_sdfrbpq_1``. The 128 BIST data and mask registers drive
-wires of about 1.1 mm to the six SRAMs, which the estimate on global routes
-read at 146 to 223 fF, so the repairs never saw them. The wide settings now
-name them as double-drive flops (600 fF), which the detail placement stage
-sizes before its repairs.
+The mends add 2 flops and a few gates. Both releases were synthesized and laid
+out again by their own flows, 3.0 in release 1.1's outline and pins as before
+and 4.0 in its own outline. The first layout of 4.0 left ``u_bist.sram_bm[8]``
+at 308 fF in sign-off's extraction, over the 300 fF limit of
+``sg13g2_sdfrbpq_1``. The 128 BIST data and mask registers drive wires of a
+millimetre or more to the six SRAMs. On the seven of them nearest the limit
+the estimate on global routes read 146 to 223 fF against 241 to 273 fF in the
+flow's extraction, so the repairs never saw them. The wide settings now name
+them as double-drive flops (600 fF), which the detail placement stage sizes
+before its repairs.

@@ -138,7 +138,8 @@ Layout
 with its pins, scan, power grid, placement with the 24 spare clusters, the
 clock trees, global and detailed route, fill and GDS, in about 90 s on 8
 threads. Pictures: ``runs/fast_placed.png``, ``runs/fast_congestion.png``,
-``runs/fast_routed.png``.
+``runs/fast_routed.png``, which now show the layout with the port mends (run
+record "Port mends of releases 3.0 and 4.0").
 
 The first layout's SRAMs ran on the inverted clock. The clock tree stage
 copies, for each SRAM, the way from the free clock at its pin gate's input to

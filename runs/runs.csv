@@ -121,3 +121,10 @@ ci_clean_clone_26,d2169f2,CI on a clean clone with an empty HOME and the documen
 readme_split_status_count,354f58e,make readme-split on uncommitted edits: FAIL 18 status lines against 19 since the count kept the item moved to the closed list; count mended in fda613c,,,,,,
 ci_clean_clone_26b,7cb7c83,CI on a clean clone with an empty HOME (26 of 26 steps 944 s),,,,,,
 ci_clean_clone_26c,dc7dc3d,CI on a clean clone with an empty HOME after the document checks shared their scanners (26 of 26 steps 885 s),,,,,,
+mend_bench_before,a0c9fa0,bench of releases 3.0 and 4.0 with the tests but without the port mends: 10 of 12 runs each (stream: in_tready 0 for 70 cycles in frame C; bist: bist_dout 5a5a5a5a after a read without an SRAM),,,,,,
+mend_bench_after,a0c9fa0,bench of releases 3.0 and 4.0 with the port mends: 12 of 12 runs each; each mend removed alone fails only its run,,,,,,
+fast_mend_layout,63da336,GDS of release 3.0 with the port mends; sign-off slack and electrical passed (setup +0.921 hold +0.054),0.889,0,0.041,0,0,1443599
+wide_mend_layout_1,RTL of a0c9fa0 on the flow of b1d0d8d,GDS of release 4.0 with the port mends; sign-off electrical failed (u_bist.sram_bm[8] 308 fF against 300),0.713,0,0.046,5,0,2233760
+wide_mend_layout_2,63da336,GDS of release 4.0 with the port mends and double-drive BIST data and mask registers; sign-off slack and electrical passed (setup +0.845 hold +0.041),0.724,0,0.046,5,0,2234929
+mend_signoff_1,63da336,make signoff in a clean clone: nr3d_fast and nr3d_wide SIGNOFF FAIL on record alone (31 and 30 passed; faults 15 of 15 and 18 of 18); own checks passed (71 min),0.921,0,0.054,,0,
+mend_record,63da336,signoff run --record with the figure checks on both layouts (13 passed each; runs/signoff.csv committed at e7aaf14),0.845,0,0.041,,,

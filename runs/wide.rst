@@ -197,7 +197,8 @@ reordered to put them at x = 1,717 um. That layout had setup +0.717 ns and
 hold +0.046 ns by the flow's reports.
 
 Pictures: ``runs/wide_placed.png``, ``runs/wide_congestion.png``,
-``runs/wide_routed.png``.
+``runs/wide_routed.png``, which now show the layout with the port mends (run
+record "Port mends of releases 3.0 and 4.0").
 
 .. list-table:: The layout at each stage (flow's own reports, slow corner setup, fast corner hold)
    :header-rows: 1

@@ -13,36 +13,39 @@ an identification register (2.2), a 135 MHz grade (3.0) and lines of up to
 
 ![Routed block, release 4.0](runs/wide_routed.png)
 
-*Release 4.0 as routed (layout of `051d98f`): line-buffer SRAMs in pairs at
-the west end, previous-frame pair stacked at the east end of the south edge.*
+*Release 4.0 with the port mends as routed (layout of `e7aaf14`): line-buffer
+SRAMs in pairs at the west end, previous-frame pair stacked at the east end of
+the south edge.*
 
 ## Targets and results
 
 | Target | Requirement | Release 1.0 | Release 3.0 | Release 4.0 |
 |---|---|---|---|---|
 | Clock | `pix_clk` 108 MHz (3.0 and 4.0: 135 MHz by their limits), `cfg_clk` 50 MHz, shift 20 MHz | 9.26 ns, 20 ns, 50 ns | 7.407 ns, 20 ns, 50 ns | 7.407 ns, 20 ns, 50 ns |
-| Setup, `func`, slow corner | slack >= 0, 0.28 ns uncertainty, 5% OCV | +1.065 ns | +0.944 ns | +0.866 ns |
-| Setup, `shift`, slow corner | slack >= 0 | +8.346 ns | +8.245 ns | +8.411 ns |
-| Hold, both modes, fast corner | slack >= 0, 0.05 ns uncertainty | +0.041 ns | +0.032 ns | +0.042 ns |
+| Setup, `func`, slow corner | slack >= 0, 0.28 ns uncertainty, 5% OCV | +1.065 ns | +0.921 ns | +0.845 ns |
+| Setup, `shift`, slow corner | slack >= 0 | +8.346 ns | +8.420 ns | +8.259 ns |
+| Hold, both modes, fast corner | slack >= 0, 0.05 ns uncertainty | +0.041 ns | +0.054 ns | +0.041 ns |
 | Port budgets | in 45%, out 40%, prev 65% of `pix_clk`, register port 50% of `cfg_clk` | sdc 21 of 21 | sdc 21 of 21 | sdc 21 of 21 |
-| Skew within `pix_clk` | <= 0.6 ns | 0.276 ns slow, 0.114 fast | 0.235 ns slow, 0.099 fast | 0.236 ns slow, 0.098 fast |
+| Skew within `pix_clk` | <= 0.6 ns | 0.276 ns slow, 0.114 fast | 0.268 ns slow, 0.103 fast | 0.272 ns slow, 0.112 fast |
 | Latency | <= 24 cycles | 19 | 19 | 19 |
-| Stalls and gaps within frames | none | 0 input stalls, 0 output gaps | 0, 0 | 0, 0 |
+| Stalls and gaps within frames | none | 0 input stalls, 0 output gaps | 0, 0, also after a previous-frame discard | 0, 0, also after a previous-frame discard |
 | Throughput | one pixel per cycle within a frame, back-to-back frames at W*H / (W*H + 2W + L + 24) (interface specification) | back-to-back 128 x 64 frames: 967 pixels per 1,000 cycles (0.967) | 967 per 1,000 | back-to-back 2,560 x 4 frames: 665 per 1,000 (0.665) |
-| Cells | about 32,000 | 31,007 | 31,140 | 31,885 |
-| Outline and utilization | about 2:1, 54% at RTL freeze | 2,302.08 x 1,183.14 um; 53.7% at floorplan, 55.7% after layout | release 1.1's die; 54.2%, 56.0% | 2,867.04 x 1,462.86 um; 53.9%, 55.7% |
-| Static IR drop | <= 3% a rail | 0.069% VDD, 0.062% VSS | 0.080%, 0.076% | 0.119%, 0.082% |
+| Cells | about 32,000 | 31,007 | 31,271 | 31,908 |
+| Outline and utilization | about 2:1, 54% at RTL freeze | 2,302.08 x 1,183.14 um; 53.7% at floorplan, 55.7% after layout | release 1.1's die; 54.0%, 56.1% | 2,867.04 x 1,462.86 um; 53.9%, 55.8% |
+| Static IR drop | <= 3% a rail | 0.069% VDD, 0.062% VSS | 0.075%, 0.074% | 0.076%, 0.069% |
 | DRC and LVS | no marker, clean | 0 markers (862 rules), clean | 0, clean | 0, clean |
-| Power on the workload, typical corner | none (3.0 and 4.0: at most 72.3 mW by their goals) | 64.46 mW | 62.64 mW | 56.85 mW |
+| Power on the workload, typical corner | none (3.0 and 4.0: at most 72.3 mW by their goals) | 64.46 mW | 63.00 mW | 56.83 mW |
 
 Release 1.0's column is the whole run of `signoff/nr3d.toml` in `make
-signoff-earlier` at `f97e90c`, and the columns of 3.0 and 4.0 are the whole
-runs of `signoff/nr3d_fast.toml` and `signoff/nr3d_wide.toml` in `make
-signoff` at `163a7d5`. All three ended in SIGNOFF PASS in clean clones, on
-layouts byte for byte those of the released commits, and their figures are
-excerpted in the [run record "README split"](runs/readme_split.rst). Skew
-comes from the project's skew check in the same runs, and utilization at
-floorplan from each release's floorplan check. Power rests on the typical
+signoff-earlier` at `f97e90c` (excerpted in the [run record "README
+split"](runs/readme_split.rst)). The columns of 3.0 and 4.0 are the whole runs
+of `signoff/nr3d_fast.toml` and `signoff/nr3d_wide.toml` in `make signoff` at
+`63da336`, on the layouts with the port mends (excerpted in the [run record
+"Port mends of releases 3.0 and 4.0"](runs/port_mends.rst)). All three ended in
+SIGNOFF PASS in clean clones, but for the record check of 3.0 and 4.0,
+which the new figures failed before `e7aaf14` recorded them. Skew comes from the project's skew check in the
+same runs, and utilization at floorplan and after layout from each release's
+floorplan check. Power rests on the typical
 corner and is an estimate. Every release's own table, with the run of each
 figure, is in the [release notes](doc/releases.rst).
 
@@ -50,8 +53,8 @@ figure, is in the [release notes](doc/releases.rst).
 
 | Release | Commit, tag | What it is | `pix_clk` | Footprint | Sign-off | Notes |
 |---|---|---|---|---|---|---|
-| 4.0 | `163a7d5`, `release-4.0` | wide derivative: 3.0's function for lines up to 4,094 pixels (2,560 x 1,600 at 30 frames/s) | 135 MHz | 2,867.04 x 1,462.86 um, its own | `signoff/nr3d_wide.toml` | [Release 4.0](doc/releases.rst#release-4-0) |
-| 3.0 | `49b8d50`, `release-3.0` | fast grade: 2.2's function for 1280 x 1024 at 75 frames/s, a drop-in for 1.1 | 135 MHz | 2,302.08 x 1,183.14 um, 1.1's | `signoff/nr3d_fast.toml` | [Release 3.0](doc/releases.rst#release-3-0) |
+| 4.0 | `e7aaf14` with the port mends; first hand-off `163a7d5`, `release-4.0` | wide derivative: 3.0's function for lines up to 4,094 pixels (2,560 x 1,600 at 30 frames/s) | 135 MHz | 2,867.04 x 1,462.86 um, its own | `signoff/nr3d_wide.toml` | [Port mends](doc/releases.rst#port-mends-of-releases-3-0-and-4-0), [Release 4.0](doc/releases.rst#release-4-0) |
+| 3.0 | `e7aaf14` with the port mends; first hand-off `49b8d50`, `release-3.0` | fast grade: 2.2's function for 1280 x 1024 at 75 frames/s, a drop-in for 1.1 | 135 MHz | 2,302.08 x 1,183.14 um, 1.1's | `signoff/nr3d_fast.toml` | [Port mends](doc/releases.rst#port-mends-of-releases-3-0-and-4-0), [Release 3.0](doc/releases.rst#release-3-0) |
 | 2.2 | `0b84ed8`, `release-2.2` | 2.1 with the ID register, as a metal-only ECO | 108 MHz | 2,088.48 x 1,043.28 um, 2.0's | `signoff/nr3d_eco2.toml` | [Release 2.2](doc/releases.rst#release-2-2) |
 | 2.1 | `456d0c3`, `release-2.1` | low-power derivative of 2.0 (52.6 mW against 65.0, estimates), a drop-in | 108 MHz | 2.0's | `signoff/nr3d_lowpower.toml` | [Release 2.1](doc/releases.rst#release-2-1) |
 | 2.0 | `590edd5`, `release-2.0` | compact derivative: 1.1's function in 80% of its die | 108 MHz | 2,088.48 x 1,043.28 um | `signoff/nr3d_compact.toml` | [Release 2.0](doc/releases.rst#release-2-0) |
@@ -61,25 +64,34 @@ figure, is in the [release notes](doc/releases.rst).
 ## Status
 
 Every release is signed off, each at its own commit and again from clean
-clones with empty build folders. Releases 3.0 and 4.0 were signed off by
-`make signoff` at `163a7d5` (99 min), with SIGNOFF PASS for both, the
-project's checks passing and `signoff run signoff/nr3d_wide.toml --release`
-passing ([run record "Release 4.0"](runs/release_4_0.rst)). Releases 1.0 to
-2.2 were signed off by `make signoff-earlier` at `f97e90c` (179 min), each with
-SIGNOFF PASS and the project's checks passing, and the `163a7d5` clone
-rebuilt all five byte for byte. `signoff/pending` is empty.
+clones with empty build folders. Releases 3.0 and 4.0 with the port mends passed every
+sign-off check but the record in `make signoff` at `63da336`, with the
+project's checks passing, and their figures were recorded at `e7aaf14`. The
+whole runs with the release bars at `e7aaf14` are not yet finished, so these
+two are not yet signed off ([run record "Port mends of releases 3.0 and
+4.0"](runs/port_mends.rst)).
+Their first hand-offs were signed off by `make signoff` at `163a7d5` ([run
+record "Release 4.0"](runs/release_4_0.rst)). Releases 1.0 to 2.2 were signed
+off by `make signoff-earlier` at `f97e90c` (179 min), each with SIGNOFF PASS
+and the project's checks passing, and the `163a7d5` clone rebuilt all five byte
+for byte. After the detail placement stage gained the double-drive setting for 4.0's
+BIST registers (`7e90144`), releases 1.0, 2.0, 2.1, 2.2 and 3.0 were rebuilt
+and came out byte for byte the same. `signoff/pending` is empty.
 
-The commits after `163a7d5` change documents, run records, the memory
-comparison's script, the documents' checks and the list of CI steps. None
-changes a layout, the RTL, a bench, a constraint or a sign-off
-configuration.
+The commits after `e7aaf14` change documents, run records, the run table and
+the layout pictures. None changes a layout, the RTL, a bench, a constraint or
+a sign-off configuration.
 
-Closed since release 4.0: the memory choice's departure from the plan's rule.
-The choice was made before release 4.0 was measured. Priced again from that
-measure (`wide/memory_plan.py` at `a8ff146`), two rows a macro with tail
-registers plans 68.98 mW, 0.29 mW over the rule's 68.68 mW, so the rule's
-letter picks the six 1024x64 that were built. The margin rests on the plan's
-estimate of 0.6 mW for the tail registers ([closed items](doc/releases.rst#closed)).
+Closed since release 4.0:
+- the input stall in a frame that starts during a previous-frame discard, and
+  the BIST read without an SRAM that left `bist_dout` unchanged, mended in
+  releases 3.0 and 4.0 ([run record](runs/port_mends.rst))
+- the memory choice's departure from the plan's rule. The choice was made before
+  release 4.0 was measured. Priced again from that measure
+  (`wide/memory_plan.py` at `a8ff146`), two rows a macro with tail registers
+  plans 68.98 mW, 0.29 mW over the rule's 68.68 mW, so the rule's letter picks
+  the six 1024x64 that were built. The margin rests on the plan's estimate of
+  0.6 mW for the tail registers ([closed items](doc/releases.rst#closed)).
 
 Not checked, by design:
 - metal density and fill, which belong to the chip ([release notes](doc/releases.rst#not-checked-by-design))
@@ -90,6 +102,9 @@ Open:
 - a pixel reset up to about two cycles after a mismatching beat loses STREAM_ERR, which the interface specification allows, and the locked benches of 1.0 to 2.2 do not check the bound ([run record](runs/mutant_draws.rst))
 
 Known limits:
+- releases 1.0 to 2.2 keep both port defects that 3.0 and 4.0 now mend, which their locked benches do not test ([known limits](doc/releases.rst#known-limits))
+- ID reads the same in 3.0 and 4.0 before and after the port mends ([release notes](doc/releases.rst#port-mends-of-releases-3-0-and-4-0))
+- the stream run judges a frame that starts during a discard strictly only 8 or more cycles away from the discard's end ([run record](runs/port_mends.rst))
 - in 4.0 global route leaves five gcells one or two tracks over capacity after repair, which the detailed router clears with no violation ([run record](runs/wide.rst))
 - the gain of 4.0's frame-start cut is not measured, since the cut was made on the review's estimate and the uncut RTL was not laid out ([run record](runs/wide.rst))
 - the bench of 3.0 cannot tell the phase of 7 to 10% of output stalls, nor which SRAM a slot reads ([run record](runs/fast.rst))

@@ -438,6 +438,38 @@ All 240 gates are unused. The power on the bench's workload, three frames of
 2,560 x 16 at 135 MHz, is 56.85 mW at the typical corner, an estimate
 (run record "Wide derivative (release 4.0)").
 
+Port mends of releases 3.0 and 4.0
+----------------------------------
+
+Releases 3.0 and 4.0 were laid out again with two mends at the ports
+(interface specification, sections "Previous-frame stream" and "SRAM BIST").
+Their outlines, pins, limits and ID values are unchanged, so each replaces
+its first hand-off in place, with new views from ``make handoff`` and ``make
+handoff-3.0``.
+
+- After a previous-frame fault the DMA may see more frames output without
+  blending. A frame that starts while the block still discards previous-frame
+  beats now gives the previous frame up at the next dropped beat, sets
+  PREV_ERR and, with the DMA offering a beat in every cycle, keeps
+  ``in_tready`` at 1, where the first hand-off held the input until the
+  discard ended. This matters after a TLAST error on the previous frame, a
+  frame closed early, or a change of FRAME_SIZE while the DMA still sends the
+  old size.
+- A BIST read with every ``bist_men`` bit at 0 now loads ``bist_dout``, with
+  0 for ``bist_rsel`` 6 and 7.
+- The ID reads as before (0x3D4E0330 and 0x3D4E0340), so the hand-off's
+  commit, not the register, tells the mended block from the first.
+- Clock insertion without the derate (``make fast-checks`` and ``make
+  wide-checks`` at ``63da336``): in release 3.0 ``pix_clk`` reaches its 4,357
+  clock pins in 1.176 to 1.431 ns (mean 1.348) at the slow corner and 0.531 to
+  0.629 ns (mean 0.599) at the fast one, and ``cfg_clk`` its 326 in 0.652 to
+  0.671 ns and 0.275 to 0.292 ns. In release 4.0 ``pix_clk`` reaches its 4,713
+  in 1.370 to 1.628 ns (mean 1.506) and 0.588 to 0.695 ns (mean 0.655), and
+  ``cfg_clk`` its 326 in 0.837 to 0.881 ns and 0.357 to 0.382 ns.
+- Power on the bench's workload, typical corner, estimates: 63.00 mW in
+  release 3.0 and 56.83 mW in release 4.0 (run record "Port mends of releases
+  3.0 and 4.0").
+
 Hand-off views
 --------------
 

@@ -43,16 +43,16 @@ its stream and bist runs, and sign-off plants the reverse of each mend as a
 fault. In release 4.0 the 128 BIST data and mask registers are double-drive
 flops, since the first layout with the mends left one of their nets at 308 fF
 against the flop's 300 fF (`run record "Port mends of releases 3.0 and 4.0"
-<../runs/port_mends.rst>`__). ``make signoff`` at ``63da336`` passed every
-check of both but the record, which their figures were written to at
-``e7aaf14``, and the project's checks passed on both layouts.
+<../runs/port_mends.rst>`__). ``make signoff SIGNOFF_FLAGS=--release``
+signed off both at ``e7aaf14`` (36 min), with the release bars met, and the
+project's checks passed on both layouts.
 
 Targets and results, releases 3.0 and 4.0 with the port mends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure below comes from the whole sign-off runs of
 ``signoff/nr3d_fast.toml`` and ``signoff/nr3d_wide.toml`` in ``make signoff``
-at ``63da336``, or from the project's checks in the same run where the row
+at ``e7aaf14``, or from the project's checks in the same run where the row
 says so. Power rests on the typical corner and is an estimate. Rows that the
 mends do not move (lines, clocks, ports, BIST rate, ID, scan, spares) are in
 the tables of releases 3.0 and 4.0 below.

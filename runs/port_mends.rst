@@ -145,7 +145,23 @@ with the two reverse mends caught by the stream and bist runs, and gatesim 24 of
   SIGNOFF FAIL nr3d_wide (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
 
 The figure checks were then run with ``--record`` on the same layouts, and
-``runs/signoff.csv`` was committed (``e7aaf14``).
+``runs/signoff.csv`` was committed (``e7aaf14``). ``make signoff
+SIGNOFF_FLAGS=--release`` then ran at ``e7aaf14`` in the same clone (36 min).
+It found release 3.0's layout up to date and rebuilt release 4.0's, whose
+settings file had changed in a comment only, byte for byte the same. Both
+whole runs passed with the release bars, and the project's checks passed on
+both layouts::
+
+  PASS  faults       15 of 15 items passed, 208 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS nr3d_fast: 32 passed; not applicable: rebuilt, levels
+  PASS  faults       18 of 18 items passed, 258 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS nr3d_wide: 31 passed; not applicable: frozen, rebuilt, levels
+
+A release run leaves out the kit's extra DRC rules for a block of over
+10,000 cells and ran the 590 main rules. The run at ``63da336`` ran all 862
+on the same layouts, with 0 markers on each.
 
 Hand-off views
 --------------

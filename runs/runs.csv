@@ -128,3 +128,5 @@ wide_mend_layout_1,RTL of a0c9fa0 on the flow of b1d0d8d,GDS of release 4.0 with
 wide_mend_layout_2,63da336,GDS of release 4.0 with the port mends and double-drive BIST data and mask registers; sign-off slack and electrical passed (setup +0.845 hold +0.041),0.724,0,0.046,5,0,2234929
 mend_signoff_1,63da336,make signoff in a clean clone: nr3d_fast and nr3d_wide SIGNOFF FAIL on record alone (31 and 30 passed; faults 15 of 15 and 18 of 18); own checks passed (71 min),0.921,0,0.054,,0,
 mend_record,63da336,signoff run --record with the figure checks on both layouts (13 passed each; runs/signoff.csv committed at e7aaf14),0.845,0,0.041,,,
+mend_signoff_2,e7aaf14,make signoff SIGNOFF_FLAGS=--release in the same clone: nr3d_fast SIGNOFF PASS 32 passed and nr3d_wide SIGNOFF PASS 31 passed with the release bars; own checks passed (36 min),0.845,0,0.041,,0,
+ci_clean_clone_26d,6b82e9a,CI on a clean clone with an empty HOME with the port mends and their tests (26 of 26 steps 799 s beside the release run of make signoff),,,,,,

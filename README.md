@@ -40,10 +40,9 @@ Release 1.0's column is the whole run of `signoff/nr3d.toml` in `make
 signoff-earlier` at `f97e90c` (excerpted in the [run record "README
 split"](runs/readme_split.rst)). The columns of 3.0 and 4.0 are the whole runs
 of `signoff/nr3d_fast.toml` and `signoff/nr3d_wide.toml` in `make signoff` at
-`63da336`, on the layouts with the port mends (excerpted in the [run record
+`e7aaf14`, on the layouts with the port mends (excerpted in the [run record
 "Port mends of releases 3.0 and 4.0"](runs/port_mends.rst)). All three ended in
-SIGNOFF PASS in clean clones, but for the record check of 3.0 and 4.0,
-which the new figures failed before `e7aaf14` recorded them. Skew comes from the project's skew check in the
+SIGNOFF PASS in clean clones. Skew comes from the project's skew check in the
 same runs, and utilization at floorplan and after layout from each release's
 floorplan check. Power rests on the typical
 corner and is an estimate. Every release's own table, with the run of each
@@ -64,12 +63,10 @@ figure, is in the [release notes](doc/releases.rst).
 ## Status
 
 Every release is signed off, each at its own commit and again from clean
-clones with empty build folders. Releases 3.0 and 4.0 with the port mends passed every
-sign-off check but the record in `make signoff` at `63da336`, with the
-project's checks passing, and their figures were recorded at `e7aaf14`. The
-whole runs with the release bars at `e7aaf14` are not yet finished, so these
-two are not yet signed off ([run record "Port mends of releases 3.0 and
-4.0"](runs/port_mends.rst)).
+clones with empty build folders. Releases 3.0 and 4.0 with the port mends were
+signed off by `make signoff SIGNOFF_FLAGS=--release` at `e7aaf14` (36 min),
+with SIGNOFF PASS and the release bars met for both and the project's checks
+passing ([run record "Port mends of releases 3.0 and 4.0"](runs/port_mends.rst)).
 Their first hand-offs were signed off by `make signoff` at `163a7d5` ([run
 record "Release 4.0"](runs/release_4_0.rst)). Releases 1.0 to 2.2 were signed
 off by `make signoff-earlier` at `f97e90c` (179 min), each with SIGNOFF PASS
@@ -120,11 +117,10 @@ Known limits:
 - with the hand-off SDC's mean clock arrival the port slacks read 26 to 111 ps better than in sign-off, and the fast SRAM view is at -55 C ([run record](runs/handoff_readback.rst))
 - the order of `test_mode` and `scan_en` is not simulated, and the bottom-row and flush latencies are not measured at 1280 x 1024 ([integration notes](doc/integration.rst))
 
-CI on a clean clone with an empty HOME passed 26 of 26 steps in 903 s at
-`d2169f2`, the commit that split the README into this file and the release
-notes, in 944 s at `7cb7c83` and in 885 s at `dc7dc3d`. The commit after it
-changes this status, the run table and a run record only
-([run record "README split"](runs/readme_split.rst)).
+CI on a clean clone with an empty HOME passed 26 of 26 steps in 799 s at
+`6b82e9a`, with the port mends, their tests and the new records in, beside the
+release run of `make signoff` ([run record "Port mends of releases 3.0 and
+4.0"](runs/port_mends.rst)).
 
 ## Tools
 

@@ -130,3 +130,4 @@ mend_signoff_1,63da336,make signoff in a clean clone: nr3d_fast and nr3d_wide SI
 mend_record,63da336,signoff run --record with the figure checks on both layouts (13 passed each; runs/signoff.csv committed at e7aaf14),0.845,0,0.041,,,
 mend_signoff_2,e7aaf14,make signoff SIGNOFF_FLAGS=--release in the same clone: nr3d_fast SIGNOFF PASS 32 passed and nr3d_wide SIGNOFF PASS 31 passed with the release bars; own checks passed (36 min),0.845,0,0.041,,0,
 ci_clean_clone_26d,6b82e9a,CI on a clean clone with an empty HOME with the port mends and their tests (26 of 26 steps 799 s beside the release run of make signoff),,,,,,
+ci_clean_clone_26e,2e1ff5c,CI on a clean clone with an empty HOME after the sign-off records (26 of 26 steps 703 s),,,,,,

@@ -119,8 +119,9 @@ Known limits:
 
 CI on a clean clone with an empty HOME passed 26 of 26 steps in 799 s at
 `6b82e9a`, with the port mends, their tests and the new records in, beside the
-release run of `make signoff` ([run record "Port mends of releases 3.0 and
-4.0"](runs/port_mends.rst)).
+release run of `make signoff`, and in 703 s at `2e1ff5c` ([run record "Port
+mends of releases 3.0 and 4.0"](runs/port_mends.rst)). The commit after it
+changes this status and the run table only.
 
 ## Tools
 

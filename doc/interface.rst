@@ -286,9 +286,8 @@ Discarded beats never set STREAM_ERR, only the mismatch itself does.
 holds a parameter set after a reset, while a parameter set is being copied,
 and while the SRAMs are handed to BIST. Within a frame, with ``out_tready``
 held at 1 and the previous-frame stream (when it is read) offered in every
-cycle, ``in_tready`` is 1 in every cycle. Releases 1.0 to 2.2, and 3.0 and
-4.0 before their port mends, keep one exception, given below, in a frame
-that starts while previous-frame beats are discarded.
+cycle, ``in_tready`` is 1 in every cycle, apart from the exception of earlier
+releases in section "Previous-frame stream".
 
 Previous-frame stream
 ~~~~~~~~~~~~~~~~~~~~~

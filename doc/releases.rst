@@ -1215,6 +1215,10 @@ Closed
   of each in their benches and the reverse of each mend planted as a sign-off
   fault (`run record "Port mends of releases 3.0 and 4.0"
   <../runs/port_mends.rst>`__)
+- the interface specification's open readings: eleven places stated exactly,
+  among them bounds on COMMIT_PENDING, ``bist_ready`` and the close of a
+  damaged frame, measured by a probe (`run record "Interface bounds, measured
+  by a probe" <../runs/interface_bounds.rst>`__)
 
 Not checked, by design
 ~~~~~~~~~~~~~~~~~~~~~~

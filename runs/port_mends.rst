@@ -206,7 +206,14 @@ Not done
 --------
 
 - Releases 1.0 to 2.2 keep both defects. Their benches and patches are
-  locked, and the mends were not carried to them.
+  locked, and the mends were not carried to them. That they have the defects
+  rests on reading their RTL, which has the same terms in ``stream_ctrl``
+  (``frame_prev_new`` and the slots withheld while ``seek_next`` is 1) and
+  ``bist_port`` (``read_any`` from ``|sram_men``). No bench run showed it
+  there.
+- The stream run counts stall cycles by the bench's frame number modulo 64
+  and does not clear a count when a frame opens. The run checks 31 frames, so
+  no two share a count, but a longer run could carry a count over.
 - The ID register does not tell a mended block from its first hand-off.
 - The stream run accepts either outcome for frame C when P1's TUSER beat is
   taken within 8 cycles of C's start, since the ports alone cannot tell which

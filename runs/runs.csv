@@ -131,3 +131,7 @@ mend_record,63da336,signoff run --record with the figure checks on both layouts 
 mend_signoff_2,e7aaf14,make signoff SIGNOFF_FLAGS=--release in the same clone: nr3d_fast SIGNOFF PASS 32 passed and nr3d_wide SIGNOFF PASS 31 passed with the release bars; own checks passed (36 min),0.845,0,0.041,,0,
 ci_clean_clone_26d,6b82e9a,CI on a clean clone with an empty HOME with the port mends and their tests (26 of 26 steps 799 s beside the release run of make signoff),,,,,,
 ci_clean_clone_26e,2e1ff5c,CI on a clean clone with an empty HOME after the sign-off records (26 of 26 steps 703 s),,,,,,
+fast_mend_partial,working copy of a0c9fa0,sign-off --only slack electrical on release 3.0's mended layout: both passed (setup +0.921 hold +0.054),0.921,0,0.054,,,
+interface_probe,a0c9fa0,probe testbench outside the tree on releases 1.0 2.2 3.0 and 4.0: COMMIT_PENDING 9 to 10 edges (20 with a second commit); bist_ready 1 and 2 edges; close (W-m)+W+L+18 cycles,,,,,,
+detail_place_rebuild,7e90144,releases 1.0 and 3.0 rebuilt after the detail placement change in the work folder and 2.0 2.1 2.2 in clones at b1d0d8d and e7aaf14: final DEF netlist and SPEF byte for byte the same,,,,,,
+mend_handoff_readback,6b82e9a,make handoff and make handoff-3.0 on the mended layouts read back: LEF against DEF 0 differences; GDS against LEF 0 faults; Liberty within 11 ps of the netlist,,,,,,

@@ -83,6 +83,8 @@ Closed since release 4.0:
 - the input stall in a frame that starts during a previous-frame discard, and
   the BIST read without an SRAM that left `bist_dout` unchanged, mended in
   releases 3.0 and 4.0 ([run record](runs/port_mends.rst))
+- the interface specification's open readings, now stated in its sections,
+  with three new bounds measured ([run record](runs/interface_bounds.rst))
 - the memory choice's departure from the plan's rule. The choice was made before
   release 4.0 was measured. Priced again from that measure
   (`wide/memory_plan.py` at `a8ff146`), two rows a macro with tail registers
@@ -120,8 +122,8 @@ Known limits:
 CI on a clean clone with an empty HOME passed 26 of 26 steps in 799 s at
 `6b82e9a`, with the port mends, their tests and the new records in, beside the
 release run of `make signoff`, and in 703 s at `2e1ff5c` ([run record "Port
-mends of releases 3.0 and 4.0"](runs/port_mends.rst)). The commit after it
-changes this status and the run table only.
+mends of releases 3.0 and 4.0"](runs/port_mends.rst)). The commits after it
+change documents, run records and the run table only.
 
 ## Tools
 

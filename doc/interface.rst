@@ -749,9 +749,10 @@ previous-frame line buffers.
    and the first frame after the test uses the new set. Functional SRAM accesses stop at least one
    cycle before the SRAMs switch to BIST, and BIST accesses start at least
    one cycle after it, as the SRAM datasheet requires.
-3. ``bist_ready`` then rises, within 8 ``pix_clk`` cycles of ``bist_en``, or
-   of the acceptance of the last output beat of the frame in progress if
-   that is later. A BIST access is taken at every rising edge at
+3. ``bist_ready`` then rises within 8 ``pix_clk`` cycles of the latest of
+   ``bist_en``, the acceptance of the last output beat of the frame in
+   progress, and the end of the close of a frame that a stream mismatch
+   damaged (section "Input stream"). A BIST access is taken at every rising edge at
    which ``bist_en`` and ``bist_ready`` are both 1 and ``bist_wen`` or
    ``bist_ren`` is 1, in releases 3.0 and 4.0 only if no access was taken at the edge
    before: there an access presented at two edges in a row is taken at the

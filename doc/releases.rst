@@ -1219,6 +1219,12 @@ Closed
   among them bounds on COMMIT_PENDING, ``bist_ready`` and the close of a
   damaged frame, measured by a probe (`run record "Interface bounds, measured
   by a probe" <../runs/interface_bounds.rst>`__)
+- the bound on ``bist_ready``, which left out a frame damaged in line 0: the
+  hand-over now counts from the latest of ``bist_en``, the last output beat
+  and the end of a damaged frame's close, measured by the same probe in 5,760
+  runs (`run record "Interface bounds, measured by a probe"
+  <../runs/interface_bounds.rst>`__, section "Hand-over after a damaged
+  frame")
 
 Not checked, by design
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -85,6 +85,8 @@ Closed since release 4.0:
   releases 3.0 and 4.0 ([run record](runs/port_mends.rst))
 - the interface specification's open readings, now stated in its sections,
   with three new bounds measured ([run record](runs/interface_bounds.rst))
+- the bound on `bist_ready` after a frame that a stream mismatch damages,
+  now counted from the end of its close as well ([run record](runs/interface_bounds.rst#hand-over-after-a-damaged-frame))
 - the memory choice's departure from the plan's rule. The choice was made before
   release 4.0 was measured. Priced again from that measure
   (`wide/memory_plan.py` at `a8ff146`), two rows a macro with tail registers

@@ -2385,51 +2385,52 @@ the SRAMs, near sign-off's model's 6.3 mW rather than the ratio method's
 Port mends (releases 3.0 and 4.0)
 ---------------------------------
 
-Two defects at the ports were found in releases 3.0 and 4.0 after their
-first hand-off. The logic behind both goes back to release 1.0. Each is
-mended in the RTL of 3.0 and 4.0 by a patch applied after the release's own
-(``fast/mend_rtl.patch``, ``wide/mend_rtl.patch``, the same change in both),
-and both releases were laid out again. Releases 1.0 to 2.2 keep both
-defects, as the interface specification says.
+Releases 3.0 and 4.0 apply ``fast/mend_rtl.patch`` or ``wide/mend_rtl.patch``
+(the same change) after their own patches. Releases 1.0 to 2.2 do not; the
+interface specification, sections "Previous-frame stream" and "SRAM BIST",
+gives both behaviours.
 
-Frame start during a discard
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Alignment during a discard
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame that started while ``seek`` was 1 still set ``frame_prev``. In its
-rows that read the previous frame ``need_prev`` was 1, and both slot kinds
-with a previous-frame beat were withheld while ``seek_next`` was 1, so no
-column slot was issued until ``seek_found``. The input skid filled and
-``in_tready`` stayed 0 for as long as the discard ran. A discard outlasts a
-frame after a late previous-frame mismatch, after an input frame closed
-early, or when FRAME_SIZE shrinks while the DMA still sends the larger
-previous frame.
+While ``seek`` is 1, ``stream_ctrl`` drops previous-frame beats without TUSER
+(``prev_drop``) until a beat with TUSER waits (``seek_found``). A frame that
+reads the previous frame (``frame_prev``) and has not yet taken its first
+previous-frame beat (``expect_first``) is misaligned, ``prev_misaligned``,
+when
 
-``prev_misaligned`` now also fires when the discard drops a beat while the
-frame has ``frame_prev`` and ``expect_first`` at 1. The frame clears
-``frame_prev`` and reads the input only, PREV_ERR is raised, and the discard
-goes on for the next frame. A discard that meets the beat with TUSER first
-aligns the frame as before, and a frame still waits while the DMA offers
-nothing, which the interface allows.
+- the first beat it takes lacks TUSER (``prev_used & expect_first &
+  ~prev_tuser``), or
+- the discard drops a beat (``frame_prev & expect_first & prev_drop``).
+
+``prev_misaligned`` clears ``frame_prev``, so the frame reads the input alone,
+none of its slots waits for a previous-frame beat, and it is output without
+blending. It raises PREV_ERR and keeps ``seek`` at 1, so the discard goes on
+for the next frame. A frame whose discard meets the beat with TUSER before
+it drops one takes that beat as its first and is blended. A frame still
+waits while the previous-frame port offers nothing, which the interface
+allows.
 
 BIST read data
 ~~~~~~~~~~~~~~
 
-``dout_load`` followed ``|read_wait``, the SRAMs that the read enabled, so a
-read with ``bist_men`` at 0 never loaded ``bist_dout``. Two flops now carry a
-taken read (``sram_ren & taken``) beside ``read`` and ``read_wait``, and
-``dout_load`` follows them. Every taken read therefore loads ``bist_dout``
-after edge t + 4, with 0 for ``bist_rsel`` 6 and 7.
+``bist_port`` carries every taken read (``sram_ren & taken``) through two
+flops, ``read_taken`` and ``read_taken_wait``, beside ``read`` and
+``read_wait`` of the SRAMs that the read enables, and ``dout_load`` follows
+``read_taken_wait``. Every taken read therefore loads ``bist_dout`` after
+edge t + 4 with the pin register that ``bist_rsel`` named at edge t, and
+with 0 for ``bist_rsel`` 6 and 7, whether or not a ``bist_men`` bit is 1.
 
-Layout
-~~~~~~
+BIST data and mask registers in release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mends add 2 flops and a few gates. Both releases were synthesized and laid
-out again by their own flows, 3.0 in release 1.1's outline and pins as before
-and 4.0 in its own outline. The first layout of 4.0 left ``u_bist.sram_bm[8]``
-at 308 fF in sign-off's extraction, over the 300 fF limit of
-``sg13g2_sdfrbpq_1``. The 128 BIST data and mask registers drive wires of a
-millimetre or more to the six SRAMs. On the seven of them nearest the limit
-the estimate on global routes read 146 to 223 fF against 241 to 273 fF in the
-flow's extraction, so the repairs never saw them. The wide settings now name
-them as double-drive flops (600 fF), which the detail placement stage sizes
-before its repairs.
+The 128 BIST data and mask registers (``u_bist.sram_din`` and
+``u_bist.sram_bm``) of release 4.0 are double-drive flops, whose limit is
+600 fF against the single-drive flop's 300 fF. Each drives a wire of a
+millimetre or more to the six SRAMs. On these nets the estimate on global
+routes, which the flow's repairs work from, reads well under the extraction
+(0.56 to 0.92 of the flow's extraction on the nets nearest the limit, run
+record "Port mends of releases 3.0 and 4.0"), so the repairs cannot be
+trusted to keep a single-drive flop within its limit. The wide settings name
+them (``strong_registers`` in ``flow/wide.tcl``), and the detail placement
+stage sizes them before its repairs.

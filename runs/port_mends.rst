@@ -6,8 +6,26 @@ first hand-off, and both come from logic that every release shares. A frame
 that started while previous-frame beats were discarded held ``in_tready`` at 0
 inside the frame until the discard found a beat with TUSER, and a BIST read
 with every ``bist_men`` bit at 0 left ``bist_dout`` unchanged. The design
-specification, section "Port mends (releases 3.0 and 4.0)", gives the cause
-and the change in the RTL. This record keeps the runs.
+specification, section "Port mends (releases 3.0 and 4.0)", gives the logic
+as it now is. This record keeps the cause and the runs.
+
+Cause
+-----
+
+- Frame start during a discard. A frame that started while ``seek`` was 1
+  still set ``frame_prev``. In its rows that read the previous frame
+  ``need_prev`` was 1, and both slot kinds with a previous-frame beat were
+  withheld while ``seek_next`` was 1, so no column slot was issued until
+  ``seek_found``. The input skid filled and ``in_tready`` stayed 0 for as
+  long as the discard ran. A discard outlasts a frame after a late
+  previous-frame mismatch, after an input frame closed early, or when
+  FRAME_SIZE shrinks while the DMA still sends the larger previous frame.
+  The mend adds the term ``frame_prev & expect_first & prev_drop`` to
+  ``prev_misaligned``.
+- BIST read data. ``dout_load`` followed ``|read_wait``, the SRAMs that the
+  read enabled, so a read with every ``bist_men`` bit at 0 never loaded
+  ``bist_dout``. The mend carries every taken read through two flops of its
+  own to ``dout_load``.
 
 Tests before and after
 ----------------------
@@ -80,8 +98,9 @@ sign-off's 308 fF. Over the 796 nets that the estimate put above 100 fF,
 the flow's extraction read a median 1.05 times the estimate. The nine nets
 that the extraction put within 20% of their driver's limit were seven BIST
 data and mask registers, the scan output gate of chain 1 and one buffer, and
-there the estimate read 0.56 to 0.92 of the extraction. The repairs work on
-the estimate, so they never saw these nets. The 128 BIST data
+there the estimate read 0.56 to 0.92 of the extraction (146 to 223 fF against
+241 to 273 fF on the seven BIST nets). The repairs work on the estimate, so
+they never saw these nets. The 128 BIST data
 and mask registers now take the double-drive flop, whose limit is 600 fF
 (``strong_registers`` in ``flow/wide.tcl``, sized by the detail placement
 stage before its repairs).

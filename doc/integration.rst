@@ -885,8 +885,8 @@ What the controller must allow for:
 - A frame ends with its last output beat, with the end of its close after a
   stream mismatch (within 2W + L + 24 cycles of the mismatching beat with
   ``out_tready`` at 1 and the previous-frame stream offered in every cycle),
-  or with a pixel reset. If the video source stops in the middle of a frame, ``bist_ready``
-  stays low until one of these happens.
+  or with a pixel reset. If the video source stops in the middle of a frame,
+  ``bist_ready`` stays low until one of these happens.
 - ``bist_ready`` is low while ``pix_rst_n`` is asserted.
 - No frame starts while ``bist_en`` is high. After ``bist_en`` falls the
   filter has its SRAMs back two cycles later, and the next frame reads no row

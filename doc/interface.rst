@@ -752,8 +752,8 @@ previous-frame line buffers.
 3. ``bist_ready`` then rises within 8 ``pix_clk`` cycles of the latest of
    ``bist_en``, the acceptance of the last output beat of the frame in
    progress, and the end of the close of a frame that a stream mismatch
-   damaged (section "Input stream"). A BIST access is taken at every rising edge at
-   which ``bist_en`` and ``bist_ready`` are both 1 and ``bist_wen`` or
+   damaged (section "Input stream"). A BIST access is taken at every rising
+   edge at which ``bist_en`` and ``bist_ready`` are both 1 and ``bist_wen`` or
    ``bist_ren`` is 1, in releases 3.0 and 4.0 only if no access was taken at the edge
    before: there an access presented at two edges in a row is taken at the
    first only, so the controller presents one access every other cycle, or

@@ -64,19 +64,19 @@ the close still uses the line buffers. The step now counts from the latest
 of ``bist_en``, the last output beat and the end of the close.
 
 The same probe, with one more test added and still kept outside the tree,
-ran at ``c1b48d6`` on releases 1.0, 2.2, and 3.0 and 4.0 with the port mends,
-each at window widths 3 and 7. Each run sets FRAME_SIZE W x 6, offers one
-frame whose TLAST is flipped at (m, r), and raises ``bist_en`` so that it is
-first sampled 5 edges before, at, 3 edges after or 2W edges after the edge
-that accepts that beat (never before the edge that accepts the frame's second
-beat), with or
-without further input beats after it. ``out_tready`` is 1 and the
-previous-frame stream is offered in every cycle. W is 8, 10 and 64 at width
-3 and 8, 10 and 20 at width 7, TEMPORAL_EN 0 and 1, r is 0, 1, 2 and 5, and m
-is 0, 3, W/2 and W - 1, except m = 0 in line 0, where the flipped beat is the
-frame's first, which is not checked. The end of the close is taken as the
-first edge at which ``stream_ctrl`` is idle with its pipeline drained
-(``bist_allow``), the edge at which a new frame could start.
+ran at ``c1b48d6`` on releases 1.0, 2.2, and 3.0 and 4.0 with the port
+mends, each at window widths 3 and 7. Each run sets FRAME_SIZE W x 6, offers
+one frame whose TLAST is flipped at (m, r), and raises ``bist_en`` so that
+it is first sampled 5 edges before, at, 3 edges after or 2W edges after the
+edge that accepts that beat (never before the edge that accepts the frame's
+second beat), with or without further input beats after it. ``out_tready``
+is 1 and the previous-frame stream is offered in every cycle. W is 8, 10 and
+64 at width 3 and 8, 10 and 20 at width 7, TEMPORAL_EN 0 and 1, r is 0, 1, 2
+and 5, and m is 0, 3, W/2 and W - 1, except m = 0 in line 0, where the
+flipped beat is the frame's first, which is not checked. The end of the
+close is taken as the first edge at which ``stream_ctrl`` is idle with its
+pipeline drained (``bist_allow``), the edge at which a new frame could
+start.
 
 .. list-table:: 5,760 runs, every release and width alike
    :header-rows: 1

@@ -136,3 +136,4 @@ interface_probe,a0c9fa0,probe testbench outside the tree on releases 1.0 2.2 3.0
 detail_place_rebuild,7e90144,releases 1.0 and 3.0 rebuilt after the detail placement change in the work folder and 2.0 2.1 2.2 in clones at b1d0d8d and e7aaf14: final DEF netlist and SPEF byte for byte the same,,,,,,
 mend_handoff_readback,6b82e9a,make handoff and make handoff-3.0 on the mended layouts read back: LEF against DEF 0 differences; GDS against LEF 0 faults; Liberty within 11 ps of the netlist,,,,,,
 interface_probe_handover,c1b48d6,probe testbench outside the tree on releases 1.0 2.2 3.0 and 4.0 at widths 3 and 7 (5760 runs): bist_ready 0 to 1 edges after the latest of bist_en the last output beat and the end of a damaged frame's close; close 14 to 148 cycles at least 6 inside 2W+L+24,,,,,,
+ci_clean_clone_26f,0239dd1,CI on a clean clone with an empty HOME after the bist_ready bound and the port mends section were restated (26 of 26 steps 682 s),,,,,,

@@ -64,6 +64,26 @@ define EQUIV_RECIPE
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
 endef
 
+# PICTURES, GDS AND CLOCK SKEW IN THE OPEN TOOLS
+# The layout's database cannot be read by OpenROAD, so the pictures and the
+# skew check read the DEF (and SPEF) there; KLayout writes and reads the GDS.
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+# script; the settings come from the environment
+PICTURE_RUN = $(OPENROAD) -no_init -no_splash -exit $(1)
+# script, in a session with the viewer, since select needs it
+VIEWER_PICTURE_RUN = $(OPENROAD) -gui -no_init -no_splash $(1)
+# script, one thread
+SKEW_RUN = $(OPENROAD) -no_init -no_splash -threads 1 -exit $(1)
+
+# technology, DEF, LEF files, cell GDS files, output
+GDS_WRITE = $(KLAYOUT) -zz -r flow/gds.py -rd tech=$(1) -rd design=$(2) \
+	  -rd lefs="$(3)" -rd cells="$(4)" -rd output=$(5)
+# layer map, GDS, top cell, report
+GDS_LAYER_CHECK = $(KLAYOUT) -zz -r flow/handoff_gds.py -rd layers=$(1) -rd design=$(2) \
+	  -rd top=$(3) -rd report=$(4)
+
 # HAND-OFF READ-BACK
 # The abstract, then each timing view in a dummy top and the netlist with its
 # SPEF under every hand-off SDC of its corner, one session each. The dummy top

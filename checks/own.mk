@@ -109,7 +109,6 @@ SKEW_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.l
 	$(KIT_REF)/sg13g2_sram/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
 SKEW_RC_SETUP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 SKEW_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-OPENROAD ?= openroad
 
 # report folder, runs (mode-corner), skew limit, slew limit, constraint folder
 # One timer session for each mode and corner, four at a time.
@@ -123,7 +122,7 @@ define skew_runs
 	  SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF) SKEW_LEFS="$(SKEW_LEFS)" SKEW_LIBS="$$libs" \
 	  SKEW_RC_SETUP=$(SKEW_RC_SETUP) SKEW_RCX_RULES=$(SKEW_RCX_RULES) SKEW_REPORTS=$(1)/$$run \
 	  SKEW_LIMIT_NS=$(3) SKEW_SLEW_LIMIT_NS=$(4) \
-	  $(OPENROAD) -no_init -no_splash -threads 1 -exit checks/clock_skew.tcl > $(1)/$$run.log 2>&1 & \
+	  $(call SKEW_RUN,checks/clock_skew.tcl) > $(1)/$$run.log 2>&1 & \
 	done; \
 	wait
 	@for run in $(2); do \

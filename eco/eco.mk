@@ -47,13 +47,12 @@ $(ECO_BENCH_DIR)/bench.f: $(ECO_SRC)/stamp eco/eco.mk
 	  $(ECO_BENCH_SOURCES) > $@
 
 $(ECO_BENCH_DIR)/obj/bench: $(ECO_BENCH_DIR)/bench.f
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(ECO_BENCH_DIR)/obj -o bench -f $< \
-	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(ECO_BENCH_DIR)/build.log; exit 1; }
+	$(call BENCH_BUILD,$<,$(ECO_BENCH_DIR)/obj,$(ECO_BENCH_DIR)/build.log)
 
 .PHONY: eco-bench eco-bench-sim
 eco-bench: $(ECO_BENCH_DIR)/obj/bench
-	@mkdir -p $(ECO_BENCH_DIR)/verilator
-	BENCH_DESIGN=$(ECO_DESIGN) tb/run_bench.sh $(ECO_BENCH_DIR)/verilator $(BENCH_JOBS) $(ECO_BENCH_DIR)/obj/bench
+	@mkdir -p $(ECO_BENCH_DIR)/compiled
+	BENCH_DESIGN=$(ECO_DESIGN) tb/run_bench.sh $(ECO_BENCH_DIR)/compiled $(BENCH_JOBS) $(ECO_BENCH_DIR)/obj/bench
 
 eco-bench-sim: $(ECO_BENCH_DIR)/bench.f
 	@mkdir -p $(ECO_BENCH_DIR)/sim
@@ -102,8 +101,7 @@ $(ECO_DIR)/finish.odb: $(ECO_DIR)/finish.sum
 	  $(call STAGE_RUN,finish,flow/finish.tcl,$(ECO_DIR)/logs)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/finish.odb flow/gds.py
-	$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd design=$(ECO_DIR)/final.def \
-	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" -rd cells="$(STDCELL_GDS) $(SRAM_GDS)" -rd output=$@
+	$(call GDS_WRITE,$(PLATFORM_DIR)/sg13g2.lyt,$(ECO_DIR)/final.def,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF),$(STDCELL_GDS) $(SRAM_GDS),$@)
 
 .PHONY: eco eco-final
 eco: $(ECO_DIR)/eco.odb
@@ -141,4 +139,4 @@ ECO_PICTURE_AREA := 1100 840 1660 1140
 
 runs/eco1_cells.png: $(ECO_DIR)/final.gds flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE=$@ PICTURE_AREA="$(ECO_PICTURE_AREA)" \
-	  $(OPENROAD) -gui -no_init -no_splash flow/eco_picture.tcl
+	  $(call VIEWER_PICTURE_RUN,flow/eco_picture.tcl)

@@ -35,13 +35,12 @@ $(ECO2_BENCH_DIR)/bench.f: $(ECO2_SRC)/stamp eco2/eco2.mk
 	  $(ECO2_SRC)/tb/nr3d_tb.sv > $@
 
 $(ECO2_BENCH_DIR)/obj/bench: $(ECO2_BENCH_DIR)/bench.f
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(ECO2_BENCH_DIR)/obj -o bench -f $< \
-	  > $(ECO2_BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(ECO2_BENCH_DIR)/build.log; exit 1; }
+	$(call BENCH_BUILD,$<,$(ECO2_BENCH_DIR)/obj,$(ECO2_BENCH_DIR)/build.log)
 
 .PHONY: eco2-bench eco2-bench-sim
 eco2-bench: $(ECO2_BENCH_DIR)/obj/bench
-	@mkdir -p $(ECO2_BENCH_DIR)/verilator
-	BENCH_DESIGN=$(ECO2_DESIGN) tb/run_bench.sh $(ECO2_BENCH_DIR)/verilator $(BENCH_JOBS) $(ECO2_BENCH_DIR)/obj/bench
+	@mkdir -p $(ECO2_BENCH_DIR)/compiled
+	BENCH_DESIGN=$(ECO2_DESIGN) tb/run_bench.sh $(ECO2_BENCH_DIR)/compiled $(BENCH_JOBS) $(ECO2_BENCH_DIR)/obj/bench
 
 eco2-bench-sim: $(ECO2_BENCH_DIR)/bench.f
 	@mkdir -p $(ECO2_BENCH_DIR)/sim
@@ -89,8 +88,7 @@ $(ECO2_DIR)/finish.odb: $(ECO2_DIR)/finish.sum
 	  $(call STAGE_RUN,finish,flow/finish.tcl,$(ECO2_DIR)/logs)
 
 $(ECO2_DIR)/final.gds: $(ECO2_DIR)/finish.odb flow/gds.py
-	$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd design=$(ECO2_DIR)/final.def \
-	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" -rd cells="$(STDCELL_GDS) $(SRAM_GDS)" -rd output=$@
+	$(call GDS_WRITE,$(PLATFORM_DIR)/sg13g2.lyt,$(ECO2_DIR)/final.def,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF),$(STDCELL_GDS) $(SRAM_GDS),$@)
 
 # Release 2.1's layout is the start: the targets build it first.
 .PHONY: eco2 eco2-final
@@ -120,7 +118,7 @@ ECO2_PICTURE_AREA := 1010 890 1450 1030
 
 runs/eco2_cells.png: $(ECO2_DIR)/final.gds flow/eco2_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_DIR)/final.def PICTURE=$@ PICTURE_AREA="$(ECO2_PICTURE_AREA)" \
-	  PICTURE_CHANGES=$(ECO2_DIR)/reports/eco/changed.txt $(OPENROAD) -gui -no_init -no_splash flow/eco2_picture.tcl
+	  PICTURE_CHANGES=$(ECO2_DIR)/reports/eco/changed.txt $(call VIEWER_PICTURE_RUN,flow/eco2_picture.tcl)
 
 # The whole routed block. The congestion map of the picture script is a new
 # global route of the netlist, which says nothing of an ECO, so it stays in

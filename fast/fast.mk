@@ -43,13 +43,12 @@ $(FAST_BENCH_DIR)/bench.f: $(FAST_SRC)/stamp fast/fast.mk
 	  $(FAST_SRC)/tb/nr3d_tb.sv > $@
 
 $(FAST_BENCH_DIR)/obj/bench: $(FAST_BENCH_DIR)/bench.f
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(FAST_BENCH_DIR)/obj -o bench -f $< \
-	  > $(FAST_BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(FAST_BENCH_DIR)/build.log; exit 1; }
+	$(call BENCH_BUILD,$<,$(FAST_BENCH_DIR)/obj,$(FAST_BENCH_DIR)/build.log)
 
 .PHONY: fast-bench fast-bench-sim
 fast-bench: $(FAST_BENCH_DIR)/obj/bench
-	@mkdir -p $(FAST_BENCH_DIR)/verilator
-	BENCH_DESIGN=$(FAST_DESIGN) tb/run_bench.sh $(FAST_BENCH_DIR)/verilator $(BENCH_JOBS) $(FAST_BENCH_DIR)/obj/bench
+	@mkdir -p $(FAST_BENCH_DIR)/compiled
+	BENCH_DESIGN=$(FAST_DESIGN) tb/run_bench.sh $(FAST_BENCH_DIR)/compiled $(BENCH_JOBS) $(FAST_BENCH_DIR)/obj/bench
 
 fast-bench-sim: $(FAST_BENCH_DIR)/bench.f
 	@mkdir -p $(FAST_BENCH_DIR)/sim

@@ -103,19 +103,15 @@ final: $(FLOW_DIR)/final.gds
 # GDS
 STDCELL_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds
-KLAYOUT ?= klayout
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/finish.odb flow/gds.py
-	$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd design=$(FLOW_DIR)/final.def \
-	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" -rd cells="$(STDCELL_GDS) $(SRAM_GDS)" -rd output=$@
+	$(call GDS_WRITE,$(PLATFORM_DIR)/sg13g2.lyt,$(FLOW_DIR)/final.def,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF),$(STDCELL_GDS) $(SRAM_GDS),$@)
 
 # PICTURE
-OPENROAD ?= openroad
-
 # picture, layout folder, script, further settings
 define picture_run
 	@mkdir -p $(2)/reports/picture
-	QT_QPA_PLATFORM=offscreen PICTURE=$(1) $(4) $(OPENROAD) -no_init -no_splash -exit flow/$(3).tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(1) $(4) $(call PICTURE_RUN,flow/$(3).tcl)
 endef
 
 runs/placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
@@ -219,8 +215,7 @@ handoff:
 	$(call handoff_views,slow,$(STDCELL_SLOW_LIB),$(SRAM_SLOW_LIB))
 	$(call handoff_views,fast,$(STDCELL_FAST_LIB),$(SRAM_FAST_LIB))
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	$(KLAYOUT) -zz -r flow/handoff_gds.py -rd layers=$(KIT_LAYERS) -rd design=$(HANDOFF_DIR)/$(DESIGN).gds \
-	  -rd top=$(DESIGN) -rd report=$(HANDOFF_REPORTS)/gds_layers.rpt \
+	$(call GDS_LAYER_CHECK,$(KIT_LAYERS),$(HANDOFF_DIR)/$(DESIGN).gds,$(DESIGN),$(HANDOFF_REPORTS)/gds_layers.rpt) \
 	  || { rm -f $(HANDOFF_DIR)/$(DESIGN).gds; exit 1; }
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef

@@ -31,13 +31,12 @@ $(LOWPOWER_BENCH_DIR)/bench.f: $(LOWPOWER_SRC)/stamp lowpower/lowpower.mk
 	  $(LOWPOWER_SRC)/tb/nr3d_tb.sv > $@
 
 $(LOWPOWER_BENCH_DIR)/obj/bench: $(LOWPOWER_BENCH_DIR)/bench.f
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(LOWPOWER_BENCH_DIR)/obj -o bench -f $< \
-	  > $(LOWPOWER_BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(LOWPOWER_BENCH_DIR)/build.log; exit 1; }
+	$(call BENCH_BUILD,$<,$(LOWPOWER_BENCH_DIR)/obj,$(LOWPOWER_BENCH_DIR)/build.log)
 
 .PHONY: lowpower-bench lowpower-bench-sim
 lowpower-bench: $(LOWPOWER_BENCH_DIR)/obj/bench
-	@mkdir -p $(LOWPOWER_BENCH_DIR)/verilator
-	BENCH_DESIGN=$(LOWPOWER_DESIGN) tb/run_bench.sh $(LOWPOWER_BENCH_DIR)/verilator $(BENCH_JOBS) \
+	@mkdir -p $(LOWPOWER_BENCH_DIR)/compiled
+	BENCH_DESIGN=$(LOWPOWER_DESIGN) tb/run_bench.sh $(LOWPOWER_BENCH_DIR)/compiled $(BENCH_JOBS) \
 	  $(LOWPOWER_BENCH_DIR)/obj/bench
 
 lowpower-bench-sim: $(LOWPOWER_BENCH_DIR)/bench.f

@@ -4,7 +4,6 @@ BENCH_TOP := nr3d_tb
 BENCH_SOURCES := tb/nr3d_tb.sv
 BENCH_CASES := tests/cases/cases.svh tests/cases/cases.hex tests/cases/pixels.hex
 BENCH_JOBS ?= 4
-VERILATOR ?= verilator
 
 ifndef RTL_SOURCES
 RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -22,21 +21,17 @@ $(BENCH_DIR)/bench.f: design.json tb/tb.mk
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' +define+FUNCTIONAL +incdir+tests/cases $(RTL_SOURCES) $(BENCH_KIT_MODELS) $(BENCH_SOURCES) > $@
 
-# VERILATOR BUILD
-# Built as sign-off builds it, with unique initial values so that a run can start from a random state.
-BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	--top-module $(BENCH_TOP) -j $(BENCH_JOBS)
+# COMPILED BENCH
+# Built as sign-off builds it (BENCH_BUILD in tools/sim.mk).
 
 $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/bench.f $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CASES)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench -f $(BENCH_DIR)/bench.f \
-	  > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+	$(call BENCH_BUILD,$(BENCH_DIR)/bench.f,$(BENCH_DIR)/obj,$(BENCH_DIR)/build.log)
 
 # RUNS
 .PHONY: bench bench-sim bench-widths cases
 bench: $(BENCH_DIR)/obj/bench
-	@mkdir -p $(BENCH_DIR)/verilator
-	tb/run_bench.sh $(BENCH_DIR)/verilator $(BENCH_JOBS) $(BENCH_DIR)/obj/bench
+	@mkdir -p $(BENCH_DIR)/compiled
+	tb/run_bench.sh $(BENCH_DIR)/compiled $(BENCH_JOBS) $(BENCH_DIR)/obj/bench
 
 bench-sim: $(BENCH_DIR)/bench.f
 	@mkdir -p $(BENCH_DIR)/sim
@@ -59,8 +54,7 @@ $(BENCH_DIR)/width%/bench.f: $(BENCH_DIR)/bench.f
 	echo '+define+BENCH_WINDOW_WIDTH=$*' >> $@
 
 $(BENCH_DIR)/width%/obj/bench: $(BENCH_DIR)/width%/bench.f $(BENCH_DIR)/width%/cases/cases.svh $(RTL_SOURCES) $(BENCH_SOURCES)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/width$*/obj -o bench -f $< \
-	  > $(BENCH_DIR)/width$*/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/width$*/build.log; exit 1; }
+	$(call BENCH_BUILD,$<,$(BENCH_DIR)/width$*/obj,$(BENCH_DIR)/width$*/build.log)
 
 bench-widths: $(foreach width,$(BENCH_WIDTHS),$(BENCH_DIR)/width$(width)/obj/bench)
 	@for width in $(BENCH_WIDTHS); do \

@@ -46,13 +46,12 @@ $(WIDE_BENCH_DIR)/bench.f: $(WIDE_SRC)/stamp wide/wide.mk
 	  $(WIDE_SRC)/tb/nr3d_tb.sv > $@
 
 $(WIDE_BENCH_DIR)/obj/bench: $(WIDE_BENCH_DIR)/bench.f $(WIDE_CASES)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --Mdir $(WIDE_BENCH_DIR)/obj -o bench -f $< \
-	  > $(WIDE_BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(WIDE_BENCH_DIR)/build.log; exit 1; }
+	$(call BENCH_BUILD,$<,$(WIDE_BENCH_DIR)/obj,$(WIDE_BENCH_DIR)/build.log)
 
 .PHONY: wide-bench wide-bench-sim
 wide-bench: $(WIDE_BENCH_DIR)/obj/bench
-	@mkdir -p $(WIDE_BENCH_DIR)/verilator
-	BENCH_DESIGN=$(WIDE_DESIGN) tb/run_bench.sh $(WIDE_BENCH_DIR)/verilator $(BENCH_JOBS) $(WIDE_BENCH_DIR)/obj/bench
+	@mkdir -p $(WIDE_BENCH_DIR)/compiled
+	BENCH_DESIGN=$(WIDE_DESIGN) tb/run_bench.sh $(WIDE_BENCH_DIR)/compiled $(BENCH_JOBS) $(WIDE_BENCH_DIR)/obj/bench
 
 wide-bench-sim: $(WIDE_BENCH_DIR)/bench.f
 	@mkdir -p $(WIDE_BENCH_DIR)/sim

@@ -6,13 +6,9 @@ UNIT_SRC ?= $(LOWPOWER_SRC)
 UNIT_BENCHES := row_store
 UNIT_SOURCES = $(addprefix $(UNIT_SRC)/,$(RTL_SOURCES))
 
-UNIT_VERILATOR_FLAGS = $(subst --top-module $(BENCH_TOP),,$(BENCH_VERILATOR_FLAGS))
-
 $(UNIT_DIR)/%/obj/bench: tests/unit/%_tb.sv tests/unit/unit.mk $(UNIT_SRC)/stamp $(UNIT_SOURCES)
 	@mkdir -p $(UNIT_DIR)/$*
-	$(VERILATOR) $(UNIT_VERILATOR_FLAGS) --top-module $*_tb --Mdir $(UNIT_DIR)/$*/obj -o bench \
-	  +define+FUNCTIONAL $(UNIT_SOURCES) $(BENCH_KIT_MODELS) $< \
-	  > $(UNIT_DIR)/$*/build.log 2>&1 || { grep -m 20 '%Error' $(UNIT_DIR)/$*/build.log; exit 1; }
+	$(call UNIT_BUILD,$*_tb,$(UNIT_DIR)/$*/obj,$(UNIT_DIR)/$*/build.log,+define+FUNCTIONAL $(UNIT_SOURCES) $(BENCH_KIT_MODELS) $<)
 
 # RUNS
 # A bench passes when it exits 0 within two minutes with PASS as its verdict and no error. Each
@@ -27,10 +23,10 @@ lowpower-unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/obj/bench)
 	    log=$(UNIT_DIR)/$$bench/run.seed$$seed.log; \
 	    timeout 120 $(UNIT_DIR)/$$bench/obj/bench +seed=$$seed > $$log 2>&1; \
 	    status=$$?; \
-	    if [ $$status -eq 0 ] && grep -q "^PASS $$bench" $$log && ! grep -q -e '^FAIL' -e '%Error' $$log; then \
+	    if [ $$status -eq 0 ] && grep -q "^PASS $$bench" $$log && ! grep -q -e '^FAIL' -e '$(BENCH_ERROR_MARK)' $$log; then \
 	      echo "PASS $$bench seed $$seed"; \
 	    else \
-	      echo "FAIL $$bench seed $$seed: exit $$status, $$(grep -m 1 -e '^ERROR' -e '^FAIL' -e '%Error' $$log)"; \
+	      echo "FAIL $$bench seed $$seed: exit $$status, $$(grep -m 1 -e '^ERROR' -e '^FAIL' -e '$(BENCH_ERROR_MARK)' $$log)"; \
 	      failed=1; \
 	    fi; \
 	  done; \

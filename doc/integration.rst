@@ -521,7 +521,7 @@ Outline, pins and SRAMs
 
 The outline is 2,302.08 x 1,183.14 um with the long side east-west, and the
 core is 2,261.76 x 1,137.78 um with its lower left corner at (20.16, 22.68).
-We read the pins and the SRAM positions once from the DEF of the layout of
+The pins and the SRAM positions were read once from the DEF of the layout of
 ``d7db1ee``, which is the DEF of whole sign-off run 3. Coordinates are pin
 centres in um from the lower left corner of the outline. Every signal pin is
 0.2 um wide and 0.72 um deep, on the edge of the outline.
@@ -777,7 +777,7 @@ its own TopMetal1 off the block.
 
 The chip feeds the block from its own TopMetal2 straps, running east-west
 across it, with TopVia2 at every crossing of a TopMetal1 strap of the same
-net. We ask for at least four VDD and four VSS straps across the height, no
+net. The block needs at least four VDD and four VSS straps across the height, no
 more than 300 um apart. The static drop of whole sign-off run 3 assumed
 exactly such a feed, with ideal supplies at the crossings:
 

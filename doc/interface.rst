@@ -677,7 +677,7 @@ is 1.
 Release timing
 ~~~~~~~~~~~~~~
 
-We count the edges of a reset's own clock from its release: edge n is the
+The edges of a reset's own clock are counted from its release: edge n is the
 n-th rising edge at which the reset input is 1. The synchronizer holds the
 logic in reset over edges 1 and 2, so the logic behind it acts first at edge
 3. The table gives the edge at which each output that can move first after a

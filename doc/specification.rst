@@ -6,13 +6,13 @@ of the camera SoC's image signal processor. It sits between color conversion
 and the scaler and encoder. Every pixel of an 8-bit YCbCr 4:2:2 stream is
 replaced by a range and space weighted average over a window of 5 rows, its
 luma is sharpened, and the result is blended with the recursively filtered
-previous frame, which the frame-store DMA returns one frame later. We harden
-the block flat on IHP SG13G2 at the 108 MHz pixel clock, with about 32,000
+previous frame, which the frame-store DMA returns one frame later. The block
+is hardened flat on IHP SG13G2 at the 108 MHz pixel clock, with about 32,000
 cells and six RM_IHPSG13_1P_1024x32_c2_bm_bist SRAMs.
 
 The ports, the registers and the exact arithmetic are given in the interface
-specification, which wins wherever the two documents differ. Here we describe
-the structure behind them and derive the floorplan and the budgets that the
+specification, which wins wherever the two documents differ. This document
+describes the structure behind them and derives the floorplan and the budgets that the
 layout is held to.
 
 Names
@@ -121,7 +121,7 @@ frames offered back to back run at W*H / (W*H + 2W + L + 16).
 
 The sensor's VESA timing (1,688 x 1,066 clocks a frame) leaves 42 blank lines,
 or 42 x 1,688 = 70,896 cycles, so the flush of a 1280 x 1024 frame takes under
-4% of the vertical blanking. We keep the flush between frames because
+4% of the vertical blanking. The flush stays between frames because
 overlapping it with the next frame would need two parameter sets, selected by
 a frame tag in every stage.
 
@@ -336,7 +336,7 @@ The figures come from the SRAM's slow-corner Liberty view (1.08 V, 125 C).
 
    * - Item
      - ns
-   * - Clock to A_DOUT at the slow corner, at our loads
+   * - Clock to A_DOUT at the slow corner, at the block's loads
      - 7.25 to 7.45
    * - Worst case with the 5% derate, 7.45 x 1.05
      - 7.82
@@ -417,7 +417,7 @@ Clocks, resets and scan
 
 pix_clk has one tree from the north edge, with the six SRAM clock pins
 balanced with the registers. The skew within pix_clk is held to 0.6 ns or
-less, measured by our own script. cfg_clk clocks only the register file and
+less, measured by the project's own script. cfg_clk clocks only the register file and
 its synchronizers near the north pins. The kit's fanout limit of 8 binds the
 clock tree too, so some 5,800 sinks (registers, gates and SRAMs) need at least
 five levels (8^4 = 4,096 is too few). As built, each SRAM hangs on free
@@ -499,7 +499,7 @@ filled in here from the flow's run record.
      - 2.800
 
 At 2:1 with the long side east-west, the height is sqrt(2.800 / 2) = 1.183 mm.
-We round to a core of 2,360 x 1,180 um (2.785 mm2, giving 1.512 / 2.785 =
+Rounded, the core is 2,360 x 1,180 um (2.785 mm2, giving 1.512 / 2.785 =
 54.3%), which is 312 rows of 3.78 um. A margin of 20 um on each side for the
 pins and their routes gives a die of about 2,400 x 1,220 um.
 
@@ -763,7 +763,7 @@ the total is an estimate. It means about 50 mA on each rail.
      - 36
 
 The mean logic density is 20.5 mA (registers, tree and logic) over the
-1.74 mm2 logic region, and we take three times that for the dense tap array.
+1.74 mm2 logic region, and three times that is taken for the dense tap array.
 TopMetal1 straps are assumed 75.6 um (20 rows) apart. The estimated drop is
 far inside the limit, so the grid is set by current density, by the SRAM pins
 and by routing room rather than by static drop.
@@ -959,8 +959,8 @@ existed. The derivative's cells fill 68.4% of a core that is 20.6% smaller.
 Synthesis of the patched copy gives 32,456 cells with the six SRAMs, 1,443
 more than release 1.0's netlist of 31,013. ECO 1 added only 44 cells to the
 routed database, so most of the difference comes from synthesis mapping the
-changed filter afresh, not from the bypass logic itself. We have not broken
-it down further. The sizes above use the synthesized figure.
+changed filter afresh, not from the bypass logic itself. It has not been
+broken down further. The sizes above use the synthesized figure.
 
 Placement
 ~~~~~~~~~
@@ -1063,7 +1063,7 @@ about 765 tracks are usable, against about 1,215 in release 1.0. The nets
 that must cross the mouth are about 640: the window's pixels to the taps
 (240), the previous frame's read data and window (160), the BIST inputs to
 and read-back from SRAMs 0 to 3 (about 210) and control (about 30). That is
-84% of the usable tracks, before the channel's own traffic. We accept it
+84% of the usable tracks, before the channel's own traffic. It is accepted
 only with the global route of the first layout as evidence: no overflow on
 any layer, and the tightest area at (403, 504) um, inside the channel, at
 90% of what detailed routing can fill (``make compact-congestion``; release

@@ -2,7 +2,7 @@ Cascade write-address assertion
 ===============================
 
 Design review DR-3 asked for an assertion on the write address of the SRAM
-cascades. We added it to ``nr3d`` (commit ``34d34af``) as simulation-only
+cascades. It was added to ``nr3d`` (commit ``34d34af``) as simulation-only
 code. In every cycle in which a cascade writes (A_MEN and A_WEN high, BIST
 off), it requires that the front end takes a column slot in that cycle, that
 the column is odd, and that the address is the column's pair, column / 2.
@@ -24,7 +24,7 @@ no write was checked fails.
 Where the check sits
 --------------------
 
-We first wrote the check as a bench file bound to ``line_buffer``. It ran in
+The check was first written as a bench file bound to ``line_buffer``. It ran in
 both simulators, and the netlists have no ``line_buffer`` to bind to. The
 sign-off's design check refuses a bind in the bench, though::
 
@@ -36,8 +36,8 @@ its own enable does not count columns. The check therefore sits in ``nr3d``,
 where both cascades' commands, the slot enable and the width meet, inside
 ``ifndef SYNTHESIS``. The sign-off design check passes it (14 of 14 items).
 
-We synthesized the RTL with the check, using the project's synthesis script,
-into a folder of our own. The netlist is byte-identical to the flow's
+The RTL with the check was synthesized by the project's synthesis script
+into a folder of its own. The netlist is byte-identical to the flow's
 synthesized netlist, which was built from the same sources without the check
 (31,013 cells, 6 macros). With the guard renamed so that synthesis read the
 check, the netlist was still identical, because nothing reads the check's
@@ -135,7 +135,7 @@ fails, and the assertion fires 842 times, ahead of the bit-exact comparison::
   BENCH FAIL in stalls with 6 errors
   FIGURE cascade_writes_checked 10944
 
-To see the count's own check fail, we tied the check's write condition to 0
+To see the count's own check fail, the check's write condition was tied to 0
 in a copy. The run fails in both simulators, and every run fails in
 sign-off's bench check::
 

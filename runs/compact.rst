@@ -49,7 +49,7 @@ Runs that decided the floorplan
 -------------------------------
 
 One floorplan was built, and it met every target at the first attempt, so
-no second or third was needed. We judged it at placement and at global
+no second or third was needed. It was judged at placement and at global
 route before detailed routing.
 
 .. list-table:: First floorplan, stage by stage (flow reports, slow setup and fast hold)

@@ -1,5 +1,5 @@
 Early sign-off of the constraints
-================================
+=================================
 
 These runs held ``constraints/nr3d_func.sdc`` and ``constraints/nr3d_shift.sdc``
 to the specification's limits with ``signoff run --early``, first on a
@@ -18,15 +18,16 @@ both modes::
   fail paths: 4 of 20 exceptions match no path in any mode
 
 The timer that reads Verilog takes the escaped bracket, but the layout
-database keeps bus brackets unescaped, so the pattern found no pin there. We
-now write ``{u_config.u_param_sync.params[*/D}``, which both read as 132 pins.
+database keeps bus brackets unescaped, so the pattern found no pin there. The
+constraints now write ``{u_config.u_param_sync.params[*/D}``, which both read as 132 pins.
 
 Sign-off read other LEF files than the layout
 ---------------------------------------------
 
-On the placed layout every timing check stopped with an error::
-
-  error run: openroad exited with 1: [WARNING ODB-0167] error: cannot file VIA GENERATE rule in technology (viaTop1Array).
+On the placed layout every timing check stopped with an error, an exit of
+sign-off's timing session on a missing via rule, ``ODB-0167`` on
+``viaTop1Array`` (the report line is in ``tools/README.rst``, section "Log
+excerpts").
 
 Sign-off reads the stock platform copy of the IHP technology LEF by default.
 That copy names the TopVia1 rule ``viagen56``, has a TopMetal1 pitch of 2.28 um
@@ -63,6 +64,6 @@ synchronizers of the request, clear, acknowledge, valid and error flags (7)
 and the 132 bank bits that the pixel side copies.
 
 Not checked here: slack, clock latencies and the reference pins of the port
-budgets, which need the clock tree and a whole run. We did read both files a
+budgets, which need the clock tree and a whole run. Both files were read a
 second time after setting ``::clock_tree_built`` on the placed layout, as the
 flow does after the tree, and the port delays then took a reference pin.

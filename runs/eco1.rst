@@ -93,7 +93,7 @@ Of the 111 rerouted nets, 44 are new, 49 are nets of release 1.0 whose pins
 changed (the D, scan and clock nets of the twins' neighbours, the eight gain
 bits, the spatial copy's inputs, the select and enable nets that the new
 gates read), and 18 are nets beside them that the detailed router moved to
-keep its spacing rules. We counted them by comparing the wiring of every net
+keep its spacing rules. They were counted by comparing the wiring of every net
 in the start and final DEF that sign-off's frozen check wrote. Incremental global routing took 0.3 s, and
 the detailed router closed the 32 violations of its first pass in the
 second, in 1.5 s of wall time on 8 threads.

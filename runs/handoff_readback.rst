@@ -2,11 +2,11 @@ Hand-off views, read back once
 ==============================
 
 ``make handoff`` writes the chip team's views from the finished layout in
-``build/flow`` without rerunning any layout stage. We ran it at commit
+``build/flow`` without rerunning any layout stage. It ran at commit
 ``8e90ba8`` as ``make handoff HANDOFF_DIR=build/handoff-dev FLOW_THREADS=4``
-(29 s), and then read every view once the way the chip's flow would, with
-OpenROAD, OpenSTA (``sta``) and the klayout module. The scripts are in
-``runs/handoff_readback/``.
+(29 s), and then every view was read once the way the chip's flow would,
+with the open layout tool, its timer and the GDS tool's Python module
+(``tools/README.rst``). The scripts are in ``runs/handoff_readback/``.
 
 What the target writes
 ----------------------
@@ -42,7 +42,7 @@ input delays and taken from output delays. Since the mean differs between
 corners by more than half a nanosecond, each corner has its own file. The
 first line says that the hand-off stage wrote it.
 
-Every check of the stage fails on a bad input, which we tried once each:
+Every check of the stage fails on a bad input, each tried once:
 
 - A GDS with one shape on TopMetal2, TopVia2, Metal3 fill or Activ fill
   (``bad_gds.py``) stops the GDS check with, for example, ``the GDS has
@@ -62,7 +62,7 @@ Abstract in the layout tool
 ---------------------------
 
 ``lef_place.tcl`` reads the kit's technology and cell LEFs and the block's
-LEF in OpenROAD, instantiates the block in a dummy top (``chip``, written by
+LEF in the open layout tool, instantiates the block in a dummy top (``chip``, written by
 ``dummy_top.py`` from the netlist's ports) on a 2,700 x 1,600 um die, and
 places it as a firm macro.
 
@@ -135,7 +135,7 @@ Constraints with the netlist
 
 ``port_slack.tcl`` reads the kit's Liberty of one corner, the hand-off
 netlist, SDC and SPEF in ``sta``, runs ``check_setup -verbose``, and writes
-the setup and hold slack of every port. We read all four hand-off SDCs so.
+the setup and hold slack of every port. All four hand-off SDCs were read so.
 No constraint matched nothing. The only warning, in every session, was::
 
   Warning: There are 2 input ports missing set_input_delay.
@@ -311,7 +311,7 @@ Warnings of the hand-off stage
 ------------------------------
 
 Both corner sessions of the layout tool warn once that its timing model
-writer leaves out path exceptions with ``-through`` or ``-to``. Those of our
+writer leaves out path exceptions with ``-through`` or ``-to``. Those of the block's
 SDC lead to inner synchronizer pins and touch no port path. The model also
 has no check on the reset ports, as the dummy top showed, so the chip must
 apply the bound of the hand-off SDC (one pixel period from ``pix_rst_n`` and
@@ -323,21 +323,19 @@ Running the scripts
 Each script reads its folders from the environment (``HANDOFF_DIR``,
 ``READBACK_DIR``, and for ``port_slack.tcl`` also ``READBACK_CORNER``,
 ``READBACK_VIEW`` of ``netlist`` or ``liberty``, ``READBACK_SDC`` and,
-for derates at the dummy top, ``READBACK_DERATES=1``)::
-
-  $PYTHON_EXE runs/handoff_readback/dummy_top.py build/handoff-dev/nr3d.v build/h3-readback/chip.v
-  openroad -no_init -no_splash -threads 4 -exit runs/handoff_readback/lef_place.tcl
-  $PYTHON_EXE runs/handoff_readback/gds_lef.py build/handoff-dev/nr3d.gds build/handoff-dev/nr3d.lef \
-    $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-  sta -no_init -no_splash -exit runs/handoff_readback/port_slack.tcl
-  $PYTHON_EXE runs/handoff_readback/compare.py VIEW_TABLE NETLIST_TABLE
+for derates at the dummy top, ``READBACK_DERATES=1``). They ran in this
+order: ``dummy_top.py`` on the hand-off netlist, ``lef_place.tcl`` in the
+open layout tool, ``gds_lef.py`` on the GDS, the LEF and the kit's layer
+map, ``port_slack.tcl`` in the timer, and ``compare.py`` on the view's and
+the netlist's tables. The command lines are in ``tools/README.rst``,
+section "Hand-off read-back".
 
 A netlist session took 26 s, a view session under a second.
 
 What was not done
 -----------------
 
-- We ran the target only with ``HANDOFF_DIR=build/handoff-dev`` and four
+- The target ran only with ``HANDOFF_DIR=build/handoff-dev`` and four
   threads, not the release's plain ``make handoff``. Its GDS check was tried
   on bad inputs by itself, not through make.
 - The views are of mode ``func`` only. The kit's fast SRAM view is at -55 C,

@@ -5,9 +5,9 @@ Release 1.1 is ECO 1 (``CTRL.BYPASS``) on release 1.0's routed database, with
 the outline, pins and every start cell kept. Its views in ``build/handoff/``
 were written by ``make handoff`` from the ECO layout in ``build/eco1`` with the
 checkout at commit ``a35cc41``, and release 1.0's in ``build/handoff-1.0/`` by
-``make handoff-1.0``. We read both once, as in the release 1.0 read-back (run
-record "Hand-off views, read back once"), and compared them. We did not rerun
-either target or any layout stage.
+``make handoff-1.0``. Both were read once, as in the release 1.0 read-back
+(run record "Hand-off views, read back once"), and compared. Neither target
+nor any layout stage was rerun.
 
 The layout tool read the abstract and the timing views through ``make
 handoff-readback`` (see ``tools/``), with the scripts in
@@ -28,8 +28,8 @@ the layout tool (``lef_read.tcl``), the 1.1 abstract gives the master of the
 - VDD and VSS with one port each on TopMetal1
 - obstructions on Metal1 to Metal5
 
-OpenROAD printed the same lines from the same script. We did not place and
-route the dummy top again, because the abstract has not changed.
+The open layout tool printed the same lines from the same script. The dummy
+top was not placed and routed again, because the abstract has not changed.
 
 Port timing, 1.1 minus 1.0
 --------------------------
@@ -154,7 +154,7 @@ clock arcs enter no port check, so the port table does not show them.
 The ``pix_clk`` clock tree paths of the view moved by 0.02 ps at most: the
 earliest arrival is 0.890 ns (slow, rising, at the smallest slew) in both
 releases, and the latest is the same too. The project's skew check on the ECO
-layout (``build/checks/eco1-b/skew``), which we read but did not rerun, agrees.
+layout (``build/checks/eco1-b/skew``), read but not rerun, agrees.
 In both modes it gives an earliest ``pix_clk`` arrival of 1.056 ns and a skew
 of 0.276 ns at the slow corner (0.114 ns fast), the figures of 1.0, within the
 specification's 0.6 ns. Its insertion delays are within 2 ps of those that the

@@ -6,10 +6,10 @@ and laid out from scratch in an outline of 2,088.48 x 1,043.28 um, against
 release 1.1's 2,302.08 x 1,183.14 um. Its views in ``build/handoff/`` were
 written by ``make handoff`` from the derivative's layout in
 ``build/compact``, and release 1.1's in ``build/handoff-1.1/`` by ``make
-handoff-1.1`` from the ECO layout. We read both once, as in the release 1.1
+handoff-1.1`` from the ECO layout. Both were read once, as in the release 1.1
 read-back (run record "Hand-off views of release 1.1, read back"), and
-compared them. We did not rerun either target or any layout stage. The views
-are named here by their SHA-256 rather than by a commit, since we did not
+compared. Neither target nor any layout stage was rerun. The views are named
+here by their SHA-256 rather than by a commit, since this reading did not
 write them. ``runs/handoff_readback_2_0/views.sha256`` holds the full list,
 written by ``sha256sum`` when the reading was done.
 
@@ -146,7 +146,7 @@ the middle of the west channel, and the ``out_`` pins at y = 556.1 um,
 34.4 um above the middle of the die. Neighbouring pins stand 0.96 um apart on
 Metal2 and 0.84 um on Metal3 at the least, two tracks, as in 1.1.
 
-We did not place the block in a dummy top or route to its pins. The 1.1
+The block was not placed in a dummy top, nor routed to its pins. The 1.1
 read-back left that out because its abstract had not changed, which does not
 hold here.
 
@@ -302,7 +302,7 @@ loads its driver with 0.0666 pF against 0.0302 pF (slow) and 0.0694 against
 The writer chooses each table's index points from the pin's own load and
 slew limits, and those moved with the layout: at each corner 1,410 tables
 have other index points than in 1.1, some of them fewer. ``lib_arcs.py`` of
-the 1.1 read-back compares tables point by point, so we adapted it to read
+the 1.1 read-back compares tables point by point, so it was adapted to read
 the 1.1 table at the 2.0 table's points by linear interpolation. On 1.1
 against 1.0 the adapted script gives the 1.1 record's figures exactly (49 and
 46 arcs moved by more than 1 ps, +369.42 ps at ``reg_req`` setup, +238.82 ps
@@ -410,8 +410,8 @@ the register port, by up to 33.9 ps at the slow corner (``reg_addr[0]``) and
 14.6 ps at the fast one (``reg_addr[1]``), in all four sessions. Setup agreed
 within 2.2 ps. This is the pattern of the 1.1 read-back, whose cause is the
 layout tool timing the inputs of a gate that carry one signal as switching
-together (``tools/README.rst``). We did not repeat the delay report of that
-gate for 2.0. The netlist figures of this note are ``sta``'s.
+together (``tools/README.rst``). The delay report of that gate was not repeated
+for 2.0. The netlist figures of this note are ``sta``'s.
 
 GDS against the abstract
 ------------------------

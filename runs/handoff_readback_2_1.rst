@@ -6,7 +6,7 @@ in place: the same die and core, the same ports, and every pin with the same
 shape, layer, edge and order. Its views in ``build/handoff/`` were written by
 ``make handoff`` from the derivative's layout in ``build/lowpower``, and
 release 2.0's in ``build/handoff-2.0/`` by ``make handoff-2.0`` from
-``build/compact``. We read both once and compared them, as in the 2.0
+``build/compact``. Both were read once and compared, as in the 2.0
 read-back (run record "Hand-off views of release 2.0, read back"). Neither
 target nor any layout stage was rerun. The views are named by their SHA-256,
 and ``runs/handoff_readback_2_1/views.sha256`` holds the full list, written by
@@ -118,8 +118,8 @@ changed with the routing behind them. The largest gate area is at
 antenna check must therefore read the 2.1 abstract. The figures are reported
 here and not judged.
 
-To show that the comparison fails on a bad abstract, we moved ``bist_addr[0]``
-by 0.96 um and made ``reg_ack`` an input in a copy of the 2.1 LEF. It gave 4
+To show that the comparison fails on a bad abstract, a copy of the 2.1 LEF
+moved ``bist_addr[0]`` by 0.96 um and made ``reg_ack`` an input. It gave 4
 faults and exit status 1: the rectangle and the offset of ``bist_addr[0]``,
 the direction of ``reg_ack``, and 2 LEF lines. A missing or truncated log
 stops it with exit status 1 as well.
@@ -347,7 +347,7 @@ are against ``pix_clk``. The ``cfg_clk`` minimum period grew by more than half, 
 5.487 ns (slow) it stays well under the 20 ns period of ``cfg_clk``. The
 ``pix_clk`` minimum period of 8.196 ns (slow) stays under the 9.26 ns period.
 The cell's ``area`` attribute is 1,938,935.803 um² against 1,938,962.565 um²
-in 2.0. We did not look into it.
+in 2.0. The difference was not looked into.
 
 Netlist, SPEF and constraints
 -----------------------------

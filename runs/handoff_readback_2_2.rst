@@ -6,7 +6,7 @@ metal-only ECO on release 2.1's routed database, so it must replace 2.1 in
 place with the same die, ports and pins. At commit ``a084b71``, ``make
 handoff`` wrote its views into ``build/handoff/`` from ``build/eco2``, and
 ``make handoff-2.1`` wrote release 2.1's into ``build/handoff-2.1/`` from
-``build/lowpower``. No layout stage was rerun. We read both once with the
+``build/lowpower``. No layout stage was rerun. Both were read once with the
 scripts of the 2.1 read-back (run record "Hand-off views of release 2.1, read
 back"), none of which needed a change. ``runs/handoff_readback_2_2/views.sha256``
 holds the full hashes, written by ``sha256sum`` after the reading.

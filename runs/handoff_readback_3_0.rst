@@ -8,7 +8,7 @@ order. At commit ``88989d1``, ``make handoff`` wrote its views into
 ``build/handoff/`` from the grade's layout in ``build/fast``, with
 ``constraints/nr3d_fast_func.sdc`` as the functional constraints. ``make
 handoff-1.1`` wrote release 1.1's into ``build/handoff-1.1/`` from
-``build/eco1``. No layout stage was rerun. We read both once with the scripts
+``build/eco1``. No layout stage was rerun. Both were read once with the scripts
 of the 2.1 read-back (run record "Hand-off views of release 2.1, read back"),
 none of which needed a change. ``runs/handoff_readback_3_0/views.sha256``
 holds the full hashes, written by ``sha256sum`` after the reading.
@@ -85,7 +85,7 @@ differ only in the arrival.
      - 0.2858
      - 0.3059
 
-Before the reading we made sure that ``build/readback/chip.v`` is the dummy
+Before the reading, ``build/readback/chip.v`` was confirmed to be the dummy
 top of the 1.0 and 1.1 outline. ``dummy_top.py`` made the same file, byte for
 byte, from the 3.0 netlist and from the 1.1 netlist (39 port declarations),
 and it equals ``build/readback/2.0/chip.v`` as well.
@@ -244,7 +244,7 @@ for rise and fall:
      - 2.087
 
 The ``pix_clk`` arc of 6.377 ns is 1.030 ns under the 7.407 ns period at the
-slow corner. We checked it on the netlist with its SPEF in ``sta`` under the
+slow corner. It was checked on the netlist with its SPEF in ``sta`` under the
 slow hand-off SDC. The worst register to register setup slack of ``pix_clk``
 is +1.04 ns (``u_filter.dividend[21]``) at the slow corner and +4.55 ns at
 the fast one, within 35 ps of the period less the arc. The worst read path

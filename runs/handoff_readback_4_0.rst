@@ -6,8 +6,8 @@ finished layout rather than to an earlier release's. At commit ``4e8d7fd``,
 ``make handoff`` wrote its views into ``build/handoff/`` from the layout in
 ``build/wide`` (built at ``051d98f``; the later commits change no input of
 it), with ``constraints/nr3d_wide_func.sdc`` as the functional constraints
-and the 1024x64 SRAM's Liberty views. No layout stage was rerun. We read
-them once with the scripts of the earlier read-backs and one new script,
+and the 1024x64 SRAM's Liberty views. No layout stage was rerun. They were
+read once with the scripts of the earlier read-backs and one new script,
 ``lef_def.py``. ``runs/handoff_readback_4_0/views.sha256`` holds the full
 hashes, written by ``sha256sum`` after the reading.
 

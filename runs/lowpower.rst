@@ -339,7 +339,7 @@ The clock tree costs 0.7 mW more than in the first trial (7.69 against
 6.98 mW), because the tree builder kept to one buffer family. It did so with
 the spares before the tree and, with the spares moved after it, with the
 fixed pins alone, so the cause lies in what the builder reads of the
-database, not in the spare cells. We did not pursue it, since the target is
+database, not in the spare cells. It was not pursued, since the target is
 met with 2.7 mW to spare. The first layout met the power target, so no
 second or third attempt at the target itself was needed.
 

@@ -5,8 +5,8 @@ Sign-off draws 30 mutants over all modules and 20 in the control logic, and
 ``--seed N`` gives another draw of the same sizes. The default draw leaves
 only mutant 24 of release 1.0 to 2.0 alive (run record "Surviving mutants of
 the default draw"). The draws of seeds 1, 2 and 3 had been run once on
-releases 2.0 and 2.1 and left survivors that no record listed. We ran the
-three draws on every release, listed each survivor, and answered it with a
+releases 2.0 and 2.1 and left survivors that no record listed. The three
+draws were run on every release, each survivor listed and answered with a
 bench test or with the reason that no port sequence tells it apart. The
 tests are part of release 2.2's bench patch, ``eco2/tb.patch``. They were
 written as a patch of their own on top of the identification checks, and
@@ -157,9 +157,9 @@ Each new check was seen to fail on its mutant.
   pixel reset``.
 - Previous frame waiting over a pixel reset (``test=resets``). After the
   reset, previous-frame beats are discarded up to the first with TUSER,
-  which waits for the frame. We offer three junk beats and a previous frame,
-  hold the input frame back for 200 cycles, and require exactly four beats
-  taken. Mutant 90 starts reading between frames: ``5 previous-frame beats
+  which waits for the frame. The test offers three junk beats and a previous
+  frame, holds the input frame back for 200 cycles, and requires exactly four
+  beats taken. Mutant 90 starts reading between frames: ``5 previous-frame beats
   were taken before the frame``.
 - Tall blended frame (``test=params``). A frame of 8 x 1,030 with blending,
   whose previous-frame lines count past 1,024, must take exactly its own
@@ -245,8 +245,8 @@ mutant 102 showed a difference.
   earlier after the release, and an error that the pixel side held over the
   reset reaches STATUS one edge earlier. The specification bounds the report
   at 12 ``cfg_clk`` cycles from the event and gives no exact edge, so a test
-  could only check that bound. We did not measure whether an error raised
-  during a configuration reset meets it.
+  could only check that bound. Whether an error raised during a
+  configuration reset meets it was not measured.
 - 17. Without its reset, ``error_flag`` clears at the first pixel edge of a
   reset instead of at once. The configuration side samples it in that window,
   so the two differ when a pixel reset falls just after the flag rose and
@@ -261,8 +261,8 @@ mutant 102 showed a difference.
   specification's owner.
 - 24 of 1.0 to 2.0. Release 2.1 replaced this row-source code, so 2.2's
   bench has nothing to aim at. The differential run of 2.0's twelve bench
-  runs gave no difference. We did not work out which flush-row select it
-  changes.
+  runs gave no difference. Which flush-row select it changes was not worked
+  out.
 
 Reset cases
 -----------
@@ -320,7 +320,7 @@ report after the tests, seed 1::
           note: survivor 102 (control): .../stream_ctrl.sv:478: u_stream_ctrl.frame_prev stuck at 1 ...
 
 With no mutant on, all twelve runs pass on the 2.2 copy with
-``eco2/tb.patch`` and the new tests, in Verilator (``make eco2-bench
+``eco2/tb.patch`` and the new tests, compiled (``make eco2-bench
 ECO2_DIR=build/h-surv``) and in the four-state simulator (``make
 eco2-bench-sim ECO2_DIR=build/h-surv``, 8.8 s with four runs at a time).
 
@@ -340,7 +340,7 @@ eco2-bench-sim ECO2_DIR=build/h-surv``, 8.8 s with four runs at a time).
      - 2,649
      - 2,890
 
-The twelve Verilator runs took 5.8 s together before and 6.0 s after, summed
+The twelve compiled runs took 5.8 s together before and 6.0 s after, summed
 over the runs' own wall times. A second measurement under load gave 7.3 s.
 
 Not checked

@@ -3,9 +3,9 @@ Surviving mutants of the default draw
 
 The mutation check of the whole sign-off runs left two of the 30 mutants of
 the default draw alive, 19 and 24. The run record of the first whole sign-off
-run took both for behaviour that the interface specification leaves open. We
-settled that behaviour in the specification, made the bench check it, and
-looked again at what each mutant changes. Mutant 19 is now caught. Mutant 24
+run took both for behaviour that the interface specification leaves open. That
+behaviour is now settled in the specification and checked by the bench, and
+what each mutant changes was looked at again. Mutant 19 is now caught. Mutant 24
 changes nothing that reaches a port and stays a survivor.
 
 Mutant 19, early pixel reset
@@ -27,7 +27,7 @@ first two edges, and no run held ``bist_en`` through a pixel reset.
 
 The interface specification (section Resets, Release timing) now gives, in
 one table, the edge at which each output that can move first rises after
-each reset, counted from the release. We read the figures from the RTL:
+each reset, counted from the release. The figures were read from the RTL:
 
 - ``bist_ready`` at ``pix_clk`` edge 4 with ``bist_en`` held;
 - ``in_tready`` at ``pix_clk`` edge p + 3, with p the first ``pix_clk`` edge

@@ -11,8 +11,8 @@ item and known limit, the tools, the main commands and the repository's
 layout. The notes take every release section, every targets table, the whole
 status and the full command table, newest release first.
 
-Before the move we listed every item of the old README, and after it we
-looked for each item again in its new place. ``make readme-split``
+Before the move every item of the old README was listed, and after it each
+item was looked for again in its new place. ``make readme-split``
 (``checks/readme_split.py``, first at commit ``d381e43``) does both. It takes the old
 README from git, splits it into items, and takes from each item its tokens:
 numbers, hex values, commit ids, names in backticks and link targets. Every

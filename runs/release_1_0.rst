@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``5a7c02e``. We cloned it into a fresh checkout with an
-empty ``build/`` folder and ran, in order, ``make signoff`` (every stage from
+Release 1.0 is commit ``5a7c02e``. It was cloned into a fresh checkout with
+an empty ``build/`` folder, where these ran in order: ``make signoff`` (every stage from
 synthesis to GDS, the whole sign-off run with ``--record`` and the project's
 own checks), ``signoff run signoff/nr3d.toml --release`` and ``make handoff``.
 This is also the closing run at the head of main after the open items of the

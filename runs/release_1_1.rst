@@ -2,9 +2,9 @@ Release 1.1
 ===========
 
 Release 1.1 is commit ``d7498ea``: release 1.0 with ECO 1 (CTRL.BYPASS, run
-record "ECO 1: CTRL.BYPASS"). We cloned it into a fresh checkout with an
-empty ``build/`` folder and ran the three steps of ``make release`` one by
-one, to time each: ``make signoff``, ``signoff run signoff/nr3d_eco1.toml
+record "ECO 1: CTRL.BYPASS"). It was cloned into a fresh checkout with
+an empty ``build/`` folder, where the three steps of ``make release`` ran one
+by one, to time each: ``make signoff``, ``signoff run signoff/nr3d_eco1.toml
 --release`` and ``make handoff``.
 
 .. list-table::

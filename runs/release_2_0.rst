@@ -3,9 +3,9 @@ Release 2.0
 
 Release 2.0 is commit ``590edd5``: the compact derivative, release 1.1's
 function in an outline 20% smaller (run record "Compact derivative: release
-1.1 in a smaller outline"). We cloned it into a fresh checkout with an empty
-``build/`` folder and ran the three steps of ``make release`` one by one, to
-time each: ``make signoff``, ``signoff run signoff/nr3d_compact.toml
+1.1 in a smaller outline"). It was cloned into a fresh checkout with an
+empty ``build/`` folder, where the three steps of ``make release`` ran one by
+one, to time each: ``make signoff``, ``signoff run signoff/nr3d_compact.toml
 --release`` and ``make handoff``.
 
 .. list-table::

@@ -97,8 +97,8 @@ release clone have the hashes that the read-back recorded
 (``runs/handoff_readback_3_0/views.sha256``), LEF, both Liberty views,
 netlist, SPEF and the four SDCs of each release, but for the GDS. The GDS
 files have the same size and differ in 1,320 bytes, all in the date fields
-of the library and structure headers, and KLayout's layout comparison finds
-the two 3.0 GDS files equal.
+of the library and structure headers, and the GDS tool's layout comparison
+finds the two 3.0 GDS files equal.
 
 Release 3.0's figures against 2.2's are in the grade's run record and in the
 release notes, section "Release 3.0".

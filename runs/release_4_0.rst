@@ -74,4 +74,5 @@ layout stage up to date by its content stamps. The runs ended::
 
 ``make handoff`` in the release clone wrote views with the hashes in
 ``runs/handoff_readback_4_0/views.sha256`` but for the GDS, which differs in
-its header's date records; KLayout's comparison finds the two layouts equal.
+its header's date records; the GDS tool's comparison finds the two layouts
+equal.

@@ -1,7 +1,7 @@
 Function and equivalence on the routed width-3 layout
 =====================================================
 
-We ran the function and netlist checks of sign-off on the routed layout of
+The function and netlist checks of sign-off ran on the routed layout of
 ``width3_layout.rst`` (``build/flow/final.def`` of 04:11), which passes every
 timing and layout item. These runs found that the final netlist does not do
 what the RTL does, and why.

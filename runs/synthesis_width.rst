@@ -1,7 +1,7 @@
 Synthesis at three window widths
 ================================
 
-We synthesized the full RTL at ``WINDOW_WIDTH`` 3, 5 and 7 to choose the
+The full RTL was synthesized at ``WINDOW_WIDTH`` 3, 5 and 7 to choose the
 width whose cell count comes nearest the planned 32,000 cells. The RTL was
 commit ``6a38e38`` with the working tree's edits to the filter units, the
 constraints were ``constraints/nr3d_func.sdc`` and synthesis ran at the slow

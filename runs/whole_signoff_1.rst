@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-We ran ``signoff run signoff/nr3d.toml`` (every check, both modes, the slow,
+``signoff run signoff/nr3d.toml`` ran (every check, both modes, the slow,
 typical and fast corners) on the routed width-3 layout of
 ``sram_clock_fix.rst``, built at commit ``89d241b`` (RTL of ``8ba0d54``). It took 47 minutes on 12 cores, 33 of them in the DRC deck's
 extra rules. The verdict was SIGNOFF FAIL, and every failure was a row of
@@ -12,7 +12,7 @@ failed any more::
   SIGNOFF FAIL nr3d (not signed off): 24 passed; failed: gatesim, equiv, rtl,
   power, ir; open: record; not applicable: frozen, rebuilt, levels, faults
 
-We removed the pending list. The scan outputs of this layout were still
+The pending list was removed. The scan outputs of this layout were still
 ungated (``scan_out_gate.rst``), so the layout was rebuilt and the whole run
 repeated on it (``whole_signoff_2.rst``).
 
@@ -96,5 +96,5 @@ so no output moves earlier. The second changes a row select that only the
 last two output lines of a frame damaged in its second line use, and the
 interface specification leaves their values open. The bench already checks
 that no output rises sooner than a synchronizer allows and that the lines of
-a damaged frame keep their framing. We found no test from the specification
+a damaged frame keep their framing. No test from the specification was found
 that tells either mutant apart, so both stay listed here.

@@ -57,4 +57,4 @@ RTL of this layout, so the RTL changed once more and the layout was rebuilt
 
 The worst hold path at the fast corner is still the line-buffer cascade, one
 SRAM's pin register into the next SRAM's write data. It lost 13 ps against
-run 1. We did not trace which placement change moved it.
+run 1. Which placement change moved it was not traced.

@@ -120,7 +120,7 @@ decks: LVS in about 10 minutes and DRC in 33, with the SRAMs as the kit's
 black boxes. The DRC run did not check metal density, and the layout has no
 fill yet.
 
-As a first look at the grid, we ran the router's own static analysis on the
+As a first look at the grid, the router's own static analysis ran on the
 routed layout, with its default switching activity and every TopMetal1 pin
 as a source. It gave 34 mW and a worst drop of 0.17% on VDD and 0.13% on
 VSS. Both figures are estimates: the activity is not the testbench's, and

@@ -131,9 +131,9 @@ restated. The commits after it change the README and the run table only.
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off checks), the
-synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout,
-Python 3 with NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
+synthesis, layout, simulation and equivalence tools and the open tools named
+in [tools/README.rst](tools/README.rst) with their versions, Python 3 with
+NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Commands
 

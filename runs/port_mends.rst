@@ -1,13 +1,12 @@
 Port mends of releases 3.0 and 4.0
 ==================================
 
-Two defects at the ports were found in releases 3.0 and 4.0 after their
-first hand-off, and both come from logic that every release shares. A frame
-that started while previous-frame beats were discarded held ``in_tready`` at 0
-inside the frame until the discard found a beat with TUSER, and a BIST read
-with every ``bist_men`` bit at 0 left ``bist_dout`` unchanged. The design
-specification, section "Port mends (releases 3.0 and 4.0)", gives the logic
-as it now is. This record keeps the cause and the runs.
+Two defects at the ports, in logic that every release shares, were found in
+releases 3.0 and 4.0 after their first hand-off: an input stall in a frame
+that starts during a previous-frame discard, and a BIST read without an SRAM
+that left ``bist_dout`` unchanged. The design specification, section "Port
+mends (releases 3.0 and 4.0)", gives the logic as it now is. This record
+keeps the cause and the runs.
 
 Cause
 -----

@@ -29,7 +29,7 @@ foreach path [list $sdc_file $def_file $rc_setup {*}$lef_files {*}$liberty_files
 file mkdir $reports
 
 # LIBERTY SLEW LIMITS
-# The timer gives no Liberty limit per pin, so we read max_transition from the
+# The timer gives no Liberty limit per pin, so max_transition is read from the
 # files, with each library's default for pins that set none.
 set liberty_limits [dict create]
 set library_defaults [dict create]
@@ -287,8 +287,8 @@ if {$over > 0} {
 }
 
 # INSERTION DELAY
-# The chip balances its own tree against these, with its own derates, so we
-# read the arrivals again with the SDC's derates taken off.
+# The chip balances its own tree against these, with its own derates, so the
+# arrivals are read again with the SDC's derates taken off.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 

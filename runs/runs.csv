@@ -137,3 +137,5 @@ detail_place_rebuild,7e90144,releases 1.0 and 3.0 rebuilt after the detail place
 mend_handoff_readback,6b82e9a,make handoff and make handoff-3.0 on the mended layouts read back: LEF against DEF 0 differences; GDS against LEF 0 faults; Liberty within 11 ps of the netlist,,,,,,
 interface_probe_handover,c1b48d6,probe testbench outside the tree on releases 1.0 2.2 3.0 and 4.0 at widths 3 and 7 (5760 runs): bist_ready 0 to 1 edges after the latest of bist_en the last output beat and the end of a damaged frame's close; close 14 to 148 cycles at least 6 inside 2W+L+24,,,,,,
 ci_clean_clone_26f,0239dd1,CI on a clean clone with an empty HOME after the bist_ready bound and the port mends section were restated (26 of 26 steps 682 s),,,,,,
+open_tool_recipes,90c9445,make -n -B of 24 targets before and after the open tools' command lines moved into tools/: the same commands once continued lines were joined and the bench folder renamed; make bench 11 passed and make lowpower-unit 2 passed,,,,,,
+ci_local_path_without_shims,0239dd1,CI on a clean clone with a PATH that left out the machine's Python shims: the system Python refused the pip install of numpy and pytest (externally managed) and no test ran; rerun with the shims (row ci_clean_clone_26f),,,,,,

@@ -75,9 +75,11 @@ for byte. After the detail placement stage gained the double-drive setting for 4
 BIST registers (`7e90144`), releases 1.0, 2.0, 2.1, 2.2 and 3.0 were rebuilt
 and came out byte for byte the same. `signoff/pending` is empty.
 
-The commits after `e7aaf14` change documents, run records, the run table and
-the layout pictures. None changes a layout, the RTL, a bench, a constraint or
-a sign-off configuration.
+The commits after `e7aaf14` change documents, run records, the run table, the
+layout pictures, and the make includes and tool notes that now call the open
+tools through the recipes of `tools/` (the same commands, [run
+record](runs/open_tool_recipes.rst)). None changes a layout, the RTL, a bench,
+a constraint or a sign-off configuration.
 
 Closed since release 4.0:
 - the input stall in a frame that starts during a previous-frame discard, and

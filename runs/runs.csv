@@ -139,3 +139,4 @@ interface_probe_handover,c1b48d6,probe testbench outside the tree on releases 1.
 ci_clean_clone_26f,0239dd1,CI on a clean clone with an empty HOME after the bist_ready bound and the port mends section were restated (26 of 26 steps 682 s),,,,,,
 open_tool_recipes,90c9445,make -n -B of 24 targets before and after the open tools' command lines moved into tools/: the same commands once continued lines were joined and the bench folder renamed; make bench 11 passed and make lowpower-unit 2 passed,,,,,,
 ci_local_path_without_shims,0239dd1,CI on a clean clone with a PATH that left out the machine's Python shims: the system Python refused the pip install of numpy and pytest (externally managed) and no test ran; rerun with the shims (row ci_clean_clone_26f),,,,,,
+ci_clean_clone_26g,b14e5f7,CI on a clean clone with an empty HOME with the open tools' command lines in tools/ (26 of 26 steps 713 s),,,,,,

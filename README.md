@@ -126,9 +126,10 @@ Known limits:
 CI on a clean clone with an empty HOME passed 26 of 26 steps in 799 s at
 `6b82e9a`, with the port mends, their tests and the new records in, beside the
 release run of `make signoff`, and in 703 s at `2e1ff5c` ([run record "Port
-mends of releases 3.0 and 4.0"](runs/port_mends.rst)), and in 682 s at
+mends of releases 3.0 and 4.0"](runs/port_mends.rst)), in 682 s at
 `0239dd1`, after the SRAM BIST bound and the port mends' design section were
-restated. The commits after it change the README and the run table only.
+restated, and in 713 s at `b14e5f7`, with the open tools' command lines in
+`tools/`. The commits after it change the README and the run table only.
 
 ## Tools
 
